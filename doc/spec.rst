@@ -1,0 +1,620 @@
+.. ======================================================================
+.. spec.rst                 FRL transmit adapter specification
+.. ======================================================================
+
+=====================================
+FRL Transmit Adapter (frltx)
+=====================================
+
+1. Design
+=========
+
+The FRL transmit adapter takes two DisplayPort streams that the USB4
+router tunnels to it and sends each as HDMI fixed-rate-link (FRL)
+traffic on one HDMI port of four lanes. It is built in ASAP7 with
+``core_clk`` at 0.943 ns (1.06 GHz).
+
+Each port has a tunnel ingress stage, a decapsulator, a video elastic
+buffer of 512 x 64 bits in four SRAM banks, an auxiliary buffer of
+64 x 64 bits in one SRAM, an FRL packer, a rate loop and a port
+controller. These sit in the top level ``frltx``. Each of the eight
+lanes is one copy of the hardened partition ``frltx_lane`` (instances
+``u_lane0`` to ``u_lane7``). Lanes 0 to 3 serve port 0 and lanes 4 to 7
+serve port 1.
+
+The character, block, header, scrambler, line code and training
+formats in this document are the project's own. The Reed-Solomon code
+is the one given in HDMI Intel FPGA IP User Guide, section Reed-Solomon
+(RS) Forward Error Correction (FEC) Generation and Insertion. The
+design does not claim conformance to the licensed HDMI specification.
+
+The following table lists the two levels.
+
+======== ============== ========= =========================
+Level    Module         Copies    Planned cells
+======== ============== ========= =========================
+Top      ``frltx``      1         18,000 of its own
+Lane     ``frltx_lane`` 8         20,000 each
+======== ============== ========= =========================
+
+1.1 Parameters
+--------------
+
+The lane FIFO depth is the only parameter. It is set once in
+``frltx_lane`` and is never overridden by an instance.
+
+=================== ======= ========= ======================================
+Parameter           Default Range     Use
+=================== ======= ========= ======================================
+``LANE_FIFO_DEPTH`` 24      16 to 27  Entries of 72 bits in each lane FIFO
+=================== ======= ========= ======================================
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The top-level ports are listed below. Edges are those of the die.
+Every input is sampled by a register in the clock domain named, and
+every output comes from a register.
+
+======================= ===== ====== ============ ===========================================
+Port                    Dir   Width  Clock        Function
+======================= ===== ====== ============ ===========================================
+``core_clk``            in    1      (clock)      Core clock, 0.943 ns, north centre
+``core_rst_n``          in    1      core_clk     Core reset, active low, north centre
+``phy_a_clk0``          in    1      (clock)      Port 0 lane clock, 12 Gb/s mode, 3.000 ns
+``phy_a_clk1``          in    1      (clock)      Port 1 lane clock, 12 Gb/s mode, 3.000 ns
+``phy_b_clk0``          in    1      (clock)      Port 0 lane clock, 8 Gb/s mode, 4.500 ns
+``phy_b_clk1``          in    1      (clock)      Port 1 lane clock, 8 Gb/s mode, 4.500 ns
+``phy_rst0_n``          in    1      async        Port 0 lane reset, active low
+``phy_rst1_n``          in    1      async        Port 1 lane reset, active low
+``tun0_valid``          in    1      core_clk     Port 0 tunnel word valid
+``tun0_data``           in    64     core_clk     Port 0 tunnel word
+``tun0_ready``          out   1      core_clk     Port 0 tunnel ready
+``tun1_valid``          in    1      core_clk     Port 1 tunnel word valid
+``tun1_data``           in    64     core_clk     Port 1 tunnel word
+``tun1_ready``          out   1      core_clk     Port 1 tunnel ready
+``reg_req``             in    1      core_clk     Register request
+``reg_we``              in    1      core_clk     Register write, 0 for a read
+``reg_addr``            in    10     core_clk     Register word address
+``reg_wdata``           in    32     core_clk     Register write data
+``reg_ack``             out   1      core_clk     Register acknowledge
+``reg_rdata``           out   32     core_clk     Register read data
+``reg_irq``             out   1      core_clk     Interrupt, active high
+``phy_data0``           out   36     lane 0       Lane 0 characters to the PHY
+...                     ...   ...    ...          ...
+``phy_data7``           out   36     lane 7       Lane 7 characters to the PHY
+``scan_clk``            in    1      (clock)      Scan shift clock, 10 ns
+``scan_mode``           in    1      static       Test mode, 0 in the functional modes
+``scan_en``             in    1      scan_clk     Scan shift enable
+``scan_in``             in    20     scan_clk     Scan chain inputs
+``scan_out``            out   20     scan_clk     Scan chain outputs
+======================= ===== ====== ============ ===========================================
+
+Scan chains 0 to 15 run through the lanes, two a lane: top chain 2k
+is chain 0 of lane k and top chain 2k+1 is chain 1 of lane k. Chains 16
+to 19 hold the top's own registers.
+
+2.2 Lane partition
+------------------
+
+The ports of ``frltx_lane`` are listed below. Every input and output
+on ``core_clk`` is registered at the partition edge. Status outputs on
+``core_clk`` are synchronized inside the partition.
+
+======================= ===== ====== ============ ===========================================
+Port                    Dir   Width  Clock        Function
+======================= ===== ====== ============ ===========================================
+``core_clk``            in    1      (clock)      Core clock
+``core_rst_n``          in    1      core_clk     Core reset from the top, already synchronized
+``phy_a_clk``           in    1      (clock)      12 Gb/s lane clock of the port
+``phy_b_clk``           in    1      (clock)      8 Gb/s lane clock of the port
+``phy_rst_n``           in    1      async        Lane reset of the port, active low
+``fifo_wr_en``          in    1      core_clk     Lane FIFO write
+``fifo_wr_data``        in    72     core_clk     Lane FIFO word, four characters
+``fifo_space``          out   5      core_clk     Free FIFO entries seen by the write side
+``ctl_lane_id``         in    3      static       Lane number 0 to 7, tied at the top
+``ctl_rate_sel``        in    1      core_clk     Lane clock select, 0 phy_a, 1 phy_b
+``ctl_flush``           in    1      core_clk     Hold both FIFO pointers at their start
+``ctl_train_en``        in    1      core_clk     Send training patterns
+``ctl_train_sel``       in    2      core_clk     Training pattern
+``ctl_start_req``       in    1      core_clk     Release request of the port
+``ctl_lane_ready``      out   1      core_clk     Switch settled, lane out of reset and hold
+``ctl_overflow``        out   1      core_clk     Sticky: a write found the FIFO full
+``ctl_underrun``        out   1      core_clk     Sticky: a read found the FIFO empty
+``rel_start_out``       out   1      lane         Release strobe, used from lanes 0 and 4
+``rel_start_in``        in    1      lane         Release strobe of the port
+``phy_data``            out   36     lane         Two characters per lane clock
+``scan_mode``           in    1      static       Test mode
+``scan_en``             in    1      (scan)       Scan shift enable
+``scan_in``             in    2      (scan)       Scan chain inputs
+``scan_out``            out   2      (scan)       Scan chain outputs
+======================= ===== ====== ============ ===========================================
+
+In the RTL the scan outputs are tied low. Scan insertion on the
+database stitches the chains and drives them.
+
+3. Tunnel Ingress and Decapsulation
+===================================
+
+3.1 Transfer
+------------
+
+A word is transferred at every ``core_clk`` edge at which ``tunN_valid``
+and ``tunN_ready`` are both high. ``tunN_ready`` comes from a register
+and does not depend on ``tunN_valid``. The source may raise or drop
+``tunN_valid`` at any edge, and may change ``tunN_data`` whenever no
+transfer takes place.
+
+``tunN_ready`` is high when the port is enabled (``PCTRL.enable``), the
+core domain is out of reset, the video buffer has more than R = 8 free
+words and the auxiliary buffer has more than R_AUX = 8 free words. The
+free counts include every word that has been accepted and not yet
+written, so no accepted word is ever dropped for lack of space. A port
+accepts one word per core cycle until a reserve is reached.
+
+3.2 Tunnel packets
+------------------
+
+The tunnel stream is a sequence of packets. Each packet is one header
+word followed by L payload words. The first word accepted after a core
+reset, or after the port is enabled, is a header. The header layout is
+the project's own and is given below.
+
+============ ========= ===================================================
+Bits         Field     Meaning
+============ ========= ===================================================
+[63:60]      kind      1 video, 2 secondary data, 3 timestamp
+[59:56]      (spare)   Ignored
+[55:48]      length    L, the payload words that follow, 0 to 255
+[47:24]      (spare)   Ignored
+[23:0]       value     Timestamp: pixel rate, see section 5.2
+============ ========= ===================================================
+
+The decapsulator handles each kind as follows.
+
+============ ==============================================================
+Kind         Handling
+============ ==============================================================
+Video        The L payload words are written in order into the video buffer.
+Secondary    L must be a multiple of 4. The L words are written in order
+             into the auxiliary buffer. Audio samples and InfoFrames both
+             travel as secondary data.
+Timestamp    ``value`` becomes the port's pixel rate (``RATE`` register and
+             rate loop) at the edge after the header is accepted. Payload
+             words, if any, are discarded.
+Other        Header error. The L payload words are discarded.
+============ ==============================================================
+
+A secondary header whose length is not a multiple of 4 is also a
+header error, and its L words are discarded. Each header error
+increments ``HDRERR`` and sets the port's header error interrupt.
+Words that are discarded are still accepted and counted in ``WORDS``.
+
+4. Buffers
+==========
+
+4.1 Video buffer
+----------------
+
+Each port has a video buffer of 512 words of 64 bits, built from four
+``fakeregfile_128x64`` banks. Word address A (0 to 511, modulo 512)
+lies in bank A[1:0] at row A[8:2]. One word can be written and one read
+in every cycle. A read is issued to one bank. Its data passes a 2:1
+selection between the two banks of each mirrored pair, then a 2:1
+selection between the pairs, and is registered. A word is never read
+before the cycle after the one in which it is written.
+
+4.2 Auxiliary buffer
+--------------------
+
+Each port has an auxiliary buffer of 64 words of 64 bits in one
+``fakeregfile_64x64``. It holds secondary data in arrival order.
+
+4.3 SRAM wrappers
+-----------------
+
+Both SRAMs are used through the wrappers ``frltx_sram_128x64`` and
+``frltx_sram_64x64``. Each SRAM has a read port (``rclk``, ``ren_in``,
+``raddr_in``, ``rdata_out``) and a write port (``wclk``, ``wen_in``,
+``waddr_in``, ``wdata_in``, ``wmask_in``), both on ``core_clk``. A read
+returns the word at ``raddr_in`` after the rising edge at which
+``ren_in`` is high, and holds it until the next read. A write stores
+``wdata_in`` at ``waddr_in`` in the bits where ``wmask_in`` is high. The
+project's behavioural model of each macro follows these rules. The
+design never reads and writes one address at the same edge.
+
+5. Packer and Rate Loop
+=======================
+
+5.1 Stripes and characters
+--------------------------
+
+A character is 18 bits: a 2-bit kind and a 16-bit body. The kinds are
+listed below.
+
+====== =========== =============================================
+Kind   Name        Body
+====== =========== =============================================
+2'b00  Gap         16'h0000 before scrambling
+2'b01  Video       16 bits of a video word
+2'b10  Secondary   16 bits of a secondary word
+2'b11  Control     Block start and parity characters (lane only)
+====== =========== =============================================
+
+The packer writes one stripe at a time: one 72-bit word into each of
+the port's four lane FIFOs in the same cycle. A stripe carries four
+buffer words, one per lane, or is a gap stripe. Buffer word W of a
+stripe (W = 0 to 3, in buffer order) goes to the port's lane W. A
+72-bit lane word holds four characters. Character J (J = 0 to 3) lies in
+bits [18J+17:18J] and carries bits [16J+15:16J] of its buffer word, so
+character 0 is sent first. All four characters of a lane word have the
+kind of the stripe.
+
+A video stripe takes the next four video words in buffer order. A
+secondary stripe takes the next four secondary words. A gap stripe
+holds sixteen gap characters. As a result, lane W of a port carries
+the video words 4n+W and the secondary words 4n+W of its port, each in
+order, with gap characters between them.
+
+The packer never writes a lane FIFO that has no free entry. It counts
+the stripes it has written that ``fifo_space`` does not yet show. A
+write to a full FIFO would be dropped by the lane and flagged in
+``ctl_overflow``.
+
+5.2 Rate loop
+-------------
+
+The timestamp value is the pixel rate P as video words per core cycle
+in units of 2^-24. The rate loop keeps a phase accumulator in the same
+units, 27 bits wide, and the video fill F, the words that are written
+and not yet sent in a stripe.
+
+Each cycle the rate loop registers one decision for the next stripe
+slot. A slot exists when the port is in Run and the packer has write
+credit. In Fill every slot is a gap stripe, and in the other states the
+packer does not write. The decision is made in this order:
+
+1. Secondary, when four secondary words are staged and either the last
+   data stripe was not secondary or video is not due.
+2. Video, when video is due: four video words are staged, and the
+   phase is at least 4.0 words (2^26) or F is at least 384.
+3. Gap, otherwise.
+
+Every cycle the phase gains P and saturates at 2^27 - 1. A video stripe
+takes 2^26 from it, or clears it when it held less. A secondary or gap
+stripe leaves it alone. Both candidate next values of the phase and of
+F are computed every cycle, and the registered decision selects one,
+so the decision reaches both within two core cycles.
+
+The secondary rule lets the auxiliary buffer drain even mid-line and
+while the rate loop chooses gaps, so a full auxiliary buffer never
+blocks the video behind it. The fill rule lets video drain when no
+timestamp has arrived.
+
+6. Lane Partition
+=================
+
+6.1 Lane FIFO
+-------------
+
+Each lane has a FIFO of ``LANE_FIFO_DEPTH`` (D) words of 72 bits in
+flip-flops, written on ``core_clk`` and read on the lane clock. Both
+pointers count modulo 2D through the indices S to S+2D-1 of the
+reflected Gray code of the smallest power-of-two length P not below
+2D, with S = (P - 2D)/2. The window is symmetric about the middle of the
+code, so the wrap from S+2D-1 to S also changes one bit. For D = 24,
+P = 64 and the indices run from 8 to 55. Each pointer crosses to the
+other side through a two-stage synchronizer.
+
+``fifo_space`` is D minus the fill seen by the write side, registered.
+It is 0 while the write side is held. A write with no free entry is
+dropped and sets the sticky ``ctl_overflow``.
+
+6.2 Holds and resets across the FIFO
+------------------------------------
+
+The write side is held while the partition's ``core_rst_n`` is low,
+while ``ctl_flush`` is high, and while the lane reset is active as seen
+through a synchronizer. The read side is held while the lane reset is
+active and while the write side's hold, seen through a synchronizer, is
+high. A held side keeps its pointer at S, keeps its copy of the other
+pointer at S and takes no transfer. A hold of the write side is kept
+until the read side has seen it, so no hold is ever too short to cross.
+Outside these holds every synchronized pointer changes by at most one
+bit per destination clock, which the RTL asserts.
+
+A hold clears the release, the block counter and the sticky
+``ctl_underrun``. A write side hold also clears ``ctl_overflow``.
+
+6.3 Release
+-----------
+
+The lane synchronizes ``ctl_start_req`` into the lane clock and drives
+``rel_start_out`` high for one lane clock when the synchronized request
+rises. The top connects ``rel_start_out`` of lane 0 to ``rel_start_in``
+of lanes 0 to 3 and that of lane 4 to lanes 4 to 7, so the strobe
+reaches the four lanes of a port on the same lane clock edge. A lane is
+released at the first edge that samples ``rel_start_in`` high while its
+read side is not held. It stays released until a hold.
+
+The first block start characters appear on ``phy_data`` exactly
+L_REL lane clocks after the edge that samples ``rel_start_in``, with
+L_REL fixed in the RTL and at most 8. The latency is the same on every
+lane, because the partition is one layout.
+
+6.4 Character blocks
+--------------------
+
+A released lane sends character blocks of 510 characters, 255 lane
+clocks, back to back. Lane clock n of a block (n = 0 to 254) carries
+two characters as listed below.
+
+============ =========================================================
+Clocks       Characters
+============ =========================================================
+0            Block start: control characters 16'h5C7E, then 16'hA381
+1 to 250     Payload: characters 0 and 1 of a FIFO word at odd n, and
+             characters 2 and 3 of the same word at the next clock
+251 to 254   Parity: eight control characters
+============ =========================================================
+
+A block carries 125 FIFO words. If the FIFO is empty when a word is
+due, the lane sends four gap characters in its place and leaves its
+read pointer. That sets the sticky ``ctl_underrun`` when
+``ctl_start_req``, as seen in the lane, is high. A port that is being
+stopped drains its FIFOs that way without flagging them.
+
+6.5 Scrambler
+-------------
+
+Payload characters are scrambled. Control characters are not. The
+scrambler is a 16-bit LFSR with the polynomial x^16 + x^5 + x^4 + x^3 + 1
+in Galois form: one step is ``l = {l[14:0], 1'b0} ^ (l[15] ? 16'h0039 :
+16'h0000)``. A payload character's body is XORed with the state, and
+the state then takes 16 steps. Character 0 of a lane clock therefore
+uses the state S and character 1 the state after 16 steps. The state is
+loaded with ``{ctl_lane_id, 13'h1D0F}`` at block start, so each block
+is scrambled from the same seed and each lane from its own.
+
+6.6 Reed-Solomon parity
+-----------------------
+
+The lane computes four interleaved RS(255,251) codewords over GF(2^8)
+with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and the generator
+x^4 + 15x^3 + 54x^2 + 120x + 64. The message of a block is its first 502
+characters (block start and scrambled payload), taken as bytes in the
+order sent: at lane clock n, byte 4n is bits [15:8] of character 0,
+then bits [7:0] of character 0, bits [15:8] and [7:0] of character 1.
+Byte k goes to codeword k mod 4, so each codeword receives 251 bytes,
+first byte as the highest power. The parity of a codeword is the
+remainder of the message times x^4 divided by the generator, with
+coefficients r3, r2, r1, r0. At lane clock 251 + i (i = 0 to 3),
+character 0 is ``{r(3-i) of codeword 0, r(3-i) of codeword 1}`` and
+character 1 is ``{r(3-i) of codeword 2, r(3-i) of codeword 3}``.
+
+6.7 Line code
+-------------
+
+The 16b/18b encoder turns each character into an 18-bit line character
+L. The body goes out unchanged in L[15:0]. Each kind bit is sent as the
+parity of one half of the character: L[17] = kind[1] ^ (^L[15:8]) and
+L[16] = kind[0] ^ (^L[7:0]). A receiver recovers the kind from the
+parity of each 9-bit half, and a single-bit error in a half is seen as
+a change of kind.
+
+6.8 Output and training
+-----------------------
+
+``phy_data[17:0]`` carries the first line character of a lane clock
+and ``phy_data[35:18]`` the second. A lane that is neither released nor
+training sends 36'h0.
+
+While ``ctl_train_en`` is high, as seen in the lane, the lane sends the
+training pattern chosen by ``ctl_train_sel`` in place of everything
+else. Its data path continues, and the characters that it reads are
+not sent. The patterns are the project's own.
+
+====== =================================================================
+Select Pattern on ``phy_data`` each lane clock
+====== =================================================================
+0      36'h00003FFFF (low-frequency square wave)
+1      36'hAAAAAAAAA (clock pattern)
+2      PRBS-15, below
+3      Lane marker: ``{~M, M}`` with M = ``{2'b11, 13'h1E35, ctl_lane_id}``
+====== =================================================================
+
+The PRBS-15 generator holds a 15-bit state s and takes 36 steps per lane
+clock. One step computes b = s[14] ^ s[13] and sets s = {s[13:0], b}.
+The bit of step i (i = 0 to 35) goes to ``phy_data[i]``. The state is
+loaded with ``{1'b1, ctl_lane_id, 11'h5A5}`` on every lane clock on which
+training is off, so a pattern starts from the seed.
+
+6.9 Lane status
+---------------
+
+``ctl_lane_ready`` is high when the clock switch has settled on the
+clock that ``ctl_rate_sel`` selects, the lane reset is released, and the
+read side is not held. It is computed from synchronized copies of these
+conditions in the core domain, so it is valid while the lane clock is
+stopped during a switch.
+
+7. Clocks
+=========
+
+7.1 Clock switch
+----------------
+
+Each lane selects its lane clock through its own glitch-free switch,
+``frltx_lane_clock_switch``, instance ``u_clock_switch``. Each leg has an
+enable register in its own clock domain, clocked on the falling edge
+behind a two-stage synchronizer, and a kit AND gate (``u_gate_a``,
+``u_gate_b``). An OR gate (``u_or``) joins the legs and its output is
+the lane clock root. A leg's enable rises only after the other leg's
+enable, seen through its synchronizer, has fallen, so no output pulse
+is shorter than the shorter half period of the two input clocks. After
+the lane reset the switch runs on its phy_a leg, so the lane logic is
+clocked during reset. While ``scan_mode`` is high the switch is forced
+to its phy_a leg.
+
+7.2 Test clock muxes
+--------------------
+
+At the top, ``scan_clk`` enters every clock root through a test mux
+selected by ``scan_mode``: one at the ``core_clk`` entry and one at each
+PHY clock pin. The muxes are the wrapper ``frltx_clock_mux``.
+
+8. Port Control
+===============
+
+Each port has a controller with the states listed below. The state is
+readable in ``PSTAT``.
+
+====== ============ ========================================================
+Code   State        Action
+====== ============ ========================================================
+0      Off          Lane FIFOs flushed, buffers and decapsulator cleared,
+                    ``tunN_ready`` low
+1      Flush        ``ctl_flush`` high. Waits until every lane reports not
+                    ready, then drives the new ``ctl_rate_sel``, waits 16
+                    cycles and releases the flush
+2      Wait ready   Waits until all four lanes report ready
+3      Fill         Packer writes gap stripes only. Waits until every
+                    lane FIFO holds at least 4 words (``fifo_space`` at
+                    most D - 4)
+4      Run          ``ctl_start_req`` high, packer writes every kind
+5      Stop         ``ctl_start_req`` low, packer stopped. Waits until
+                    every lane FIFO is empty and 64 more cycles pass, so
+                    that the last stripe has left the lanes
+====== ============ ========================================================
+
+Setting ``PCTRL.enable`` moves Off to Flush. In Run, a change of
+``PCTRL.rate`` moves to Stop and then Flush, and clearing
+``PCTRL.enable`` moves to Stop and then Off. In Flush, Wait ready and
+Fill, which hold no data stripes, a rate change restarts Flush and a
+disable moves to Off. A lane that stops reporting
+ready in Fill or Run (a lane reset) moves the port to Flush at once and
+sets the lane-lost interrupt. The stripes in the lane FIFOs are then
+lost, and the stripes that follow the restart are the packer's next
+ones, in order and the same on all four lanes. A rate change or a
+disable loses no stripe.
+
+9. Resets
+=========
+
+9.1 Core reset
+--------------
+
+``core_rst_n`` passes two synchronizer stages on ``core_clk`` for both
+edges, so ports change only at clock edges. Let K be the first edge at
+which ``core_rst_n`` is low. ``tunN_ready`` and ``reg_ack`` are low from
+edge K+2. The core logic is cleared at edge
+K+3 and at every edge while the reset lasts. A transfer can therefore
+complete at edge K+2 at the latest, and the word is lost with the rest
+of the buffered data. After ``core_rst_n`` is sampled high at edge M,
+the core logic is live from edge M+3, and a register request presented
+at that edge or later, or held high across the end of the reset, is
+served. The partition's ``fifo_space`` is 0 while its ``core_rst_n`` is
+low.
+
+A core reset alone clears both ports to Off, empties all buffers and
+sets every register to its reset value. The lanes see their write side
+held, hold their read sides, and send 36'h0. The lane resets and the
+clock switches are not affected, except that ``ctl_rate_sel`` returns to
+0 and the switches move to phy_a.
+
+9.2 Lane reset
+--------------
+
+``phy_rstN_n`` is asserted asynchronously and released through a
+synchronizer in each lane, and separately in each leg of the clock
+switch. A lane reset alone clears the lane logic and both FIFO pointers
+of the port's four lanes, and the lanes send 36'h0 from the second lane
+clock edge. The core side of each FIFO is held once it sees the reset,
+the port controller restarts the port as in section 8, and the other
+port is not affected. Register contents are kept.
+
+9.3 Minimum reset length
+------------------------
+
+The following table gives each reset's minimum length. It covers the
+synchronizer stages, the pipelines and the handshakes that the reset
+must clear.
+
+================ =========================================================
+Reset            Minimum low time
+================ =========================================================
+``core_rst_n``   16 ``core_clk`` cycles
+``phy_rstN_n``   4 cycles of the slower PHY clock (18 ns), with
+                 ``core_clk`` running
+================ =========================================================
+
+10. Registers
+=============
+
+10.1 Register port
+------------------
+
+A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr``
+and ``reg_wdata`` valid. The master holds all four until the edge at
+which it samples ``reg_ack`` high, and then keeps ``reg_req`` low for at
+least one edge before the next request. ``reg_ack`` is high for exactly
+one cycle per request, no later than the fourth edge after the first
+edge that samples the request. ``reg_rdata`` is valid while ``reg_ack``
+is high and is 0 after a write. The block ignores ``reg_req`` after an
+acknowledge until it has sampled it low.
+
+A write takes effect at the edge that raises ``reg_ack``. A read returns
+the register's value one edge before ``reg_ack`` rises. When a write of
+1 to an ``IRQ_STATUS`` bit meets an event that sets the same bit in the
+same cycle, the bit stays set. A counter read in the cycle of an
+increment returns either value.
+
+10.2 Register map
+-----------------
+
+Addresses
+are word addresses. Unlisted addresses read 0 and ignore writes. Port P
+registers lie at 0x010 + 0x010 x P.
+
+========= ============ ==== ================================================
+Address   Name         Type Fields
+========= ============ ==== ================================================
+0x000     ID           RO   32'h46524C54
+0x001     IRQ_STATUS   W1C  [0] port 0 released, [1] port 1 released,
+                            [2] port 0 header error, [3] port 1 header error,
+                            [4] port 0 lane fault, [5] port 1 lane fault,
+                            [6] port 0 lane lost, [7] port 1 lane lost
+0x002     IRQ_ENABLE   RW   [7:0], one per IRQ_STATUS bit
+0x003     SCRATCH      RW   [31:0]
++0x0      PCTRL        RW   [0] enable, [1] rate (0 12 Gb/s, 1 8 Gb/s),
+                            [2] train_en, [4:3] train_sel
++0x1      PSTAT        RO   [2:0] state, [3] rate in use, [7:4] lane ready,
+                            [11:8] lane overflow, [15:12] lane underrun
++0x2      FILL         RO   [9:0] video fill F, [22:16] auxiliary words
++0x3      RATE         RO   [23:0] last timestamp value
++0x4      WORDS        RO   [31:0] tunnel words accepted, wrapping
++0x5      HDRERR       RO   [15:0] header errors, saturating
++0x6      VSTRIPES     RO   [31:0] video stripes written, wrapping
++0x7      ASTRIPES     RO   [31:0] secondary stripes written, wrapping
+========= ============ ==== ================================================
+
+Every register resets to 0 except ID. ``reg_irq`` is the OR of
+``IRQ_STATUS & IRQ_ENABLE``, registered. A lane fault is the rise of
+any overflow or underrun flag of the port. A released event is the
+move of the port into Run.
+
+11. Throughput
+==============
+
+The drain of one port at 12 Gb/s is 4 lanes x 2 characters x 333.33 MHz
+x 500/510 = 2.61 G payload characters per second, or 0.616 video words
+per core cycle. At 8 Gb/s it is two thirds of that. The ingress accepts
+one word per core cycle until a reserve is reached. The workload run of
+the top-level testbench prints ``FIGURE ingress_words_per_kcycle N``,
+1000 times the words accepted divided by the core cycles from the first
+valid to the last acceptance, over a burst of 400 back-to-back words of
+mixed tunnel packets into an empty buffer while the port runs. The
+specification requires 1000.
