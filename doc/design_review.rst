@@ -1,0 +1,98 @@
+.. ======================================================================
+.. design_review.rst        Review findings of the plan and their cover
+.. ======================================================================
+
+==============
+Design Review
+==============
+
+The plan was reviewed against the requirements before design work
+began, and again by a second reading of the plan. Each finding below
+names the failing case, its severity, the change made, and the test or
+run that covers it. Bench runs are named by their plusargs
+(``test=NAME``). Where a cover is not yet in place, the row says so.
+
+1. Plan Review
+==============
+
+The findings of the first review are listed below.
+
+====== ========================================== ======== ================================================ ==========================================
+Item   Failing case                               Severity Fix                                              Cover
+====== ========================================== ======== ================================================ ==========================================
+DR-1   A switch or lane reset finishes later in   serious  Each lane reports on ``ctl_lane_ready`` that it  Bench ``test=rate_switch``: the four lanes
+       one lane, and a release strobe from lane            has settled its switch and left reset and hold.  of a port start their blocks on one edge.
+       0 alone leaves that lane stopped                    Port control raises the start request only when  Probe simulation with the lanes' switch and
+                                                           all four report it                               reset release skewed
+DR-2   A reset of one domain alone moves one      serious  A reset of either domain holds both pointers of  Bench ``test=lane_reset`` and
+       FIFO pointer by several Gray steps                  all four FIFOs of the port at the window start   ``test=core_reset`` (FIFO full and empty,
+                                                           until both sides are released. The write-side    no stripe lost or duplicated after the
+                                                           hold lasts until the read side has seen it       restart). RTL assertion of one-bit steps
+DR-3   Ready and acknowledge complete a transfer  serious  Ready and acknowledge fall one edge before the   Bench ``test=core_reset`` and
+       on the edge at which reset clears the               logic reset (section 9.1 of the specification),  ``test=reset_min``: no transfer completes
+       skid register                                       so no transfer completes in reset                once the domain is in reset
+DR-4   In scan shift the partition's registers    serious  scan_clk enters every clock root through a test  ``signoff run --early`` in scan_shift at
+       and its clock switch have no clock                  mux at the top. The partition's scan_shift SDC   both levels. Scan flush simulation (not
+                                                           creates scan_clk on its three clock ports        yet written)
+DR-5   The throughput figure cannot reach 1000    serious  Ready falls at a reserve of R = 8 free words     Bench ``test=workload`` prints
+       as first defined                                    (R_AUX = 8). The figure is taken over a burst    ``FIGURE ingress_words_per_kcycle`` and
+                                                           of 400 words into an empty buffer                checks for loss at the reserve
+DR-6   Sign-off's port-register window (5% of     serious  Port registers of each clock have a design       Sign-off's clocks check and the project's
+       the period) is tighter than 100 ps skew             target of 30 ps about the mean, on one balanced  clock script (after clock tree synthesis,
+                                                           branch                                           not yet run)
+DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed for about 450 ps, and skew  The project's clock insertion and skew
+       skew budget to derates                              is measured without derates                      script (not yet written)
+DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe rate-switch simulation
+       half period                                         with exact input clocks
+DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
+       banks                                               and read register in the near column             top's congestion map
+DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run --early`` at both levels and
+       clock ports                                         the top's pin budget. rel_start is split 30,     the flat timing script (not yet written)
+                                                           40 and 30 percent
+DR-11  The top's utilization was misquoted        minor    26% is stated with the cause. 56% cannot be met  The project's utilization script on the
+                                                           with legal SRAM orientations                     placed top, and the floorplan record
+DR-12  Ports without a budget in some mode are    minor    In scan_shift every port is timed at 4.0 ns.     ``signoff run --early`` in every mode at
+       unconstrained                                       Scan ports have functional-mode budgets          both levels
+====== ========================================== ======== ================================================ ==========================================
+
+2. Second Reading
+=================
+
+The cases below came from a second reading of the plan and the
+requirements.
+
+====== ========================================== ======== ================================================ ==========================================
+Item   Failing case                               Severity Fix                                              Cover
+====== ========================================== ======== ================================================ ==========================================
+SR-1   An asynchronously forced ready or          serious  The core reset is synchronized for both edges.   Bench ``test=core_reset`` and
+       acknowledge can fall inside the router's            Ready and acknowledge fall from registers one    ``test=reset_min``, which assert reset at
+       setup window while the router runs                  edge before the logic reset                      every offset within a core cycle
+SR-2   A core reset alone lets the start          serious  The start request also needs every lane FIFO to  Bench ``test=core_reset``: four lanes start
+       request rise with empty FIFOs, and one              hold at least 4 words, and every read side to    with data present and in step
+       lane starts a word behind                           report that it left both resets
+SR-3   The top's IR analysis has no current for   serious  Each partition's power from its own workload     Not yet run: the top's power and IR analysis
+       the eight partitions                                run is applied at its supply pins                come with the first full pass
+SR-4   A full auxiliary buffer blocks the video   serious  A secondary stripe goes ahead of video whenever  Bench ``test=rates`` fills the auxiliary
+       that would let the packer proceed                   the last data stripe was not secondary, and      buffer mid-line with the video buffer empty
+                                                           ahead of every gap
+====== ========================================== ======== ================================================ ==========================================
+
+3. Findings During Design
+=========================
+
+The cases below were found while the specification was written.
+
+====== ========================================== ======== ================================================ ==========================================
+Item   Failing case                               Severity Fix                                              Cover
+====== ========================================== ======== ================================================ ==========================================
+DF-1   A lane reset gates both switch legs off,   serious  The switch resets to its phy_a leg               Bench ``test=lane_reset``
+       so the lane logic gets no clock to reset
+DF-2   Lane ready computed on the lane clock      serious  Lane ready is computed in the core domain from   Bench ``test=rate_switch``
+       cannot fall while that clock is stopped             synchronized copies of its conditions
+DF-3   A flush during Fill discards data          minor    Fill writes gap stripes only                     Bench ``test=rate_switch``
+       stripes
+DF-4   A flush at a rate change discards the      minor    Stop drains the FIFOs before Flush, so a rate    Bench ``test=rate_switch``: no stripe lost
+       stripes in the lane FIFOs                           change loses nothing
+DF-5   A secondary packet whose length is not a   minor    Such a header is a header error and its words    Bench ``test=rates``
+       multiple of 4 leaves a partial stripe               are discarded
+====== ========================================== ======== ================================================ ==========================================
