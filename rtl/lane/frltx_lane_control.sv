@@ -1,0 +1,179 @@
+// ======================================================================
+// frltx_lane_control.sv    Lane release, block counter and status
+// ======================================================================
+
+module frltx_lane_control (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       lane_reset_core_n,
+  input  logic       ctl_rate_sel,
+  input  logic       ctl_flush,
+  input  logic       ctl_train_en,
+  input  logic [1:0] ctl_train_sel,
+  input  logic       ctl_start_req,
+  output logic       rate_select,
+  output logic       flush,
+  output logic       train_enable,
+  output logic [1:0] train_select,
+  input  logic       enable_a,
+  input  logic       enable_b,
+  input  logic       read_held_core,
+  input  logic       overflow_event,
+  input  logic       write_stopped,
+  output logic       ctl_lane_ready,
+  output logic       ctl_overflow,
+  output logic       ctl_underrun,
+
+  input  logic       lane_clk,
+  input  logic       lane_rst_n,
+  input  logic       read_held,
+  input  logic       read_empty,
+  input  logic       rel_start_in,
+  output logic       rel_start_out,
+  output logic       released,
+  output logic [7:0] position,
+  output logic       word_due
+);
+
+  localparam logic [7:0] POSITION_LAST  = 8'd254;
+  localparam logic [7:0] WORD_DUE_LAST  = 8'd249;
+
+  logic       rate_select_q;
+  logic       flush_q;
+  logic       train_enable_q;
+  logic [1:0] train_select_q;
+  logic       start_request_q;
+  logic       switch_a_core;
+  logic       switch_b_core;
+  logic       switch_settled;
+  logic       lane_ready_q;
+  logic       overflow_q;
+  logic       underrun_core;
+  logic       underrun_core_q;
+
+  logic       start_seen;
+  logic       start_seen_q;
+  logic       rel_start_out_q;
+  logic       released_q;
+  logic [7:0] position_q;
+  logic       underrun_q;
+
+  // ----------------------------------------------------------------------
+  // Partition input registers
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rate_select_q   <= 1'b0;
+      flush_q         <= 1'b0;
+      train_enable_q  <= 1'b0;
+      train_select_q  <= 2'd0;
+      start_request_q <= 1'b0;
+    end else begin
+      rate_select_q   <= ctl_rate_sel;
+      flush_q         <= ctl_flush;
+      train_enable_q  <= ctl_train_en;
+      train_select_q  <= ctl_train_sel;
+      start_request_q <= ctl_start_req;
+    end
+  end
+
+  assign rate_select  = rate_select_q;
+  assign flush        = flush_q;
+  assign train_enable = train_enable_q;
+  assign train_select = train_select_q;
+
+  // ----------------------------------------------------------------------
+  // Lane status
+  // ----------------------------------------------------------------------
+
+  frltx_sync_bit u_sync_switch_a (
+    .clk (core_clk),
+    .d   (enable_a),
+    .q   (switch_a_core)
+  );
+
+  frltx_sync_bit u_sync_switch_b (
+    .clk (core_clk),
+    .d   (enable_b),
+    .q   (switch_b_core)
+  );
+
+  frltx_sync_bit u_sync_underrun (
+    .clk (core_clk),
+    .d   (underrun_q),
+    .q   (underrun_core)
+  );
+
+  assign switch_settled = rate_select_q ? (switch_b_core && !switch_a_core)
+                                        : (switch_a_core && !switch_b_core);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lane_ready_q    <= 1'b0;
+      overflow_q      <= 1'b0;
+      underrun_core_q <= 1'b0;
+    end else begin
+      lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled;
+      overflow_q      <= !write_stopped && (overflow_q || overflow_event);
+      underrun_core_q <= underrun_core;
+    end
+  end
+
+  assign ctl_lane_ready = lane_ready_q;
+  assign ctl_overflow   = overflow_q;
+  assign ctl_underrun   = underrun_core_q;
+
+  // ----------------------------------------------------------------------
+  // Release strobe
+  // ----------------------------------------------------------------------
+
+  frltx_sync_bit u_sync_start_request (
+    .clk (lane_clk),
+    .d   (start_request_q),
+    .q   (start_seen)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      start_seen_q    <= 1'b0;
+      rel_start_out_q <= 1'b0;
+    end else begin
+      start_seen_q    <= start_seen;
+      rel_start_out_q <= start_seen && !start_seen_q;
+    end
+  end
+
+  assign rel_start_out = rel_start_out_q;
+
+  // ----------------------------------------------------------------------
+  // Release and block counter
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n || read_held) begin
+      released_q <= 1'b0;
+      position_q <= 8'd0;
+    end else if (released_q) begin
+      position_q <= (position_q == POSITION_LAST) ? 8'd0 : position_q + 8'd1;
+    end else if (rel_start_in) begin
+      released_q <= 1'b1;
+    end
+  end
+
+  assign released = released_q;
+  assign position = position_q;
+  assign word_due = released_q && position_q[0] && (position_q <= WORD_DUE_LAST);
+
+  // ----------------------------------------------------------------------
+  // Underrun
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n || read_held)
+      underrun_q <= 1'b0;
+    else if (word_due && read_empty && start_seen)
+      underrun_q <= 1'b1;
+  end
+
+endmodule
