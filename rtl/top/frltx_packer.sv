@@ -38,8 +38,9 @@ module frltx_packer (
   output logic             secondary_stripe
 );
 
-  // Decisions stay counted until fifo_space shows them. This covers the
-  // lane's write-to-space latency (five edges) with five edges to spare.
+  // A decision stays counted for ten edges. The copy of fifo_space here
+  // shows it after four (lane write register, the lane's input and space
+  // registers, then lane_space), so six edges are spare.
   localparam int FLIGHT_CYCLES = 10;
 
   logic [7:0][63:0] video_stage;
