@@ -61,7 +61,7 @@ module frltx_lane #(
 
   logic        released;
   logic [7:0]  position;
-  logic        word_due;
+  logic        word_fetch;
 
   logic        scrambler_restart;
   logic        scrambler_advance;
@@ -141,7 +141,7 @@ module frltx_lane #(
     .rel_start_out     (rel_start_out),
     .released          (released),
     .position          (position),
-    .word_due          (word_due)
+    .word_fetch        (word_fetch)
   );
 
   // ----------------------------------------------------------------------
@@ -164,7 +164,7 @@ module frltx_lane #(
     .read_held_core    (read_held_core),
     .lane_clk          (lane_clk),
     .lane_rst_n        (lane_rst_n),
-    .read_request      (word_due),
+    .read_request      (word_fetch),
     .read_empty        (read_empty),
     .read_data         (read_data),
     .read_held         (read_held)
@@ -179,7 +179,7 @@ module frltx_lane #(
     .lane_rst_n        (lane_rst_n),
     .released          (released),
     .position          (position),
-    .word_due          (word_due),
+    .word_fetch        (word_fetch),
     .read_empty        (read_empty),
     .read_data         (read_data),
     .scrambler_restart (scrambler_restart),

@@ -32,11 +32,11 @@ module frltx_lane_control (
   output logic       rel_start_out,
   output logic       released,
   output logic [7:0] position,
-  output logic       word_due
+  output logic       word_fetch
 );
 
   localparam logic [7:0] POSITION_LAST  = 8'd254;
-  localparam logic [7:0] WORD_DUE_LAST  = 8'd249;
+  localparam logic [7:0] FETCH_LAST     = 8'd248;
 
   logic       rate_select_q;
   logic       flush_q;
@@ -163,7 +163,8 @@ module frltx_lane_control (
 
   assign released = released_q;
   assign position = position_q;
-  assign word_due = released_q && position_q[0] && (position_q <= WORD_DUE_LAST);
+  // A word is fetched one lane clock before its first two characters go out
+  assign word_fetch = released_q && !position_q[0] && (position_q <= FETCH_LAST);
 
   // ----------------------------------------------------------------------
   // Underrun
@@ -172,7 +173,7 @@ module frltx_lane_control (
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n || read_held)
       underrun_q <= 1'b0;
-    else if (word_due && read_empty && start_seen)
+    else if (word_fetch && read_empty && start_seen)
       underrun_q <= 1'b1;
   end
 

@@ -7,7 +7,7 @@ module frltx_lane_framer (
   input  logic        lane_rst_n,
   input  logic        released,
   input  logic [7:0]  position,
-  input  logic        word_due,
+  input  logic        word_fetch,
   input  logic        read_empty,
   input  logic [71:0] read_data,
   output logic        scrambler_restart,
@@ -33,8 +33,7 @@ module frltx_lane_framer (
 
   logic        block_start;
   logic        parity_clock;
-  logic [71:0] word;
-  logic [35:0] upper_q;
+  logic [71:0] word_q;
   logic [35:0] payload_pair;
   logic [17:0] character_first;
   logic [17:0] character_second;
@@ -49,14 +48,12 @@ module frltx_lane_framer (
   // ----------------------------------------------------------------------
 
   // An empty FIFO gives a gap word, kind 0 and body 0 before scrambling
-  assign word = read_empty ? 72'd0 : read_data;
-
   always_ff @(posedge lane_clk) begin
-    if (word_due)
-      upper_q <= word[71:36];
+    if (word_fetch)
+      word_q <= read_empty ? 72'd0 : read_data;
   end
 
-  assign payload_pair = word_due ? word[35:0] : upper_q;
+  assign payload_pair = position[0] ? word_q[35:0] : word_q[71:36];
   assign body_first   = block_start ? BLOCK_START_0 : payload_pair[15:0];
   assign body_second  = block_start ? BLOCK_START_1 : payload_pair[33:18];
 
