@@ -232,8 +232,8 @@ design never reads and writes one address at the same edge.
 5.1 Stripes and characters
 --------------------------
 
-A character is 18 bits: a 2-bit kind and a 16-bit body. The kinds are
-listed below.
+A character is 18 bits, the 2-bit kind in bits [17:16] and the
+16-bit body in bits [15:0]. The kinds are listed below.
 
 ====== =========== =============================================
 Kind   Name        Body
@@ -270,11 +270,14 @@ write to a full FIFO would be dropped by the lane and flagged in
 The timestamp value is the pixel rate P as video words per core cycle
 in units of 2^-24. The rate loop keeps a phase accumulator in the same
 units, 27 bits wide, and the video fill F, the words that are written
-and not yet sent in a stripe.
+and not yet sent in a stripe, staged words included. The pixel rate
+is kept across Off and is cleared only by a core reset.
 
 Each cycle the rate loop registers one decision for the next stripe
-slot. A slot exists when the port is in Run and the packer has write
-credit. In Fill every slot is a gap stripe, and in the other states the
+slot. A slot exists when the port is in Run, the packer has write
+credit, and no decision was registered in the previous cycle, so each
+decision sees the one before it applied. That allows one stripe every
+two cycles, against the 0.16 that the drain needs. In Fill every slot is a gap stripe, and in the other states the
 packer does not write. The decision is made in this order:
 
 1. Secondary, when four secondary words are staged and either the last
@@ -284,7 +287,8 @@ packer does not write. The decision is made in this order:
 3. Gap, otherwise.
 
 Every cycle the phase gains P and saturates at 2^27 - 1. A video stripe
-takes 2^26 from it, or clears it when it held less. A secondary or gap
+takes 2^26 from the gained value, or clears it when that value is below
+2^26. A secondary or gap
 stripe leaves it alone. Both candidate next values of the phase and of
 F are computed every cycle, and the registered decision selects one,
 so the decision reaches both within two core cycles.
@@ -320,11 +324,18 @@ The write side is held while the partition's ``core_rst_n`` is low,
 while ``ctl_flush`` is high, and while the lane reset is active as seen
 through a synchronizer. The read side is held while the lane reset is
 active and while the write side's hold, seen through a synchronizer, is
-high. A held side keeps its pointer at S, keeps its copy of the other
-pointer at S and takes no transfer. A hold of the write side is kept
-until the read side has seen it, so no hold is ever too short to cross.
-Outside these holds every synchronized pointer changes by at most one
-bit per destination clock, which the RTL asserts.
+high. A held side takes no transfer and treats its copy of the other pointer
+as S. The write side's hold is a four-phase handshake with the read
+side: the write pointer returns to S only once the read side is held,
+and the write side stays stopped, with ``fifo_space`` at 0, until the
+read side has left its hold. After a lane reset alone, the read side
+stays held until it sees the write pointer back at S. No hold is ever
+too short to cross.
+Outside these holds each pointer changes by at most one bit per clock
+of its own side, the read pointer as seen on the core side changes by
+at most one bit per core clock, and the write pointer as seen on the
+lane side moves forward by at most D and stays in the window. The RTL
+asserts all three.
 
 A hold clears the release, the block counter and the sticky
 ``ctl_underrun``. A write side hold also clears ``ctl_overflow``.
@@ -341,8 +352,8 @@ released at the first edge that samples ``rel_start_in`` high while its
 read side is not held. It stays released until a hold.
 
 The first block start characters appear on ``phy_data`` exactly
-L_REL lane clocks after the edge that samples ``rel_start_in``, with
-L_REL fixed in the RTL and at most 8. The latency is the same on every
+L_REL = 2 lane clocks after the edge that samples ``rel_start_in``
+(the limit is 8). The latency is the same on every
 lane, because the partition is one layout.
 
 6.4 Character blocks
@@ -430,7 +441,9 @@ The PRBS-15 generator holds a 15-bit state s and takes 36 steps per lane
 clock. One step computes b = s[14] ^ s[13] and sets s = {s[13:0], b}.
 The bit of step i (i = 0 to 35) goes to ``phy_data[i]``. The state is
 loaded with ``{1'b1, ctl_lane_id, 11'h5A5}`` on every lane clock on which
-training is off, so a pattern starts from the seed.
+training is off, so a pattern starts from the seed. Each lane
+synchronizes ``ctl_train_en`` by itself, so the four lanes of a port
+can start or end a pattern up to one lane clock apart.
 
 6.9 Lane status
 ---------------
@@ -495,11 +508,16 @@ Setting ``PCTRL.enable`` moves Off to Flush. In Run, a change of
 ``PCTRL.enable`` moves to Stop and then Off. In Flush, Wait ready and
 Fill, which hold no data stripes, a rate change restarts Flush and a
 disable moves to Off. A lane that stops reporting
-ready in Fill or Run (a lane reset) moves the port to Flush at once and
-sets the lane-lost interrupt. The stripes in the lane FIFOs are then
+ready in Fill, Run or Stop (a lane reset) moves the port to Flush at
+once, or to Off when the port is being disabled, and sets the
+lane-lost interrupt. The stripes in the lane FIFOs are then
 lost, and the stripes that follow the restart are the packer's next
 ones, in order and the same on all four lanes. A rate change or a
 disable loses no stripe.
+
+The top does not see D. Port control takes D as the largest
+``fifo_space`` that a lane has reported since the core reset, which is
+the value that an idle FIFO shows once its holds are released.
 
 9. Resets
 =========
@@ -531,8 +549,8 @@ clock switches are not affected, except that ``ctl_rate_sel`` returns to
 ``phy_rstN_n`` is asserted asynchronously and released through a
 synchronizer in each lane, and separately in each leg of the clock
 switch. A lane reset alone clears the lane logic and both FIFO pointers
-of the port's four lanes, and the lanes send 36'h0 from the second lane
-clock edge. The core side of each FIFO is held once it sees the reset,
+of the port's four lanes, and the lanes send 36'h0 from the first lane
+clock edge after ``phy_rstN_n`` falls. The core side of each FIFO is held once it sees the reset,
 the port controller restarts the port as in section 8, and the other
 port is not affected. Register contents are kept.
 
@@ -593,7 +611,8 @@ Address   Name         Type Fields
                             [2] train_en, [4:3] train_sel
 +0x1      PSTAT        RO   [2:0] state, [3] rate in use, [7:4] lane ready,
                             [11:8] lane overflow, [15:12] lane underrun
-+0x2      FILL         RO   [9:0] video fill F, [22:16] auxiliary words
++0x2      FILL         RO   [9:0] video fill F, [22:16] secondary words
+                            written and not yet sent
 +0x3      RATE         RO   [23:0] last timestamp value
 +0x4      WORDS        RO   [31:0] tunnel words accepted, wrapping
 +0x5      HDRERR       RO   [15:0] header errors, saturating
