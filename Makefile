@@ -1,0 +1,252 @@
+# ======================================================================
+# Makefile                 Build targets of the FRL transmit adapter
+# ======================================================================
+#
+#   make synth-lane    lane partition netlist         build/frltx_lane/1_synth.v
+#   make place-lane    lane floorplan to placement    build/frltx_lane/4_2_detail.odb
+#   make timing-lane   placed lane timing per mode    build/frltx_lane/reports/timing_*.txt
+#   make check-lane    floorplan and scan targets of the placed lane
+#   make abstract-lane lane LEF and Liberty for the top
+#   make synth-top     top netlist, lane as a black box
+#   make place-top     top floorplan to placement     build/frltx/4_2_detail.odb
+#   make timing-top    placed top timing per mode     build/frltx/reports/timing_*.txt
+#   make check-top     floorplan and scan targets of the placed top
+#   make ci-flow       lane synthesis to global placement, with its checks
+#
+# Each stage runs again only when the content of one of its inputs has
+# changed: a stamp holds their checksums and is rewritten only then.
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
+THREADS       ?= 8
+STAGE_TIMEOUT ?= 3600
+DESIGN_DIR    ?= designs
+
+MODES         := func_12g func_8g scan_shift
+
+LANE          ?= build/frltx_lane
+TOP           ?= build/frltx
+LANE_VIEWS     = $(LANE)/abstract/frltx_lane_slow.lib $(LANE)/abstract/frltx_lane_fast.lib $(LANE)/abstract/frltx_lane.lef
+
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------
+
+# ASAP7's platform sets its own list, so DFFHQx4 joins it here: it has
+# no scan twin, and the flow swaps the flops for scan flops later.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)"
+
+stamp = scripts/content_stamp.sh
+
+# $(call openroad_stage,LEVEL,SCRIPT,IN,OUT[,ENV]): runs one flow stage and
+# fails on a Tcl error, a time-out, or a constraint that matches nothing.
+level_dir = $(if $(filter frltx_lane,$(1)),$(LANE),$(TOP))
+stage_log = $(call level_dir,$(1))/logs/$(basename $(notdir $(2))).log
+
+define openroad_stage
+	@mkdir -p $(call level_dir,$(1))/logs $(call level_dir,$(1))/reports
+	@echo "[$(1)] $(notdir $(2)) -> $(4)"
+	@$(5) LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$(4) REPORT_DIR=$(call level_dir,$(1))/reports THREADS=$(THREADS) \
+	  timeout $(STAGE_TIMEOUT) openroad -no_init -exit $(2) > $(call stage_log,$(1),$(4)) 2>&1 \
+	  || { tail -20 $(call stage_log,$(1),$(4)); exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(call stage_log,$(1),$(4))
+endef
+
+# ----------------------------------------------------------------------
+# Shared flow scripts and constraints
+# ----------------------------------------------------------------------
+
+FLOW_COMMON = flow/common.tcl flow/die.tcl flow/pins.tcl flow/scan.tcl
+LANE_SDC    = $(wildcard constraints/frltx_lane/*.sdc) constraints/derates.sdc
+TOP_SDC     = $(wildcard constraints/frltx/*.sdc) constraints/derates.sdc
+
+# ======================================================================
+# Lane partition
+# ======================================================================
+
+.PHONY: synth-lane place-lane timing-lane check-lane abstract-lane
+
+synth-lane:    $(LANE)/1_synth.v
+place-lane:    $(LANE)/4_2_detail.odb
+timing-lane:   $(foreach mode,$(MODES),$(LANE)/reports/timing_$(mode).txt)
+check-lane:    $(LANE)/reports/targets.txt
+abstract-lane: $(LANE_VIEWS)
+
+# ----------------------------------------------------------------------
+# Lane synthesis
+# ----------------------------------------------------------------------
+
+# LANE_FIFO_DEPTH overrides the RTL default, to size the partition.
+LANE_PARAMETERS = $(if $(LANE_FIFO_DEPTH),VERILOG_TOP_PARAMS="LANE_FIFO_DEPTH $(LANE_FIFO_DEPTH)")
+LANE_ORFS       = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frltx_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE)/orfs $(LANE_PARAMETERS)
+LANE_ORFS_OUT   = $(LANE)/orfs/results/asap7/frltx_lane/base
+
+$(LANE)/stamps/synth: FORCE
+	@files=$$($(PYTHON) scripts/design_files.py $(DESIGN_DIR)/frltx_lane.json) && \
+	  $(stamp) $@ "$(DONT_USE) $(LANE_FIFO_DEPTH)" $$files flow/frltx_lane/config.mk $(LANE_SDC)
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	@mkdir -p $(LANE)/logs
+	@echo "[frltx_lane] synthesis -> $@"
+	@$(LANE_ORFS) VERILOG_FILES="$$($(PYTHON) scripts/design_files.py $(DESIGN_DIR)/frltx_lane.json | sed 's|[^ ]*|$(CURDIR)/&|g')" \
+	  do-yosys-canonicalize do-yosys > $(LANE)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
+	@cp $(LANE_ORFS_OUT)/1_2_yosys.v $@
+	@cp $(LANE)/orfs/reports/asap7/frltx_lane/base/synth_stat.txt $(LANE)/logs/1_synth_stat.txt
+
+# ----------------------------------------------------------------------
+# Lane floorplan, grid and placement
+# ----------------------------------------------------------------------
+
+$(LANE)/stamps/floorplan: $(LANE)/1_synth.v FORCE
+	@$(stamp) $@ "" $(LANE)/1_synth.v $(FLOW_COMMON) $(LANE_SDC) \
+	  flow/frltx_lane/settings.tcl flow/frltx_lane/floorplan.tcl
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call openroad_stage,frltx_lane,flow/frltx_lane/floorplan.tcl,$(LANE)/1_synth.v,$@)
+
+$(LANE)/stamps/pdn: $(LANE)/2_floorplan.odb FORCE
+	@$(stamp) $@ "" $(LANE)/2_floorplan.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/frltx_lane/pdn.tcl
+
+$(LANE)/3_pdn.odb: $(LANE)/stamps/pdn
+	$(call openroad_stage,frltx_lane,flow/frltx_lane/pdn.tcl,$(LANE)/2_floorplan.odb,$@)
+
+$(LANE)/stamps/global: $(LANE)/3_pdn.odb FORCE
+	@$(stamp) $@ "" $(LANE)/3_pdn.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/place_global.tcl
+
+$(LANE)/4_1_global.odb: $(LANE)/stamps/global
+	$(call openroad_stage,frltx_lane,flow/place_global.tcl,$(LANE)/3_pdn.odb,$@)
+
+$(LANE)/stamps/detail: $(LANE)/4_1_global.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_1_global.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/place_detail.tcl
+
+$(LANE)/4_2_detail.odb: $(LANE)/stamps/detail
+	$(call openroad_stage,frltx_lane,flow/place_detail.tcl,$(LANE)/4_1_global.odb,$@)
+
+# ----------------------------------------------------------------------
+# Lane reports and views
+# ----------------------------------------------------------------------
+
+$(LANE)/stamps/timing: $(LANE)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_2_detail.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/report_timing.tcl
+
+$(LANE)/reports/timing_%.txt: $(LANE)/stamps/timing
+	$(call openroad_stage,frltx_lane,flow/report_timing.tcl,$(LANE)/4_2_detail.odb,$@,MODE=$*)
+
+$(LANE)/stamps/targets: $(LANE)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_2_detail.odb flow/frltx_lane/settings.tcl flow/die.tcl scripts/check_targets.tcl
+
+$(LANE)/reports/targets.txt: $(LANE)/stamps/targets
+	$(call openroad_stage,frltx_lane,scripts/check_targets.tcl,$(LANE)/4_2_detail.odb,$@)
+
+$(LANE)/stamps/abstract: $(LANE)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_2_detail.odb $(FLOW_COMMON) constraints/frltx_lane/clocks.sdc constraints/frltx_lane/views.sdc \
+	  flow/frltx_lane/settings.tcl flow/frltx_lane/abstract.tcl
+
+# Each timing view is written in a session with its corner alone; both
+# runs write the same LEF beside it.
+$(LANE)/abstract/frltx_lane_%.lib: $(LANE)/stamps/abstract
+	$(call openroad_stage,frltx_lane,flow/frltx_lane/abstract.tcl,$(LANE)/4_2_detail.odb,$@,FLOW_CORNERS=$*)
+
+$(LANE)/abstract/frltx_lane.lef: $(LANE)/abstract/frltx_lane_slow.lib
+
+# ======================================================================
+# Top level
+# ======================================================================
+
+.PHONY: synth-top place-top timing-top check-top
+
+synth-top:  $(TOP)/1_synth.v
+place-top:  $(TOP)/4_2_detail.odb
+timing-top: $(foreach mode,$(MODES),$(TOP)/reports/timing_$(mode).txt)
+check-top:  $(TOP)/reports/targets.txt
+
+# ----------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------
+
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frltx/config.mk WORK_HOME=$(CURDIR)/$(TOP)/orfs
+TOP_ORFS_OUT = $(TOP)/orfs/results/asap7/frltx/base
+
+$(TOP)/stamps/synth: FORCE
+	@files=$$($(PYTHON) scripts/design_files.py $(DESIGN_DIR)/frltx.json) && \
+	  $(stamp) $@ "$(DONT_USE)" $$files flow/frltx/config.mk $(TOP_SDC)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/logs
+	@echo "[frltx] synthesis -> $@"
+	@$(TOP_ORFS) VERILOG_FILES="$$($(PYTHON) scripts/design_files.py $(DESIGN_DIR)/frltx.json | sed 's|[^ ]*|$(CURDIR)/&|g')" \
+	  do-yosys-canonicalize do-yosys > $(TOP)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+	@cp $(TOP_ORFS_OUT)/1_2_yosys.v $@
+	@cp $(TOP)/orfs/reports/asap7/frltx/base/synth_stat.txt $(TOP)/logs/1_synth_stat.txt
+
+# ----------------------------------------------------------------------
+# Top floorplan, grid and placement
+# ----------------------------------------------------------------------
+
+TOP_VIEWS = $(LANE_VIEWS)
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
+	@$(stamp) $@ "" $(TOP)/1_synth.v $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_SDC) \
+	  flow/frltx/settings.tcl flow/frltx/floorplan.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call openroad_stage,frltx,flow/frltx/floorplan.tcl,$(TOP)/1_synth.v,$@)
+
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb FORCE
+	@$(stamp) $@ "" $(TOP)/2_floorplan.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/frltx/pdn.tcl
+
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
+	$(call openroad_stage,frltx,flow/frltx/pdn.tcl,$(TOP)/2_floorplan.odb,$@)
+
+$(TOP)/stamps/global: $(TOP)/3_pdn.odb FORCE
+	@$(stamp) $@ "" $(TOP)/3_pdn.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/place_global.tcl
+
+$(TOP)/4_1_global.odb: $(TOP)/stamps/global
+	$(call openroad_stage,frltx,flow/place_global.tcl,$(TOP)/3_pdn.odb,$@)
+
+$(TOP)/stamps/detail: $(TOP)/4_1_global.odb FORCE
+	@$(stamp) $@ "" $(TOP)/4_1_global.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/place_detail.tcl
+
+$(TOP)/4_2_detail.odb: $(TOP)/stamps/detail
+	$(call openroad_stage,frltx,flow/place_detail.tcl,$(TOP)/4_1_global.odb,$@)
+
+# ----------------------------------------------------------------------
+# Top reports
+# ----------------------------------------------------------------------
+
+$(TOP)/stamps/timing: $(TOP)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/4_2_detail.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/report_timing.tcl
+
+$(TOP)/reports/timing_%.txt: $(TOP)/stamps/timing
+	$(call openroad_stage,frltx,flow/report_timing.tcl,$(TOP)/4_2_detail.odb,$@,MODE=$*)
+
+$(TOP)/stamps/targets: $(TOP)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/4_2_detail.odb flow/frltx/settings.tcl flow/die.tcl scripts/check_targets.tcl
+
+$(TOP)/reports/targets.txt: $(TOP)/stamps/targets
+	$(call openroad_stage,frltx,scripts/check_targets.tcl,$(TOP)/4_2_detail.odb,$@)
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The lane is the main partition: synthesis, floorplan, grid and global
+# placement, then the flow checks on the globally placed database.
+.PHONY: ci-flow
+
+ci-flow: $(foreach mode,$(MODES),$(LANE)/reports/global_checks_$(mode).txt)
+
+$(LANE)/stamps/global_checks: $(LANE)/4_1_global.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_1_global.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/check_global.tcl
+
+$(LANE)/reports/global_checks_%.txt: $(LANE)/stamps/global_checks
+	$(call openroad_stage,frltx_lane,flow/check_global.tcl,$(LANE)/4_1_global.odb,$@,MODE=$*)

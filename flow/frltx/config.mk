@@ -1,0 +1,34 @@
+# ======================================================================
+# config.mk                Top-level synthesis settings for ORFS
+# ======================================================================
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = frltx
+export DESIGN_NICKNAME  = frltx
+
+# VERILOG_FILES comes from designs/frltx.json through the project Makefile.
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/frltx/func_12g.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The lane partition is hardened on its own and stays a black box here.
+export SYNTH_BLACKBOXES = frltx_lane
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -1,0 +1,232 @@
+# ======================================================================
+# floorplan.tcl            Top die, partitions, SRAMs, scan flops and pins
+# ======================================================================
+
+source flow/common.tcl
+source flow/die.tcl
+source flow/scan.tcl
+source flow/pins.tcl
+source flow/reports.tcl
+
+read_sdc $flow_sdc
+
+# The flow times shift paths as well, so that they get hold repair.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# ----------------------------------------------------------------------
+# Cells by unit, then scan flops
+# ----------------------------------------------------------------------
+
+report_cells_by_unit $report_dir/cells_synthesis.txt
+swap_scan_flops $scan_enable_port $scan_keep_out
+report_cells_by_unit $report_dir/cells_scan.txt
+
+# ----------------------------------------------------------------------
+# Die from the partitions and the strip
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach item [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+set lanes [instances_of frltx_lane]
+if {[llength $lanes] != $partition_count} {
+  error "found [llength $lanes] lane partitions, not $partition_count"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+
+set die_width  [expr {$partition_count * $lane_width + ($partition_count - 1) * $channel_width + 2 * $edge_margin_x}]
+set die_height [expr {$edge_margin_south + $lane_height + $strip_height}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "Die: %.3f x %.3f um (%.2f : 1), lanes %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
+
+# ----------------------------------------------------------------------
+# Partitions in one row along the south edge, in lane order
+# ----------------------------------------------------------------------
+
+set lane_x {}
+set index 0
+foreach lane $lanes {
+  set x [expr {$edge_margin_x + $index * ($lane_width + $channel_width)}]
+  place_macro -macro_name [$lane getName] -location [list $x $edge_margin_south] -orientation R0 -exact
+  $lane setPlacementStatus FIRM
+  lappend lane_x [expr {double([[$lane getBBox] xMin]) / $dbu}]
+  incr index
+}
+
+# ----------------------------------------------------------------------
+# SRAMs in the north strip, above their port's four partitions
+# ----------------------------------------------------------------------
+
+# Each pair of banks faces a shared logic column with its pin edges: the
+# west macro is mirrored (MY), the east one is not (R0). Banks 2 and 3
+# are the near pair, whose column takes the final 2:1 and the read
+# register, so that pair sits at the middle of its port. Port 1 is the
+# mirror image of port 0 about the die's middle.
+proc port_of {inst} {
+  if {![regexp {g_port[^0-9]*([0-9]+)} [$inst getName] -> port]} {
+    error "[$inst getName] names no port"
+  }
+  return $port
+}
+
+proc bank_of {inst} {
+  if {![regexp {g_bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} {
+    error "[$inst getName] names no bank"
+  }
+  return $bank
+}
+
+proc place_sram {inst west_x orientation} {
+  global dbu core_margin die_height
+  set master [$inst getMaster]
+  set y [expr {$die_height - $core_margin - double([$master getHeight]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set banks [instances_of fakeregfile_128x64]
+set auxes [instances_of fakeregfile_64x64]
+if {[llength $banks] != 8 || [llength $auxes] != 2} {
+  error "found [llength $banks] bank and [llength $auxes] auxiliary register files, not 8 and 2"
+}
+set sram_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+set pair_width [expr {2 * $sram_width + $sram_column_width}]
+
+foreach port {0 1} {
+  set first [expr {4 * $port}]
+  set port_west [lindex $lane_x $first]
+  set port_east [expr {[lindex $lane_x [expr {$first + 3}]] + $lane_width}]
+  set middle [expr {($port_west + $port_east) / 2}]
+  set outward [expr {$port == 0 ? -1 : 1}]
+
+  # Macro west edges: near pair at the middle, far pair and the
+  # auxiliary buffer further out.
+  set near_west [expr {$middle - $pair_width / 2}]
+  set far_west  [expr {$near_west + $outward * ($pair_width + $sram_pair_gap)}]
+  if {$port == 0} {
+    set aux_west [expr {$far_west - $sram_pair_gap - $sram_width}]
+  } else {
+    set aux_west [expr {$far_west + $pair_width + $sram_pair_gap}]
+  }
+
+  foreach inst $banks {
+    if {[port_of $inst] != $port} continue
+    set bank [bank_of $inst]
+    set pair_west [expr {$bank < 2 ? $far_west : $near_west}]
+    if {$bank % 2 == 0} {
+      place_sram $inst $pair_west MY
+    } else {
+      place_sram $inst [expr {$pair_west + $sram_width + $sram_column_width}] R0
+    }
+  }
+  foreach inst $auxes {
+    if {[port_of $inst] != $port} continue
+    place_sram $inst $aux_west [expr {$port == 0 ? "MY" : "R0"}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------
+
+# A thin halo keeps cells off the SRAM and partition edges, where their
+# pins are reached.
+foreach inst [concat $lanes $banks $auxes] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# North edge: tunnel 0 in the west, tunnel 1 in the east, the register
+# port with core_clk and core_rst_n at the middle and test beside it.
+set middle [expr {$die_width / 2}]
+
+place_pin_row north [list tun0_valid {*}[bus_bits tun0_data 0 63] tun0_ready] \
+  $edge_margin_x [expr {$middle - 60.0}]
+place_pin_row north [list scan_clk scan_mode scan_en {*}[bus_bits scan_in 0 19] {*}[bus_bits scan_out 0 19]] \
+  [expr {$middle - 56.0}] [expr {$middle - 20.0}]
+place_pin_row north [list reg_req reg_we {*}[bus_bits reg_addr 0 9] {*}[bus_bits reg_wdata 0 31]] \
+  [expr {$middle - 18.0}] [expr {$middle - 1.0}]
+place_pin_row north {core_clk core_rst_n} [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+place_pin_row north [list reg_ack reg_irq {*}[bus_bits reg_rdata 0 31]] \
+  [expr {$middle + 1.0}] [expr {$middle + 18.0}]
+place_pin_row north [list tun1_valid {*}[bus_bits tun1_data 0 63] tun1_ready] \
+  [expr {$middle + 60.0}] [expr {$die_width - $edge_margin_x}]
+
+# South edge: each lane's data straight below the partition's own pins,
+# and each port's PHY clocks and reset in the channel at the middle of
+# its four partitions.
+set pin_width [expr {double([[[[ord::get_db] getTech] findLayer $pin_layer] getWidth]) / $dbu}]
+set index 0
+foreach lane $lanes {
+  for {set bit 0} {$bit < 36} {incr bit} {
+    set box [[$lane findITerm "phy_data\[$bit\]"] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name "phy_data$index\[$bit\]" -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
+      -pin_size [list $pin_width $pin_length] -placed_status
+  }
+  incr index
+}
+
+foreach port {0 1} {
+  set channel_middle [expr {[lindex $lane_x [expr {4 * $port + 2}]] - $channel_width / 2}]
+  place_pin_row south [list phy_a_clk$port phy_rst${port}_n phy_b_clk$port] \
+    [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]
+}
+
+check_pins_placed
+
+# ----------------------------------------------------------------------
+# Utilization outside the partitions
+# ----------------------------------------------------------------------
+
+set outside [expr {double([[$block getDieArea] dx]) * [[$block getDieArea] dy]}]
+set filled 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq "frltx_lane"} {
+    set outside [expr {$outside - $area}]
+  } else {
+    set filled [expr {$filled + $area}]
+  }
+}
+puts [format "Floorplan: %.1f um2 outside the partitions, %.1f%% filled by cells, taps and SRAMs" \
+  [expr {$outside / $dbu / $dbu}] [expr {100 * $filled / $outside}]]
+
+write_db $stage_out

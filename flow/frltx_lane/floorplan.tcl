@@ -1,0 +1,134 @@
+# ======================================================================
+# floorplan.tcl            Lane partition outline, scan flops, taps and pins
+# ======================================================================
+
+source flow/common.tcl
+source flow/die.tcl
+source flow/scan.tcl
+source flow/pins.tcl
+source flow/reports.tcl
+
+read_sdc $flow_sdc
+
+# The flow times shift paths as well, so that they get hold repair.
+unset_case_analysis [get_ports $scan_enable_port]
+
+# ----------------------------------------------------------------------
+# Cells by unit, then scan flops
+# ----------------------------------------------------------------------
+
+report_cells_by_unit $report_dir/cells_synthesis.txt
+swap_scan_flops $scan_enable_port $scan_keep_out
+report_cells_by_unit $report_dir/cells_scan.txt
+
+# ----------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc logic_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# The die is die_aspect wide per unit of height, with all partitions in
+# one row under the strip. The partition height that comes nearest to it
+# is taken, each candidate sized for the utilization.
+proc partition_outline {core_area} {
+  global core_margin_x core_margin_y outline_step_x outline_step_y
+  global partition_count channel_width edge_margin_x edge_margin_south strip_height die_aspect
+  set best {}
+  for {set height 40.0} {$height < 200.0} {set height [expr {$height + $outline_step_y}]} {
+    set core_height [expr {$height - 2 * $core_margin_y}]
+    set width [snap [expr {$core_area / $core_height + 2 * $core_margin_x}] $outline_step_x]
+    set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $edge_margin_x}]
+    set die_height [expr {$edge_margin_south + $height + $strip_height}]
+    set miss [expr {abs($die_width / $die_height - $die_aspect)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $width $height]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc build_floorplan {width height} {
+  global core_margin_x core_margin_y platform
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $width $height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+  source $platform/openRoad/make_tracks.tcl
+  tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L
+}
+
+proc tap_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+# Taps depend on the outline, so the first pass only measures them.
+set cell_area [logic_area $block]
+lassign [partition_outline [expr {$cell_area / $core_utilization}]] width height
+build_floorplan $width $height
+set taps [tap_area $block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
+}
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+
+lassign [partition_outline [expr {($cell_area + $taps) / $core_utilization}]] width height
+build_floorplan $width $height
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {([logic_area $block]) / $core_area}]
+puts [format "Floorplan: outline %.3f x %.3f um, core %.1f um2, cells %.1f um2, taps %.1f um2, utilization %.1f%%" \
+  $width $height $core_area $cell_area [tap_area $block] [expr {100 * $utilization}]]
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# North edge faces the strip: core_clk in the middle, the FIFO word on
+# both sides of it, control and scan to the west, release to the east.
+set middle [expr {$width / 2}]
+set gap    2.0
+
+place_pin_row north [list \
+  {scan_in[0]} {scan_in[1]} {scan_out[0]} {scan_out[1]} scan_mode scan_en \
+  {ctl_lane_id[0]} {ctl_lane_id[1]} {ctl_lane_id[2]} ctl_rate_sel ctl_flush ctl_train_en \
+  {ctl_train_sel[0]} {ctl_train_sel[1]} ctl_start_req ctl_lane_ready ctl_overflow ctl_underrun \
+  {*}[bus_bits fifo_space 0 4] fifo_wr_en {*}[bus_bits fifo_wr_data 0 35]] \
+  1.0 [expr {$middle - $gap}]
+place_pin_row north {core_clk core_rst_n} [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+place_pin_row north [list {*}[bus_bits fifo_wr_data 36 71] rel_start_out rel_start_in] \
+  [expr {$middle + $gap}] [expr {$width - 1.0}]
+
+# South edge faces the PHY: data in bit order, the PHY clocks and reset
+# in the middle.
+place_pin_row south [bus_bits phy_data 0 17] 1.0 [expr {$middle - $gap}]
+place_pin_row south {phy_a_clk phy_rst_n phy_b_clk} [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+place_pin_row south [bus_bits phy_data 18 35] [expr {$middle + $gap}] [expr {$width - 1.0}]
+
+check_pins_placed
+
+write_db $stage_out

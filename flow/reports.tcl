@@ -1,0 +1,36 @@
+# ======================================================================
+# reports.tcl              Cell counts by unit and timing by clock
+# ======================================================================
+
+# Cells of each first-level instance; the level's own cells go under its
+# name. Taps and fill are not counted.
+proc report_cells_by_unit {file_name} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  set areas  [dict create]
+  set dbu    [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set path [split [$inst getName] /]
+    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "([$block getName] own)"}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict incr counts $unit
+    if {[dict exists $areas $unit]} {
+      set area [expr {$area + [dict get $areas $unit]}]
+    }
+    dict set areas $unit $area
+  }
+  set report [open $file_name w]
+  puts $report [format "%-40s %8s %10s" unit cells area_um2]
+  set total 0
+  set total_area 0.0
+  foreach unit [lsort [dict keys $counts]] {
+    puts $report [format "%-40s %8d %10.1f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+    incr total [dict get $counts $unit]
+    set total_area [expr {$total_area + [dict get $areas $unit]}]
+  }
+  puts $report [format "%-40s %8d %10.1f" total $total $total_area]
+  close $report
+  puts "Cells: $total in [dict size $counts] units, [format %.1f $total_area] um2"
+}
