@@ -1,0 +1,133 @@
+{
+  "top": "frltx",
+  "files": [
+    "rtl/common/frltx_clock_gate.sv",
+    "rtl/common/frltx_reset_sync.sv",
+    "rtl/common/frltx_sync_bit.sv",
+    "rtl/lane/frltx_lane.sv",
+    "rtl/lane/frltx_lane_clock_switch.sv",
+    "rtl/lane/frltx_lane_control.sv",
+    "rtl/lane/frltx_lane_encoder.sv",
+    "rtl/lane/frltx_lane_fifo.sv",
+    "rtl/lane/frltx_lane_framer.sv",
+    "rtl/lane/frltx_lane_output.sv",
+    "rtl/lane/frltx_lane_rs.sv",
+    "rtl/lane/frltx_lane_scrambler.sv",
+    "rtl/lane/frltx_lane_training.sv",
+    "rtl/top/frltx.sv",
+    "rtl/top/frltx_aux_buffer.sv",
+    "rtl/top/frltx_clock_mux.sv",
+    "rtl/top/frltx_core_reset.sv",
+    "rtl/top/frltx_decap.sv",
+    "rtl/top/frltx_ingress.sv",
+    "rtl/top/frltx_packer.sv",
+    "rtl/top/frltx_port_ctrl.sv",
+    "rtl/top/frltx_rate_loop.sv",
+    "rtl/top/frltx_regs.sv",
+    "rtl/top/frltx_sram_128x64.sv",
+    "rtl/top/frltx_sram_64x64.sv",
+    "rtl/top/frltx_video_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "phy_a_clk0",
+      "period_ns": 3.0,
+      "target_ns": 3.0
+    },
+    {
+      "port": "phy_a_clk1",
+      "period_ns": 3.0,
+      "target_ns": 3.0
+    },
+    {
+      "port": "phy_b_clk0",
+      "period_ns": 4.5,
+      "target_ns": 4.5
+    },
+    {
+      "port": "phy_b_clk1",
+      "period_ns": 4.5,
+      "target_ns": 4.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": null
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "phy_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy_rst1_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "frltx_tb",
+    "files": [
+      "tb/frltx_tb_bus.sv",
+      "tb/frltx_tb_pkg.sv",
+      "tb/frltx_tb_register_master.sv",
+      "tb/frltx_tb_tunnel_source.sv",
+      "tb/frltx_tb_port_monitor.sv",
+      "tb/frltx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=rate_switch",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=training",
+      "+test=rates"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/frltx_port.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "frltx_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/frltx/config.mk",
+    "sdc": [
+      "constraints/frltx/func_12g.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_words_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
