@@ -1,0 +1,84 @@
+// ======================================================================
+// frltx_tb_lane_status.svh  Lane observations and checks set by the tests
+// ======================================================================
+
+class frltx_tb_lane_status;
+
+  int          port;
+
+  // Observations
+  bit          idle = 1;
+  int          samples;
+  int          releases;
+  int          block_starts;
+  int          gap_words;
+  int          data_words;
+
+  // Checks that the tests switch
+  bit          expect_b;
+  bit          forbid_gap;
+  bit          forbid_double_secondary;
+  int          window_delay;
+  int          zero_countdown = -1;
+
+  // Training
+  localparam int TRAINING_OFF     = 0;
+  localparam int TRAINING_WAIT    = 1;
+  localparam int TRAINING_ON      = 2;
+  localparam int TRAINING_LEAVING = 3;
+
+  int          training_mode;
+  logic [1:0]  training_select;
+  logic [14:0] prbs_state [4];
+  logic [35:0] training_next [4];
+  int          training_words;
+
+  function new(int port);
+    this.port = port;
+  endfunction
+
+  function void start_training(logic [1:0] select);
+    training_select = select;
+    training_mode   = TRAINING_WAIT;
+    training_words  = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      prbs_state[lane] = prbs_seed(3'(4 * port + lane));
+      case (select)
+        2'd0:    training_next[lane] = TRAINING_LOW;
+        2'd1:    training_next[lane] = TRAINING_CLOCK;
+        2'd2:    training_next[lane] = prbs_word(prbs_state[lane]);
+        default: training_next[lane] = lane_marker(3'(4 * port + lane));
+      endcase
+    end
+  endfunction
+
+  function void advance_training();
+    if (training_select == 2'd2)
+      for (int lane = 0; lane < 4; lane++)
+        training_next[lane] = prbs_word(prbs_state[lane]);
+    training_words++;
+  endfunction
+
+  function void stop_training();
+    training_mode = TRAINING_LEAVING;
+  endfunction
+
+  // The specification leaves open what a lane sends between a core reset
+  // and its stop, and the lane clock may move to phy_a meanwhile, so the
+  // monitor drops the block that is under way.
+  bit          drop_block;
+
+  function void core_reset_asserted();
+    drop_block = 1;
+  endfunction
+
+  // A lane reset clears the lanes from the second lane clock edge on
+  function void lane_reset_asserted();
+    zero_countdown = 2;
+  endfunction
+
+  function void lane_reset_released();
+    zero_countdown = -1;
+  endfunction
+
+endclass

@@ -1,0 +1,1387 @@
+// ======================================================================
+// frltx_tb_test.svh        Test sequences of the top-level testbench
+// ======================================================================
+
+class frltx_tb_test;
+
+  // ----------------------------------------------------------------------
+  // Register map and port states
+  // ----------------------------------------------------------------------
+
+  localparam logic [9:0]  ADDRESS_ID         = 10'h000;
+  localparam logic [9:0]  ADDRESS_IRQ_STATUS = 10'h001;
+  localparam logic [9:0]  ADDRESS_IRQ_ENABLE = 10'h002;
+  localparam logic [9:0]  ADDRESS_SCRATCH    = 10'h003;
+  localparam logic [31:0] ID_VALUE           = 32'h46524C54;
+
+  localparam int PCTRL    = 0;
+  localparam int PSTAT    = 1;
+  localparam int FILL     = 2;
+  localparam int RATE     = 3;
+  localparam int WORDS    = 4;
+  localparam int HDRERR   = 5;
+  localparam int VSTRIPES = 6;
+  localparam int ASTRIPES = 7;
+
+  localparam int STATE_OFF   = 0;
+  localparam int STATE_FLUSH = 1;
+  localparam int STATE_WAIT  = 2;
+  localparam int STATE_FILL  = 3;
+  localparam int STATE_RUN   = 4;
+  localparam int STATE_STOP  = 5;
+
+  localparam int IRQ_RELEASED     = 0;
+  localparam int IRQ_HEADER_ERROR = 2;
+  localparam int IRQ_LANE_FAULT   = 4;
+  localparam int IRQ_LANE_LOST    = 6;
+
+  // ----------------------------------------------------------------------
+  // Limits of the specification and of the bench
+  // ----------------------------------------------------------------------
+
+  localparam realtime PHY_A_PERIOD       = 3.000;
+  localparam realtime PHY_B_PERIOD       = 4.500;
+  localparam int      CORE_RESET_CYCLES  = 16;
+  localparam realtime PHY_RESET_TIME     = 18.0;
+  localparam int      VIDEO_RESERVED     = 504;
+  localparam int      AUXILIARY_RESERVED = 56;
+  localparam int      STAGED_MOST        = 16;
+  localparam int      FIFO_DEPTH_MOST    = 27;
+  localparam int      LOST_STRIPES_MOST  = FIFO_DEPTH_MOST + 5;
+  localparam realtime DRIVE_DELAY        = 0.2;
+  localparam realtime STEP               = 0.05;
+  localparam logic [23:0] RATE_FULL      = 24'hFFFFFF;
+
+  // ----------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------
+
+  virtual frltx_tb_bus bus;
+  int                  seed;
+  logic [4:0]          pctrl [2];
+  logic [7:0]          irq_expected;
+
+  function new(virtual frltx_tb_bus bus, int seed);
+    this.bus  = bus;
+    this.seed = seed;
+    for (int port = 0; port < 2; port++)
+      pctrl[port] = '0;
+    irq_expected = '0;
+  endfunction
+
+  task run(string name);
+    realtime limit = test_limit_ns(name);
+    if (limit == 0.0) begin
+      fail({"unknown test ", name});
+      return;
+    end
+    fork
+      begin
+        #(limit);
+        for (int port = 0; port < 2; port++)
+          $display("port %0d: %0d words to send, %0d video and %0d secondary words per lane due, lanes %s, %0d releases",
+                   port, traffic[port].queue.size(), scoreboards[port].pending(0),
+                   scoreboards[port].pending(1), lane_status[port].idle ? "idle" : "running",
+                   lane_status[port].releases);
+        fail($sformatf("watchdog: test %s did not finish within %0.0f ns", name, limit));
+        $finish;
+      end
+    join_none
+
+    self_check();
+    initial_reset();
+    run_test(name);
+
+    if (lane_status[0].samples == 0 || lane_status[1].samples == 0)
+      fail("the lanes were never sampled");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register helpers
+  // ----------------------------------------------------------------------
+
+  function logic [9:0] port_address(int port, int offset);
+    return 10'(16 + 16 * port + offset);
+  endfunction
+
+  function bit mapped(logic [9:0] address);
+    return address <= 10'h003 || (address >= 10'h010 && address <= 10'h017) ||
+           (address >= 10'h020 && address <= 10'h027);
+  endfunction
+
+  task reg_write(logic [9:0] address, logic [31:0] data);
+    register_port.write(address, data);
+  endtask
+
+  task reg_read(logic [9:0] address, output logic [31:0] data);
+    register_port.read(address, data);
+  endtask
+
+  task reg_expect(logic [9:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task set_port(int port, bit enable, bit rate, bit train_enable = 0,
+                logic [1:0] train_select = 2'd0);
+    pctrl[port] = {train_select, train_enable, rate, enable};
+    if (enable)
+      traffic[port].enabled = 1;
+    lane_status[port].expect_b = rate;
+    reg_write(port_address(port, PCTRL), 32'(pctrl[port]));
+    if (!enable) begin
+      repeat (3) @(posedge bus.core_clk);
+      traffic[port].enabled = 0;
+    end
+  endtask
+
+  task read_state(int port, output int state, output logic [31:0] status);
+    reg_read(port_address(port, PSTAT), status);
+    state = int'(status[2:0]);
+  endtask
+
+  task wait_state(int port, int state, int limit_cycles, string what);
+    logic [31:0] status;
+    int          now;
+    int          start = bus.core_edges;
+    forever begin
+      read_state(port, now, status);
+      if (now == state)
+        break;
+      if (bus.core_edges - start > limit_cycles) begin
+        fail($sformatf("port %0d did not reach state %0d (%s), PSTAT %08h", port, state, what,
+                       status));
+        break;
+      end
+    end
+  endtask
+
+  task start_port(int port, bit rate);
+    set_port(port, 1, rate);
+    wait_state(port, STATE_RUN, 4000, "start");
+    irq_expected[IRQ_RELEASED + port] = 1;
+  endtask
+
+  task start_ports(bit rate0, bit rate1);
+    set_port(0, 1, rate0);
+    set_port(1, 1, rate1);
+    wait_state(0, STATE_RUN, 4000, "start");
+    wait_state(1, STATE_RUN, 4000, "start");
+    irq_expected[IRQ_RELEASED]     = 1;
+    irq_expected[IRQ_RELEASED + 1] = 1;
+  endtask
+
+  // Header errors set their bit whenever the scoreboard saw one
+  task check_irq_status(string what);
+    for (int port = 0; port < 2; port++)
+      if (scoreboards[port].header_error_event)
+        irq_expected[IRQ_HEADER_ERROR + port] = 1;
+    reg_expect(ADDRESS_IRQ_STATUS, 32'(irq_expected), what);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Traffic helpers
+  // ----------------------------------------------------------------------
+
+  task wait_accepted(int port, int limit_ns, string what);
+    realtime start = $realtime;
+    while (!traffic[port].empty()) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d: %0d words still wait for ready (%s)", port,
+                       traffic[port].queue.size(), what));
+        return;
+      end
+      #(10.0);
+    end
+  endtask
+
+  task wait_drained(int port, int limit_ns, string what);
+    realtime start = $realtime;
+    while (!(traffic[port].empty() && scoreboards[port].drained())) begin
+      if ($realtime - start > limit_ns) begin
+        show_port(port);
+        fail($sformatf("port %0d: %0d video and %0d secondary words per lane not seen (%s)",
+                       port, scoreboards[port].pending(0), scoreboards[port].pending(1), what));
+        return;
+      end
+      #(10.0);
+    end
+    scoreboards[port].check_consumed_equal();
+  endtask
+
+  task show_port(int port);
+    logic [31:0] value [8];
+    for (int offset = PCTRL; offset <= ASTRIPES; offset++)
+      reg_read(port_address(port, offset), value[offset]);
+    $display("port %0d: PCTRL %08h PSTAT %08h FILL %08h RATE %08h WORDS %08h HDRERR %08h VSTRIPES %08h ASTRIPES %08h",
+             port, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+    $display("port %0d: the bench expects FILL %0d, WORDS %0d, VSTRIPES %0d, ASTRIPES %0d, %0d video stripes received",
+             port, scoreboards[port].video_fill(), scoreboards[port].words, scoreboards[port].stripes[0],
+             scoreboards[port].stripes[1], scoreboards[port].consumed[0][0]);
+  endtask
+
+  task wait_both_drained(int limit_ns, string what);
+    fork
+      wait_drained(0, limit_ns, what);
+      wait_drained(1, limit_ns, what);
+    join
+  endtask
+
+  task wait_idle(int port, int limit_ns, string what);
+    realtime start = $realtime;
+    while (!lane_status[port].idle) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d lanes did not stop (%s)", port, what));
+        return;
+      end
+      #(1.0);
+    end
+  endtask
+
+  // The drained port's registers against the scoreboard
+  task check_port_registers(int port, string what);
+    frltx_tb_port_scoreboard board = scoreboards[port];
+    reg_expect(port_address(port, PSTAT), {24'h0, 4'hF, pctrl[port][1], 3'(STATE_RUN)},
+               $sformatf("PSTAT %0d %s", port, what));
+    reg_expect(port_address(port, FILL),
+               {9'h0, 7'(board.staged[1].size()), 6'h0, 10'(board.video_fill())},
+               $sformatf("FILL %0d %s", port, what));
+    reg_expect(port_address(port, RATE), {8'h0, board.rate}, $sformatf("RATE %0d %s", port, what));
+    reg_expect(port_address(port, WORDS), 32'(board.words), $sformatf("WORDS %0d %s", port, what));
+    reg_expect(port_address(port, HDRERR), 32'(board.header_errors),
+               $sformatf("HDRERR %0d %s", port, what));
+    reg_expect(port_address(port, VSTRIPES), 32'(board.stripes[0]),
+               $sformatf("VSTRIPES %0d %s", port, what));
+    reg_expect(port_address(port, ASTRIPES), 32'(board.stripes[1]),
+               $sformatf("ASTRIPES %0d %s", port, what));
+  endtask
+
+  task check_reset_values(string what);
+    reg_expect(ADDRESS_ID, ID_VALUE, {"ID ", what});
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h0, {"IRQ_STATUS ", what});
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE ", what});
+    reg_expect(ADDRESS_SCRATCH, 32'h0, {"SCRATCH ", what});
+    for (int port = 0; port < 2; port++)
+      for (int offset = PCTRL; offset <= ASTRIPES; offset++)
+        reg_expect(port_address(port, offset), 32'h0, $sformatf("port %0d register %0d %s", port,
+                                                                 offset, what));
+    if (bus.reg_irq !== 1'b0)
+      fail({"reg_irq is high after a reset ", what});
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------
+
+  // Starts a new record of both ports once their lanes have stopped
+  task forget_ports();
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].flush();
+      scoreboards[port] = new(port);
+      pctrl[port]       = '0;
+    end
+    irq_expected = '0;
+  endtask
+
+  // Low for exactly the given number of core_clk edges, asserted at the
+  // given time after an edge. The request of the given kind tests the
+  // register port across the end of the reset: 1 held across it, 2
+  // presented at the first live edge.
+  task core_reset(int edges, realtime offset, int request = 0);
+    logic [31:0] value;
+    int          release_edge;
+    bit          held_done = 0;
+
+    @(posedge bus.core_clk);
+    #(offset);
+    bus.core_rst_n = 0;
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].enabled = 0;
+      lane_status[port].core_reset_asserted();
+    end
+    $display("core reset from %0.3f ns for %0d edges", $realtime, edges);
+    if (request == 1)
+      fork
+        begin
+          logic [31:0] held_value;
+          repeat (3) @(posedge bus.core_clk);
+          reg_read(ADDRESS_ID, held_value);
+          if (held_value !== ID_VALUE)
+            fail($sformatf("ID read across the end of a core reset returns %08h", held_value));
+          held_done = 1;
+        end
+      join_none
+    repeat (edges) @(posedge bus.core_clk);
+    #(offset);
+    bus.core_rst_n = 1;
+    release_edge   = bus.core_edges + 1;
+
+    if (request == 2) begin
+      wait (bus.core_edges == release_edge + 1);
+      reg_read(ADDRESS_ID, value);
+      if (register_port.first_edge_of_last != release_edge + 3)
+        fail($sformatf("the request after the core reset was first sampled at edge M+%0d",
+                       register_port.first_edge_of_last - release_edge));
+      if (value !== ID_VALUE)
+        fail($sformatf("ID read at the first live edge after a core reset returns %08h", value));
+    end
+    if (request == 1) begin
+      wait (held_done);
+      if (register_port.first_edge_of_last != release_edge + 3)
+        fail($sformatf("the request held across the core reset was served from edge M+%0d",
+                       register_port.first_edge_of_last - release_edge));
+    end
+    for (int port = 0; port < 2; port++)
+      wait_idle(port, 200, "core reset");
+    forget_ports();
+  endtask
+
+  task lane_reset(int port, realtime low_time);
+    $display("lane reset of port %0d from %0.3f ns for %0.3f ns", port, $realtime, low_time);
+    lane_status[port].lane_reset_asserted();
+    if (port == 0)
+      bus.phy_rst0_n = 0;
+    else
+      bus.phy_rst1_n = 0;
+    #(low_time);
+    if (port == 0)
+      bus.phy_rst0_n = 1;
+    else
+      bus.phy_rst1_n = 1;
+    lane_status[port].lane_reset_released();
+  endtask
+
+  // Waits for a lane clock edge of the port's current lane clock
+  task lane_edge(int port);
+    if (port == 0 && !pctrl[0][1] || port == 1 && !pctrl[1][1]) begin
+      if (port == 0)
+        @(posedge bus.phy_a_clk0);
+      else
+        @(posedge bus.phy_a_clk1);
+    end else begin
+      if (port == 0)
+        @(posedge bus.phy_b_clk0);
+      else
+        @(posedge bus.phy_b_clk1);
+    end
+  endtask
+
+  function realtime lane_period(int port);
+    return pctrl[port][1] ? PHY_B_PERIOD : PHY_A_PERIOD;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Self-check of the bench decoder against the model
+  // ----------------------------------------------------------------------
+
+  task self_check();
+    logic [67:0]          block [0:511];
+    logic [63:0]          training [0:255];
+    frltx_tb_lane_decoder decoder;
+    logic [2:0]           lane_id;
+    int                   words;
+    logic [14:0]          state;
+    logic [35:0]          corrupted;
+
+    $readmemh("tests/cases/golden_block.hex", block);
+    $readmemh("tests/cases/golden_training.hex", training);
+    if (block[1 + BLOCK_WORDS + BLOCK_CLOCKS] != {4'h0, END_MARKER})
+      fail("tests/cases/golden_block.hex is missing or incomplete");
+    if (training[8 * 17] != END_MARKER)
+      fail("tests/cases/golden_training.hex is missing or incomplete");
+
+    // Two golden blocks back to back, then a stop
+    lane_id = 3'(block[0]);
+    decoder = new("golden block", lane_id);
+    words   = 0;
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++)
+      for (int clock = 0; clock < BLOCK_CLOCKS; clock++) begin
+        decoder.push(block[1 + BLOCK_WORDS + clock][35:0]);
+        if (decoder.word_valid) begin
+          while (block[1 + words % BLOCK_WORDS][65:64] == KIND_GAP)
+            words++;
+          if ({2'b00, decoder.word_kind, decoder.word_data} != block[1 + words % BLOCK_WORDS])
+            fail($sformatf("golden block word %0d decodes to %0d %016h", words,
+                           decoder.word_kind, decoder.word_data));
+          words++;
+        end
+      end
+    decoder.push('0);
+    if (decoder.complete_blocks != 2 || decoder.errors != 0 || decoder.in_block)
+      fail("the bench decoder does not accept the golden block");
+
+    // Every single bit error in the golden block must be seen
+    decoder.quiet = 1;
+    for (int clock = 0; clock < BLOCK_CLOCKS; clock += 17) begin
+      for (int bit_index = 0; bit_index < 36; bit_index += 7) begin
+        decoder.errors = 0;
+        for (int i = 0; i < BLOCK_CLOCKS; i++) begin
+          corrupted = block[1 + BLOCK_WORDS + i][35:0];
+          if (i == clock)
+            corrupted[bit_index] = !corrupted[bit_index];
+          decoder.push(corrupted);
+        end
+        decoder.push('0);
+        if (decoder.errors == 0)
+          fail($sformatf("the bench decoder misses bit %0d flipped at block clock %0d",
+                         bit_index, clock));
+      end
+    end
+
+    // Training words
+    for (int index = 0; index < 8 * 16; index++) begin
+      if (index % 16 == 0)
+        state = prbs_seed(3'(index / 16));
+      if (prbs_word(state) != training[17 * (index / 16) + index % 16][35:0])
+        fail($sformatf("PRBS-15 word %0d of lane %0d differs from the model", index % 16,
+                       index / 16));
+      if (index % 16 == 15 && lane_marker(3'(index / 16)) != training[17 * (index / 16) + 16][35:0])
+        fail($sformatf("lane marker of lane %0d differs from the model", index / 16));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Start of every run
+  // ----------------------------------------------------------------------
+
+  // The first register request is presented so that the first edge that
+  // samples it is the first live edge after the reset, M+3.
+  task initial_reset();
+    logic [31:0] value;
+    int          release_edge;
+
+    #(10.0);
+    bus.checking = 1;
+    #(20.0);
+    bus.phy_rst0_n = 1;
+    bus.phy_rst1_n = 1;
+    @(posedge bus.core_clk);
+    #(0.3);
+    bus.core_rst_n = 1;
+    release_edge   = bus.core_edges + 1;
+    wait (bus.core_edges == release_edge + 1);
+    reg_read(ADDRESS_ID, value);
+    if (register_port.first_edge_of_last != release_edge + 3)
+      fail($sformatf("the first request was sampled at edge M+%0d",
+                     register_port.first_edge_of_last - release_edge));
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read at the first live edge after reset returns %08h", value));
+  endtask
+
+  function realtime test_limit_ns(string name);
+    case (name)
+      "workload":    return 40000.0;
+      "registers":   return 30000.0;
+      "rate_switch": return 40000.0;
+      "core_reset":  return 30000.0;
+      "lane_reset":  return 30000.0;
+      "reset_min":   return 60000.0;
+      "training":    return 20000.0;
+      "rates":       return 40000.0;
+      default:       return 0.0;
+    endcase
+  endfunction
+
+  task run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "registers":   test_registers();
+      "rate_switch": test_rate_switch();
+      "core_reset":  test_core_reset();
+      "lane_reset":  test_lane_reset();
+      "reset_min":   test_reset_min();
+      "training":    test_training();
+      "rates":       test_rates();
+      default:       fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Common steps
+  // ----------------------------------------------------------------------
+
+  // Returns just after the given edge, before the bench drives
+  task wait_until_edge(int edge_number, string what);
+    if (bus.core_edges >= edge_number)
+      fail($sformatf("edge %0d for %s has passed, now at %0d", edge_number, what, bus.core_edges));
+    while (bus.core_edges < edge_number) begin
+      @(posedge bus.core_clk);
+      #(STEP);
+    end
+  endtask
+
+  task wait_releases(int port, int releases, int limit_ns, string what);
+    realtime start = $realtime;
+    while (lane_status[port].releases < releases) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d lanes did not restart (%s)", port, what));
+        return;
+      end
+      #(10.0);
+    end
+  endtask
+
+  task stop_traffic();
+    for (int port = 0; port < 2; port++)
+      traffic[port].idle_percent = 0;
+  endtask
+
+  task finish_ports(string what);
+    stop_traffic();
+    wait_both_drained(30000, what);
+    check_port_registers(0, what);
+    check_port_registers(1, what);
+    check_irq_status(what);
+  endtask
+
+  // Reads the rate in use and checks it against the request
+  task check_rate_in_use(int port);
+    logic [31:0] status;
+    reg_read(port_address(port, PSTAT), status);
+    if (status[3] != pctrl[port][1] || status[2:0] != 3'(STATE_RUN) || status[7:4] != 4'hF)
+      fail($sformatf("port %0d PSTAT is %08h after a start at rate %0d", port, status,
+                     pctrl[port][1]));
+  endtask
+
+  task switch_rate(int port, bit rate);
+    int releases = lane_status[port].releases;
+    set_port(port, 1, rate);
+    wait_releases(port, releases + 1, 6000, "rate switch");
+    wait_state(port, STATE_RUN, 2000, "rate switch");
+    check_rate_in_use(port);
+    irq_expected[IRQ_RELEASED + port] = 1;
+  endtask
+
+  task disable_port(int port);
+    set_port(port, 0, pctrl[port][1]);
+    traffic[port].flush();
+    wait_state(port, STATE_OFF, 6000, "disable");
+    wait_idle(port, 1000, "disable");
+    scoreboards[port].disable_port();
+    reg_expect(port_address(port, VSTRIPES), 32'(scoreboards[port].stripes[0]),
+               "VSTRIPES after a disable");
+    reg_expect(port_address(port, ASTRIPES), 32'(scoreboards[port].stripes[1]),
+               "ASTRIPES after a disable");
+    reg_expect(port_address(port, FILL), 32'h0, "FILL of a disabled port");
+    reg_expect(port_address(port, PSTAT), {28'h0, pctrl[port][1], 3'(STATE_OFF)},
+               "PSTAT of a disabled port");
+  endtask
+
+  // Stripes lost in the lane FIFOs show only when later stripes of the
+  // same kind arrive, so both kinds follow a lane reset.
+  task send_after_loss(int port);
+    traffic[port].send_packet(HEADER_SECONDARY, 4 * random_range(1, 3));
+    traffic[port].send_packet(HEADER_VIDEO, 4 * random_range(1, 8));
+  endtask
+
+  // A video backlog in Stop lets the bench see the moment at which the
+  // lane FIFOs are empty: the packer has stopped, and the last video
+  // stripe that VSTRIPES counts has reached the pins.
+  task stop_with_empty_fifos(int port);
+    logic [31:0] video;
+    logic [31:0] secondary;
+    realtime     start;
+
+    traffic[port].idle_percent = 0;
+    if (traffic[port].queue.size() < 1200)
+      traffic[port].send_traffic(1200, RATE_FULL, 0, 0);
+    #(600.0);
+    set_port(port, 1, !pctrl[port][1]);
+    wait_state(port, STATE_STOP, 200, "stop");
+    reg_read(port_address(port, VSTRIPES), video);
+    reg_read(port_address(port, ASTRIPES), secondary);
+    start = $realtime;
+    while (scoreboards[port].consumed[0][0] < int'(video) ||
+           scoreboards[port].consumed[1][0] < int'(secondary)) begin
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("port %0d: the stripes written before Stop did not arrive", port));
+        return;
+      end
+      #(0.5);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // workload: throughput figure, then sustained traffic
+  // ----------------------------------------------------------------------
+
+  task load_burst(int port, ref logic [63:0] words [$]);
+    logic [63:0] memory [0:1023];
+    int          count;
+    $readmemh($sformatf("tests/cases/burst_port%0d.hex", port), memory);
+    count = int'(memory[0]);
+    if (count > 1000 || memory[count + 1] != END_MARKER) begin
+      fail($sformatf("tests/cases/burst_port%0d.hex is missing or incomplete", port));
+      return;
+    end
+    for (int i = 1; i <= count; i++)
+      words.push_back(memory[i]);
+  endtask
+
+  task test_workload();
+    logic [63:0] words0 [$];
+    logic [63:0] words1 [$];
+    logic [63:0] expected [0:4095];
+    int          figure [2];
+    int          cycles;
+    int          index;
+    int          base;
+    int          port;
+    int          lane;
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    load_burst(0, words0);
+    load_burst(1, words1);
+    $readmemh("tests/cases/burst_expected.hex", expected);
+
+    start_ports(0, 1);
+
+    // Burst into the empty buffers, both ports from the same edge
+    @(posedge bus.core_clk);
+    #(STEP);
+    for (port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 0;
+      traffic[port].measuring    = 1;
+    end
+    traffic[0].queue = words0;
+    traffic[1].queue = words1;
+    wait_accepted(0, 5000, "burst");
+    wait_accepted(1, 5000, "burst");
+    for (port = 0; port < 2; port++) begin
+      traffic[port].measuring = 0;
+      cycles = traffic[port].last_accept_edge - traffic[port].first_valid_edge + 1;
+      figure[port] = 1000 * traffic[port].measured_words / cycles;
+      $display("port %0d burst: %0d words in %0d cycles", port, traffic[port].measured_words,
+               cycles);
+    end
+    $display("FIGURE ingress_words_per_kcycle %0d", figure[0] < figure[1] ? figure[0] : figure[1]);
+
+    // Lane contents and registers against the model
+    wait_both_drained(20000, "burst");
+    index = 32;
+    for (lane = 0; lane < 8; lane++) begin
+      port = lane / 4;
+      for (int kind = 0; kind < 2; kind++) begin
+        if (scoreboards[port].formed[kind][lane % 4].size() != int'(expected[2 * lane + kind]))
+          fail($sformatf("lane %0d carried %0d %s words, the model %0d", lane,
+                         scoreboards[port].formed[kind][lane % 4].size(),
+                         kind ? "secondary" : "video", expected[2 * lane + kind]));
+        for (int i = 0; i < int'(expected[2 * lane + kind]); i++)
+          if (i < scoreboards[port].formed[kind][lane % 4].size() &&
+              scoreboards[port].formed[kind][lane % 4][i] != expected[index + i])
+            fail($sformatf("lane %0d %s word %0d is %016h, the model has %016h", lane,
+                           kind ? "secondary" : "video", i,
+                           scoreboards[port].formed[kind][lane % 4][i], expected[index + i]));
+        index += int'(expected[2 * lane + kind]);
+      end
+    end
+    if (expected[index] != END_MARKER)
+      fail("tests/cases/burst_expected.hex is missing or incomplete");
+    for (port = 0; port < 2; port++) begin
+      base = 16 + 8 * port;
+      for (int offset = PSTAT; offset <= ASTRIPES; offset++)
+        reg_expect(port_address(port, offset), 32'(expected[base + offset - PSTAT]),
+                   $sformatf("port %0d register %0d after the burst, against the model", port,
+                             offset));
+      mask = 32'h55 << port;
+      reg_read(ADDRESS_IRQ_STATUS, value);
+      if ((value & mask) != 32'(expected[base + 7]))
+        fail($sformatf("IRQ_STATUS %08h after the burst, the model has %08h for port %0d",
+                       value, expected[base + 7], port));
+    end
+    irq_expected = 8'h0F;
+
+    // Sustained traffic into the reserve
+    for (port = 0; port < 2; port++) begin
+      traffic[port].ready_low_edges = 0;
+      traffic[port].send_traffic(port == 0 ? 2000 : 1500, RATE_FULL, 10, 1);
+    end
+    wait_accepted(0, 10000, "sustained traffic");
+    wait_accepted(1, 10000, "sustained traffic");
+    for (port = 0; port < 2; port++)
+      if (traffic[port].ready_low_edges == 0)
+        fail($sformatf("port %0d never reached its reserve under sustained traffic", port));
+    finish_ports("after sustained traffic");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // registers: every register, the interrupt and the register port
+  // ----------------------------------------------------------------------
+
+  task write_and_check_irq(logic [9:0] address, logic [31:0] data, bit irq_after,
+                                     string what);
+    bit irq_before = bus.reg_irq;
+    int rises  = register_port.irq_rise_edge;
+    int falls  = register_port.irq_fall_edge;
+    int change;
+
+    reg_write(address, data);
+    repeat (3) @(posedge bus.core_clk);
+    #(STEP);
+    if (bus.reg_irq !== irq_after)
+      fail($sformatf("reg_irq is %0b after %s", bus.reg_irq, what));
+    else if (irq_after != irq_before) begin
+      change = irq_after ? register_port.irq_rise_edge : register_port.irq_fall_edge;
+      if (change != register_port.ack_edge + 1)
+        fail($sformatf("reg_irq changed %0d edges after the acknowledge of %s, expected 1",
+                       change - register_port.ack_edge, what));
+    end else if (register_port.irq_rise_edge != rises || register_port.irq_fall_edge != falls)
+      fail($sformatf("reg_irq pulsed after %s", what));
+  endtask
+
+  task test_registers();
+    logic [31:0] value;
+    logic [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+    logic [9:0]  address;
+    bit          tested [int];
+
+    check_reset_values("after the first reset");
+
+    // Read-write registers and their widths
+    foreach (patterns[i]) begin
+      reg_write(ADDRESS_SCRATCH, patterns[i]);
+      reg_expect(ADDRESS_SCRATCH, patterns[i], "SCRATCH");
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      reg_write(ADDRESS_SCRATCH, 32'h1 << bit_index);
+      reg_expect(ADDRESS_SCRATCH, 32'h1 << bit_index, "SCRATCH walking one");
+    end
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hFFFFFFFF);
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'h000000FF, "IRQ_ENABLE width");
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0000005A);
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'h0000005A, "IRQ_ENABLE");
+    for (int port = 0; port < 2; port++) begin
+      reg_write(port_address(port, PCTRL), 32'hFFFFFFE0);
+      reg_expect(port_address(port, PCTRL), 32'h0, "PCTRL upper bits");
+      reg_write(port_address(port, PCTRL), 32'h0000001A);
+      reg_expect(port_address(port, PCTRL), 32'h0000001A, "PCTRL rate and pattern");
+      reg_write(port_address(port, PCTRL), 32'h00000012);
+      reg_expect(port_address(port, PCTRL), 32'h00000012, "PCTRL rate and pattern");
+    end
+
+    // Read-only registers ignore writes
+    reg_write(ADDRESS_ID, 32'h0);
+    reg_write(ADDRESS_IRQ_STATUS, 32'hFFFFFFFF);
+    for (int port = 0; port < 2; port++)
+      for (int offset = PSTAT; offset <= ASTRIPES; offset++)
+        reg_write(port_address(port, offset), 32'hFFFFFFFF);
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones");
+    for (int port = 0; port < 2; port++)
+      for (int offset = PSTAT; offset <= ASTRIPES; offset++)
+        reg_expect(port_address(port, offset), 32'h0, $sformatf("port %0d read-only register %0d",
+                                                                port, offset));
+
+    // Unlisted addresses, each one bit away from a listed one
+    reg_write(ADDRESS_SCRATCH, 32'hC3A55A3C);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h000000A5);
+    for (int listed = 0; listed < 1024; listed++) begin
+      if (!mapped(10'(listed)))
+        continue;
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        address = 10'(listed) ^ (10'h1 << bit_index);
+        if (mapped(address) || tested.exists(int'(address)))
+          continue;
+        tested[int'(address)] = 1;
+        reg_write(address, random_next());
+        reg_expect(address, 32'h0, "unlisted address");
+      end
+    end
+    reg_expect(ADDRESS_SCRATCH, 32'hC3A55A3C, "SCRATCH after writes to unlisted addresses");
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'h000000A5, "IRQ_ENABLE after writes to unlisted addresses");
+    reg_expect(port_address(0, PCTRL), 32'h00000012, "PCTRL 0 after writes to unlisted addresses");
+    reg_expect(port_address(1, PCTRL), 32'h00000012, "PCTRL 1 after writes to unlisted addresses");
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after writes to unlisted addresses");
+
+    // A master that holds the request after the acknowledge
+    register_port.hold_edges = 4;
+    reg_write(ADDRESS_SCRATCH, 32'h0BADF00D);
+    reg_expect(ADDRESS_SCRATCH, 32'h0BADF00D, "SCRATCH read with a held request");
+    register_port.hold_edges = 0;
+    reg_expect(ADDRESS_SCRATCH, 32'h0BADF00D, "SCRATCH after held requests");
+    for (int port = 0; port < 2; port++)
+      reg_write(port_address(port, PCTRL), 32'h0);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+
+    test_interrupts();
+
+    // Core resets with a request held across the end and one at M+3
+    core_reset(CORE_RESET_CYCLES + 4, 0.3, 1);
+    check_reset_values("after a core reset with a request held across it");
+    core_reset(CORE_RESET_CYCLES, 0.6, 2);
+    check_reset_values("after a core reset with a request at the first live edge");
+  endtask
+
+  task test_interrupts();
+    int          event_delay;
+    int          write_delay;
+    int          event_edge;
+    int          header_edge;
+    int          request_edge;
+    int          releases;
+    logic [31:0] value;
+
+    // Released: both ports move to Run with every enable bit clear
+    start_ports(0, 1);
+    check_irq_status("after both ports were released");
+    if (bus.reg_irq !== 1'b0)
+      fail("reg_irq is high with IRQ_ENABLE clear");
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'h01, 1, "enabling bit 0");
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'h02, 1, "enabling bit 1 alone");
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'hFC, 0, "enabling the clear bits");
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'h03, 1, "enabling bits 0 and 1");
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'hFC, 1, "writing ones to clear bits");
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'h01, 1, "clearing bit 0");
+    irq_expected[IRQ_RELEASED] = 0;
+    check_irq_status("after clearing bit 0");
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'h00, 1, "writing zero to IRQ_STATUS");
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'h02, 0, "clearing bit 1");
+    irq_expected[IRQ_RELEASED + 1] = 0;
+    check_irq_status("after clearing bit 1");
+
+    // Header error: the delays from the header to the status bit and from
+    // the request to the write, measured once
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h04);
+    traffic[0].idle_percent = 0;
+    wait_until_edge(bus.core_edges + 2, "header error");
+    traffic[0].send_packet(4'h0, 0);
+    header_edge = bus.core_edges + 1;
+    repeat (20) @(posedge bus.core_clk);
+    #(STEP);
+    if (traffic[0].last_accept_edge != header_edge)
+      fail("the header error was not accepted at once");
+    if (!bus.reg_irq)
+      fail("reg_irq did not rise after a header error");
+    event_delay = register_port.irq_rise_edge - 2 - header_edge;
+    reg_write(ADDRESS_IRQ_STATUS, 32'h04);
+    write_delay = register_port.ack_edge - 1 - register_port.first_edge_of_last;
+    $display("header error sets IRQ_STATUS %0d edges after acceptance, a write takes effect %0d edges after its request is sampled",
+             event_delay, write_delay);
+
+    // W1C at the edge before, at and after the one that sets the bit
+    for (int offset = -1; offset <= 1; offset++) begin
+      event_edge   = bus.core_edges + 20;
+      header_edge  = event_edge - event_delay;
+      request_edge = event_edge + offset - write_delay;
+      fork
+        begin
+          wait_until_edge(header_edge - 1, "collision header");
+          traffic[0].send_packet(4'h0, 0);
+        end
+        begin
+          wait_until_edge(request_edge - 2, "collision write");
+          reg_write(ADDRESS_IRQ_STATUS, 32'h04);
+        end
+      join
+      repeat (4) @(posedge bus.core_clk);
+      if (traffic[0].last_accept_edge != header_edge ||
+          register_port.ack_edge - 1 != event_edge + offset)
+        fail($sformatf("collision %0d: header at %0d and write at %0d, planned %0d and %0d",
+                       offset, traffic[0].last_accept_edge, register_port.ack_edge - 1,
+                       header_edge, event_edge + offset));
+      reg_read(ADDRESS_IRQ_STATUS, value);
+      if (value[IRQ_HEADER_ERROR] != (offset <= 0))
+        fail($sformatf("IRQ_STATUS bit 2 is %0b after a clear %0d edges from the header error",
+                       value[IRQ_HEADER_ERROR], offset));
+      if (value[IRQ_HEADER_ERROR])
+        reg_write(ADDRESS_IRQ_STATUS, 32'h04);
+    end
+    scoreboards[0].header_error_event = 0;
+    reg_expect(port_address(0, HDRERR), 32'd4, "HDRERR after four header errors");
+
+    // Lane lost: a lane reset of port 1 in Run
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'h80, 0, "enabling lane lost 1");
+    releases = lane_status[1].releases;
+    lane_edge(1);
+    #(1.1);
+    lane_reset(1, 25.0);
+    wait_releases(1, releases + 1, 4000, "lane lost");
+    wait_state(1, STATE_RUN, 2000, "lane lost");
+    if (!bus.reg_irq)
+      fail("reg_irq is low after a lane reset in Run with lane lost enabled");
+    irq_expected[IRQ_LANE_LOST + 1] = 1;
+    irq_expected[IRQ_RELEASED + 1]  = 1;
+    check_irq_status("after a lane reset of port 1");
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'h82, 0, "clearing lane lost 1");
+    irq_expected = '0;
+
+    // Lane faults need an underrun or an overflow, which no input within
+    // the specification's operating conditions produces, since in Run the
+    // packer keeps every lane FIFO written. Their enables alone must not
+    // raise reg_irq.
+    write_and_check_irq(ADDRESS_IRQ_ENABLE, 32'h30, 0, "enabling lane faults");
+    finish_ports("after the interrupt tests");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // rate_switch: both directions under traffic, on one port and on both
+  // ----------------------------------------------------------------------
+
+  task test_rate_switch();
+    int          state;
+    logic [31:0] status;
+
+    start_ports(0, 1);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 20;
+      traffic[port].send_traffic(1200, 24'hA00000);
+    end
+    #(1500.0);
+    switch_rate(0, 1);
+    switch_rate(1, 0);
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(800, 24'hA00000);
+    #(500.0);
+    fork
+      switch_rate(0, 0);
+      switch_rate(1, 1);
+    join
+
+    // A rate change in Flush, Wait ready or Fill restarts the flush
+    set_port(0, 1, 1);
+    forever begin
+      read_state(0, state, status);
+      if (state == STATE_FLUSH || state == STATE_WAIT)
+        break;
+    end
+    switch_rate(0, 0);
+
+    // Disable under traffic, then start again
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(600, 24'hA00000);
+    #(800.0);
+    disable_port(1);
+    start_port(1, 0);
+    traffic[1].send_traffic(600, 24'hA00000);
+    finish_ports("after the rate switches");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // core_reset: alone in mid-traffic, lane FIFOs full and empty
+  // ----------------------------------------------------------------------
+
+  task test_core_reset();
+    start_ports(0, 1);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 0;
+      traffic[port].send_traffic(3000, RATE_FULL);
+    end
+    #(2000.0);
+
+    // FIFOs full, transfers under way, and a register request held across
+    // the end of the reset
+    core_reset(CORE_RESET_CYCLES + 3, 0.3, 1);
+    check_reset_values("after a core reset in Run");
+    start_ports(1, 0);
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(500, RATE_FULL);
+    finish_ports("after a core reset in Run");
+
+    // FIFOs of port 0 empty in Stop
+    stop_with_empty_fifos(0);
+    core_reset(CORE_RESET_CYCLES, 0.5, 2);
+    check_reset_values("after a core reset in Stop");
+    start_ports(0, 1);
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(500, RATE_FULL);
+    finish_ports("after a core reset in Stop");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // lane_reset: each port alone, FIFOs full and empty
+  // ----------------------------------------------------------------------
+
+  task lane_reset_in_run(int port, realtime low_time, realtime offset);
+    int releases = lane_status[port].releases;
+    int received;
+    int received_secondary;
+
+    scoreboards[port].allow_loss();
+    lane_edge(port);
+    #(offset);
+    lane_reset(port, low_time);
+    wait_releases(port, releases + 1, 4000, "lane reset in Run");
+    wait_state(port, STATE_RUN, 2000, "lane reset in Run");
+    send_after_loss(port);
+    irq_expected[IRQ_LANE_LOST + port] = 1;
+    irq_expected[IRQ_RELEASED + port]  = 1;
+    received           = scoreboards[port].consumed[0][0];
+    received_secondary = scoreboards[port].consumed[1][0];
+    while (scoreboards[port].consumed[0][0] < received + 8 ||
+           scoreboards[port].consumed[1][0] == received_secondary && scoreboards[port].pending(1) > 0)
+      #(20.0);
+    scoreboards[port].end_loss(LOST_STRIPES_MOST);
+    $display("port %0d lost %0d video and %0d secondary stripes in its lane FIFOs", port,
+             scoreboards[port].lost_stripes(0), scoreboards[port].lost_stripes(1));
+  endtask
+
+  task lane_reset_in_stop(int port);
+    int releases = lane_status[port].releases;
+
+    stop_with_empty_fifos(port);
+    lane_reset(port, 25.0);
+    wait_releases(port, releases + 1, 4000, "lane reset in Stop");
+    wait_state(port, STATE_RUN, 2000, "lane reset in Stop");
+    check_rate_in_use(port);
+
+    irq_expected[IRQ_RELEASED + port] = 1;
+
+    // The specification gives the lane-lost event for Fill and Run only
+    reg_write(ADDRESS_IRQ_STATUS, 32'h1 << (IRQ_LANE_LOST + port));
+    irq_expected[IRQ_LANE_LOST + port] = 0;
+  endtask
+
+  task test_lane_reset();
+    start_ports(0, 1);
+    reg_write(ADDRESS_SCRATCH, 32'h5EC00DE5);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'hC0);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 10;
+      traffic[port].send_traffic(1500, RATE_FULL);
+    end
+    #(1500.0);
+
+    lane_reset_in_run(0, 40.0, 1.0);
+    lane_reset_in_run(1, 30.0, 2.7);
+    if (!bus.reg_irq)
+      fail("reg_irq is low after lane resets in Run");
+    lane_reset_in_stop(0);
+    lane_reset_in_stop(1);
+
+    reg_expect(ADDRESS_SCRATCH, 32'h5EC00DE5, "SCRATCH after lane resets");
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'hC0, "IRQ_ENABLE after lane resets");
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(400, RATE_FULL);
+    finish_ports("after lane resets");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_min: minimum lengths, alone and together, at every offset
+  // ----------------------------------------------------------------------
+
+  task all_resets(realtime offset);
+    @(posedge bus.core_clk);
+    #(offset);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].enabled = 0;
+      lane_status[port].lane_reset_asserted();
+      lane_status[port].core_reset_asserted();
+    end
+    bus.core_rst_n = 0;
+    $display("all resets from %0.3f ns", $realtime);
+    bus.phy_rst0_n = 0;
+    bus.phy_rst1_n = 0;
+    #(CORE_RESET_CYCLES * bus.core_period);
+    bus.core_rst_n = 1;
+    #(PHY_RESET_TIME - CORE_RESET_CYCLES * bus.core_period);
+    bus.phy_rst0_n = 1;
+    bus.phy_rst1_n = 1;
+    for (int port = 0; port < 2; port++) begin
+      lane_status[port].lane_reset_released();
+      wait_idle(port, 200, "all resets");
+    end
+    forget_ports();
+  endtask
+
+  task test_reset_min();
+    int      kind;
+    realtime fraction;
+    int      releases;
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      kind     = (iteration + seed) % 4;
+      fraction = (2 * iteration + seed % 2 + 0.5) / 16.0;
+
+      // Random start state
+      if (!pctrl[0][0])
+        start_ports(random_range(0, 1), random_range(0, 1));
+      for (int port = 0; port < 2; port++) begin
+        traffic[port].idle_percent = random_range(0, 40);
+        traffic[port].send_traffic(random_range(50, 500), 24'(random_range(24'h400000, 24'hFFFFFF)));
+      end
+      #(random_range(100, 1200) * 1.0);
+      $display("reset_min: iteration %0d, reset kind %0d, offset %0.3f of a period", iteration,
+               kind, fraction);
+
+      case (kind)
+        0: begin
+          core_reset(CORE_RESET_CYCLES, fraction * bus.core_period + 0.013, 0);
+          check_reset_values("after a core reset of minimum length");
+        end
+        1, 2: begin
+          releases = lane_status[kind - 1].releases;
+          scoreboards[kind - 1].allow_loss();
+          lane_edge(kind - 1);
+          #(fraction * lane_period(kind - 1) + 0.011);
+          lane_reset(kind - 1, PHY_RESET_TIME);
+          wait_releases(kind - 1, releases + 1, 4000, "lane reset of minimum length");
+          send_after_loss(kind - 1);
+          irq_expected[IRQ_LANE_LOST + kind - 1] = 1;
+          irq_expected[IRQ_RELEASED + kind - 1]  = 1;
+          wait_drained(kind - 1, 10000, "lane reset of minimum length");
+          scoreboards[kind - 1].end_loss(LOST_STRIPES_MOST);
+        end
+        default: begin
+          all_resets(fraction * bus.core_period + 0.017);
+          check_reset_values("after all resets of minimum length");
+        end
+      endcase
+    end
+
+    if (!pctrl[0][0])
+      start_ports(random_range(0, 1), random_range(0, 1));
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(300, RATE_FULL);
+    finish_ports("after resets of minimum length");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // training: four patterns on both ports, released and off
+  // ----------------------------------------------------------------------
+
+  task wait_training(int port, int mode, int words, int limit_ns, string what);
+    realtime start = $realtime;
+    while (lane_status[port].training_mode != mode || lane_status[port].training_words < words) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d: %s (training state %0d after %0d words)", port, what,
+                       lane_status[port].training_mode, lane_status[port].training_words));
+        return;
+      end
+      #(5.0);
+    end
+  endtask
+
+  task test_training();
+    int starts [2];
+
+    start_ports(0, 1);
+    for (int select = 0; select < 4; select++) begin
+      for (int port = 0; port < 2; port++) begin
+        lane_status[port].start_training(2'(select));
+        set_port(port, 1, pctrl[port][1], 1, 2'(select));
+      end
+      for (int port = 0; port < 2; port++)
+        wait_training(port, frltx_tb_lane_status::TRAINING_ON, 24, 1000,
+                      $sformatf("training pattern %0d did not appear", select));
+      for (int port = 0; port < 2; port++) begin
+        starts[port] = lane_status[port].block_starts;
+        set_port(port, 1, pctrl[port][1], 0, 2'(select));
+        lane_status[port].stop_training();
+      end
+      for (int port = 0; port < 2; port++) begin
+        wait_training(port, frltx_tb_lane_status::TRAINING_OFF, 0, 1000,
+                      $sformatf("training pattern %0d did not end", select));
+        while (lane_status[port].block_starts < starts[port] + 2)
+          #(20.0);
+      end
+    end
+
+    // Training of a port that is off
+    disable_port(1);
+    lane_status[1].start_training(2'd2);
+    set_port(1, 0, 1, 1, 2'd2);
+    wait_training(1, frltx_tb_lane_status::TRAINING_ON, 40, 1000, "training of a port that is off");
+    set_port(1, 0, 1, 0, 2'd2);
+    lane_status[1].stop_training();
+    wait_training(1, frltx_tb_lane_status::TRAINING_OFF, 0, 1000, "training of a port that is off");
+    wait_idle(1, 100, "after training of a port that is off");
+
+    start_port(1, 1);
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(600, RATE_FULL);
+    finish_ports("after training");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // rates: reserves, full drain at both rates, pixel rate, fill rule,
+  // header errors and the auxiliary buffer
+  // ----------------------------------------------------------------------
+
+  task read_at(int port, int offset, output logic [31:0] value, output int edge_number);
+    reg_read(port_address(port, offset), value);
+    edge_number = register_port.ack_edge;
+  endtask
+
+  task close_drain_window(int port);
+    while (scoreboards[port].pending(0) > 40 || !traffic[port].empty())
+      #(10.0);
+    lane_status[port].forbid_gap              = 0;
+    lane_status[port].forbid_double_secondary = 0;
+  endtask
+
+  task test_rates();
+    logic [31:0] value;
+    logic [31:0] stripes_start [2];
+    logic [31:0] stripes_end [2];
+    int          edge_start [2];
+    int          edge_end [2];
+    int          expected_stripes;
+    int          stripes_before [2];
+    logic [23:0] measured_rate [2] = '{24'h400000, 24'h200000};
+    int          ready_low [2];
+
+    // Reserves: lanes held in reset, so nothing drains
+    for (int port = 0; port < 2; port++)
+      lane_status[port].lane_reset_asserted();
+    bus.phy_rst0_n = 0;
+    bus.phy_rst1_n = 0;
+    set_port(0, 1, 0);
+    set_port(1, 1, 1);
+    wait_state(0, STATE_WAIT, 400, "lanes in reset");
+    wait_state(1, STATE_WAIT, 400, "lanes in reset");
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 0;
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+      for (int i = 0; i < 9; i++)
+        traffic[port].send_packet(HEADER_VIDEO, 64);
+      for (int i = 0; i < 6; i++) begin
+        traffic[port].send_packet(HEADER_SECONDARY, 8);
+        traffic[port].send_packet(HEADER_VIDEO, 64);
+      end
+    end
+    repeat (700) @(posedge bus.core_clk);
+    for (int port = 0; port < 2; port++)
+      traffic[port].ready_low_edges = 0;
+    repeat (100) @(posedge bus.core_clk);
+    for (int port = 0; port < 2; port++)
+      ready_low[port] = traffic[port].ready_low_edges;
+    // Words that the packer has staged have left the buffer, and the
+    // specification does not say how many it stages, so the fill may
+    // pass the reserve by a few stripes.
+    for (int port = 0; port < 2; port++) begin
+      if (scoreboards[port].words_of(0) < VIDEO_RESERVED ||
+          scoreboards[port].words_of(0) > VIDEO_RESERVED + STAGED_MOST)
+        fail($sformatf("port %0d accepted %0d video words into a buffer that does not drain, expected %0d to %0d",
+                       port, scoreboards[port].words_of(0), VIDEO_RESERVED,
+                       VIDEO_RESERVED + STAGED_MOST));
+      if (ready_low[port] != 100)
+        fail($sformatf("tun%0d_ready was high at %0d of 100 edges at the video reserve", port,
+                       100 - ready_low[port]));
+      reg_expect(port_address(port, FILL), scoreboards[port].words_of(0), "FILL at the video reserve");
+      $display("port %0d holds %0d video words at its reserve", port, scoreboards[port].words_of(0));
+    end
+
+    // Full drain at both rates: no gap, and secondary stripes alternate
+    for (int port = 0; port < 2; port++) begin
+      lane_status[port].forbid_gap              = 1;
+      lane_status[port].forbid_double_secondary = 1;
+      lane_status[port].window_delay            = 2 * FIFO_DEPTH_MOST;
+    end
+    bus.phy_rst0_n = 1;
+    bus.phy_rst1_n = 1;
+    for (int port = 0; port < 2; port++)
+      lane_status[port].lane_reset_released();
+    fork
+      close_drain_window(0);
+      close_drain_window(1);
+    join
+    irq_expected = 8'h03;
+    stop_traffic();
+    wait_both_drained(10000, "full drain");
+    check_port_registers(0, "after the full drain");
+    check_port_registers(1, "after the full drain");
+
+    // Auxiliary buffer filled mid-line while the video buffer is empty
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].ready_low_edges = 0;
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, 24'h100000);
+      for (int i = 0; i < 40; i++)
+        traffic[port].send_packet(HEADER_SECONDARY, 8);
+    end
+    wait_accepted(0, 4000, "secondary data with an empty video buffer");
+    wait_accepted(1, 4000, "secondary data with an empty video buffer");
+    for (int port = 0; port < 2; port++)
+      if (traffic[port].ready_low_edges == 0)
+        fail($sformatf("port %0d: the auxiliary buffer never reached its reserve", port));
+    wait_both_drained(10000, "secondary data");
+
+    // Auxiliary reserve, exactly, with the lanes of port 1 in reset
+    lane_status[1].lane_reset_asserted();
+    bus.phy_rst1_n = 0;
+    wait_state(1, STATE_WAIT, 400, "lanes of port 1 in reset");
+    for (int i = 0; i < 10; i++)
+      traffic[1].send_packet(HEADER_SECONDARY, 8);
+    repeat (300) @(posedge bus.core_clk);
+    if (scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0] != AUXILIARY_RESERVED)
+      fail($sformatf("port 1 holds %0d secondary words at its reserve, expected %0d",
+                     scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0],
+                     AUXILIARY_RESERVED));
+    reg_expect(port_address(1, FILL), AUXILIARY_RESERVED << 16, "FILL at the auxiliary reserve");
+    bus.phy_rst1_n = 1;
+    lane_status[1].lane_reset_released();
+    irq_expected[IRQ_LANE_LOST + 1] = 1;
+    wait_both_drained(10000, "secondary data after the lane reset");
+
+    // Pixel rate below the drain
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, measured_rate[port]);
+      for (int i = 0; i < 10; i++)
+        traffic[port].send_packet(HEADER_VIDEO, 50);
+    end
+    repeat (150) @(posedge bus.core_clk);
+    for (int port = 0; port < 2; port++)
+      read_at(port, VSTRIPES, stripes_start[port], edge_start[port]);
+    repeat (900) @(posedge bus.core_clk);
+    for (int port = 0; port < 2; port++) begin
+      read_at(port, VSTRIPES, stripes_end[port], edge_end[port]);
+      expected_stripes = int'((longint'(edge_end[port] - edge_start[port]) *
+                               longint'(measured_rate[port])) >> 26);
+      if (int'(stripes_end[port] - stripes_start[port]) < expected_stripes - 2 ||
+          int'(stripes_end[port] - stripes_start[port]) > expected_stripes + 2)
+        fail($sformatf("port %0d sent %0d video stripes in %0d cycles at pixel rate %06h, expected %0d",
+                       port, stripes_end[port] - stripes_start[port],
+                       edge_end[port] - edge_start[port], measured_rate[port], expected_stripes));
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+    end
+    wait_both_drained(10000, "pixel rate");
+
+    // Fill rule: with a zero pixel rate video leaves only above 384 words
+    for (int port = 0; port < 2; port++) begin
+      stripes_before[port] = scoreboards[port].stripes[0];
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, 24'h0);
+      for (int i = 0; i < 8; i++)
+        traffic[port].send_packet(HEADER_VIDEO, 50);
+    end
+    wait_accepted(0, 2000, "fill rule");
+    wait_accepted(1, 2000, "fill rule");
+    #(1500.0);
+    for (int port = 0; port < 2; port++) begin
+      if (scoreboards[port].consumed[0][0] != stripes_before[port] + 5)
+        fail($sformatf("port %0d sent %0d video stripes of 400 words with no pixel rate, expected 5",
+                       port, scoreboards[port].consumed[0][0] - stripes_before[port]));
+      reg_expect(port_address(port, FILL), 32'd380, "FILL after the fill rule");
+      reg_expect(port_address(port, VSTRIPES), 32'(stripes_before[port] + 5),
+                 "VSTRIPES after the fill rule");
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+    end
+    wait_both_drained(10000, "fill rule");
+
+    // Header errors of every kind, between good packets
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 30;
+      for (int kind = 0; kind < 16; kind++) begin
+        if (kind == HEADER_VIDEO || kind == HEADER_SECONDARY || kind == HEADER_TIMESTAMP)
+          continue;
+        traffic[port].send_packet(4'(kind), kind % 4);
+        traffic[port].send_packet(HEADER_VIDEO, 12);
+      end
+      for (int length = 1; length < 8; length++)
+        if (length % 4 != 0)
+          traffic[port].send_packet(HEADER_SECONDARY, length);
+      traffic[port].send_packet(HEADER_TIMESTAMP, 3, RATE_FULL);
+      traffic[port].send_packet(HEADER_SECONDARY, 4);
+      traffic[port].send_packet(HEADER_VIDEO, 24);
+    end
+    irq_expected[IRQ_HEADER_ERROR]     = 1;
+    irq_expected[IRQ_HEADER_ERROR + 1] = 1;
+    finish_ports("after header errors");
+  endtask
+
+endclass

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# ======================================================================
+# run_bench.sh             Builds the top-level bench and runs its tests
+# ======================================================================
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=build/tb/bench
+THREADS=${THREADS:-4}
+PERIOD_NS=0.943
+RUN_TIMEOUT=${RUN_TIMEOUT:-120}
+STDCELL=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+
+RUNS=(
+  "+test=workload"
+  "+test=registers"
+  "+test=rate_switch"
+  "+test=core_reset"
+  "+test=lane_reset"
+  "+test=reset_min +seed=1"
+  "+test=reset_min +seed=2"
+  "+test=training"
+  "+test=rates"
+)
+if [ $# -gt 0 ]; then
+  RUNS=("$@")
+fi
+
+RTL=(rtl/common/*.sv rtl/macros/*.v rtl/lane/*.sv rtl/top/*.sv)
+BENCH=(
+  tb/frltx_tb_bus.sv
+  tb/frltx_tb_pkg.sv
+  tb/frltx_tb_register_master.sv
+  tb/frltx_tb_tunnel_source.sv
+  tb/frltx_tb_port_monitor.sv
+  tb/frltx_tb.sv
+)
+
+mkdir -p "$BUILD/logs"
+
+# ----------------------------------------------------------------------
+# Kit cells
+# ----------------------------------------------------------------------
+
+# The kit's models of the gates are used as they are. Its clock gate
+# drives its latch from wires that only a timing check assigns, which
+# Verilator ignores, so the clock gate gets a functional model here.
+cat > "$BUILD/icg_model.v" <<'EOF'
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+  reg    enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+CELLS=(
+  "$STDCELL/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+  "$STDCELL/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  "$STDCELL/asap7sc7p5t_AO_RVT_TT_201020.v"
+  "$BUILD/icg_model.v"
+)
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+
+echo "building $BUILD/Vfrltx_tb"
+verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps -Itb --top-module frltx_tb -Mdir "$BUILD/obj" \
+  "${CELLS[@]}" "${RTL[@]}" "${BENCH[@]}" > "$BUILD/build.log" 2>&1 \
+  || { tail -30 "$BUILD/build.log"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+failed=0
+total=0
+printf "%-28s %-8s %8s\n" "run" "result" "seconds"
+for run in "${RUNS[@]}"; do
+  name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+  log="$BUILD/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout "$RUN_TIMEOUT" "$BUILD/obj/Vfrltx_tb" $run "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  # Verilator's own closing report follows the bench's last line
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  result=FAIL
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    result=PASS
+  else
+    failed=$((failed + 1))
+  fi
+  printf "%-28s %-8s %8.2f\n" "$name" "$result" "$seconds"
+  grep -m 3 "BENCH FAIL\|%Error\|FIGURE" "$log" | sed 's/^/    /' || true
+done
+printf "%-28s %-8s %8.2f\n" "total" "" "$total"
+exit $((failed > 0))
