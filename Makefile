@@ -1,20 +1,6 @@
 # ======================================================================
 # Makefile                 Build targets of the FRL transmit adapter
 # ======================================================================
-#
-#   make synth-lane    lane partition netlist         build/frltx_lane/1_synth.v
-#   make place-lane    lane floorplan to placement    build/frltx_lane/4_2_detail.odb
-#   make timing-lane   placed lane timing per mode    build/frltx_lane/reports/timing_*.txt
-#   make check-lane    floorplan and scan targets of the placed lane
-#   make abstract-lane lane LEF and Liberty for the top
-#   make synth-top     top netlist, lane as a black box
-#   make place-top     top floorplan to placement     build/frltx/4_2_detail.odb
-#   make timing-top    placed top timing per mode     build/frltx/reports/timing_*.txt
-#   make check-top     floorplan and scan targets of the placed top
-#   make ci-flow       lane synthesis to global placement, with its checks
-#
-# Each stage runs again only when the content of one of its inputs has
-# changed: a stamp holds their checksums and is rewritten only then.
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
@@ -43,6 +29,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)"
 
+# Each stage runs again only when the content of one of its inputs has
+# changed: a stamp holds their checksums and is rewritten only then, so
+# make compares dates that move with content alone.
 stamp = scripts/content_stamp.sh
 
 # $(call openroad_stage,LEVEL,SCRIPT,IN,OUT[,ENV]): runs one flow stage and
@@ -63,7 +52,7 @@ endef
 # Shared flow scripts and constraints
 # ----------------------------------------------------------------------
 
-FLOW_COMMON = flow/common.tcl flow/die.tcl flow/pins.tcl flow/scan.tcl
+FLOW_COMMON = flow/common.tcl flow/constraints.tcl flow/die.tcl flow/pins.tcl flow/reports.tcl flow/scan.tcl
 LANE_SDC    = $(wildcard constraints/frltx_lane/*.sdc) constraints/derates.sdc
 TOP_SDC     = $(wildcard constraints/frltx/*.sdc) constraints/derates.sdc
 
@@ -71,6 +60,8 @@ TOP_SDC     = $(wildcard constraints/frltx/*.sdc) constraints/derates.sdc
 # Lane partition
 # ======================================================================
 
+# Netlist, placed database, timing per mode, floorplan and scan targets,
+# and the views that the top reads.
 .PHONY: synth-lane place-lane timing-lane check-lane abstract-lane
 
 synth-lane:    $(LANE)/1_synth.v
@@ -161,6 +152,8 @@ $(LANE)/abstract/frltx_lane.lef: $(LANE)/abstract/frltx_lane_slow.lib
 # Top level
 # ======================================================================
 
+# Netlist with the lane as a black box, placed database, timing per mode,
+# and floorplan and scan targets.
 .PHONY: synth-top place-top timing-top check-top
 
 synth-top:  $(TOP)/1_synth.v
@@ -177,7 +170,7 @@ TOP_ORFS_OUT = $(TOP)/orfs/results/asap7/frltx/base
 
 $(TOP)/stamps/synth: FORCE
 	@files=$$($(PYTHON) scripts/design_files.py $(DESIGN_DIR)/frltx.json) && \
-	  $(stamp) $@ "$(DONT_USE)" $$files flow/frltx/config.mk $(TOP_SDC)
+	  $(stamp) $@ "$(DONT_USE)" $$files flow/frltx/config.mk flow/frltx/synth_canonicalize.tcl $(TOP_SDC)
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs
@@ -250,3 +243,22 @@ $(LANE)/stamps/global_checks: $(LANE)/4_1_global.odb FORCE
 
 $(LANE)/reports/global_checks_%.txt: $(LANE)/stamps/global_checks
 	$(call openroad_stage,frltx_lane,flow/check_global.tcl,$(LANE)/4_1_global.odb,$@,MODE=$*)
+
+# ----------------------------------------------------------------------
+# Bad input for the target check
+# ----------------------------------------------------------------------
+
+# The placed lane with phy_data[0] moved to the north edge must fail the
+# target check, on that pin.
+.PHONY: test-check-targets
+
+test-check-targets: $(LANE)/4_2_detail.odb
+	$(call openroad_stage,frltx_lane,scripts/misplace_pin.tcl,$(LANE)/4_2_detail.odb,$(LANE)/bad/misplaced_pin.odb)
+	@if LEVEL=frltx_lane STAGE_IN=$(LANE)/bad/misplaced_pin.odb STAGE_OUT=$(LANE)/bad/targets.txt \
+	    REPORT_DIR=$(LANE)/bad THREADS=$(THREADS) timeout $(STAGE_TIMEOUT) \
+	    openroad -no_init -exit scripts/check_targets.tcl > $(LANE)/bad/targets.log 2>&1; then \
+	  echo "check_targets passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep -q 'FAIL  pins on their edges phy_data\[0\] (north, not south)' $(LANE)/bad/targets.txt \
+	  || { echo "check_targets failed, but not on the misplaced pin"; tail -20 $(LANE)/bad/targets.log; exit 1; }
+	@echo "check_targets failed on the misplaced pin, as it must"

@@ -24,9 +24,14 @@ read_sdc constraints/$level/$mode.sdc
 
 # OpenSTA passes no rising edge through a clock gate whose test enable
 # is held at 1, which would leave the FIFO entries unclocked in shift.
-# The gates' test enable is scan_mode, so it is left free here.
+# Here the gates' test enable is held at 0 instead, so that their own
+# enable decides. Sign-off times them as they are.
 if {$mode eq "scan_shift"} {
-  unset_case_analysis [get_ports scan_mode]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+    }
+  }
 }
 
 # Inputs without an input delay must be the asynchronous ones, which

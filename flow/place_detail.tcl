@@ -4,8 +4,14 @@
 
 source flow/common.tcl
 
-read_sdc $flow_sdc
-unset_case_analysis [get_ports $scan_enable_port]
+source flow/constraints.tcl
+
+# ----------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $repair_max_utilization
 
 # ----------------------------------------------------------------------
 # Legalize

@@ -5,10 +5,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 
-read_sdc $flow_sdc
-
-# The flow times shift paths as well, so that they get hold repair.
-unset_case_analysis [get_ports $scan_enable_port]
+source flow/constraints.tcl
 
 # ----------------------------------------------------------------------
 # Global placement
@@ -20,10 +17,12 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # Scan chains by location
 # ----------------------------------------------------------------------
 
-# Lockup latches and port buffers start on the flop they follow, and
-# detailed placement moves them to a legal site.
+# Lockup latches and port buffers start on the flop they follow. A
+# second pass from the first one's places lets the chain links and the
+# scan output buffers pull their cells together.
 stitch_scan_chains $scan_in_ports $scan_out_ports $scan_domain_order \
   $scan_lockup_master $scan_buffer_master
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -skip_io
 
 # ----------------------------------------------------------------------
 # Ports, slews and loads

@@ -103,20 +103,37 @@ proc scan_domain_of {domains inst} {
 # ----------------------------------------------------------------------
 
 # A synchronizer's first stage takes its D from a register of another
-# clock. Its later stages follow while each stage feeds one flop alone,
-# up to the synchronizers' depth.
-proc scan_synchronizer_stages {domains depth_limit} {
+# clock, or from one of the synchronized input ports. Its later stages
+# follow while each stage feeds one flop alone, up to the synchronizers'
+# depth.
+proc scan_from_port {net ports} {
+  for {set hops 0} {$hops < 8 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      foreach pattern $ports {
+        if {[string match $pattern [$bterm getName]]} { return 1 }
+      }
+    }
+    set inst [scan_driver $net]
+    if {$inst eq "" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set net [scan_net_of $inst A]
+  }
+  return 0
+}
+
+proc scan_synchronizer_stages {domains depth_limit synchronized_ports} {
   set block [ord::get_db_block]
   set stages {}
   foreach inst [$block getInsts] {
     if {![scan_is_flop $inst]} continue
     set d_net [scan_net_of $inst D]
     if {$d_net eq "NULL"} continue
-    set source [scan_source $d_net]
-    if {$source eq "" || ![scan_is_flop $source]} continue
-    set own     [scan_domain_of $domains $inst]
-    set foreign [scan_domain_of $domains $source]
-    if {$own eq "" || $foreign eq "" || $own eq $foreign} continue
+    if {![scan_from_port $d_net $synchronized_ports]} {
+      set source [scan_source $d_net]
+      if {$source eq "" || ![scan_is_flop $source]} continue
+      set own     [scan_domain_of $domains $inst]
+      set foreign [scan_domain_of $domains $source]
+      if {$own eq "" || $foreign eq "" || $own eq $foreign} continue
+    }
 
     set stage $inst
     for {set depth 1} {$depth <= $depth_limit} {incr depth} {
@@ -129,8 +146,8 @@ proc scan_synchronizer_stages {domains depth_limit} {
 }
 
 proc scan_excluded {domains keep_out_patterns} {
-  global synchronizer_stages
-  set excluded [scan_synchronizer_stages $domains $synchronizer_stages]
+  global synchronizer_stages synchronized_inputs
+  set excluded [scan_synchronizer_stages $domains $synchronizer_stages $synchronized_inputs]
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![scan_is_flop $inst]} continue

@@ -39,8 +39,10 @@ set expected_layer [dict get {frltx_lane M5 frltx M7} $level]
 result [expr {$max_routing_layer eq $expected_layer}] \
   "routing layers end at $max_routing_layer, target $expected_layer"
 
+# Supply pins are left to the grid checks: the top's are its M9 straps.
 set deepest_pin 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set deepest_pin [expr {max($deepest_pin, [[$box getTechLayer] getRoutingLevel])}]
@@ -48,7 +50,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set top_level [[[[ord::get_db] getTech] findLayer $expected_layer] getRoutingLevel]
-result [expr {$deepest_pin <= $top_level}] "no pin above $expected_layer"
+result [expr {$deepest_pin <= $top_level}] "no signal pin above $expected_layer"
 
 if {$level eq "frltx_lane"} {
   set supply_layers {}
@@ -247,7 +249,9 @@ proc chain_loads {net} {
         }
       }
       foreach bterm [$current getBTerms] {
-        lappend found [list port [$bterm getName]]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port [$bterm getName]]
+        }
       }
     }
     if {[llength $found]} { return $found }
@@ -259,7 +263,7 @@ proc chain_loads {net} {
 set lengths {}
 set chain_problems {}
 set domains [scan_domains]
-set sync_stages [scan_synchronizer_stages $domains $synchronizer_stages]
+set sync_stages [scan_synchronizer_stages $domains $synchronizer_stages $synchronized_inputs]
 foreach in_port $scan_in_ports out_port $scan_out_ports {
   set net [[$block findBTerm $in_port] getNet]
   set length 0

@@ -16,10 +16,9 @@ set_clock_uncertainty -hold  10.0 [get_clocks scan_clk]
 # Mode
 # ----------------------------------------------------------------------
 
-# The test muxes put scan_clk on every clock root, and scan_en selects
-# the scan inputs of every chain flop.
+# The test muxes put scan_clk on every clock root. scan_en stays free,
+# so shift, capture and the enable itself are all timed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Drivers, loads and derates

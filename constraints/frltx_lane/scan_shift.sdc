@@ -18,10 +18,9 @@ set_clock_uncertainty -hold  10.0 [get_clocks scan_clk]
 # Mode
 # ----------------------------------------------------------------------
 
-# scan_mode forces the clock switch to its phy_a leg, and scan_en
-# selects the scan inputs of every chain flop.
+# scan_mode forces the clock switch to its phy_a leg. scan_en stays
+# free, so shift, capture and the enable itself are all timed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Drivers and loads

@@ -15,7 +15,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # ----------------------------------------------------------------------
 
 # The lane partition is hardened on its own and stays a black box here.
-export SYNTH_BLACKBOXES = frltx_lane
+export SYNTH_BLACKBOXES       = frltx_lane
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/frltx/synth_canonicalize.tcl
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                           $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 # Standard cell grid
 # ----------------------------------------------------------------------
 
-define_pdn_grid -name top -voltage_domains CORE
+# The chip's grid feeds the block on its M9 straps, which are its pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -6,19 +6,19 @@
 # Views and constraints
 # ----------------------------------------------------------------------
 
-set lane_views  build/frltx_lane/abstract
-set sram_view   $::env(FLOW_HOME)/platforms/asap7
-set macro_lefs  [list \
-  $sram_view/lef/fakeregfile_128x64.lef \
-  $sram_view/lef/fakeregfile_64x64.lef \
+set lane_views           build/frltx_lane/abstract
+set sram_views           $::env(FLOW_HOME)/platforms/asap7
+set macro_lefs           [list \
+  $sram_views/lef/fakeregfile_128x64.lef \
+  $sram_views/lef/fakeregfile_64x64.lef \
   $lane_views/frltx_lane.lef]
-set macro_libs  [dict create \
-  slow [list $sram_view/lib/NLDM/fakeregfile_128x64.lib $sram_view/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_slow.lib] \
-  fast [list $sram_view/lib/NLDM/fakeregfile_128x64.lib $sram_view/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_fast.lib]]
-set flow_sdc    constraints/frltx/func_12g.sdc
+set macro_libs           [dict create \
+  slow [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_slow.lib] \
+  fast [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_fast.lib]]
+set flow_sdc             constraints/frltx/func_12g.sdc
 
 # Bounded by set_max_delay alone, without an input delay
-set asynchronous_inputs {core_rst_n phy_rst0_n phy_rst1_n}
+set asynchronous_inputs  {core_rst_n phy_rst0_n phy_rst1_n}
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -27,19 +27,19 @@ set asynchronous_inputs {core_rst_n phy_rst0_n phy_rst1_n}
 # The SRAMs stand flush with the core's north edge, which lies two rows
 # inside the die for the pins. Each pair's logic column and the gap
 # between pairs are wide enough for the 64-bit 2:1 stage and its wires.
-set core_margin        0.540
-set sram_column_width  6.480
-set sram_pair_gap      4.320
-set macro_halo         0.540
+set core_margin          0.540
+set sram_column_width    6.480
+set sram_pair_gap        4.320
+set macro_halo           0.540
 
 # ----------------------------------------------------------------------
 # Pins and routing
 # ----------------------------------------------------------------------
 
-set pin_layer          M5
-set pin_length         0.240
-set min_routing_layer  M2
-set max_routing_layer  M7
+set pin_layer            M5
+set pin_length           0.240
+set min_routing_layer    M2
+set max_routing_layer    M7
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -47,30 +47,34 @@ set max_routing_layer  M7
 
 # M5 serves the strip and channels, M6 joins the partitions' M5 pins,
 # and M7 to M9 spread the chip's feed. Over each near SRAM pair, M6
-# keeps only two end bands for the far pair's read data to pass.
-set ir_drop_share 2.0
-set m6_end_band   4.0
-array set strap_width   {M5 0.120 M6 0.288 M7 0.544 M8 1.600 M9 1.600}
-array set strap_spacing {M5 0.072 M6 0.096 M7 0.192 M8 0.400 M9 0.400}
-array set strap_pitch   {M5 5.400 M6 5.400 M7 10.800 M8 21.600 M9 21.600}
-array set strap_offset  {M5 1.200 M6 1.500 M7 2.000 M8 4.000 M9 4.000}
+# keeps only two end bands, so the far pair's read data can pass.
+set ir_drop_share        2.0
+set m6_end_band          4.0
+array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8  1.600 M9  1.600}
+array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8  0.400 M9  0.400}
+array set strap_pitch    {M5 5.400 M6 5.400 M7 10.800 M8 21.600 M9 21.600}
+array set strap_offset   {M5 1.200 M6 1.500 M7  2.000 M8  4.000 M9  4.000}
 
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
-set scan_chains        4
-set scan_in_ports      {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
-set scan_out_ports     {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
-set scan_enable_port   scan_en
-set scan_domain_order  {core_clk}
-set synchronizer_stages 2
-set scan_keep_out      {}
-set scan_lockup_master DLLx1_ASAP7_75t_L
-set scan_buffer_master BUFx4f_ASAP7_75t_L
+# The top's own registers form chains 16 to 19; the lanes' chains pass
+# straight from their scan ports to the top's.
+set scan_chains          4
+set scan_in_ports        {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+set scan_out_ports       {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+set scan_enable_port     scan_en
+set scan_domain_order    {core_clk}
+set scan_keep_out        {}
+set scan_lockup_master   DLLx1_ASAP7_75t_L
+set scan_buffer_master   BUFx4f_ASAP7_75t_L
+set synchronizer_stages  2
+set synchronized_inputs  {core_rst_n}
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density     0.60
+set place_density        0.60
+set repair_max_utilization 60

@@ -8,10 +8,7 @@ source flow/scan.tcl
 source flow/pins.tcl
 source flow/reports.tcl
 
-read_sdc $flow_sdc
-
-# The flow times shift paths as well, so that they get hold repair.
-unset_case_analysis [get_ports $scan_enable_port]
+source flow/constraints.tcl
 
 # ----------------------------------------------------------------------
 # Cells by unit, then scan flops

@@ -6,65 +6,68 @@
 # Views and constraints
 # ----------------------------------------------------------------------
 
-set macro_lefs  {}
-set macro_libs  {slow {} fast {}}
-set flow_sdc    constraints/frltx_lane/func_12g.sdc
+set macro_lefs           {}
+set macro_libs           {slow {} fast {}}
+set flow_sdc             constraints/frltx_lane/func_12g.sdc
 
 # Bounded by set_max_delay alone, without an input delay
-set asynchronous_inputs {phy_rst_n ctl_lane_id*}
+set asynchronous_inputs  {phy_rst_n ctl_lane_id*}
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Core is inset by four rows at north and south for the pins, and by
-# ten sites at west and east for the endcaps.
-set core_utilization  0.62
-set core_margin_x     0.540
-set core_margin_y     1.080
-set outline_step_x    0.432
-set outline_step_y    2.160
+# The core is inset by four rows at north and south for the pins, and
+# by ten sites at west and east for the endcaps. Outline steps keep the
+# edges on the site and M5 track grids, and on whole rows.
+set core_utilization     0.62
+set core_margin_x        0.540
+set core_margin_y        1.080
+set outline_step_x       0.432
+set outline_step_y       2.160
 
 # ----------------------------------------------------------------------
 # Pins and routing
 # ----------------------------------------------------------------------
 
-set pin_layer          M5
-set pin_length         0.240
-set min_routing_layer  M2
-set max_routing_layer  M5
+set pin_layer            M5
+set pin_length           0.240
+set min_routing_layer    M2
+set max_routing_layer    M5
 
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
 
 # The M5 straps are the supply pins that the top's M6 straps land on.
-set strap_layer   M5
-set strap_width   0.120
-set strap_spacing 0.072
-set strap_pitch   5.400
-set strap_offset  1.200
-set ir_drop_share 1.0
+set strap_layer          M5
+set strap_width          0.120
+set strap_spacing        0.072
+set strap_pitch          5.400
+set strap_offset         1.200
+set ir_drop_share        1.0
 
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
 # Each chain starts and ends on core_clk registers, so the scan ports
-# are core_clk ports in the functional modes. The lane registers sit
-# in the middle of each chain, between two lockup latches.
-set scan_chains        2
-set scan_in_ports      {scan_in[0] scan_in[1]}
-set scan_out_ports     {scan_out[0] scan_out[1]}
-set scan_enable_port   scan_en
-set scan_domain_order  {core_clk phy_a_clk core_clk}
-set synchronizer_stages 2
-set scan_keep_out      {u_clock_switch/*}
-set scan_lockup_master DLLx1_ASAP7_75t_L
-set scan_buffer_master BUFx4f_ASAP7_75t_L
+# are core_clk ports in the functional modes. The lane registers sit in
+# the middle of each chain, between two lockup latches.
+set scan_chains          2
+set scan_in_ports        {scan_in[0] scan_in[1]}
+set scan_out_ports       {scan_out[0] scan_out[1]}
+set scan_enable_port     scan_en
+set scan_domain_order    {core_clk phy_a_clk core_clk}
+set scan_keep_out        {u_clock_switch/*}
+set scan_lockup_master   DLLx1_ASAP7_75t_L
+set scan_buffer_master   BUFx4f_ASAP7_75t_L
+set synchronizer_stages  2
+set synchronized_inputs  {}
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density     0.70
+set place_density        0.70
+set repair_max_utilization 70
