@@ -14,8 +14,11 @@ class frltx_tb_lane_status;
   int          gap_words;
   int          data_words;
 
-  // Checks that the tests switch
+  // Checks that the tests switch. A start that is already under way when
+  // the rate changes still comes on the old lane clock, shortly after.
   bit          expect_b;
+  bit          previous_b;
+  realtime     previous_until = 0.0;
   bit          forbid_gap;
   bit          forbid_double_secondary;
   int          window_delay;
@@ -35,6 +38,18 @@ class frltx_tb_lane_status;
 
   function new(int port);
     this.port = port;
+  endfunction
+
+  function void set_rate(bit rate);
+    if (rate != expect_b) begin
+      previous_b     = expect_b;
+      previous_until = $realtime + 80.0;
+    end
+    expect_b = rate;
+  endfunction
+
+  function bit rate_allowed(bit clock_is_b);
+    return clock_is_b == expect_b || clock_is_b == previous_b && $realtime < previous_until;
   endfunction
 
   function void start_training(logic [1:0] select);

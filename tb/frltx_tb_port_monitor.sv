@@ -143,7 +143,7 @@ module frltx_tb_port_monitor #(
       status.block_starts++;
       if (was_idle) begin
         status.releases++;
-        if (clock_is_b != status.expect_b)
+        if (!status.rate_allowed(clock_is_b))
           fail($sformatf("port %0d started on phy_%s_clk, its rate selects phy_%s_clk", PORT,
                          clock_is_b ? "b" : "a", status.expect_b ? "b" : "a"));
       end
@@ -176,7 +176,7 @@ module frltx_tb_port_monitor #(
     if (gap_word) begin
       status.gap_words++;
       if (window_words > status.window_delay && status.forbid_gap)
-        fail($sformatf("port %0d sends a gap word while its buffer is full", PORT));
+        fail($sformatf("port %0d sends a gap word while video is due", PORT));
     end
   endfunction
 

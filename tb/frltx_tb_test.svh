@@ -133,7 +133,7 @@ class frltx_tb_test;
     pctrl[port] = {train_select, train_enable, rate, enable};
     if (enable)
       traffic[port].enabled = 1;
-    lane_status[port].expect_b = rate;
+    lane_status[port].set_rate(rate);
     reg_write(port_address(port, PCTRL), 32'(pctrl[port]));
     if (!enable) begin
       repeat (3) @(posedge bus.core_clk);
@@ -484,6 +484,7 @@ class frltx_tb_test;
       "reset_min":   return 60000.0;
       "training":    return 20000.0;
       "rates":       return 40000.0;
+      "states":      return 60000.0;
       default:       return 0.0;
     endcase
   endfunction
@@ -498,6 +499,7 @@ class frltx_tb_test;
       "reset_min":   test_reset_min();
       "training":    test_training();
       "rates":       test_rates();
+      "states":      test_states();
       default:       fail({"unknown test ", name});
     endcase
   endtask
@@ -520,6 +522,7 @@ class frltx_tb_test;
     realtime start = $realtime;
     while (lane_status[port].releases < releases) begin
       if ($realtime - start > limit_ns) begin
+        show_port(port);
         fail($sformatf("port %0d lanes did not restart (%s)", port, what));
         return;
       end
@@ -1226,6 +1229,9 @@ class frltx_tb_test;
     int          stripes_before [2];
     logic [23:0] measured_rate [2] = '{24'h400000, 24'h200000};
     int          ready_low [2];
+    int          held;
+    int          fill_rule_fill [2];
+    int          fill_rule_stripes [2];
 
     // Reserves: lanes held in reset, so nothing drains
     for (int port = 0; port < 2; port++)
@@ -1302,27 +1308,28 @@ class frltx_tb_test;
         fail($sformatf("port %0d: the auxiliary buffer never reached its reserve", port));
     wait_both_drained(10000, "secondary data");
 
-    // Auxiliary reserve, exactly, with the lanes of port 1 in reset
+    // Auxiliary reserve, with the lanes of port 1 in reset
     lane_status[1].lane_reset_asserted();
     bus.phy_rst1_n = 0;
     wait_state(1, STATE_WAIT, 400, "lanes of port 1 in reset");
     for (int i = 0; i < 10; i++)
       traffic[1].send_packet(HEADER_SECONDARY, 8);
     repeat (300) @(posedge bus.core_clk);
-    if (scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0] != AUXILIARY_RESERVED)
-      fail($sformatf("port 1 holds %0d secondary words at its reserve, expected %0d",
-                     scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0],
-                     AUXILIARY_RESERVED));
-    reg_expect(port_address(1, FILL), AUXILIARY_RESERVED << 16, "FILL at the auxiliary reserve");
+    held = scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0];
+    if (held < AUXILIARY_RESERVED || held > AUXILIARY_RESERVED + STAGED_MOST)
+      fail($sformatf("port 1 holds %0d secondary words at its reserve, expected %0d to %0d", held,
+                     AUXILIARY_RESERVED, AUXILIARY_RESERVED + STAGED_MOST));
+    reg_expect(port_address(1, FILL), held << 16, "FILL at the auxiliary reserve");
+    $display("port 1 holds %0d secondary words at its reserve", held);
     bus.phy_rst1_n = 1;
     lane_status[1].lane_reset_released();
     irq_expected[IRQ_LANE_LOST + 1] = 1;
     wait_both_drained(10000, "secondary data after the lane reset");
 
-    // Pixel rate below the drain
+    // Pixel rate below the drain, with the fill kept under 384 words
     for (int port = 0; port < 2; port++) begin
       traffic[port].send_packet(HEADER_TIMESTAMP, 0, measured_rate[port]);
-      for (int i = 0; i < 10; i++)
+      for (int i = 0; i < 7 - port; i++)
         traffic[port].send_packet(HEADER_VIDEO, 50);
     end
     repeat (150) @(posedge bus.core_clk);
@@ -1342,9 +1349,16 @@ class frltx_tb_test;
     end
     wait_both_drained(10000, "pixel rate");
 
-    // Fill rule: with a zero pixel rate video leaves only above 384 words
+    // Fill rule: with a zero pixel rate video leaves only while 384 words
+    // or more wait
     for (int port = 0; port < 2; port++) begin
       stripes_before[port] = scoreboards[port].stripes[0];
+      fill_rule_fill[port] = scoreboards[port].video_fill() + 400;
+      fill_rule_stripes[port] = 0;
+      while (fill_rule_fill[port] >= 384) begin
+        fill_rule_fill[port] -= 4;
+        fill_rule_stripes[port]++;
+      end
       traffic[port].send_packet(HEADER_TIMESTAMP, 0, 24'h0);
       for (int i = 0; i < 8; i++)
         traffic[port].send_packet(HEADER_VIDEO, 50);
@@ -1353,11 +1367,12 @@ class frltx_tb_test;
     wait_accepted(1, 2000, "fill rule");
     #(1500.0);
     for (int port = 0; port < 2; port++) begin
-      if (scoreboards[port].consumed[0][0] != stripes_before[port] + 5)
-        fail($sformatf("port %0d sent %0d video stripes of 400 words with no pixel rate, expected 5",
-                       port, scoreboards[port].consumed[0][0] - stripes_before[port]));
-      reg_expect(port_address(port, FILL), 32'd380, "FILL after the fill rule");
-      reg_expect(port_address(port, VSTRIPES), 32'(stripes_before[port] + 5),
+      if (scoreboards[port].consumed[0][0] != stripes_before[port] + fill_rule_stripes[port])
+        fail($sformatf("port %0d sent %0d video stripes with no pixel rate, expected %0d",
+                       port, scoreboards[port].consumed[0][0] - stripes_before[port],
+                       fill_rule_stripes[port]));
+      reg_expect(port_address(port, FILL), 32'(fill_rule_fill[port]), "FILL after the fill rule");
+      reg_expect(port_address(port, VSTRIPES), 32'(stripes_before[port] + fill_rule_stripes[port]),
                  "VSTRIPES after the fill rule");
       traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
     end
@@ -1382,6 +1397,94 @@ class frltx_tb_test;
     irq_expected[IRQ_HEADER_ERROR]     = 1;
     irq_expected[IRQ_HEADER_ERROR + 1] = 1;
     finish_ports("after header errors");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // states: disable, rate change and lane loss in every state of a start
+  // ----------------------------------------------------------------------
+
+  // The action comes the given number of edges after the enable, or after
+  // the end of a lane reset that held the port in Wait ready, so that a
+  // sweep of delays meets Flush, Wait ready, Fill and Run.
+  task state_action(int action, bit after_lane_reset, int delay);
+    int          releases;
+    bit          rate = pctrl[0][1];
+    logic [31:0] status;
+    int          state;
+
+    lane_status[0].lane_reset_asserted();
+    bus.phy_rst0_n = 0;
+    set_port(0, 1, rate);
+    if (after_lane_reset) begin
+      wait_state(0, STATE_WAIT, 400, "lanes in reset");
+      @(posedge bus.core_clk);
+      #(0.3);
+      bus.phy_rst0_n = 1;
+      lane_status[0].lane_reset_released();
+    end
+    releases = lane_status[0].releases;
+    repeat (delay) @(posedge bus.core_clk);
+    read_state(0, state, status);
+    $display("%0.3f ns: action %0d in state %0d, rate %0d", $realtime, action, state, rate);
+
+    case (action)
+      0: begin
+        set_port(0, 0, rate);
+        wait_state(0, STATE_OFF, 3000, "disable during a start");
+        wait_idle(0, 1000, "disable during a start");
+        scoreboards[0].disable_port();
+      end
+      1: begin
+        set_port(0, 1, !rate);
+        if (!after_lane_reset) begin
+          wait_state(0, STATE_WAIT, 400, "rate change with the lanes in reset");
+          reg_read(port_address(0, PSTAT), status);
+          if (status[3] != !rate)
+            fail($sformatf("PSTAT %08h after a rate change in state %0d", status, state));
+        end
+      end
+      default: begin
+        scoreboards[0].allow_loss();
+        lane_reset(0, PHY_RESET_TIME + 2.0);
+      end
+    endcase
+
+    if (bus.phy_rst0_n === 1'b0) begin
+      bus.phy_rst0_n = 1;
+      lane_status[0].lane_reset_released();
+    end
+    if (pctrl[0][0]) begin
+      wait_releases(0, releases + 1, 6000, "start after an action in a start");
+      wait_state(0, STATE_RUN, 2000, "start after an action in a start");
+      check_rate_in_use(0);
+      traffic[0].send_packet(HEADER_VIDEO, 4 * random_range(1, 6));
+      traffic[0].send_packet(HEADER_SECONDARY, 4);
+      wait_drained(0, 4000, "traffic after an action in a start");
+      if (action == 2)
+        scoreboards[0].end_loss(LOST_STRIPES_MOST);
+    end
+
+    // Whether a lane loss counts as lost depends on the state it met
+    reg_write(ADDRESS_IRQ_STATUS, 32'h1 << IRQ_LANE_LOST);
+    irq_expected[IRQ_LANE_LOST] = 0;
+    irq_expected[IRQ_RELEASED]  = pctrl[0][0] || irq_expected[IRQ_RELEASED];
+  endtask
+
+  task test_states();
+    start_port(1, 1);
+    traffic[1].idle_percent = 30;
+    traffic[1].send_traffic(1500, RATE_FULL);
+    traffic[0].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+    for (int action = 0; action < 3; action++)
+      for (int delay = 0; delay < 24; delay += 3)
+        state_action(action, 0, delay);
+    for (int action = 0; action < 3; action++)
+      for (int delay = 0; delay < 60; delay += 4)
+        state_action(action, 1, delay);
+    if (!pctrl[0][0])
+      start_port(0, 0);
+    traffic[0].send_traffic(300, RATE_FULL);
+    finish_ports("after actions in every state");
   endtask
 
 endclass

@@ -22,6 +22,7 @@ RUNS=(
   "+test=reset_min +seed=2"
   "+test=training"
   "+test=rates"
+  "+test=states"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
