@@ -101,7 +101,7 @@ class frltx_tb_test;
   endtask
 
   // ----------------------------------------------------------------------
-  // Register helpers
+  // Register access
   // ----------------------------------------------------------------------
 
   function logic [9:0] port_address(int port, int offset);
@@ -186,7 +186,7 @@ class frltx_tb_test;
   endtask
 
   // ----------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic and waits
   // ----------------------------------------------------------------------
 
   task wait_accepted(int port, int limit_ns, string what);
