@@ -6,31 +6,31 @@ class frltx_tb_lane_decoder;
 
   string       name;
   logic [2:0]  lane_id;
-  bit          quiet;
+  bit          quiet = 0;
 
   // Block state
-  bit          in_block;
-  bit          resync;
-  int          position;
+  bit          in_block = 0;
+  bit          resync = 0;
+  int          position = 0;
   logic [15:0] scrambler;
   logic [7:0]  remainder [4][4];
   logic [15:0] bodies [4];
   logic [1:0]  kinds [4];
 
   // Results of the last word
-  bit          started;
-  bit          truncated;
-  bit          completed;
-  bit          word_valid;
+  bit          started = 0;
+  bit          truncated = 0;
+  bit          completed = 0;
+  bit          word_valid = 0;
   logic [1:0]  word_kind;
   logic [63:0] word_data;
 
   // Totals
-  int          errors;
-  int          blocks;
-  int          complete_blocks;
-  int          gap_words;
-  int          data_words;
+  int          errors = 0;
+  int          blocks = 0;
+  int          complete_blocks = 0;
+  int          gap_words = 0;
+  int          data_words = 0;
 
   function new(string name, logic [2:0] lane_id);
     this.name    = name;
@@ -67,8 +67,8 @@ class frltx_tb_lane_decoder;
     logic [17:0] line [2];
     logic [1:0]  kind [2];
     logic [15:0] body [2];
-    int          slot;
-    int          parity_index;
+    int          slot = 0;
+    int          parity_index = 0;
     logic [15:0] expected [2];
 
     started    = 0;

@@ -4,24 +4,24 @@
 
 class frltx_tb_lane_status;
 
-  int          port;
+  int          port = 0;
 
   // Observations
   bit          idle = 1;
-  int          samples;
-  int          releases;
-  int          block_starts;
-  int          gap_words;
-  int          data_words;
+  int          samples = 0;
+  int          releases = 0;
+  int          block_starts = 0;
+  int          gap_words = 0;
+  int          data_words = 0;
 
   // Checks that the tests switch. A start that is already under way when
   // the rate changes still comes on the old lane clock, shortly after.
-  bit          expect_b;
-  bit          previous_b;
+  bit          expect_b = 0;
+  bit          previous_b = 0;
   realtime     previous_until = 0.0;
-  bit          forbid_gap;
-  bit          forbid_double_secondary;
-  int          window_delay;
+  bit          forbid_gap = 0;
+  bit          forbid_double_secondary = 0;
+  int          window_delay = 0;
   int          zero_countdown = -1;
 
   // Training
@@ -30,11 +30,11 @@ class frltx_tb_lane_status;
   localparam int TRAINING_ON      = 2;
   localparam int TRAINING_LEAVING = 3;
 
-  int          training_mode;
+  int          training_mode = 0;
   logic [1:0]  training_select;
   logic [14:0] prbs_state [4];
   logic [35:0] training_next [4];
-  int          training_words;
+  int          training_words = 0;
 
   function new(int port);
     this.port = port;
@@ -81,7 +81,7 @@ class frltx_tb_lane_status;
   // The specification leaves open what a lane sends between a core reset
   // and its stop, and the lane clock may move to phy_a meanwhile, so the
   // monitor drops the block that is under way.
-  bit          drop_block;
+  bit          drop_block = 0;
 
   function void core_reset_asserted();
     drop_block = 1;

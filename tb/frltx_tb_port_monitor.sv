@@ -19,7 +19,7 @@ module frltx_tb_port_monitor #(
   frltx_tb_lane_decoder decoders [4];
 
   // Lane clock: the one whose edge last changed phy_data
-  bit          clock_is_b;
+  bit          clock_is_b = 0;
   realtime     last_edge_a = -1.0;
   realtime     last_edge_b = -1.0;
 
@@ -27,8 +27,8 @@ module frltx_tb_port_monitor #(
   bit          window_open = 0;
   int          window_words = 0;
   bit          trace = 0;
-  logic [1:0]  last_data_kind;
-  int          last_gap_words;
+  logic [1:0]  last_data_kind = KIND_GAP;
+  int          last_gap_words = 0;
 
   initial begin
     trace = $test$plusargs($sformatf("trace_port%0d", PORT));
@@ -103,7 +103,7 @@ module frltx_tb_port_monitor #(
 
   function automatic void sample(frltx_tb_lane_status status);
     bit was_idle = !decoders[0].in_block;
-    bit gap_word;
+    bit gap_word = 0;
 
     status.samples++;
 

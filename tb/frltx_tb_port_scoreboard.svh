@@ -4,16 +4,16 @@
 
 class frltx_tb_port_scoreboard;
 
-  int          port;
+  int          port = 0;
 
   // Decapsulator
-  int          remaining;
-  logic [3:0]  payload_kind;
-  longint      words;
-  int          header_errors;
-  logic [23:0] rate;
-  bit          timestamp_seen;
-  bit          header_error_event;
+  int          remaining = 0;
+  logic [3:0]  payload_kind = 0;
+  longint      words = 0;
+  int          header_errors = 0;
+  logic [23:0] rate = 0;
+  bit          timestamp_seen = 0;
+  bit          header_error_event = 0;
 
   // Packer order, index 0 video and 1 secondary
   logic [63:0] staged [2][$];
@@ -29,9 +29,15 @@ class frltx_tb_port_scoreboard;
 
   function new(int port);
     this.port = port;
-    for (int k = 0; k < 2; k++)
-      for (int lane = 0; lane < 4; lane++)
-        loss_start[k][lane] = -1;
+    for (int k = 0; k < 2; k++) begin
+      stripes[k] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        consumed[k][lane]     = 0;
+        loss_allowed[k][lane] = 0;
+        loss_start[k][lane]   = -1;
+        loss_count[k][lane]   = 0;
+      end
+    end
   endfunction
 
   // ----------------------------------------------------------------------
@@ -50,7 +56,7 @@ class frltx_tb_port_scoreboard;
   endfunction
 
   function void accept(logic [63:0] word);
-    logic [3:0] kind;
+    logic [3:0] kind = 0;
     logic [7:0] length;
 
     words++;

@@ -4,26 +4,26 @@
 
 class frltx_tb_port_traffic;
 
-  int          port;
+  int          port = 0;
 
   // Words to send and how to offer them
-  bit          enabled;
+  bit          enabled = 0;
   logic [63:0] queue [$];
-  int          idle_percent;
+  int          idle_percent = 0;
   bit          swap_when_blocked = 1;
 
   // Edge record, numbered like every other bench process
-  int          edge_count;
-  longint      accepted;
+  int          edge_count = 0;
+  longint      accepted = 0;
   int          last_accept_edge = -1;
-  int          ready_low_edges;
+  int          ready_low_edges = 0;
 
   // Throughput burst
-  bit          measuring;
+  bit          measuring = 0;
   int          first_valid_edge = -1;
-  int          measured_words;
+  int          measured_words = 0;
 
-  int          sequence_number;
+  int          sequence_number = 0;
 
   function new(int port);
     this.port = port;
@@ -51,7 +51,7 @@ class frltx_tb_port_traffic;
   function void send_traffic(int words, logic [23:0] rate, int secondary_percent = 15,
                              int error_percent = 2);
     int target = queue.size() + words;
-    int choice;
+    int choice = 0;
     send_packet(HEADER_TIMESTAMP, 0, rate);
     while (queue.size() < target) begin
       choice = random_range(0, 99);

@@ -8,12 +8,12 @@
 // fewer than three edges has no stated effect and opens no window.
 class frltx_tb_reset_tracker;
 
-  int low_run;
+  int low_run = 0;
   int high_run = 1000;
-  int previous_low_run;
-  bit window;
+  int previous_low_run = 0;
+  bit window = 0;
   bit live = 1;
-  int resets;
+  int resets = 0;
 
   function void update(logic reset_n);
     if (!reset_n) begin
