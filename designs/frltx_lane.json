@@ -84,7 +84,8 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=training",
-      "+test=rates"
+      "+test=rates",
+      "+test=states"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"
