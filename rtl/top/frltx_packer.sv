@@ -38,10 +38,11 @@ module frltx_packer (
   output logic             secondary_stripe
 );
 
-  // A decision stays counted for ten edges. The copy of fifo_space here
-  // shows it after four (lane write register, the lane's input and space
-  // registers, then lane_space), so six edges are spare.
-  localparam int FLIGHT_CYCLES = 10;
+  // A stripe is counted from the edge after its decision until lane_space
+  // shows it, four edges after the decision (lane write register, the
+  // lane's input and space registers, then lane_space). A longer count
+  // hides freed entries and bunches the slots, which starves the video.
+  localparam int FLIGHT_CYCLES = 3;
 
   logic [7:0][63:0] video_stage;
   logic [2:0]       video_index;
@@ -57,7 +58,7 @@ module frltx_packer (
 
   logic                     stripe;
   logic [FLIGHT_CYCLES-1:0] flight_history;
-  logic [3:0]               in_flight;
+  logic [1:0]               in_flight;
   logic [3:0]               lane_credit;
   logic [1:0]               kind;
   logic [3:0][63:0]         stripe_words;
@@ -121,16 +122,16 @@ module frltx_packer (
     if (!rst_n) begin
       lane_space     <= '0;
       flight_history <= '0;
-      in_flight      <= 4'd0;
+      in_flight      <= 2'd0;
     end else begin
       lane_space     <= fifo_space;
       flight_history <= {flight_history[FLIGHT_CYCLES-2:0], stripe};
-      in_flight      <= in_flight + {3'd0, stripe} - {3'd0, flight_history[FLIGHT_CYCLES-1]};
+      in_flight      <= in_flight + {1'b0, stripe} - {1'b0, flight_history[FLIGHT_CYCLES-1]};
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_credit
-    assign lane_credit[lane] = {1'b0, lane_space[lane]} > {2'd0, in_flight};
+    assign lane_credit[lane] = lane_space[lane] > {3'd0, in_flight};
   end
 
   assign credit = &lane_credit;
@@ -179,6 +180,15 @@ module frltx_packer (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !stripe || credit_at_decision);
+
+  // The count is exact when fifo_space falls by one only on the edge at
+  // which a stripe leaves it. A hold takes fifo_space to zero instead.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     fifo_space[lane] == 5'd0 || fifo_space[lane] >= lane_space[lane] ||
+                     (flight_history[FLIGHT_CYCLES-1] && fifo_space[lane] == lane_space[lane] - 5'd1));
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || clear) !decision_video || video_staged);
   assert property (@(posedge clk) disable iff (!rst_n || clear) !decision_secondary || aux_staged);
   assert property (@(posedge clk) disable iff (!rst_n || clear) video_reserved <= 4'd8);

@@ -51,6 +51,14 @@ module frltx_port_ctrl (
   localparam logic [6:0] FLUSH_CYCLES = 7'd16;
   localparam logic [6:0] STOP_CYCLES  = 7'd64;
 
+  // Run lasts at least 32 cycles (30.2 ns) so that the release request
+  // reaches every lane at 4.500 ns. It needs about 25: the lane's input
+  // register, two synchronizer stages plus one lane clock of sampling
+  // uncertainty, the rel_start_out register, and the released register
+  // of the four lanes. A shorter Run can leave the lanes unreleased, and
+  // then Stop never sees them empty.
+  localparam logic [6:0] RUN_DWELL_CYCLES = 7'd32;
+
   logic [2:0]      next_state;
   logic [6:0]      wait_count;
   logic            settled;
@@ -64,6 +72,7 @@ module frltx_port_ctrl (
   logic [3:0]      lane_filled;
   logic [3:0]      lane_empty;
   logic            lost;
+  logic            dwelt;
 
   // Lane status registers
   always_ff @(posedge clk) begin
@@ -105,6 +114,7 @@ module frltx_port_ctrl (
   assign none_ready  = ~|lane_ready;
   assign rate_change = rate != ctl_rate_sel;
   assign lost        = ~all_ready & ((state == STATE_FILL) | (state == STATE_RUN) | (state == STATE_STOP));
+  assign dwelt       = wait_count == RUN_DWELL_CYCLES - 7'd1;
 
   // State transitions
   always_comb begin
@@ -143,7 +153,7 @@ module frltx_port_ctrl (
       STATE_RUN: begin
         if (lost) begin
           next_state = STATE_FLUSH;
-        end else if (!enable || rate_change) begin
+        end else if (dwelt && (!enable || rate_change)) begin
           next_state = STATE_STOP;
         end
       end
@@ -159,7 +169,8 @@ module frltx_port_ctrl (
   end
 
   // Flush waits for every lane to go down, Stop for every FIFO to drain.
-  // In Flush a new rate restarts the 16 cycles.
+  // In Flush a new rate restarts the 16 cycles. In Run the count stops at
+  // the end of the dwell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= STATE_OFF;
@@ -187,6 +198,8 @@ module frltx_port_ctrl (
         end else if (&lane_empty) begin
           settled <= 1'b1;
         end
+      end else if (state == STATE_RUN && !dwelt) begin
+        wait_count <= wait_count + 7'd1;
       end
     end
   end
@@ -222,5 +235,20 @@ module frltx_port_ctrl (
 
   // The packer's credit keeps every write clear of a full FIFO
   assert property (@(posedge clk) disable iff (!rst_n) lane_overflow == 4'd0);
+
+  // Only a lost lane ends the release request before the dwell. The
+  // count below only feeds this check.
+  logic [6:0] request_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ctl_start_req) begin
+      request_cycles <= 7'd0;
+    end else if (request_cycles != RUN_DWELL_CYCLES) begin
+      request_cycles <= request_cycles + 7'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || lane_lost)
+                   ctl_start_req || request_cycles == 7'd0 || request_cycles == RUN_DWELL_CYCLES);
 
 endmodule
