@@ -150,10 +150,14 @@ transfer takes place.
 
 ``tunN_ready`` is high when the port is enabled (``PCTRL.enable``), the
 core domain is out of reset, the video buffer has more than R = 8 free
-words and the auxiliary buffer has more than R_AUX = 8 free words. The
-free counts include every word that has been accepted and not yet
-written, so no accepted word is ever dropped for lack of space. A port
-accepts one word per core cycle until a reserve is reached.
+words and the auxiliary buffer has more than R_AUX = 8 free words. A
+word joins these counts at the edge after it is accepted, so up to two
+words beyond the reserve can still be accepted. The packer stages 8
+video and 8 secondary words outside the SRAMs. With the drain stopped a
+port therefore accepts 512 to 514 video words and 64 to 66 secondary
+words in all, and the SRAMs never hold more than 506 and 58. No
+accepted word is ever dropped. A port accepts one word per core cycle
+until a reserve is reached.
 
 3.2 Tunnel packets
 ------------------
@@ -260,7 +264,8 @@ the video words 4n+W and the secondary words 4n+W of its port, each in
 order, with gap characters between them.
 
 The packer never writes a lane FIFO that has no free entry. It counts
-the stripes it has written that ``fifo_space`` does not yet show. A
+each stripe as in flight for exactly 3 cycles after its write register,
+until the top's registered copy of ``fifo_space`` shows it. A
 write to a full FIFO would be dropped by the lane and flagged in
 ``ctl_overflow``.
 
@@ -497,7 +502,8 @@ Code   State        Action
 3      Fill         Packer writes gap stripes only. Waits until every
                     lane FIFO holds at least 4 words (``fifo_space`` at
                     most D - 4)
-4      Run          ``ctl_start_req`` high, packer writes every kind
+4      Run          ``ctl_start_req`` high, packer writes every kind.
+                    Lasts at least 32 cycles
 5      Stop         ``ctl_start_req`` low, packer stopped. Waits until
                     every lane FIFO is empty and 64 more cycles pass, so
                     that the last stripe has left the lanes
@@ -505,7 +511,12 @@ Code   State        Action
 
 Setting ``PCTRL.enable`` moves Off to Flush. In Run, a change of
 ``PCTRL.rate`` moves to Stop and then Flush, and clearing
-``PCTRL.enable`` moves to Stop and then Off. In Flush, Wait ready and
+``PCTRL.enable`` moves to Stop and then Off. Run keeps
+``ctl_start_req`` high for at least 32 cycles, so that the request
+reaches the slowest lane clock and the lanes are released (about 25
+cycles at 4.500 ns). A rate change or disable that arrives earlier takes
+effect when those cycles end, as ``PCTRL`` then stands, so a change
+that is undone within them has no effect. In Flush, Wait ready and
 Fill, which hold no data stripes, a rate change restarts Flush and a
 disable moves to Off. A lane that stops reporting
 ready in Fill, Run or Stop (a lane reset) moves the port to Flush at
