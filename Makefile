@@ -13,7 +13,7 @@ MODES         := func_12g func_8g scan_shift
 
 LANE          ?= build/frltx_lane
 TOP           ?= build/frltx
-LANE_VIEWS     = $(LANE)/abstract/frltx_lane_slow.lib $(LANE)/abstract/frltx_lane_fast.lib $(LANE)/abstract/frltx_lane.lef
+LANE_VIEWS     = $(foreach corner,slow typical fast,$(LANE)/abstract/frltx_lane_$(corner).lib) $(LANE)/abstract/frltx_lane.lef
 
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -67,7 +67,7 @@ TOP_SDC     = $(wildcard constraints/frltx/*.sdc) constraints/derates.sdc
 synth-lane:    $(LANE)/1_synth.v
 place-lane:    $(LANE)/4_2_detail.odb
 timing-lane:   $(foreach mode,$(MODES),$(LANE)/reports/timing_$(mode).txt)
-check-lane:    $(LANE)/reports/targets.txt
+check-lane:    $(LANE)/reports/targets.passed
 abstract-lane: $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------
@@ -134,7 +134,7 @@ $(LANE)/reports/timing_%.txt: $(LANE)/stamps/timing
 $(LANE)/stamps/targets: $(LANE)/4_2_detail.odb FORCE
 	@$(stamp) $@ "" $(LANE)/4_2_detail.odb flow/frltx_lane/settings.tcl flow/die.tcl scripts/check_targets.tcl
 
-$(LANE)/reports/targets.txt: $(LANE)/stamps/targets
+$(LANE)/reports/targets.passed: $(LANE)/stamps/targets
 	$(call openroad_stage,frltx_lane,scripts/check_targets.tcl,$(LANE)/4_2_detail.odb,$@)
 
 $(LANE)/stamps/abstract: $(LANE)/4_2_detail.odb FORCE
@@ -159,7 +159,7 @@ $(LANE)/abstract/frltx_lane.lef: $(LANE)/abstract/frltx_lane_slow.lib
 synth-top:  $(TOP)/1_synth.v
 place-top:  $(TOP)/4_2_detail.odb
 timing-top: $(foreach mode,$(MODES),$(TOP)/reports/timing_$(mode).txt)
-check-top:  $(TOP)/reports/targets.txt
+check-top:  $(TOP)/reports/targets.passed
 
 # ----------------------------------------------------------------------
 # Top synthesis
@@ -225,7 +225,7 @@ $(TOP)/reports/timing_%.txt: $(TOP)/stamps/timing
 $(TOP)/stamps/targets: $(TOP)/4_2_detail.odb FORCE
 	@$(stamp) $@ "" $(TOP)/4_2_detail.odb flow/frltx/settings.tcl flow/die.tcl scripts/check_targets.tcl
 
-$(TOP)/reports/targets.txt: $(TOP)/stamps/targets
+$(TOP)/reports/targets.passed: $(TOP)/stamps/targets
 	$(call openroad_stage,frltx,scripts/check_targets.tcl,$(TOP)/4_2_detail.odb,$@)
 
 # ======================================================================
@@ -254,7 +254,7 @@ $(LANE)/reports/global_checks_%.txt: $(LANE)/stamps/global_checks
 
 test-check-targets: $(LANE)/4_2_detail.odb
 	$(call openroad_stage,frltx_lane,scripts/misplace_pin.tcl,$(LANE)/4_2_detail.odb,$(LANE)/bad/misplaced_pin.odb)
-	@if LEVEL=frltx_lane STAGE_IN=$(LANE)/bad/misplaced_pin.odb STAGE_OUT=$(LANE)/bad/targets.txt \
+	@if LEVEL=frltx_lane STAGE_IN=$(LANE)/bad/misplaced_pin.odb STAGE_OUT=$(LANE)/bad/targets.passed \
 	    REPORT_DIR=$(LANE)/bad THREADS=$(THREADS) timeout $(STAGE_TIMEOUT) \
 	    openroad -no_init -exit scripts/check_targets.tcl > $(LANE)/bad/targets.log 2>&1; then \
 	  echo "check_targets passed a pin on the wrong edge"; exit 1; \

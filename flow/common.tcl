@@ -37,7 +37,7 @@ set corners {slow fast}
 if {[info exists ::env(FLOW_CORNERS)]} {
   set corners $::env(FLOW_CORNERS)
 }
-set process {slow SS fast FF}
+set process {slow SS typical TT fast FF}
 
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111

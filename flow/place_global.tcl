@@ -4,7 +4,6 @@
 
 source flow/common.tcl
 source flow/scan.tcl
-
 source flow/constraints.tcl
 
 # ----------------------------------------------------------------------

@@ -10,7 +10,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set core   [$block getCoreArea]
-set report [open $stage_out w]
+set report [open $report_dir/targets.txt w]
 set failures 0
 
 proc result {ok text} {
@@ -309,5 +309,8 @@ result [expr {![llength $chain_problems]}] "chains reach their outputs, no synch
 
 close $report
 if {$failures} {
-  error "$failures floorplan or scan targets missed"
+  error "$failures floorplan or scan targets missed, see $report_dir/targets.txt"
 }
+set passed [open $stage_out w]
+puts $passed "every floorplan and scan target met, see targets.txt"
+close $passed

@@ -33,12 +33,3 @@ create_clock -name phy_b_clk0 -period $phy_b_period [get_ports phy_b_clk0]
 create_clock -name phy_b_clk1 -period $phy_b_period [get_ports phy_b_clk1]
 set_clock_uncertainty -setup [expr {0.03 * $phy_b_period}] [get_clocks {phy_b_clk0 phy_b_clk1}]
 set_clock_uncertainty -hold  10.0 [get_clocks {phy_b_clk0 phy_b_clk1}]
-
-# ----------------------------------------------------------------------
-# PHY clocks of one port
-# ----------------------------------------------------------------------
-
-# A port's two PHY clocks meet only behind the lane clock switches, which
-# the lane's timing view does not resolve, so they never time together.
-set_clock_groups -logically_exclusive -group phy_a_clk0 -group phy_b_clk0
-set_clock_groups -logically_exclusive -group phy_a_clk1 -group phy_b_clk1

@@ -9,6 +9,7 @@
 source constraints/frltx/clocks.sdc
 
 set lane_clock          phy_b_clk
+set idle_lane_clock     phy_a_clk
 set phy_data_pin_budget 2250.0
 
 # ----------------------------------------------------------------------

@@ -66,3 +66,8 @@ set_output_delay -clock ${lane_clock}0 -max $phy_data_pin_budget $port0_lanes
 set_output_delay -clock ${lane_clock}0 -min -100.0               $port0_lanes
 set_output_delay -clock ${lane_clock}1 -max $phy_data_pin_budget $port1_lanes
 set_output_delay -clock ${lane_clock}1 -min -100.0               $port1_lanes
+
+# The lane's view also holds the other PHY clock's arcs to its data
+# pins, which stand idle in this mode: the clock switch passes only the
+# mode's own clock to the output registers.
+set_false_path -from [get_clocks ${idle_lane_clock}*] -to [get_ports {phy_data*}]

@@ -28,7 +28,9 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 
 export SYNTH_HDL_FRONTEND      = slang
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
+# With SLVT offered as well, synthesis made 33% of the top's cells SLVT,
+# over the specification's 32%, while setup had 100 ps to spare.
+export ASAP7_USE_VT            = LVT RVT
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1

@@ -14,6 +14,7 @@ set macro_lefs           [list \
   $lane_views/frltx_lane.lef]
 set macro_libs           [dict create \
   slow [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_slow.lib] \
+  typical [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_typical.lib] \
   fast [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_fast.lib]]
 set flow_sdc             constraints/frltx/func_12g.sdc
 

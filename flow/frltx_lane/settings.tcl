@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------
 
 set macro_lefs           {}
-set macro_libs           {slow {} fast {}}
+set macro_libs           {slow {} typical {} fast {}}
 set flow_sdc             constraints/frltx_lane/func_12g.sdc
 
 # Bounded by set_max_delay alone, without an input delay
