@@ -52,89 +52,7 @@ Parameter           Default Range     Use
 2. Ports
 ========
 
-2.1 Top level
--------------
-
-The top-level ports are listed below. Edges are those of the die.
-Every input is sampled by a register in the clock domain named, and
-every output comes from a register.
-
-======================= ===== ====== ============ ===========================================
-Port                    Dir   Width  Clock        Function
-======================= ===== ====== ============ ===========================================
-``core_clk``            in    1      (clock)      Core clock, 0.943 ns, north centre
-``core_rst_n``          in    1      core_clk     Core reset, active low, north centre
-``phy_a_clk0``          in    1      (clock)      Port 0 lane clock, 12 Gb/s mode, 3.000 ns
-``phy_a_clk1``          in    1      (clock)      Port 1 lane clock, 12 Gb/s mode, 3.000 ns
-``phy_b_clk0``          in    1      (clock)      Port 0 lane clock, 8 Gb/s mode, 4.500 ns
-``phy_b_clk1``          in    1      (clock)      Port 1 lane clock, 8 Gb/s mode, 4.500 ns
-``phy_rst0_n``          in    1      async        Port 0 lane reset, active low
-``phy_rst1_n``          in    1      async        Port 1 lane reset, active low
-``tun0_valid``          in    1      core_clk     Port 0 tunnel word valid
-``tun0_data``           in    64     core_clk     Port 0 tunnel word
-``tun0_ready``          out   1      core_clk     Port 0 tunnel ready
-``tun1_valid``          in    1      core_clk     Port 1 tunnel word valid
-``tun1_data``           in    64     core_clk     Port 1 tunnel word
-``tun1_ready``          out   1      core_clk     Port 1 tunnel ready
-``reg_req``             in    1      core_clk     Register request
-``reg_we``              in    1      core_clk     Register write, 0 for a read
-``reg_addr``            in    10     core_clk     Register word address
-``reg_wdata``           in    32     core_clk     Register write data
-``reg_ack``             out   1      core_clk     Register acknowledge
-``reg_rdata``           out   32     core_clk     Register read data
-``reg_irq``             out   1      core_clk     Interrupt, active high
-``phy_data0``           out   36     lane 0       Lane 0 characters to the PHY
-...                     ...   ...    ...          ...
-``phy_data7``           out   36     lane 7       Lane 7 characters to the PHY
-``scan_clk``            in    1      (clock)      Scan shift clock, 10 ns
-``scan_mode``           in    1      static       Test mode, 0 in the functional modes
-``scan_en``             in    1      scan_clk     Scan shift enable
-``scan_in``             in    20     scan_clk     Scan chain inputs
-``scan_out``            out   20     scan_clk     Scan chain outputs
-======================= ===== ====== ============ ===========================================
-
-Scan chains 0 to 15 run through the lanes, two a lane: top chain 2k
-is chain 0 of lane k and top chain 2k+1 is chain 1 of lane k. Chains 16
-to 19 hold the top's own registers.
-
-2.2 Lane partition
-------------------
-
-The ports of ``frltx_lane`` are listed below. Every input and output
-on ``core_clk`` is registered at the partition edge. Status outputs on
-``core_clk`` are synchronized inside the partition.
-
-======================= ===== ====== ============ ===========================================
-Port                    Dir   Width  Clock        Function
-======================= ===== ====== ============ ===========================================
-``core_clk``            in    1      (clock)      Core clock
-``core_rst_n``          in    1      core_clk     Core reset from the top, already synchronized
-``phy_a_clk``           in    1      (clock)      12 Gb/s lane clock of the port
-``phy_b_clk``           in    1      (clock)      8 Gb/s lane clock of the port
-``phy_rst_n``           in    1      async        Lane reset of the port, active low
-``fifo_wr_en``          in    1      core_clk     Lane FIFO write
-``fifo_wr_data``        in    72     core_clk     Lane FIFO word, four characters
-``fifo_space``          out   5      core_clk     Free FIFO entries seen by the write side
-``ctl_lane_id``         in    3      static       Lane number 0 to 7, tied at the top
-``ctl_rate_sel``        in    1      core_clk     Lane clock select, 0 phy_a, 1 phy_b
-``ctl_flush``           in    1      core_clk     Hold both FIFO pointers at their start
-``ctl_train_en``        in    1      core_clk     Send training patterns
-``ctl_train_sel``       in    2      core_clk     Training pattern
-``ctl_start_req``       in    1      core_clk     Release request of the port
-``ctl_lane_ready``      out   1      core_clk     Switch settled, lane out of reset and hold
-``ctl_overflow``        out   1      core_clk     Sticky: a write found the FIFO full
-``ctl_underrun``        out   1      core_clk     Sticky: a read found the FIFO empty
-``rel_start_out``       out   1      lane         Release strobe, used from lanes 0 and 4
-``rel_start_in``        in    1      lane         Release strobe of the port
-``phy_data``            out   36     lane         Two characters per lane clock
-``scan_mode``           in    1      static       Test mode
-``scan_en``             in    1      (scan)       Scan shift enable
-``scan_in``             in    2      (scan)       Scan chain inputs
-``scan_out``            out   2      (scan)       Scan chain outputs
-======================= ===== ====== ============ ===========================================
-
-In the RTL the scan outputs are tied low. Scan insertion on the
-database stitches the chains and drives them.
+The ports of both levels are listed in the interface document, section 2.
 
 3. Tunnel Ingress and Decapsulation
 ===================================
@@ -142,22 +60,8 @@ database stitches the chains and drives them.
 3.1 Transfer
 ------------
 
-A word is transferred at every ``core_clk`` edge at which ``tunN_valid``
-and ``tunN_ready`` are both high. ``tunN_ready`` comes from a register
-and does not depend on ``tunN_valid``. The source may raise or drop
-``tunN_valid`` at any edge, and may change ``tunN_data`` whenever no
-transfer takes place.
-
-``tunN_ready`` is high when the port is enabled (``PCTRL.enable``), the
-core domain is out of reset, the video buffer has more than R = 8 free
-words and the auxiliary buffer has more than R_AUX = 8 free words. A
-word joins these counts at the edge after it is accepted, so up to two
-words beyond the reserve can still be accepted. The packer stages 8
-video and 8 secondary words outside the SRAMs. With the drain stopped a
-port therefore accepts 512 to 514 video words and 64 to 66 secondary
-words in all, and the SRAMs never hold more than 506 and 58. No
-accepted word is ever dropped. A port accepts one word per core cycle
-until a reserve is reached.
+The transfer and ready rules of the tunnel ports are given in the
+interface document, section 3.
 
 3.2 Tunnel packets
 ------------------
@@ -536,105 +440,41 @@ the value that an idle FIFO shows once its holds are released.
 9.1 Core reset
 --------------
 
-``core_rst_n`` passes two synchronizer stages on ``core_clk`` for both
-edges, so ports change only at clock edges. Let K be the first edge at
-which ``core_rst_n`` is low. ``tunN_ready`` and ``reg_ack`` are low from
-edge K+2. The core logic is cleared at edge
-K+3 and at every edge while the reset lasts. A transfer can therefore
-complete at edge K+2 at the latest, and the word is lost with the rest
-of the buffered data. After ``core_rst_n`` is sampled high at edge M,
-the core logic is live from edge M+3, and a register request presented
-at that edge or later, or held high across the end of the reset, is
-served. The partition's ``fifo_space`` is 0 while its ``core_rst_n`` is
-low.
+The core reset as the ports see it is given in the interface document,
+section 6.1. ``core_rst_n`` passes two synchronizer stages on
+``core_clk`` for both edges, so ports change only at clock edges. The
+ready and acknowledge outputs take their reset from the second stage,
+and one more register stage resets the core logic and drives the
+partitions' ``core_rst_n``, so the logic is cleared one edge after
+ready and acknowledge fall.
 
-A core reset alone clears both ports to Off, empties all buffers and
-sets every register to its reset value. The lanes see their write side
-held, hold their read sides, and send 36'h0. The lane resets and the
-clock switches are not affected, except that ``ctl_rate_sel`` returns to
-0 and the switches move to phy_a.
+A core reset alone clears both ports to Off and empties all buffers.
+The lanes see their write side held and hold their read sides. The lane
+resets and the clock switches are not affected, except that
+``ctl_rate_sel`` returns to 0 and the switches move to phy_a.
 
 9.2 Lane reset
 --------------
 
-``phy_rstN_n`` is asserted asynchronously and released through a
-synchronizer in each lane, and separately in each leg of the clock
-switch. A lane reset alone clears the lane logic and both FIFO pointers
-of the port's four lanes, and the lanes send 36'h0 from the first lane
-clock edge after ``phy_rstN_n`` falls. The core side of each FIFO is held once it sees the reset,
-the port controller restarts the port as in section 8, and the other
-port is not affected. Register contents are kept.
+The lane reset as the ports see it is given in the interface document,
+section 6.2. ``phy_rstN_n`` is asserted asynchronously and released
+through a synchronizer in each lane, and separately in each leg of the
+clock switch. A lane reset alone clears the lane logic and both FIFO
+pointers of the port's four lanes. The core side of each FIFO is held
+once it sees the reset, and the port controller restarts the port as in
+section 8.
 
 9.3 Minimum reset length
 ------------------------
 
-The following table gives each reset's minimum length. It covers the
-synchronizer stages, the pipelines and the handshakes that the reset
-must clear.
-
-================ =========================================================
-Reset            Minimum low time
-================ =========================================================
-``core_rst_n``   16 ``core_clk`` cycles
-``phy_rstN_n``   4 cycles of the slower PHY clock (18 ns), with
-                 ``core_clk`` running
-================ =========================================================
+The minimum length of each reset is given in the interface document,
+section 6.3.
 
 10. Registers
 =============
 
-10.1 Register port
-------------------
-
-A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr``
-and ``reg_wdata`` valid. The master holds all four until the edge at
-which it samples ``reg_ack`` high, and then keeps ``reg_req`` low for at
-least one edge before the next request. ``reg_ack`` is high for exactly
-one cycle per request, no later than the fourth edge after the first
-edge that samples the request. ``reg_rdata`` is valid while ``reg_ack``
-is high and is 0 after a write. The block ignores ``reg_req`` after an
-acknowledge until it has sampled it low.
-
-A write takes effect at the edge that raises ``reg_ack``. A read returns
-the register's value one edge before ``reg_ack`` rises. When a write of
-1 to an ``IRQ_STATUS`` bit meets an event that sets the same bit in the
-same cycle, the bit stays set. A counter read in the cycle of an
-increment returns either value.
-
-10.2 Register map
------------------
-
-Addresses
-are word addresses. Unlisted addresses read 0 and ignore writes. Port P
-registers lie at 0x010 + 0x010 x P.
-
-========= ============ ==== ================================================
-Address   Name         Type Fields
-========= ============ ==== ================================================
-0x000     ID           RO   32'h46524C54
-0x001     IRQ_STATUS   W1C  [0] port 0 released, [1] port 1 released,
-                            [2] port 0 header error, [3] port 1 header error,
-                            [4] port 0 lane fault, [5] port 1 lane fault,
-                            [6] port 0 lane lost, [7] port 1 lane lost
-0x002     IRQ_ENABLE   RW   [7:0], one per IRQ_STATUS bit
-0x003     SCRATCH      RW   [31:0]
-+0x0      PCTRL        RW   [0] enable, [1] rate (0 12 Gb/s, 1 8 Gb/s),
-                            [2] train_en, [4:3] train_sel
-+0x1      PSTAT        RO   [2:0] state, [3] rate in use, [7:4] lane ready,
-                            [11:8] lane overflow, [15:12] lane underrun
-+0x2      FILL         RO   [9:0] video fill F, [22:16] secondary words
-                            written and not yet sent
-+0x3      RATE         RO   [23:0] last timestamp value
-+0x4      WORDS        RO   [31:0] tunnel words accepted, wrapping
-+0x5      HDRERR       RO   [15:0] header errors, saturating
-+0x6      VSTRIPES     RO   [31:0] video stripes written, wrapping
-+0x7      ASTRIPES     RO   [31:0] secondary stripes written, wrapping
-========= ============ ==== ================================================
-
-Every register resets to 0 except ID. ``reg_irq`` is the OR of
-``IRQ_STATUS & IRQ_ENABLE``, registered. A lane fault is the rise of
-any overflow or underrun flag of the port. A released event is the
-move of the port into Run.
+The register port and the register map are given in the interface
+document, section 4.
 
 11. Throughput
 ==============

@@ -1,0 +1,409 @@
+.. ======================================================================
+.. interface.rst            Ports, registers and resets seen from outside
+.. ======================================================================
+
+======================================
+FRL Transmit Adapter (frltx) Interface
+======================================
+
+1. Design
+=========
+
+The FRL transmit adapter takes two tunnel streams from the USB4 router
+on ``core_clk`` and sends each as HDMI FRL traffic on one port of four
+lanes. It is set up and watched through one register port on
+``core_clk``. Each lane is one copy of the partition ``frltx_lane`` and
+drives its own ``phy_data`` bus on a lane clock that it selects from
+the two PHY clocks of its port.
+
+This document gives what is seen at the ports and registers of both
+levels. How the block produces it is given in the specification.
+
+An edge below is a rising edge of ``core_clk`` unless a lane clock is
+named. An edge samples the values that its inputs held before it, and
+a register output changes just after the edge that loads it.
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+The top-level ports are listed below. Edges are those of the die.
+Every input is sampled by a register in the clock domain named, and
+every output comes from a register.
+
+======================= ===== ====== ============ ===========================================
+Port                    Dir   Width  Clock        Function
+======================= ===== ====== ============ ===========================================
+``core_clk``            in    1      (clock)      Core clock, 0.943 ns, north centre
+``core_rst_n``          in    1      core_clk     Core reset, active low, north centre
+``phy_a_clk0``          in    1      (clock)      Port 0 lane clock, 12 Gb/s mode, 3.000 ns
+``phy_a_clk1``          in    1      (clock)      Port 1 lane clock, 12 Gb/s mode, 3.000 ns
+``phy_b_clk0``          in    1      (clock)      Port 0 lane clock, 8 Gb/s mode, 4.500 ns
+``phy_b_clk1``          in    1      (clock)      Port 1 lane clock, 8 Gb/s mode, 4.500 ns
+``phy_rst0_n``          in    1      async        Port 0 lane reset, active low
+``phy_rst1_n``          in    1      async        Port 1 lane reset, active low
+``tun0_valid``          in    1      core_clk     Port 0 tunnel word valid
+``tun0_data``           in    64     core_clk     Port 0 tunnel word
+``tun0_ready``          out   1      core_clk     Port 0 tunnel ready
+``tun1_valid``          in    1      core_clk     Port 1 tunnel word valid
+``tun1_data``           in    64     core_clk     Port 1 tunnel word
+``tun1_ready``          out   1      core_clk     Port 1 tunnel ready
+``reg_req``             in    1      core_clk     Register request
+``reg_we``              in    1      core_clk     Register write, 0 for a read
+``reg_addr``            in    10     core_clk     Register word address
+``reg_wdata``           in    32     core_clk     Register write data
+``reg_ack``             out   1      core_clk     Register acknowledge
+``reg_rdata``           out   32     core_clk     Register read data
+``reg_irq``             out   1      core_clk     Interrupt, active high
+``phy_data0``           out   36     lane 0       Lane 0 characters to the PHY
+...                     ...   ...    ...          ...
+``phy_data7``           out   36     lane 7       Lane 7 characters to the PHY
+``scan_clk``            in    1      (clock)      Scan shift clock, 10 ns
+``scan_mode``           in    1      static       Test mode, 0 in the functional modes
+``scan_en``             in    1      scan_clk     Scan shift enable
+``scan_in``             in    20     scan_clk     Scan chain inputs
+``scan_out``            out   20     scan_clk     Scan chain outputs
+======================= ===== ====== ============ ===========================================
+
+Scan chains 0 to 15 run through the lanes, two a lane: top chain 2k
+is chain 0 of lane k and top chain 2k+1 is chain 1 of lane k. Chains 16
+to 19 hold the top's own registers. In the RTL every ``scan_out`` bit
+is tied low. Scan insertion on the database stitches the chains and
+drives them.
+
+2.2 Clock and reset pins
+------------------------
+
+The clock and reset pins are listed below with their periods. The PHY
+clocks are asynchronous to ``core_clk``. Both PHY clocks of a port must
+run in both functional modes, because each leg of a lane's clock
+switch hands over on the edges of its own clock (specification, section
+7.1). The minimum reset lengths are given in section 6.3.
+
+=============== ========= ================= ==================================================
+Pin             Period    Modes             Use
+=============== ========= ================= ==================================================
+``core_clk``    0.943 ns  func_12g, func_8g Core logic, tunnel and register ports
+``phy_a_clk0``  3.000 ns  func_12g, func_8g Lanes of port 0 while ``PCTRL.rate`` is 0
+``phy_a_clk1``  3.000 ns  func_12g, func_8g Lanes of port 1 while ``PCTRL.rate`` is 0
+``phy_b_clk0``  4.500 ns  func_12g, func_8g Lanes of port 0 while ``PCTRL.rate`` is 1
+``phy_b_clk1``  4.500 ns  func_12g, func_8g Lanes of port 1 while ``PCTRL.rate`` is 1
+``scan_clk``    10.0 ns   scan_shift        Every clock root, through the test muxes. Held
+                                            low in the functional modes
+``core_rst_n``  (reset)   all               Core reset, synchronized to ``core_clk`` for both
+                                            edges
+``phy_rst0_n``  (reset)   all               Lane reset of port 0, asserted asynchronously and
+                                            released through a synchronizer in each lane
+``phy_rst1_n``  (reset)   all               Lane reset of port 1, as ``phy_rst0_n``
+=============== ========= ================= ==================================================
+
+In scan_shift the test muxes pass ``scan_clk`` to every clock root, so
+``core_clk`` and the PHY clock pins are not used.
+
+2.3 Lane partition
+------------------
+
+The ports of ``frltx_lane`` are listed below. Every input and output on
+``core_clk`` except ``core_rst_n`` is registered at the partition edge.
+``core_rst_n`` acts directly as the synchronous reset of the
+partition's ``core_clk`` registers. Status outputs on ``core_clk`` are
+synchronized inside the partition.
+
+======================= ===== ====== ============ ===========================================
+Port                    Dir   Width  Clock        Function
+======================= ===== ====== ============ ===========================================
+``core_clk``            in    1      (clock)      Core clock
+``core_rst_n``          in    1      core_clk     Core reset from the top, already synchronized
+``phy_a_clk``           in    1      (clock)      12 Gb/s lane clock of the port
+``phy_b_clk``           in    1      (clock)      8 Gb/s lane clock of the port
+``phy_rst_n``           in    1      async        Lane reset of the port, active low
+``fifo_wr_en``          in    1      core_clk     Lane FIFO write
+``fifo_wr_data``        in    72     core_clk     Lane FIFO word, four characters
+``fifo_space``          out   5      core_clk     Free FIFO entries seen by the write side
+``ctl_lane_id``         in    3      static       Lane number 0 to 7, tied at the top
+``ctl_rate_sel``        in    1      core_clk     Lane clock select, 0 phy_a, 1 phy_b
+``ctl_flush``           in    1      core_clk     Hold both FIFO pointers at their start
+``ctl_train_en``        in    1      core_clk     Send training patterns
+``ctl_train_sel``       in    2      core_clk     Training pattern
+``ctl_start_req``       in    1      core_clk     Release request of the port
+``ctl_lane_ready``      out   1      core_clk     Switch settled, lane out of reset and hold
+``ctl_overflow``        out   1      core_clk     Sticky: a write found the FIFO full
+``ctl_underrun``        out   1      core_clk     Sticky: a read found the FIFO empty
+``rel_start_out``       out   1      lane         Release strobe, used from lanes 0 and 4
+``rel_start_in``        in    1      lane         Release strobe of the port
+``phy_data``            out   36     lane         Two characters per lane clock
+``scan_mode``           in    1      static       Test mode
+``scan_en``             in    1      (scan)       Scan shift enable
+``scan_in``             in    2      (scan)       Scan chain inputs
+``scan_out``            out   2      (scan)       Scan chain outputs
+======================= ===== ====== ============ ===========================================
+
+In the RTL the scan outputs are tied low. Scan insertion on the
+database stitches the chains and drives them.
+
+3. Tunnel Ports
+===============
+
+3.1 Transfer
+------------
+
+A word is transferred at every ``core_clk`` edge at which ``tunN_valid``
+and ``tunN_ready`` are both high. ``tunN_ready`` comes from a register
+and does not depend on ``tunN_valid``. The source may raise or drop
+``tunN_valid`` at any edge, and may change ``tunN_data`` whenever no
+transfer takes place.
+
+The two tunnel ports are independent. Neither waits for the other, and
+the words of one port never reach the lanes of the other.
+
+3.2 Ready
+---------
+
+``tunN_ready`` is high when the port is enabled (``PCTRL.enable``), the
+core domain is out of reset, the video buffer has more than R = 8 free
+words and the auxiliary buffer has more than R_AUX = 8 free words. A
+word joins these counts at the edge after it is accepted, so up to two
+words beyond the reserve can still be accepted. The packer stages 8
+video and 8 secondary words outside the SRAMs. With the drain stopped a
+port therefore accepts 512 to 514 video words and 64 to 66 secondary
+words in all, and the SRAMs never hold more than 506 and 58. A port
+accepts one word per core cycle until a reserve is reached.
+
+No accepted word is dropped for want of room. Words that a port still
+holds when it reaches Off after a disable are discarded (specification,
+section 8), and so are all held words at a core reset.
+
+Let A be the edge that raises the acknowledge of a ``PCTRL`` write.
+When the write sets ``enable``, ``tunN_ready`` rises at edge A+2 if the
+buffers have room. When it clears ``enable``, ``tunN_ready`` falls at
+edge A+2, so words can still be accepted at edges A+1 and A+2.
+
+4. Register Port
+================
+
+4.1 Protocol
+------------
+
+A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr``
+and ``reg_wdata`` valid. The master holds all four until the edge at
+which it samples ``reg_ack`` high, and then keeps ``reg_req`` low for at
+least one edge before the next request. The block ignores ``reg_req``
+after an acknowledge until it has sampled it low.
+
+Let E be the first edge that samples the request. ``reg_ack`` is raised
+at edge E+2, so the master samples it high at edge E+3, and it is high
+for exactly one cycle. The latency is the same for every address and
+does not depend on tunnel or lane traffic. With ``reg_req`` low for one
+edge between requests, the next request is first sampled at edge E+5.
+
+A write takes effect at edge E+2, the edge that raises ``reg_ack``. A
+read returns the register's value as it stands after edge E+1, one edge
+before ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
+high and is 0 with the acknowledge of a write. While ``reg_ack`` is low,
+``reg_rdata`` is 0, except in the one cycle of a read acknowledge that
+a core reset withholds (section 6.1).
+
+4.2 Register map
+----------------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore
+writes. Port P registers lie at 0x010 + 0x010 x P. The registers are
+listed below.
+
+========= ============ ==== ================================================
+Address   Name         Type Fields
+========= ============ ==== ================================================
+0x000     ID           RO   32'h46524C54
+0x001     IRQ_STATUS   W1C  [0] port 0 released, [1] port 1 released,
+                            [2] port 0 header error, [3] port 1 header error,
+                            [4] port 0 lane fault, [5] port 1 lane fault,
+                            [6] port 0 lane lost, [7] port 1 lane lost
+0x002     IRQ_ENABLE   RW   [7:0], one per IRQ_STATUS bit
+0x003     SCRATCH      RW   [31:0]
++0x0      PCTRL        RW   [0] enable, [1] rate (0 12 Gb/s, 1 8 Gb/s),
+                            [2] train_en, [4:3] train_sel
++0x1      PSTAT        RO   [2:0] state, [3] rate in use, [7:4] lane ready,
+                            [11:8] lane overflow, [15:12] lane underrun
++0x2      FILL         RO   [9:0] video fill F, [22:16] secondary words
+                            written and not yet sent
++0x3      RATE         RO   [23:0] last timestamp value
++0x4      WORDS        RO   [31:0] tunnel words accepted, wrapping
++0x5      HDRERR       RO   [15:0] header errors, saturating
++0x6      VSTRIPES     RO   [31:0] video stripes written, wrapping
++0x7      ASTRIPES     RO   [31:0] secondary stripes written, wrapping
+========= ============ ==== ================================================
+
+Every register resets to 0 except ID. Bits outside the listed fields
+read 0 and ignore writes. The lane fields of ``PSTAT`` are in lane
+order: bit 4 + i, 8 + i and 12 + i belong to lane 4P + i. The
+``PSTAT.state`` codes are those of the port controller (specification,
+section 8).
+
+``reg_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered. A lane
+fault is the rise of any overflow or underrun flag of the port. A
+released event is the move of the port into Run.
+
+4.3 Register updates
+--------------------
+
+The table below gives the edge at which a register first shows an
+event. A read whose request is first sampled at edge E shows the events
+that a register has taken up to edge E+1, so ``WORDS`` counts the words
+transferred up to edge E-1.
+
+================== ============================================== ==========
+Register or output Event                                          Updated at
+================== ============================================== ==========
+``WORDS``          Tunnel word transferred at edge X              X+2
+``HDRERR``         Header error in the word of edge X             X+2
+Header error bit   Header error in the word of edge X             X+2
+Released bit       ``PSTAT.state`` becomes Run at edge T          T+1
+Lane lost bit      ``PSTAT.state`` leaves Fill, Run or Stop for a T+1
+                   lost lane at edge T
+Lane fault bit     An overflow or underrun bit of ``PSTAT`` rises T+2
+                   at edge T
+``reg_irq``        ``IRQ_STATUS`` or ``IRQ_ENABLE`` changes at    T+1
+                   edge T
+================== ============================================== ==========
+
+A header error therefore raises an enabled ``reg_irq`` at edge X+3,
+and a write that clears the last enabled bit lowers ``reg_irq`` at edge
+E+3.
+
+5. Lane Outputs
+===============
+
+Each lane drives its ``phy_data`` bus from a register on its lane
+clock, two line characters per lane clock. The four lanes of a port
+start their character blocks on the same lane clock and carry the
+port's stripes in order. The formats are the specification's and are
+found in the sections listed below.
+
+================================================ =========================
+Item                                             Specification section
+================================================ =========================
+Stripes, characters and the lane of each word    5.1
+Release and its latency to ``phy_data``          6.3
+Character blocks and gap words                   6.4
+Scrambler                                        6.5
+Reed-Solomon parity                              6.6
+Line code                                        6.7
+Output word, idle value and training patterns    6.8
+================================================ =========================
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+Let K be the first edge that samples ``core_rst_n`` low and M the first
+edge that samples it high again. The ports see the core reset at the
+edges listed below.
+
+================== =========================================================
+Edge               Seen at the ports
+================== =========================================================
+K+2                ``tunN_ready`` and ``reg_ack`` are low from this edge
+                   until the block is live again. It is the last edge at
+                   which a tunnel word can be transferred or a raised
+                   ``reg_ack`` sampled. Such a word is lost with the rest
+                   of the buffered data
+K+3                The block is cleared, and stays cleared at every edge
+                   until M+2. Both ports are Off, every register holds
+                   its reset value, and ``reg_irq`` and ``reg_rdata`` are 0
+M+3                The block is live. ``reg_req`` is sampled again, and
+                   ``tunN_ready`` stays low until the port is enabled
+                   (section 3.2)
+================== =========================================================
+
+A register request first sampled at edge K-1 or earlier is acknowledged
+as usual, at edge K+1 at the latest. A request first sampled at edge K
+or later is not acknowledged. A write first sampled at edge K can
+change its register at edge K+2, and the reset clears it again at edge
+K+3. A request that the master still holds at edge M+3 is served as
+one first sampled there, with ``reg_ack`` raised at edge M+5.
+
+Every lane sends 36'h0 from the sixth lane clock edge after edge K+3
+at the latest, or the seventh if a synchronizer takes one more clock to
+resolve, until its port is released again.
+
+At the partition, ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow``
+and ``ctl_underrun`` are 0 from the first edge that samples the
+partition's ``core_rst_n`` low. After the release, ``fifo_space`` stays
+0 until the write side leaves its hold (specification, section 6.2).
+
+6.2 Lane reset
+--------------
+
+The four lanes of port N send 36'h0 from the first lane clock edge
+after ``phy_rstN_n`` falls, until the port is released again. The port
+controller sees the lanes stop reporting ready and restarts the port as
+the specification gives in section 8, which ``PSTAT`` shows. In Fill,
+Run or Stop this sets the port's lane-lost bit of ``IRQ_STATUS``.
+
+``tunN_ready`` is not affected, so the tunnel port goes on accepting
+words while its buffers have room. The register port, the written
+registers, the counters and the other port are not affected.
+
+At the partition, ``ctl_lane_ready`` and ``fifo_space`` are 0 from the
+first ``core_clk`` edge after ``phy_rst_n`` falls.
+
+6.3 Minimum reset length
+------------------------
+
+The following table gives each reset's minimum length. It covers the
+synchronizer stages, the pipelines and the handshakes that the reset
+must clear.
+
+================ =========================================================
+Reset            Minimum low time
+================ =========================================================
+``core_rst_n``   16 ``core_clk`` cycles
+``phy_rstN_n``   4 cycles of the slower PHY clock (18 ns), with
+                 ``core_clk`` running
+================ =========================================================
+
+7. Collisions
+=============
+
+The cases in which two requests meet on one address or resource are
+listed below with their outcome. E is the first edge that samples a
+register request, and K and M are the reset edges of section 6.1.
+
+=============================== ==============================================================
+Case                            Outcome
+=============================== ==============================================================
+W1C write meets a set           A write of 1 to an ``IRQ_STATUS`` bit applies at edge E+2. An
+                                event that sets the same bit at that edge wins, and the bit
+                                stays set. A bit set at an earlier edge is cleared
+Counter read meets an increment Either value is correct. The RTL returns the count held after
+                                edge E+1, so an increment at edge E+2 is seen by the next read
+Read meets a status change      The read returns the value held after edge E+1
+``PCTRL`` write in any state    The write applies at edge E+2. From then on the port
+                                controller acts on ``PCTRL`` as it stands, during a rate
+                                switch as in any other state, by the rules of the
+                                specification, section 8. The state can change at edge E+3
+                                at the earliest. ``train_en`` and ``train_sel`` apply in
+                                every state
+Write to a read-only address    A write to a read-only register or an unlisted address is
+                                ignored. It is acknowledged as any write, with ``reg_rdata`` 0
+Two register requests           Cannot occur. The protocol allows one request at a time, held
+                                until its acknowledge
+Tunnel word as ready falls      Decided by the transfer rule (section 3.1). The edge that
+                                lowers ``tunN_ready`` still samples it high, so the word is
+                                transferred. From the next edge the word waits
+Words on both tunnel ports      Both are transferred at one edge. The ports are independent,
+                                and each counts in its own ``WORDS``
+Core reset and register request A request first sampled at edge K or later gets no
+                                acknowledge. If the master still holds it at edge M+3, it is
+                                served after the reset (section 6.1)
+Core reset and tunnel word      The word is transferred if the edge is K+2 or earlier, and is
+                                lost with the rest of the buffered data
+Lane reset and register port    No effect on a register request
+Lane reset and tunnel word      No effect on the transfer
+Core reset and lane reset       Each acts as it does alone, and the order of assertion and
+                                release is free
+=============================== ==============================================================
