@@ -424,8 +424,9 @@ that is undone within them has no effect. In Flush, Wait ready and
 Fill, which hold no data stripes, a rate change restarts Flush and a
 disable moves to Off. A lane that stops reporting
 ready in Fill, Run or Stop (a lane reset) moves the port to Flush at
-once, or to Off when the port is being disabled, and sets the
-lane-lost interrupt. The stripes in the lane FIFOs are then
+once, and sets the lane-lost interrupt. A disabled port then moves on
+to Off at the next edge, except from Fill and Stop, which move to Off
+directly. The stripes in the lane FIFOs are then
 lost, and the stripes that follow the restart are the packer's next
 ones, in order and the same on all four lanes. A rate change or a
 disable loses no stripe.
