@@ -262,3 +262,49 @@ test-check-targets: $(LANE)/4_2_detail.odb
 	@grep -q 'FAIL  pins on their edges phy_data\[0\] (north, not south)' $(LANE)/bad/targets.txt \
 	  || { echo "check_targets failed, but not on the misplaced pin"; tail -20 $(LANE)/bad/targets.log; exit 1; }
 	@echo "check_targets failed on the misplaced pin, as it must"
+
+# ----------------------------------------------------------------------
+# CI entry
+# ----------------------------------------------------------------------
+
+# Each step appends PASS or FAIL to a summary; every step runs, and the
+# target fails at the end if any step failed.
+CI_DIR     = build/ci
+CI_SUMMARY = $(CI_DIR)/summary.txt
+CI_JOBS   ?= 8
+comma     := ,
+
+ci_step = @mkdir -p $(CI_DIR); \
+	echo "== $(1)"; \
+	if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_SUMMARY); \
+	else tail -30 $(CI_DIR)/$(1).log; echo "FAIL $(1)" | tee -a $(CI_SUMMARY); fi
+
+.PHONY: ci
+
+ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	$(call ci_step,top_function,signoff run signoff/frltx.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_top)
+	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design -j $(CI_JOBS) --out build/signoff/ci_lane)
+	$(call ci_step,lane_flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)
+	$(call ci_step,lane_targets,$(MAKE) --no-print-directory check-lane)
+	$(call ci_step,lane_targets_bad_input,$(MAKE) --no-print-directory test-check-targets)
+	$(call ci_step,top_synthesis,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,top_early,signoff run signoff/frltx.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early)
+	$(call ci_step,documents,python3 scripts/check_documents.py doc/*.rst)
+	$(call ci_step,documents_bad_input,! python3 scripts/check_documents.py tests/cases/bad_table.rst)
+	@passed=$$(grep -c '^PASS' $(CI_SUMMARY) || true); failed=$$(grep -c '^FAIL' $(CI_SUMMARY) || true); \
+	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+.PHONY: bench probes
+
+bench:
+	tb/run_bench.sh
+
+probes:
+	tb/probe/run_rate_probe.sh
+	tb/probe/run_xstate.sh

@@ -40,9 +40,9 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "frltx_lane"
-lef  = "build/frltx_lane/views/frltx_lane.lef"
+lef  = "build/frltx_lane/abstract/frltx_lane.lef"
 gds  = "build/frltx_lane/6_final.gds"
-lib  = { slow = "build/frltx_lane/views/frltx_lane_slow.lib", typical = "build/frltx_lane/views/frltx_lane_typical.lib", fast = "build/frltx_lane/views/frltx_lane_fast.lib" }
+lib  = { slow = "build/frltx_lane/abstract/frltx_lane_slow.lib", typical = "build/frltx_lane/abstract/frltx_lane_typical.lib", fast = "build/frltx_lane/abstract/frltx_lane_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Port budgets of the project

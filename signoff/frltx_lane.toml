@@ -32,7 +32,8 @@ sdc  = ["constraints/frltx_lane/scan_shift.sdc"]
 
 # core_clk ports: the top takes 60% of the period.
 [[timing.port]]
-name      = ["*"]
+name      = ["core_rst_n", "fifo_*", "ctl_rate_sel", "ctl_flush", "ctl_train_*", "ctl_start_req",
+             "ctl_lane_ready", "ctl_overflow", "ctl_underrun", "scan_mode", "scan_en", "scan_in*", "scan_out*"]
 modes     = ["func_12g", "func_8g"]
 input_ns  = [0.0, 0.5658]
 output_ns = [0.0, 0.5658]
@@ -53,13 +54,13 @@ against   = "pin"
 
 # rel_start: 30% in the sending lane, 40% at the top, 30% in the receiver.
 [[timing.port]]
-name      = ["rel_start*"]
+name      = ["rel_start_*"]
 modes     = ["func_12g"]
 input_ns  = [0.0, 2.100]
 output_ns = [0.0, 2.100]
 
 [[timing.port]]
-name      = ["rel_start*"]
+name      = ["rel_start_*"]
 modes     = ["func_8g"]
 input_ns  = [0.0, 3.150]
 output_ns = [0.0, 3.150]
@@ -84,3 +85,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join the core_clk and lane clock parts of each scan chain"
