@@ -58,7 +58,7 @@
     {
       "port": "scan_clk",
       "period_ns": null,
-      "target_ns": null
+      "target_ns": 10.0
     }
   ],
   "reset": {
