@@ -14,8 +14,14 @@ class frltx_tb_lane_status;
   int          gap_words = 0;
   int          data_words = 0;
 
-  // Checks that the tests switch. A start that is already under way when
-  // the rate changes still comes on the old lane clock, shortly after.
+  // Releases in order, with the lane clock that carried each
+  bit          release_on_b [$];
+  realtime     release_time [$];
+
+  // Checks that the tests switch. A rate change that meets the first 32
+  // cycles of Run waits for their end, so one more release may come on
+  // the old lane clock. The test sets the end of that allowance once it
+  // knows the edge at which the change took effect.
   bit          expect_b = 0;
   bit          previous_b = 0;
   realtime     previous_until = 0.0;
@@ -43,9 +49,19 @@ class frltx_tb_lane_status;
   function void set_rate(bit rate);
     if (rate != expect_b) begin
       previous_b     = expect_b;
-      previous_until = $realtime + 80.0;
+      previous_until = 1.0e12;
     end
     expect_b = rate;
+  endfunction
+
+  function void end_previous_rate(realtime end_time);
+    previous_until = end_time;
+  endfunction
+
+  function void record_release(bit clock_is_b);
+    releases++;
+    release_on_b.push_back(clock_is_b);
+    release_time.push_back($realtime);
   endfunction
 
   function bit rate_allowed(bit clock_is_b);

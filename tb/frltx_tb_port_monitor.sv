@@ -142,7 +142,7 @@ module frltx_tb_port_monitor #(
     if (decoders[0].started) begin
       status.block_starts++;
       if (was_idle) begin
-        status.releases++;
+        status.record_release(clock_is_b);
         if (!status.rate_allowed(clock_is_b))
           fail($sformatf("port %0d started on phy_%s_clk, its rate selects phy_%s_clk", PORT,
                          clock_is_b ? "b" : "a", status.expect_b ? "b" : "a"));

@@ -52,6 +52,7 @@ module frltx_tb_register_master (
           port.last_latency       = port.edge_count - port.first_edge;
           port.first_edge_of_last = port.first_edge;
           port.ack_edge           = port.edge_count;
+          port.ack_time           = $realtime;
           port.waiting            = 0;
           port.ack_count++;
         end

@@ -20,6 +20,7 @@ class frltx_tb_register_port;
   int          first_edge = -1;
   int          first_edge_of_last = -1;
   int          ack_edge = -1;
+  realtime     ack_time = 0.0;
   int          ack_count = 0;
   int          last_latency = 0;
   logic [31:0] captured_rdata = '0;

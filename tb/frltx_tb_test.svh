@@ -39,18 +39,23 @@ class frltx_tb_test;
   // Limits of the specification and of the bench
   // ----------------------------------------------------------------------
 
-  localparam realtime PHY_A_PERIOD       = 3.000;
-  localparam realtime PHY_B_PERIOD       = 4.500;
-  localparam int      CORE_RESET_CYCLES  = 16;
-  localparam realtime PHY_RESET_TIME     = 18.0;
-  localparam int      VIDEO_RESERVED     = 504;
-  localparam int      AUXILIARY_RESERVED = 56;
-  localparam int      STAGED_MOST        = 16;
-  localparam int      FIFO_DEPTH_MOST    = 27;
-  localparam int      LOST_STRIPES_MOST  = FIFO_DEPTH_MOST + 5;
-  localparam realtime DRIVE_DELAY        = 0.2;
-  localparam realtime STEP               = 0.05;
-  localparam logic [23:0] RATE_FULL      = 24'hFFFFFF;
+  localparam realtime     PHY_A_PERIOD             = 3.000;
+  localparam realtime     PHY_B_PERIOD             = 4.500;
+  localparam int          CORE_RESET_CYCLES        = 16;
+  localparam realtime     PHY_RESET_TIME           = 18.0;
+  localparam int          VIDEO_ACCEPTED_LEAST     = 512;
+  localparam int          AUXILIARY_ACCEPTED_LEAST = 64;
+  localparam int          READY_LAG_WORDS          = 2;
+  localparam int          FIFO_DEPTH_MOST          = 27;
+  localparam int          LOST_STRIPES_MOST        = FIFO_DEPTH_MOST + 5;
+  localparam int          RUN_LEAST_CYCLES         = 32;
+  localparam int          STOP_CYCLES              = 64;
+  localparam int          FLUSH_CYCLES             = 16;
+  localparam int          RELEASE_LATENCY          = 2;
+  localparam int          CROSSING_CLOCKS          = 4;
+  localparam realtime     DRIVE_DELAY              = 0.2;
+  localparam realtime     STEP                     = 0.05;
+  localparam logic [23:0] RATE_FULL                = 24'hFFFFFF;
 
   // ----------------------------------------------------------------------
   // Run
@@ -60,12 +65,17 @@ class frltx_tb_test;
   int                  seed;
   logic [4:0]          pctrl [2];
   logic [7:0]          irq_expected;
+  int                  rate_change_edge [2];
+  realtime             rate_change_time [2];
 
   function new(virtual frltx_tb_bus bus, int seed);
     this.bus  = bus;
     this.seed = seed;
-    for (int port = 0; port < 2; port++)
-      pctrl[port] = '0;
+    for (int port = 0; port < 2; port++) begin
+      pctrl[port]            = '0;
+      rate_change_edge[port] = -1;
+      rate_change_time[port] = 0.0;
+    end
     irq_expected = '0;
   endfunction
 
@@ -130,11 +140,21 @@ class frltx_tb_test;
 
   task set_port(int port, bit enable, bit rate, bit train_enable = 0,
                 logic [1:0] train_select = 2'd0);
+    bit rate_changed = rate != lane_status[port].expect_b;
+
     pctrl[port] = {train_select, train_enable, rate, enable};
     if (enable)
       traffic[port].enabled = 1;
     lane_status[port].set_rate(rate);
     reg_write(port_address(port, PCTRL), 32'(pctrl[port]));
+
+    // The write takes effect at the edge that raises reg_ack, one before
+    // the edge that samples it
+    if (rate_changed) begin
+      rate_change_edge[port] = register_port.ack_edge - 1;
+      rate_change_time[port] = register_port.ack_time - bus.core_period;
+      lane_status[port].end_previous_rate(rate_change_time[port] + old_release_ns(port));
+    end
     if (!enable) begin
       repeat (3) @(posedge bus.core_clk);
       traffic[port].enabled = 0;
@@ -184,6 +204,38 @@ class frltx_tb_test;
         irq_expected[IRQ_HEADER_ERROR + port] = 1;
     reg_expect(ADDRESS_IRQ_STATUS, 32'(irq_expected), what);
   endtask
+
+  // ----------------------------------------------------------------------
+  // Restart bounds
+  // ----------------------------------------------------------------------
+
+  // A change that meets the first 32 cycles of Run takes effect at their
+  // end, by which time the lanes are released. Their block start follows
+  // L_REL lane clocks later and is sampled at the next lane clock.
+  function realtime old_release_ns(int port);
+    realtime old_period = pctrl[port][1] ? PHY_A_PERIOD : PHY_B_PERIOD;
+    return RUN_LEAST_CYCLES * bus.core_period + (RELEASE_LATENCY + 1) * old_period;
+  endfunction
+
+  // From the move into Run to the block start on the pins
+  function realtime release_ns();
+    return RUN_LEAST_CYCLES * bus.core_period + (RELEASE_LATENCY + 1) * PHY_B_PERIOD;
+  endfunction
+
+  // From a rate change to Run at the new rate, with full lane FIFOs and
+  // every lane clock taken at 4.500 ns. Core cycles: the rest of Run, the
+  // wait in Stop, Flush, four gap stripes of Fill at one every two cycles
+  // with their three cycles of credit, three crossings into the core
+  // (FIFO empty, lanes not ready, lanes ready) and one register at each
+  // end of four core_clk ports. Lane clocks: the drain of a full FIFO, at
+  // two a word and five a block for its start and parity, and four
+  // crossings into the lanes (hold, both switch legs, hold release).
+  function realtime restart_ns();
+    int core_cycles = RUN_LEAST_CYCLES + STOP_CYCLES + FLUSH_CYCLES + 2 * 4 + 3 +
+                      3 * CROSSING_CLOCKS + 2 * 4;
+    int lane_clocks = 2 * FIFO_DEPTH_MOST + 5 + 4 * CROSSING_CLOCKS;
+    return core_cycles * bus.core_period + lane_clocks * PHY_B_PERIOD;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Traffic and waits
@@ -552,13 +604,82 @@ class frltx_tb_test;
                      pctrl[port][1]));
   endtask
 
-  task switch_rate(int port, bit rate);
-    int releases = lane_status[port].releases;
-    set_port(port, 1, rate);
-    wait_releases(port, releases + 1, 6000, "rate switch");
-    wait_state(port, STATE_RUN, 2000, "rate switch");
+  // A read soon after a rate change shows whether it met Run: the port is
+  // then in Run or Stop at the old rate, and Stop lasts at least 64
+  // cycles. A change that meets Flush, Wait ready or Fill restarts Flush.
+  task rate_change_met_run(int port, output bit met_run);
+    logic [31:0] status;
+    int          read_edge;
+
+    read_at(port, PSTAT, status, read_edge);
+    if (read_edge - 1 - rate_change_edge[port] >= STOP_CYCLES)
+      fail($sformatf("port %0d: PSTAT was read %0d edges after the rate change, too late to tell the state it met",
+                     port, read_edge - 1 - rate_change_edge[port]));
+    met_run = (status[2:0] == 3'(STATE_RUN) || status[2:0] == 3'(STATE_STOP)) &&
+              status[3] != pctrl[port][1];
+  endtask
+
+  // The restart is the first release on the new lane clock. A change that
+  // met Run may be followed by one release on the old lane clock first.
+  task wait_rate_restart(int port, int releases_before, bit met_run, realtime start,
+                         string what);
+    frltx_tb_lane_status status = lane_status[port];
+    bit                  rate = pctrl[port][1];
+    logic [31:0]         value;
+    int                  read_edge;
+    int                  state;
+    int                  index;
+    int                  old_releases = 0;
+    realtime             run_time;
+
+    forever begin
+      read_at(port, PSTAT, value, read_edge);
+      state = int'(value[2:0]);
+      run_time = register_port.ack_time - bus.core_period;
+      if (state == STATE_RUN && value[3] == rate)
+        break;
+      if (run_time - start > restart_ns()) begin
+        show_port(port);
+        fail($sformatf("port %0d not in Run at rate %0d %0.1f ns after the rate change (%s), limit %0.1f ns",
+                       port, rate, run_time - start, what, restart_ns()));
+        return;
+      end
+    end
+
+    index = releases_before;
+    forever begin
+      while (index < status.release_on_b.size() && status.release_on_b[index] != rate) begin
+        old_releases++;
+        index++;
+      end
+      if (index < status.release_on_b.size())
+        break;
+      if ($realtime - run_time > release_ns()) begin
+        fail($sformatf("port %0d lanes not released on the new lane clock %0.1f ns after Run (%s)",
+                       port, $realtime - run_time, what));
+        return;
+      end
+      #(0.5);
+    end
+    if (old_releases > (met_run ? 1 : 0))
+      fail($sformatf("port %0d released %0d times on the old lane clock after a rate change that %s Run (%s)",
+                     port, old_releases, met_run ? "met" : "did not meet", what));
+    $display("port %0d restart at rate %0d: Run after %0.1f ns, release after %0.1f ns, %0d old releases, limits %0.1f and %0.1f ns",
+             port, rate, run_time - start, status.release_time[index] - start, old_releases,
+             restart_ns(), release_ns());
+    if (status.release_time[index] - run_time > release_ns())
+      fail($sformatf("port %0d lanes released %0.1f ns after Run (%s)", port,
+                     status.release_time[index] - run_time, what));
     check_rate_in_use(port);
     irq_expected[IRQ_RELEASED + port] = 1;
+  endtask
+
+  task switch_rate(int port, bit rate);
+    int releases = lane_status[port].releases;
+    bit met_run;
+    set_port(port, 1, rate);
+    rate_change_met_run(port, met_run);
+    wait_rate_restart(port, releases, met_run, rate_change_time[port], "rate switch");
   endtask
 
   task disable_port(int port);
@@ -1025,20 +1146,36 @@ class frltx_tb_test;
              scoreboards[port].lost_stripes(0), scoreboards[port].lost_stripes(1));
   endtask
 
+  task clear_lane_lost(int port);
+    logic [31:0] status;
+    reg_write(ADDRESS_IRQ_STATUS, 32'h1 << (IRQ_LANE_LOST + port));
+    reg_read(ADDRESS_IRQ_STATUS, status);
+    if (status[IRQ_LANE_LOST + port])
+      fail($sformatf("IRQ_STATUS %08h: lane lost %0d did not clear", status, port));
+    irq_expected[IRQ_LANE_LOST + port] = 0;
+  endtask
+
   task lane_reset_in_stop(int port);
-    int releases = lane_status[port].releases;
+    int          releases = lane_status[port].releases;
+    logic [31:0] status;
+
+    // Lane lost is still set from the reset in Run
+    clear_lane_lost(port);
 
     stop_with_empty_fifos(port);
+    reg_read(port_address(port, PSTAT), status);
+    if (status[2:0] != 3'(STATE_STOP))
+      fail($sformatf("port %0d left Stop before its lane reset, PSTAT %08h", port, status));
     lane_reset(port, 25.0);
     wait_releases(port, releases + 1, 4000, "lane reset in Stop");
     wait_state(port, STATE_RUN, 2000, "lane reset in Stop");
     check_rate_in_use(port);
 
-    irq_expected[IRQ_RELEASED + port] = 1;
-
-    // The specification gives the lane-lost event for Fill and Run only
-    reg_write(ADDRESS_IRQ_STATUS, 32'h1 << (IRQ_LANE_LOST + port));
-    irq_expected[IRQ_LANE_LOST + port] = 0;
+    irq_expected[IRQ_RELEASED + port]  = 1;
+    irq_expected[IRQ_LANE_LOST + port] = 1;
+    reg_read(ADDRESS_IRQ_STATUS, status);
+    if (!status[IRQ_LANE_LOST + port])
+      fail($sformatf("IRQ_STATUS %08h: no lane lost %0d after a lane reset in Stop", status, port));
   endtask
 
   task test_lane_reset();
@@ -1229,7 +1366,7 @@ class frltx_tb_test;
     int          stripes_before [2];
     logic [23:0] measured_rate [2] = '{24'h400000, 24'h200000};
     int          ready_low [2];
-    int          held;
+    int          accepted;
     int          fill_rule_fill [2];
     int          fill_rule_stripes [2];
 
@@ -1258,20 +1395,16 @@ class frltx_tb_test;
     repeat (100) @(posedge bus.core_clk);
     for (int port = 0; port < 2; port++)
       ready_low[port] = traffic[port].ready_low_edges;
-    // Words that the packer has staged have left the buffer, and the
-    // specification does not say how many it stages, so the fill may
-    // pass the reserve by a few stripes.
     for (int port = 0; port < 2; port++) begin
-      if (scoreboards[port].words_of(0) < VIDEO_RESERVED ||
-          scoreboards[port].words_of(0) > VIDEO_RESERVED + STAGED_MOST)
-        fail($sformatf("port %0d accepted %0d video words into a buffer that does not drain, expected %0d to %0d",
-                       port, scoreboards[port].words_of(0), VIDEO_RESERVED,
-                       VIDEO_RESERVED + STAGED_MOST));
+      accepted = scoreboards[port].words_of(0);
+      if (accepted < VIDEO_ACCEPTED_LEAST || accepted > VIDEO_ACCEPTED_LEAST + READY_LAG_WORDS)
+        fail($sformatf("port %0d accepted %0d video words with the drain stopped, expected %0d to %0d",
+                       port, accepted, VIDEO_ACCEPTED_LEAST, VIDEO_ACCEPTED_LEAST + READY_LAG_WORDS));
       if (ready_low[port] != 100)
         fail($sformatf("tun%0d_ready was high at %0d of 100 edges at the video reserve", port,
                        100 - ready_low[port]));
-      reg_expect(port_address(port, FILL), scoreboards[port].words_of(0), "FILL at the video reserve");
-      $display("port %0d holds %0d video words at its reserve", port, scoreboards[port].words_of(0));
+      reg_expect(port_address(port, FILL), 32'(accepted), "FILL at the video reserve");
+      $display("port %0d accepted %0d video words at its reserve", port, accepted);
     end
 
     // Full drain at both rates: no gap, and secondary stripes alternate
@@ -1314,13 +1447,18 @@ class frltx_tb_test;
     wait_state(1, STATE_WAIT, 400, "lanes of port 1 in reset");
     for (int i = 0; i < 10; i++)
       traffic[1].send_packet(HEADER_SECONDARY, 8);
-    repeat (300) @(posedge bus.core_clk);
-    held = scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0];
-    if (held < AUXILIARY_RESERVED || held > AUXILIARY_RESERVED + STAGED_MOST)
-      fail($sformatf("port 1 holds %0d secondary words at its reserve, expected %0d to %0d", held,
-                     AUXILIARY_RESERVED, AUXILIARY_RESERVED + STAGED_MOST));
-    reg_expect(port_address(1, FILL), held << 16, "FILL at the auxiliary reserve");
-    $display("port 1 holds %0d secondary words at its reserve", held);
+    repeat (200) @(posedge bus.core_clk);
+    traffic[1].ready_low_edges = 0;
+    repeat (100) @(posedge bus.core_clk);
+    accepted = scoreboards[1].words_of(1) - 4 * scoreboards[1].consumed[1][0];
+    if (accepted < AUXILIARY_ACCEPTED_LEAST || accepted > AUXILIARY_ACCEPTED_LEAST + READY_LAG_WORDS)
+      fail($sformatf("port 1 accepted %0d secondary words with the drain stopped, expected %0d to %0d",
+                     accepted, AUXILIARY_ACCEPTED_LEAST, AUXILIARY_ACCEPTED_LEAST + READY_LAG_WORDS));
+    if (traffic[1].ready_low_edges != 100)
+      fail($sformatf("tun1_ready was high at %0d of 100 edges at the auxiliary reserve",
+                     100 - traffic[1].ready_low_edges));
+    reg_expect(port_address(1, FILL), accepted << 16, "FILL at the auxiliary reserve");
+    $display("port 1 accepted %0d secondary words at its reserve", accepted);
     bus.phy_rst1_n = 1;
     lane_status[1].lane_reset_released();
     irq_expected[IRQ_LANE_LOST + 1] = 1;
@@ -1411,6 +1549,14 @@ class frltx_tb_test;
     bit          rate = pctrl[0][1];
     logic [31:0] status;
     int          state;
+    bit          met_run = 0;
+    realtime     restart_start = 0.0;
+
+    // Data stripes in the lane FIFOs when a rate change meets Run
+    if (action == 1) begin
+      traffic[0].send_packet(HEADER_VIDEO, 4 * random_range(2, 6));
+      traffic[0].send_packet(HEADER_SECONDARY, 4);
+    end
 
     lane_status[0].lane_reset_asserted();
     bus.phy_rst0_n = 0;
@@ -1436,7 +1582,11 @@ class frltx_tb_test;
       end
       1: begin
         set_port(0, 1, !rate);
+        rate_change_met_run(0, met_run);
+        restart_start = rate_change_time[0];
         if (!after_lane_reset) begin
+          if (met_run)
+            fail("port 0 reached Run with its lanes in reset");
           wait_state(0, STATE_WAIT, 400, "rate change with the lanes in reset");
           reg_read(port_address(0, PSTAT), status);
           if (status[3] != !rate)
@@ -1452,11 +1602,16 @@ class frltx_tb_test;
     if (bus.phy_rst0_n === 1'b0) begin
       bus.phy_rst0_n = 1;
       lane_status[0].lane_reset_released();
+      restart_start = $realtime;
     end
-    if (pctrl[0][0]) begin
+    if (action == 1)
+      wait_rate_restart(0, releases, met_run, restart_start, "rate change in a start");
+    else if (pctrl[0][0]) begin
       wait_releases(0, releases + 1, 6000, "start after an action in a start");
       wait_state(0, STATE_RUN, 2000, "start after an action in a start");
       check_rate_in_use(0);
+    end
+    if (pctrl[0][0]) begin
       traffic[0].send_packet(HEADER_VIDEO, 4 * random_range(1, 6));
       traffic[0].send_packet(HEADER_SECONDARY, 4);
       wait_drained(0, 4000, "traffic after an action in a start");
