@@ -1563,6 +1563,8 @@ class frltx_tb_test;
     set_port(0, 1, rate);
     if (after_lane_reset) begin
       wait_state(0, STATE_WAIT, 400, "lanes in reset");
+      if (action == 1)
+        clear_lane_lost(0);
       @(posedge bus.core_clk);
       #(0.3);
       bus.phy_rst0_n = 1;
@@ -1591,6 +1593,7 @@ class frltx_tb_test;
           reg_read(port_address(0, PSTAT), status);
           if (status[3] != !rate)
             fail($sformatf("PSTAT %08h after a rate change in state %0d", status, state));
+          clear_lane_lost(0);
         end
       end
       default: begin
@@ -1604,9 +1607,15 @@ class frltx_tb_test;
       lane_status[0].lane_reset_released();
       restart_start = $realtime;
     end
-    if (action == 1)
+    if (action == 1) begin
       wait_rate_restart(0, releases, met_run, restart_start, "rate change in a start");
-    else if (pctrl[0][0]) begin
+
+      // No lane reset since the clear, so no lane may stop reporting ready
+      reg_read(ADDRESS_IRQ_STATUS, status);
+      if (status[IRQ_LANE_LOST])
+        fail($sformatf("IRQ_STATUS %08h: lane lost 0 after a rate change in state %0d with no lane reset",
+                       status, state));
+    end else if (pctrl[0][0]) begin
       wait_releases(0, releases + 1, 6000, "start after an action in a start");
       wait_state(0, STATE_RUN, 2000, "start after an action in a start");
       check_rate_in_use(0);
