@@ -105,6 +105,10 @@ module frltx_lane_control (
     .q   (underrun_core)
   );
 
+  // Ready waits for the write side to restart once a flush ends, so a
+  // read side that saw the flush late is never reported ready early.
+  // During the flush it shows only the read side's hold, which port
+  // control waits for before it moves the clock switch.
   assign switch_settled = rate_select_q ? (switch_b_core && !switch_a_core)
                                         : (switch_a_core && !switch_b_core);
 
@@ -114,7 +118,7 @@ module frltx_lane_control (
       overflow_q      <= 1'b0;
       underrun_core_q <= 1'b0;
     end else begin
-      lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled;
+      lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled && (flush_q || !write_stopped);
       overflow_q      <= !write_stopped && (overflow_q || overflow_event);
       underrun_core_q <= underrun_core;
     end
