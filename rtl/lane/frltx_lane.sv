@@ -3,7 +3,7 @@
 // ======================================================================
 
 module frltx_lane #(
-  parameter int LANE_FIFO_DEPTH = 24
+  parameter int LANE_FIFO_DEPTH = 27
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
