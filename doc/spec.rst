@@ -46,7 +46,7 @@ The lane FIFO depth is the only parameter. It is set once in
 =================== ======= ========= ======================================
 Parameter           Default Range     Use
 =================== ======= ========= ======================================
-``LANE_FIFO_DEPTH`` 24      16 to 27  Entries of 72 bits in each lane FIFO
+``LANE_FIFO_DEPTH`` 27      16 to 27  Entries of 72 bits in each lane FIFO
 =================== ======= ========= ======================================
 
 2. Ports
@@ -359,9 +359,11 @@ can start or end a pattern up to one lane clock apart.
 
 ``ctl_lane_ready`` is high when the clock switch has settled on the
 clock that ``ctl_rate_sel`` selects, the lane reset is released, and the
-read side is not held. It is computed from synchronized copies of these
-conditions in the core domain, so it is valid while the lane clock is
-stopped during a switch.
+read side is not held. Once ``ctl_flush`` has fallen, it also waits
+until the write side has restarted, so a read side that sees a flush
+late, behind a stopped lane clock, is never reported ready early. It is
+computed from synchronized copies of these conditions in the core
+domain, so it is valid while the lane clock is stopped during a switch.
 
 7. Clocks
 =========
