@@ -1,0 +1,71 @@
+# FRL Transmit Adapter (frltx)
+
+The FRL transmit adapter is the HDMI 2.1 fixed-rate-link (FRL) transmit block of a USB4 dock router. It takes two DisplayPort streams that the router tunnels to it and sends each as FRL traffic on one HDMI port of four lanes. It is built in ASAP7 with `core_clk` at 0.943 ns (1.06 GHz). The top level `frltx` holds the per-port ingress, decapsulator, video and auxiliary buffers (ten SRAM macros), packer, rate loop and port control, and the register port. The lane partition `frltx_lane` (lane FIFO, scrambler, Reed-Solomon parity, 16b/18b line code, training patterns and glitch-free lane clock switch) is hardened once and placed eight times along the south edge.
+
+![Placed top level](runs/frltx_placed.png)
+
+The picture shows the top level after detailed placement (run place-2): eight lane partitions in the south row, ten SRAMs in the north strip over their ports. It is made by `scripts/layout_picture.py`.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit FIGCOMMIT unless a row says otherwise.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Ingress throughput (400-word burst) | 1000 words per 1000 cycles | 1000 | bench `test=workload` | met |
+| Bench runs | all pass | 10 of 10 | `signoff run --only bench` | met |
+| Mutants | 85% of 30, 70% of 20 in control | MUTANTS | `signoff run --only mutants` | MUTSTATUS |
+| core_clk setup, placed, slow corner, ideal clocks | WNS no worse than -47 ps (placement target) | LANEWNS ps lane, TOPWNS ps top | place-2 | met |
+| Partition utilization | 62% | LANEUTIL | place-2, `make check-lane` | met |
+| Top utilization outside the partitions | 56% | TOPUTIL | place-2, `make check-top` | open (cause below) |
+| Die aspect | about 3:1 | DIEASPECT | place-2 | met |
+| Channels between partitions | at most 10 um | 4.32 um | place-2 | met |
+| SLVT share | at most 32% | LANESLVT lane, TOPSLVT top | place-2 | met |
+| Partition cells | 20,000 planned | LANECELLS at depth 27 | synthesis, place-2 | planned size corrected |
+| Top cells of its own | 18,000 planned | TOPCELLS | synthesis, place-2 | met within the ceiling |
+| Clock insertion, skew, lane output skew, IR drop, DRC, LVS | see the specification | not measured | none yet | open |
+
+Open items and their causes:
+
+- **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to TOPUTIL. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
+- **Partition size.** The partition holds LANECELLS cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
+- **Not yet built:** clock trees, routing, GDS, abstract views from a routed partition, SPEF, the hand-off SDC and pin-order files, the flat timing, clock and lane-skew scripts, the top's IR analysis with partition power, and the scan flush simulation. `signoff/pending` lists every open item with its figure.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with Yosys and OpenROAD (`$FLOW_HOME`), the ASAP7 platform, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with docutils.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs signoff's lock, design, bench and mutant checks on the top, lock and design on the partition, the lane flow through global placement with its checks, `signoff run --early` on the placed lane and the synthesized top, the floorplan and scan target check with its bad input, and a strict parse of the documents. Other targets:
+
+| Target | Result |
+|---|---|
+| `make bench` | the top-level testbench, all runs (`tb/run_bench.sh`) |
+| `make probes` | rate-switch probe and four-state reset simulation |
+| `make place-lane`, `make place-top` | placed databases under `build/` |
+| `make timing-lane`, `make timing-top` | placed timing per mode |
+| `make check-lane`, `make check-top` | floorplan and scan targets |
+| `make abstract-lane` | the lane's LEF and Liberty for the top |
+
+`build/` is a scratch folder; every result rebuilds from the committed files.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, shared wrappers and SRAM models |
+| `tb/` | self-checking top-level testbench and probe simulations |
+| `model/` | Python reference model |
+| `tests/cases/` | generated test vectors and their generator |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis configuration and the Tcl stages from floorplan to placement |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `designs/` | design descriptions of both levels |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records and layout pictures |
+| `scripts/` | the project's own checks |
