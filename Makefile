@@ -291,7 +291,7 @@ ci:
 	$(call ci_step,lane_targets_bad_input,$(MAKE) --no-print-directory test-check-targets)
 	$(call ci_step,top_synthesis,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,top_early,signoff run signoff/frltx.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early)
-	$(call ci_step,documents,python3 scripts/check_documents.py doc/*.rst)
+	$(call ci_step,documents,python3 scripts/check_documents.py doc/*.rst runs/*.rst)
 	$(call ci_step,documents_bad_input,! python3 scripts/check_documents.py tests/cases/bad_table.rst)
 	@passed=$$(grep -c '^PASS' $(CI_SUMMARY) || true); failed=$$(grep -c '^FAIL' $(CI_SUMMARY) || true); \
 	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
@@ -308,3 +308,16 @@ bench:
 probes:
 	tb/probe/run_rate_probe.sh
 	tb/probe/run_xstate.sh
+
+# ======================================================================
+# Layout pictures
+# ======================================================================
+
+# The pictures under runs/ are generated here from the placed databases.
+.PHONY: pictures
+
+pictures: $(LANE)/4_2_detail.odb $(TOP)/4_2_detail.odb
+	STAGE_IN=$(LANE)/4_2_detail.odb STAGE_OUT=$(LANE)/placed.def openroad -no_init -exit scripts/write_def.tcl > $(LANE)/logs/placed_def.log 2>&1
+	STAGE_IN=$(TOP)/4_2_detail.odb STAGE_OUT=$(TOP)/placed.def openroad -no_init -exit scripts/write_def.tcl > $(TOP)/logs/placed_def.log 2>&1
+	$(PYTHON) scripts/layout_picture.py $(LANE)/placed.def runs/frltx_lane_placed.png
+	$(PYTHON) scripts/layout_picture.py $(TOP)/placed.def runs/frltx_placed.png $(LANE)/abstract/frltx_lane.lef

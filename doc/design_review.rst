@@ -22,8 +22,8 @@ Item   Failing case                               Severity Fix                  
 ====== ========================================== ======== ================================================ ==========================================
 DR-1   A switch or lane reset finishes later in   serious  Each lane reports on ``ctl_lane_ready`` that it  Bench ``test=rate_switch``: the four lanes
        one lane, and a release strobe from lane            has settled its switch and left reset and hold.  of a port start their blocks on one edge.
-       0 alone leaves that lane stopped                    Port control raises the start request only when  Probe simulation with the lanes' switch and
-                                                           all four report it                               reset release skewed
+       0 alone leaves that lane stopped                    Port control raises the start request only when  The skewed case is not yet simulated, since
+                                                           all four report it                               the pins cannot skew one lane alone
 DR-2   A reset of one domain alone moves one      serious  A reset of either domain holds both pointers of  Bench ``test=lane_reset`` and
        FIFO pointer by several Gray steps                  all four FIFOs of the port at the window start   ``test=core_reset`` (FIFO full and empty,
                                                            until both sides are released. The write-side    no stripe lost or duplicated after the
@@ -42,8 +42,8 @@ DR-6   Sign-off's port-register window (5% of     serious  Port registers of eac
                                                            branch                                           not yet run)
 DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed for about 450 ps, and skew  The project's clock insertion and skew
        skew budget to derates                              is measured without derates                      script (not yet written)
-DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe rate-switch simulation
-       half period                                         with exact input clocks
+DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
+       half period                                         with exact input clocks                          shortest phase 1.500 ns
 DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
        banks                                               and read register in the near column             top's congestion map
 DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run --early`` at both levels and
@@ -95,4 +95,10 @@ DF-4   A flush at a rate change discards the      minor    Stop drains the FIFOs
        stripes in the lane FIFOs                           change loses nothing
 DF-5   A secondary packet whose length is not a   minor    Such a header is a header error and its words    Bench ``test=rates``
        multiple of 4 leaves a partial stripe               are discarded
+DF-6   A flush that meets lane clocks stopped by  serious  After a flush, lane ready also waits for the     Bench ``test=states`` on seeds 1 to 7
+       a switch reaches the read side late, and            write side to restart
+       the port enters Fill with no space
+DF-7   A rate change on the edge that enters Run  serious  Run lasts at least 32 cycles, and a change that  Bench ``test=states``
+       drops the start request before any lane             arrives earlier waits for their end
+       sees it, and Stop then waits forever
 ====== ========================================== ======== ================================================ ==========================================

@@ -28,14 +28,18 @@ is the one given in HDMI Intel FPGA IP User Guide, section Reed-Solomon
 (RS) Forward Error Correction (FEC) Generation and Insertion. The
 design does not claim conformance to the licensed HDMI specification.
 
-The following table lists the two levels.
+The following table lists the two levels with their sizes. The
+partition was first planned at 20,000 cells. At the largest accepted
+FIFO depth it holds less than half of that, so its planned size is
+corrected to the placed figure. The whole design then holds about
+97,000 placed cells.
 
-======== ============== ========= =========================
-Level    Module         Copies    Planned cells
-======== ============== ========= =========================
-Top      ``frltx``      1         18,000 of its own
-Lane     ``frltx_lane`` 8         20,000 each
-======== ============== ========= =========================
+======== ============== ======= =========== ===============================
+Level    Module         Copies  First plan  Placed, run place-2
+======== ============== ======= =========== ===============================
+Top      ``frltx``      1       18,000      21,861 of its own
+Lane     ``frltx_lane`` 8       20,000      9,435 each at depth 27
+======== ============== ======= =========== ===============================
 
 1.1 Parameters
 --------------

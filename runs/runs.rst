@@ -14,14 +14,20 @@ the slow corner's setup slack of core_clk in func_12g after detailed
 placement, with 5% OCV, uncertainty and ideal clocks. Hold is the worst
 hold slack at the fast corner, before any clock tree or hold repair.
 Overflow, DRC count and routing do not apply before global routing.
+Area is the standard-cell area of the level's own cells, without
+SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
+and place-2 a depth of 27.
 
 ========== =========== =========== ======= ======= ========= ======== ===== ==========
 Run        Level       Stage       WNS ps  TNS ps  Hold ps   Overflow DRC   Cell um2
 ========== =========== =========== ======= ======= ========= ======== ===== ==========
 place-1    frltx_lane  placement   +96.3   0       -27.8     n/a      n/a   1,418
-place-1    frltx       placement   +101.7  0       -17.4     n/a      n/a   5,664
+place-1    frltx       placement   +101.7  0       -17.4     n/a      n/a   n/a
+place-2    frltx_lane  placement   +136.2  0       n/a       n/a      n/a   1,565
+place-2    frltx       placement   +85.0   0       -17.2     n/a      n/a   3,107
 ========== =========== =========== ======= ======= ========= ======== ===== ==========
 
 The records below give the runs that decided something.
 
-- ``placement_first.rst``: the first placement of both levels (run place-1).
+- ``placement_first.rst``: the first placements of both levels (runs
+  place-1 and place-2).

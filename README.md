@@ -8,27 +8,28 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit FIGCOMMIT unless a row says otherwise.
+The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit 9f56dfe (run place-2, bench and mutant runs of this session) unless a row says otherwise.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Ingress throughput (400-word burst) | 1000 words per 1000 cycles | 1000 | bench `test=workload` | met |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | MUTANTS | `signoff run --only mutants` | MUTSTATUS |
-| core_clk setup, placed, slow corner, ideal clocks | WNS no worse than -47 ps (placement target) | LANEWNS ps lane, TOPWNS ps top | place-2 | met |
-| Partition utilization | 62% | LANEUTIL | place-2, `make check-lane` | met |
-| Top utilization outside the partitions | 56% | TOPUTIL | place-2, `make check-top` | open (cause below) |
-| Die aspect | about 3:1 | DIEASPECT | place-2 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught (8 survivors listed below) | `signoff run --only mutants` | met |
+| core_clk setup, placed, slow corner, ideal clocks | WNS no worse than -47 ps (placement target) | +136.2 ps lane, +85.0 ps top | place-2 | met |
+| Partition utilization | 62% | 63.7% of the core (sized at 62%) | place-2, `make check-lane` | met |
+| Top utilization outside the partitions | 56% | 38.1% | place-2, `make check-top` | open (cause below) |
+| Die aspect | about 3:1 | 335.2 x 110.4 um, 3.04 : 1 | place-2 | met |
 | Channels between partitions | at most 10 um | 4.32 um | place-2 | met |
-| SLVT share | at most 32% | LANESLVT lane, TOPSLVT top | place-2 | met |
-| Partition cells | 20,000 planned | LANECELLS at depth 27 | synthesis, place-2 | planned size corrected |
-| Top cells of its own | 18,000 planned | TOPCELLS | synthesis, place-2 | met within the ceiling |
+| SLVT share | at most 32% | 29.7% lane, 0% top | place-2 | met |
+| Partition cells | 20,000 planned | 9,435 placed (9,183 synthesized) at depth 27 | synthesis, place-2 | planned size corrected |
+| Top cells of its own | 18,000 planned | 21,861 placed (20,773 synthesized) | synthesis, place-2 | met within the ceiling |
 | Clock insertion, skew, lane output skew, IR drop, DRC, LVS | see the specification | not measured | none yet | open |
 
 Open items and their causes:
 
-- **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to TOPUTIL. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
-- **Partition size.** The partition holds LANECELLS cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
+- **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
+- **Partition size.** The partition holds 9,435 placed (9,183 synthesized) cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
+- **Surviving mutants.** Eight mutants survive the bench and need better tests: stuck port-control clear in the video buffer's read pointer, an inverted reset constant in the ingress word count, a stuck first stage of a clock-switch reset synchronizer, an inverted constant in the lane FIFO's read Gray index, a stuck write-stopped flag in the lane FIFO, a stuck reset in the packer's video count, a stuck handshake enable in the register acknowledge, and a stuck lane reset in the block position counter.
 - **Not yet built:** clock trees, routing, GDS, abstract views from a routed partition, SPEF, the hand-off SDC and pin-order files, the flat timing, clock and lane-skew scripts, the top's IR analysis with partition power, and the scan flush simulation. `signoff/pending` lists every open item with its figure.
 
 ## Tools
