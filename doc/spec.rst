@@ -495,3 +495,20 @@ the top-level testbench prints ``FIGURE ingress_words_per_kcycle N``,
 valid to the last acceptance, over a burst of 400 back-to-back words of
 mixed tunnel packets into an empty buffer while the port runs. The
 specification requires 1000.
+
+12. Power
+=========
+
+Static IR drop is at most 3% of the supply on each rail, shared as 2.0%
+at the top and 1.0% in a partition, because the drops of the two
+levels add. The partition's grid ends in M5 straps that are its supply
+pins. The top joins them with M6 straps and carries its grid to M8 and
+M9, where the chip's grid feeds it. Each SRAM is taken at 4 mW.
+
+The top's IR analysis must carry the current of all eight partitions.
+Each partition's power comes from its own analysis with the workload
+activity of the top-level testbench, and is applied at that
+partition's supply pins. The analysis fails when a partition has no
+power value. The top's own analysis alone would load the grid with
+less than a quarter of the design's cells and miss the drop that the
+partitions' FIFO write sides cause at 1.06 GHz.
