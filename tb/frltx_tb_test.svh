@@ -343,12 +343,25 @@ class frltx_tb_test;
 
   // Low for exactly the given number of core_clk edges, asserted at the
   // given time after an edge. The request of the given kind tests the
-  // register port across the end of the reset: 1 held across it, 2
-  // presented at the first live edge.
+  // register port across the reset: 1 held across its end, 2 presented at
+  // the first live edge, 3 first sampled at edge K and held across it.
   task core_reset(int edges, realtime offset, int request = 0);
     logic [31:0] value;
     int          release_edge;
     bit          held_done = 0;
+
+    // Request first sampled at edge K
+    if (request == 3)
+      fork
+        begin
+          logic [31:0] held_value;
+          reg_read(ADDRESS_ID, held_value);
+          if (held_value !== ID_VALUE)
+            fail($sformatf("ID read first sampled at edge K of a core reset returns %08h",
+                           held_value));
+          held_done = 1;
+        end
+      join_none
 
     @(posedge bus.core_clk);
     #(offset);
@@ -383,7 +396,7 @@ class frltx_tb_test;
       if (value !== ID_VALUE)
         fail($sformatf("ID read at the first live edge after a core reset returns %08h", value));
     end
-    if (request == 1) begin
+    if (request == 1 || request == 3) begin
       wait (held_done);
       if (register_port.first_edge_of_last != release_edge + 3)
         fail($sformatf("the request held across the core reset was served from edge M+%0d",
@@ -941,6 +954,8 @@ class frltx_tb_test;
     check_reset_values("after a core reset with a request held across it");
     core_reset(CORE_RESET_CYCLES, 0.6, 2);
     check_reset_values("after a core reset with a request at the first live edge");
+    core_reset(CORE_RESET_CYCLES, 0.3, 3);
+    check_reset_values("after a core reset with a request first sampled at edge K");
   endtask
 
   task test_interrupts();
@@ -1077,13 +1092,16 @@ class frltx_tb_test;
     end
     switch_rate(0, 0);
 
-    // Disable under traffic, then start again
+    // Disable under traffic, then start again. The video buffer must
+    // start empty, so the first words after the start are new ones.
     for (int port = 0; port < 2; port++)
       traffic[port].send_traffic(600, 24'hA00000);
     #(800.0);
-    disable_port(1);
-    start_port(1, 0);
-    traffic[1].send_traffic(600, 24'hA00000);
+    for (int port = 0; port < 2; port++) begin
+      disable_port(port);
+      start_port(port, 0);
+      traffic[port].send_traffic(600, 24'hA00000);
+    end
     finish_ports("after the rate switches");
   endtask
 
@@ -1356,6 +1374,42 @@ class frltx_tb_test;
     lane_status[port].forbid_double_secondary = 0;
   endtask
 
+  // Video words accepted at the reserve with valid held high and nothing
+  // drained: the 512th video word, then the two words that the ready lag
+  // still lets through, counted if they are video
+  function int video_at_reserve(int port, int first);
+    int          video = 0;
+    int          remaining = 0;
+    bit          in_video = 0;
+    logic [63:0] word;
+
+    for (int index = first; index < traffic[port].queue.size(); index++) begin
+      word = traffic[port].queue[index];
+      if (remaining == 0) begin
+        in_video  = word[63:60] == HEADER_VIDEO;
+        remaining = int'(word[55:48]);
+      end else begin
+        remaining--;
+        if (in_video)
+          video++;
+        if (video == VIDEO_ACCEPTED_LEAST && in_video) begin
+          for (int lag = 1; lag <= READY_LAG_WORDS; lag++) begin
+            word = traffic[port].queue[index + lag];
+            if (remaining == 0) begin
+              in_video  = word[63:60] == HEADER_VIDEO;
+              remaining = int'(word[55:48]);
+            end else begin
+              remaining--;
+              video += in_video;
+            end
+          end
+          return video;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   task test_rates();
     logic [31:0] value;
     logic [31:0] stripes_start [2];
@@ -1369,6 +1423,8 @@ class frltx_tb_test;
     int          accepted;
     int          fill_rule_fill [2];
     int          fill_rule_stripes [2];
+    int          reserve_first [2];
+    int          reserve_video [2];
 
     // Reserves: lanes held in reset, so nothing drains
     for (int port = 0; port < 2; port++)
@@ -1381,6 +1437,7 @@ class frltx_tb_test;
     wait_state(1, STATE_WAIT, 400, "lanes in reset");
     for (int port = 0; port < 2; port++) begin
       traffic[port].idle_percent = 0;
+      reserve_first[port] = traffic[port].queue.size();
       traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
       for (int i = 0; i < 9; i++)
         traffic[port].send_packet(HEADER_VIDEO, 64);
@@ -1388,6 +1445,7 @@ class frltx_tb_test;
         traffic[port].send_packet(HEADER_SECONDARY, 8);
         traffic[port].send_packet(HEADER_VIDEO, 64);
       end
+      reserve_video[port] = video_at_reserve(port, reserve_first[port]);
     end
     repeat (700) @(posedge bus.core_clk);
     for (int port = 0; port < 2; port++)
@@ -1397,9 +1455,9 @@ class frltx_tb_test;
       ready_low[port] = traffic[port].ready_low_edges;
     for (int port = 0; port < 2; port++) begin
       accepted = scoreboards[port].words_of(0);
-      if (accepted < VIDEO_ACCEPTED_LEAST || accepted > VIDEO_ACCEPTED_LEAST + READY_LAG_WORDS)
-        fail($sformatf("port %0d accepted %0d video words with the drain stopped, expected %0d to %0d",
-                       port, accepted, VIDEO_ACCEPTED_LEAST, VIDEO_ACCEPTED_LEAST + READY_LAG_WORDS));
+      if (accepted != reserve_video[port] || reserve_video[port] < 0)
+        fail($sformatf("port %0d accepted %0d video words with the drain stopped, expected %0d",
+                       port, accepted, reserve_video[port]));
       if (ready_low[port] != 100)
         fail($sformatf("tun%0d_ready was high at %0d of 100 edges at the video reserve", port,
                        100 - ready_low[port]));
