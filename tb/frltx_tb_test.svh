@@ -56,6 +56,8 @@ class frltx_tb_test;
   localparam realtime     DRIVE_DELAY              = 0.2;
   localparam realtime     STEP                     = 0.05;
   localparam logic [23:0] RATE_FULL                = 24'hFFFFFF;
+  localparam int          WRAP_STOPS               = 80;
+  localparam realtime     WRAP_RUN_STEP            = 5.0;
 
   // ----------------------------------------------------------------------
   // Run
@@ -543,7 +545,7 @@ class frltx_tb_test;
     case (name)
       "workload":    return 40000.0;
       "registers":   return 30000.0;
-      "rate_switch": return 40000.0;
+      "rate_switch": return 120000.0;
       "core_reset":  return 30000.0;
       "lane_reset":  return 30000.0;
       "reset_min":   return 60000.0;
@@ -1102,7 +1104,25 @@ class frltx_tb_test;
       start_port(port, 0);
       traffic[port].send_traffic(600, 24'hA00000);
     end
+
+    drains_at_every_index();
     finish_ports("after the rate switches");
+  endtask
+
+  // Each stop of port 1 follows a run 5 ns longer than the one before,
+  // about 0.8 FIFO reads at 12 Gb/s, so over the sweep the drain in Stop
+  // ends at every index of the pointer window. The one that ends at the
+  // window start just after a wrap must leave the FIFO empty, and the
+  // lanes must then send gap characters only.
+  task drains_at_every_index();
+    traffic[1].idle_percent = 0;
+    for (int stop = 0; stop < WRAP_STOPS; stop++) begin
+      traffic[1].send_traffic(1200, RATE_FULL, 15, 0);
+      #(300.0 + WRAP_RUN_STEP * stop);
+      disable_port(1);
+      start_port(1, 0);
+    end
+    traffic[1].send_traffic(300, RATE_FULL);
   endtask
 
   // ----------------------------------------------------------------------
