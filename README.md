@@ -8,13 +8,13 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit 9f56dfe (run place-2, bench and mutant runs of this session) unless a row says otherwise.
+The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit 9f56dfe (run place-2) unless a row says otherwise.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Ingress throughput (400-word burst) | 1000 words per 1000 cycles | 1000 | bench `test=workload` | met |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 16 of 20 caught (8 survivors listed below) | `signoff run --only mutants` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants`, CI at f08618e | met |
 | core_clk setup, placed, slow corner, ideal clocks | WNS no worse than -47 ps (placement target) | +136.2 ps lane, +85.0 ps top | place-2 | met |
 | Partition utilization | 62% | 63.7% of the core (sized at 62%) | place-2, `make check-lane` | met |
 | Top utilization outside the partitions | 56% | 38.1% | place-2, `make check-top` | open (cause below) |
@@ -29,7 +29,7 @@ Open items and their causes:
 
 - **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
 - **Partition size.** The partition holds 9,435 placed (9,183 synthesized) cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
-- **Surviving mutants.** Eight mutants survive the bench and need better tests: stuck port-control clear in the video buffer's read pointer, an inverted reset constant in the ingress word count, a stuck first stage of a clock-switch reset synchronizer, an inverted constant in the lane FIFO's read Gray index, a stuck write-stopped flag in the lane FIFO, a stuck reset in the packer's video count, a stuck handshake enable in the register acknowledge, and a stuck lane reset in the block position counter.
+- **Surviving mutants.** Four mutants survive the bench (CI run at f08618e). Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck lane reset in lane 2's block position counter (the read hold clears it one lane clock later).
 - **Not yet built:** clock trees, routing, GDS, abstract views from a routed partition, SPEF, the hand-off SDC and pin-order files, the flat timing, clock and lane-skew scripts, the top's IR analysis with partition power, and the scan flush simulation. `signoff/pending` lists every open item with its figure.
 
 ## Tools
