@@ -105,7 +105,8 @@
       "+test=reset_min +seed=2",
       "+test=training",
       "+test=rates",
-      "+test=states"
+      "+test=states",
+      "+test=release"
     ],
     "timescale": "1ns/1ps"
   },

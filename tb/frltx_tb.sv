@@ -42,7 +42,7 @@ module frltx_tb;
       core_clk = 1;
       #(high);
       core_clk = 0;
-      #(low);
+      #(low + bus.core_stretch);
     end
   end
 

@@ -112,4 +112,60 @@ class frltx_tb_lane_status;
     zero_countdown = -1;
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Release latency
+  // ----------------------------------------------------------------------
+
+  // Recent edges of each PHY clock, index 0 phy_a and 1 phy_b, and the
+  // first word that each lane sends once the test has armed the record
+  localparam int      EDGES_KEPT = 64;
+  localparam realtime SAME_TIME  = 0.0005;
+
+  realtime     recent_edges [2][$];
+  bit          latency_armed = 0;
+  realtime     first_word_time [4];
+  bit          first_word_on_b [4];
+
+  function void lane_clock_edge(bit on_b);
+    recent_edges[on_b].push_back($realtime);
+    if (recent_edges[on_b].size() > EDGES_KEPT)
+      void'(recent_edges[on_b].pop_front());
+  endfunction
+
+  function void arm_release_latency();
+    latency_armed = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      first_word_time[lane] = -1.0;
+      first_word_on_b[lane] = 0;
+    end
+  endfunction
+
+  function void first_word(int lane, bit on_b);
+    if (!latency_armed || first_word_time[lane] >= 0.0)
+      return;
+    first_word_time[lane] = $realtime;
+    first_word_on_b[lane] = on_b;
+  endfunction
+
+  function bit all_first_words();
+    for (int lane = 0; lane < 4; lane++)
+      if (first_word_time[lane] < 0.0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Edges of the given clock after the reference time, up to and
+  // including the given edge. An edge at the reference time itself cannot
+  // capture what that time launched, so it is not counted.
+  function int clocks_after(realtime reference, realtime last_edge, bit on_b);
+    int clocks = 0;
+    if (recent_edges[on_b].size() == 0 || recent_edges[on_b][0] > reference)
+      return -1;
+    foreach (recent_edges[on_b][i])
+      if (recent_edges[on_b][i] > reference + SAME_TIME &&
+          recent_edges[on_b][i] < last_edge + SAME_TIME)
+        clocks++;
+    return clocks;
+  endfunction
+
 endclass

@@ -30,6 +30,9 @@ module frltx_tb_port_monitor #(
   logic [1:0]  last_data_kind = KIND_GAP;
   int          last_gap_words = 0;
 
+  // Lane words before the last change
+  logic [143:0] previous_data = '0;
+
   initial begin
     trace = $test$plusargs($sformatf("trace_port%0d", PORT));
     for (int lane = 0; lane < 4; lane++)
@@ -42,12 +45,16 @@ module frltx_tb_port_monitor #(
 
   always @(posedge phy_a_clk) begin
     last_edge_a = $realtime;
+    if (checking)
+      lane_status[PORT].lane_clock_edge(0);
     if (!clock_is_b && checking)
       sample(lane_status[PORT]);
   end
 
   always @(posedge phy_b_clk) begin
     last_edge_b = $realtime;
+    if (checking)
+      lane_status[PORT].lane_clock_edge(1);
     if (clock_is_b && checking)
       sample(lane_status[PORT]);
   end
@@ -61,6 +68,13 @@ module frltx_tb_port_monitor #(
       clock_is_b = 1;
     else if (checking && !(phy_data == '0 && !phy_rst_n))
       fail($sformatf("port %0d phy_data changed away from a lane clock edge", PORT));
+
+    // First word of each idle lane
+    if (checking)
+      for (int lane = 0; lane < 4; lane++)
+        if (previous_data[36 * lane +: 36] == '0 && lane_word(lane) != '0)
+          lane_status[PORT].first_word(lane, clock_is_b);
+    previous_data = phy_data;
   end
 
   // ----------------------------------------------------------------------

@@ -32,9 +32,10 @@ module frltx_tb_register_master (
 
     if (checking) begin
       if (reg_irq !== sampled_irq) begin
-        if (reg_irq)
+        if (reg_irq) begin
           port.irq_rise_edge = port.edge_count;
-        else
+          port.irq_rise_time = $realtime;
+        end else
           port.irq_fall_edge = port.edge_count;
       end
 

@@ -12,6 +12,7 @@ class frltx_tb_register_port;
   // Edge record, kept by the checker on every core_clk edge
   int          edge_count = 0;
   int          irq_rise_edge = -1;
+  realtime     irq_rise_time = 0.0;
   int          irq_fall_edge = -1;
 
   // Open request

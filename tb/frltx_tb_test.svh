@@ -58,6 +58,10 @@ class frltx_tb_test;
   localparam logic [23:0] RATE_FULL                = 24'hFFFFFF;
   localparam int          WRAP_STOPS               = 80;
   localparam realtime     WRAP_RUN_STEP            = 5.0;
+  localparam int          RELEASE_LATENCY_MOST     = 8;
+  localparam int          RELEASE_STARTS           = 5;
+  localparam realtime     CORE_SLOW_PERIOD         = 7.0;
+  localparam realtime     CORE_SLOW_TIME           = 1500.0;
 
   // ----------------------------------------------------------------------
   // Run
@@ -69,6 +73,7 @@ class frltx_tb_test;
   logic [7:0]          irq_expected;
   int                  rate_change_edge [2];
   realtime             rate_change_time [2];
+  int                  latency_limit;
 
   function new(virtual frltx_tb_bus bus, int seed);
     this.bus  = bus;
@@ -78,7 +83,8 @@ class frltx_tb_test;
       rate_change_edge[port] = -1;
       rate_change_time[port] = 0.0;
     end
-    irq_expected = '0;
+    irq_expected  = '0;
+    latency_limit = RELEASE_LATENCY_MOST;
   endfunction
 
   task run(string name);
@@ -552,6 +558,7 @@ class frltx_tb_test;
       "training":    return 20000.0;
       "rates":       return 40000.0;
       "states":      return 60000.0;
+      "release":     return 60000.0;
       default:       return 0.0;
     endcase
   endfunction
@@ -567,6 +574,7 @@ class frltx_tb_test;
       "training":    test_training();
       "rates":       test_rates();
       "states":      test_states();
+      "release":     test_release();
       default:       fail({"unknown test ", name});
     endcase
   endtask
@@ -1727,6 +1735,166 @@ class frltx_tb_test;
       start_port(0, 0);
     traffic[0].send_traffic(300, RATE_FULL);
     finish_ports("after actions in every state");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // release: latency to the pins at both rates, and released lanes that
+  // find their FIFOs empty
+  // ----------------------------------------------------------------------
+
+  // The port's released event is its move into Run at edge T. With only
+  // that port's released interrupt enabled, reg_irq rises at edge T+2 and
+  // is first sampled high at edge T+3. The lane's own release, the edge
+  // that samples rel_start_in, lies inside the block, so the count starts
+  // at edge T and includes the crossing of the request into the lane clock.
+  task measure_release(int port, bit rate, int delay, inout int most, inout int least);
+    frltx_tb_lane_status status = lane_status[port];
+    int                  rises;
+    realtime             start;
+    realtime             run_time;
+    int                  clocks [4];
+
+    reg_write(ADDRESS_IRQ_STATUS, 32'hFF);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h1 << (IRQ_RELEASED + port));
+    rises = register_port.irq_rise_edge;
+    if (bus.reg_irq !== 1'b0)
+      fail("reg_irq is high before a start with only its released interrupt enabled");
+
+    repeat (delay) @(posedge bus.core_clk);
+    status.arm_release_latency();
+    set_port(port, 1, rate);
+    start = $realtime;
+    while (register_port.irq_rise_edge == rises) begin
+      if ($realtime - start > 4000.0) begin
+        fail($sformatf("port %0d: no released interrupt after a start at rate %0d", port, rate));
+        return;
+      end
+      @(posedge bus.core_clk);
+    end
+    run_time = register_port.irq_rise_time - 3 * bus.core_period;
+    while (!status.all_first_words()) begin
+      if ($realtime - start > 4000.0) begin
+        fail($sformatf("port %0d: a lane sent nothing after a start at rate %0d", port, rate));
+        return;
+      end
+      #(1.0);
+    end
+    status.latency_armed = 0;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      clocks[lane] = status.clocks_after(run_time, status.first_word_time[lane], rate);
+      if (status.first_word_on_b[lane] != rate)
+        fail($sformatf("lane %0d started on phy_%s_clk at rate %0d", 4 * port + lane,
+                       status.first_word_on_b[lane] ? "b" : "a", rate));
+      if (clocks[lane] < 1 || clocks[lane] > latency_limit)
+        fail($sformatf("lane %0d sent its first word %0d lane clocks after the move into Run, limit %0d",
+                       4 * port + lane, clocks[lane], latency_limit));
+      if (clocks[lane] != clocks[0])
+        fail($sformatf("lane %0d sent its first word %0d lane clocks after the move into Run, lane %0d after %0d",
+                       4 * port + lane, clocks[lane], 4 * port, clocks[0]));
+    end
+    $display("port %0d at rate %0d: block start on lanes %0d to %0d at lane clock %0d after the move into Run",
+             port, rate, 4 * port, 4 * port + 3, clocks[0]);
+    most  = clocks[0] > most ? clocks[0] : most;
+    least = clocks[0] < least ? clocks[0] : least;
+
+    check_rate_in_use(port);
+    disable_port(port);
+  endtask
+
+  // A released lane that finds its FIFO empty while it sees the start
+  // request sends gap words in place of the missing ones and flags an
+  // underrun. The flags stay set until a hold, and their rise is a lane
+  // fault. The core clock is slowed to 7 ns for this, so the packer's
+  // stripe every two core cycles falls behind an 8 Gb/s lane's read
+  // every two lane clocks. It stays faster than a read pointer moves,
+  // which the FIFO's crossing needs.
+  task lanes_underrun();
+    logic [31:0] status;
+    int          gaps_before [2];
+
+    start_ports(1, 1);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h30);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 0;
+      traffic[port].send_traffic(400, RATE_FULL);
+    end
+    #(300.0);
+    for (int port = 0; port < 2; port++) begin
+      reg_read(port_address(port, PSTAT), status);
+      if (status[15:8] != 8'h0)
+        fail($sformatf("port %0d PSTAT is %08h before the core clock is slowed", port, status));
+      gaps_before[port] = lane_status[port].gap_words;
+    end
+
+    $display("core clock at %0.1f ns for %0.1f ns from %0.3f ns", CORE_SLOW_PERIOD, CORE_SLOW_TIME,
+             $realtime);
+    bus.core_stretch = CORE_SLOW_PERIOD - bus.core_period;
+    #(CORE_SLOW_TIME);
+    bus.core_stretch = 0.0;
+    for (int port = 0; port < 2; port++)
+      if (lane_status[port].gap_words == gaps_before[port])
+        fail($sformatf("port %0d sent no gap word while the core clock was slow", port));
+
+    // Every lane underran, and nothing else changed
+    repeat (8) @(posedge bus.core_clk);
+    for (int port = 0; port < 2; port++)
+      reg_expect(port_address(port, PSTAT), {16'h0, 4'hF, 4'h0, 4'hF, pctrl[port][1], 3'(STATE_RUN)},
+                 $sformatf("PSTAT %0d after the slow core clock", port));
+    irq_expected[IRQ_LANE_FAULT]     = 1;
+    irq_expected[IRQ_LANE_FAULT + 1] = 1;
+    check_irq_status("after the slow core clock");
+    if (bus.reg_irq !== 1'b1)
+      fail("reg_irq is low after lane faults with their interrupts enabled");
+
+    // The flags stay high, so a cleared fault is not raised again
+    write_and_check_irq(ADDRESS_IRQ_STATUS, 32'h30, 0, "clearing the lane faults");
+    irq_expected[IRQ_LANE_FAULT]     = 0;
+    irq_expected[IRQ_LANE_FAULT + 1] = 0;
+    stop_traffic();
+    wait_both_drained(10000, "traffic across the underrun");
+    for (int port = 0; port < 2; port++) begin
+      reg_read(port_address(port, PSTAT), status);
+      if (status[15:12] != 4'hF)
+        fail($sformatf("port %0d PSTAT is %08h, the underrun flags did not stay set", port, status));
+    end
+    check_irq_status("with the underrun flags still set");
+
+    // A restart holds the FIFOs, which clears the flags
+    for (int port = 0; port < 2; port++) begin
+      disable_port(port);
+      start_port(port, port);
+      traffic[port].send_traffic(300, RATE_FULL);
+    end
+    finish_ports("after the underrun");
+  endtask
+
+  task test_release();
+    int most [2][2];
+    int least [2][2];
+
+    // A tighter limit is the bad input that the latency check must fail on
+    void'($value$plusargs("release_latency_most=%d", latency_limit));
+
+    for (int rate = 0; rate < 2; rate++)
+      for (int port = 0; port < 2; port++) begin
+        most[port][rate]  = -1;
+        least[port][rate] = 1000;
+        for (int start = 0; start < RELEASE_STARTS; start++)
+          measure_release(port, rate, start, most[port][rate], least[port][rate]);
+      end
+    for (int port = 0; port < 2; port++) begin
+      for (int rate = 0; rate < 2; rate++)
+        $display("port %0d at rate %0d: block start %0d to %0d lane clocks after the move into Run over %0d starts",
+                 port, rate, least[port][rate], most[port][rate], RELEASE_STARTS);
+      $display("FIGURE release_latency_port%0d_lane_clocks %0d", port,
+               most[port][0] > most[port][1] ? most[port][0] : most[port][1]);
+    end
+    reg_write(ADDRESS_IRQ_STATUS, 32'hFF);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    irq_expected = '0;
+
+    lanes_underrun();
   endtask
 
 endclass

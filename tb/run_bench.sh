@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb/bench
+BUILD=${BUILD:-build/tb/bench}
 THREADS=${THREADS:-4}
 PERIOD_NS=0.943
 RUN_TIMEOUT=${RUN_TIMEOUT:-120}
@@ -23,6 +23,7 @@ RUNS=(
   "+test=training"
   "+test=rates"
   "+test=states"
+  "+test=release"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
