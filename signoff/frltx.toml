@@ -64,3 +64,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched on the placed database"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "frltx_port_ctrl"
+text   = ["default: begin"]
+reason = "the state register is loaded only with the six listed codes, so no input reaches the default arm"
