@@ -283,7 +283,8 @@ ci_step = @mkdir -p $(CI_DIR); \
 
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	$(call ci_step,top_function,signoff run signoff/frltx.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_top)
+	$(call ci_step,top_function,signoff run signoff/frltx.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_top)
+	$(call ci_step,release_latency_bad_input,THREADS=$(CI_JOBS) tb/run_release_bad_input.sh)
 	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design -j $(CI_JOBS) --out build/signoff/ci_lane)
 	$(call ci_step,lane_flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)
