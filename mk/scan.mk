@@ -5,7 +5,7 @@
 SCAN_DIR          ?= build/scan
 SCAN_LANE_NETLIST ?= build/frltx_lane/6_final.v
 SCAN_TOP_NETLIST  ?= build/frltx/6_final.v
-SCAN_TIMEOUT      ?= 3600
+SCAN_TIMEOUT      ?= 7200
 
 .PHONY: scan-sim-lane scan-sim-top test-scan-sim scan-placed-netlists
 

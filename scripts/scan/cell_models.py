@@ -38,9 +38,8 @@ def main():
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # Kit models under their own names
     # Only the RVT models ship, so the kit's modules are renamed once
-    # and every flavour (R, L, SL) is a wrapper around them.
+    # and every flavor (R, L, SL) is a wrapper around them.
     renamed = []
     for name in KIT_FILES:
         path = kit / name
@@ -67,15 +66,15 @@ def main():
 
     # Wrappers
     wrappers = ["`timescale 1ns / 1ps", ""]
-    for base, flavour in sorted(used):
+    for base, flavor in sorted(used):
         model = models.get(f"{base}_ASAP7_75t_R")
         if model is None:
-            print(f"SCAN MODELS FAIL  the kit has no model of {base}_ASAP7_75t_{flavour}")
+            print(f"SCAN MODELS FAIL  the kit has no model of {base}_ASAP7_75t_{flavor}")
             return 1
         delayed = model.name in sequential and not base.startswith("ICG")
         ports = ", ".join(model.port_order)
-        wrappers.append(f"module {base}_ASAP7_75t_{flavour} ({ports});" if ports else
-                        f"module {base}_ASAP7_75t_{flavour};")
+        wrappers.append(f"module {base}_ASAP7_75t_{flavor} ({ports});" if ports else
+                        f"module {base}_ASAP7_75t_{flavor};")
         for port in model.port_order:
             wrappers.append(f"  {model.directions[port]} {port};")
         connections = []

@@ -336,7 +336,7 @@ def model_of_module(module):
 # Connectivity
 # ----------------------------------------------------------------------
 
-# Kit cells are looked up without their threshold flavour (_R, _L, _SL).
+# Kit cells are looked up without their threshold flavor (_R, _L, _SL).
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 

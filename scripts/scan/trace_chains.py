@@ -84,6 +84,14 @@ def successors(connectivity, net, blocks):
     return found
 
 
+def name_of(kind, target):
+    if kind == "port":
+        return target
+    if kind == "block":
+        return f"{target[0].name} scan_in[{target[1]}]"
+    return target.name
+
+
 def describe(element):
     if element is None:
         return "the scan input"
@@ -101,8 +109,7 @@ def trace_chain(connectivity, chain, blocks, block_chains):
         if not found:
             raise ChainError(f"chain {index} is cut after {describe(last)} (net {net} reaches no scan element)")
         if len(found) > 1:
-            names = ", ".join(f"{kind} {target if isinstance(target, str) else getattr(target, 'name', target)}"
-                              for kind, target, _ in found[:4])
+            names = ", ".join(f"{kind} {name_of(kind, target)}" for kind, target, _ in found[:4])
             raise ChainError(f"chain {index} forks after {describe(last)} (net {net} reaches {names})")
         kind, target, parity = found[0]
         chain.inverted ^= parity
@@ -111,7 +118,8 @@ def trace_chain(connectivity, chain, blocks, block_chains):
             chain.scan_out = int(SCAN_OUT.match(target).group(1))
             return
         if kind == "unsupported":
-            raise ChainError(f"chain {index} reaches {target.cell} {target.name}, which this bench does not model")
+            raise ChainError(f"chain {index} reaches {target.cell} {target.name}, "
+                             "a scan flop that the flush does not expect")
 
         if kind == "block":
             instance, block_chain = target
@@ -119,6 +127,9 @@ def trace_chain(connectivity, chain, blocks, block_chains):
             if key in visited:
                 raise ChainError(f"chain {index} loops back to {instance.name} chain {block_chain}")
             visited.add(key)
+            if block_chain not in block_chains[instance.cell]:
+                raise ChainError(f"chain {index} enters {instance.name} at scan_in[{block_chain}], "
+                                 "which starts no chain of its own")
             inner = block_chains[instance.cell][block_chain]
             chain.flops += inner.flops
             chain.lockups += inner.lockups

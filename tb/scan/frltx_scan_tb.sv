@@ -198,10 +198,10 @@ module frltx_scan_tb;
   // Flush
   // ----------------------------------------------------------------------
 
-  // Every chain sees the same stream length, longer than twice the
-  // longest chain. The first half runs with every reset pin released,
-  // the second with every reset pin asserted: scan flops have no reset,
-  // so neither may change what the chains shift.
+  // Scan flops have no reset, so the reset pins must not change what the
+  // chains shift. The stream, longer than twice the longest chain, runs
+  // its first half with every reset pin released and its second half
+  // with every reset pin asserted.
   initial begin
     integer longest;
     integer cycles;
