@@ -251,10 +251,10 @@ def judge_timing(judge, sessions):
 # ----------------------------------------------------------------------
 
 def judge_skew(judge, sessions):
-    judge.text("Arrival at the phy_data die pins after the edge of the PHY clock at its die pin,")
-    judge.text("without derates, over both transitions, in ps. The spread is the latest arrival")
-    judge.text("of any pin of the port less the earliest. The output-register column is the")
-    judge.text("spread of the lane clock at those registers alone.")
+    judge.text("Arrival at the phy_data die pins after the PHY clock's edge, without derates, over")
+    judge.text("both transitions, in ps. The spread is the latest arrival of any pin of the port")
+    judge.text("less the earliest. The register column is the spread of the lane clock at the")
+    judge.text("output registers alone.")
     judge.text()
     judge.text(f"{'mode':<9} {'corner':<6} {'port':>4} {'lane':>4} {'earliest':>9} {'latest':>8} "
                f"{'spread':>7} {'registers':>10}")
@@ -303,9 +303,10 @@ def judge_skew(judge, sessions):
 # ----------------------------------------------------------------------
 
 def judge_clocks(judge, sessions):
-    judge.text("Propagated clock arrival at register clock pins after the clock's edge at its die")
-    judge.text("pin, in ps. Insertion and skew are without derates. The derated column is the latest")
-    judge.text("late arrival less the earliest early one with the SDC's derates and no common-path")
+    judge.text("Propagated clock arrival at register clock pins after the clock's edge, in ps. It")
+    judge.text("includes the delay of the driving cell that the SDC puts ahead of each clock pin.")
+    judge.text("Insertion and skew are without derates. The derated column is the latest late")
+    judge.text("arrival less the earliest early one with the SDC's derates and no common-path")
     judge.text("credit, so it bounds the derated skew from above. SRAM clock pins are listed apart")
     judge.text("and are estimates, because the SRAM view is typical only.")
     judge.text()
@@ -411,8 +412,8 @@ def judge_clocks(judge, sessions):
     for row in core_rows:
         judge.text(row)
     judge.text()
-    judge.text("Lane clock from the PHY clock die pin through the test mux and the lane's clock")
-    judge.text("switch: earliest and latest output register, and latest of all the lane's registers.")
+    judge.text("Lane clock from the PHY clock pin through the test mux and the lane's clock switch:")
+    judge.text("earliest and latest output register, and latest of all the lane's registers.")
     judge.text()
     judge.text(f"{'mode':<10} {'corner':<6} {'clock':<10} {'lane':>4} {'earliest':>8} {'outputs':>8} {'all':>8}")
     for row in lane_rows:
