@@ -251,18 +251,19 @@ def judge_timing(judge, sessions):
 # ----------------------------------------------------------------------
 
 def judge_skew(judge, sessions):
-    judge.text("Arrival at the phy_data die pins after the PHY clock's edge, without derates, over")
-    judge.text("both transitions, in ps. The spread is the latest arrival of any pin of the port")
-    judge.text("less the earliest. The register column is the spread of the lane clock at the")
-    judge.text("output registers alone.")
+    judge.text("Arrival at the phy_data die pins after the PHY clock's edge, without derates, in")
+    judge.text("ps. The lane skew of a port is the largest spread, over its four lanes, of the")
+    judge.text("arrival of one bit and one transition. Each lane's earliest and latest pin, the")
+    judge.text("port's whole window and the spread of the lane clock at the output registers")
+    judge.text("are shown beside it.")
     judge.text()
     judge.text(f"{'mode':<9} {'corner':<6} {'port':>4} {'lane':>4} {'earliest':>9} {'latest':>8} "
-               f"{'spread':>7} {'registers':>10}")
+               f"{'registers':>10} {'skew':>7}  worst bit")
     results = []
     for session in sessions:
         judge.session(session)
         clock_prefix = LANE_CLOCK[session.mode]
-        rows = session.table("phy_data.csv", ["clock", "lane", "pin", "early", "late"])
+        rows = session.table("phy_data.csv", ["clock", "lane", "bit", "transition", "early", "late"])
         registers = session.table("clock_arrivals.csv", ["clock", "site", "kind", "pin", "early", "late",
                                                          "derated_early", "derated_late"])
         for port, lanes in PORT_LANES.items():
@@ -272,30 +273,37 @@ def judge_skew(judge, sessions):
             if strays:
                 judge.verdict(False, f"{session.mode} {session.corner} port {port} clocks",
                               f"phy_data also timed from {', '.join(strays)}")
-            for lane in lanes:
-                pins = {row["pin"] for row in port_rows if int(row["lane"]) == lane and row["clock"] == clock}
-                if len(pins) != 36:
-                    raise Unreadable(f"{session.folder}: lane {lane} has {len(pins)} of 36 phy_data pins on {clock}")
-            timed = [row for row in port_rows if row["clock"] == clock]
+            arrivals = {}
+            for row in port_rows:
+                if row["clock"] == clock:
+                    arrivals.setdefault((int(row["bit"]), row["transition"]), {})[int(row["lane"])] = row
+            expected = {(bit, transition) for bit in range(36) for transition in ("rise", "fall")}
+            if set(arrivals) != expected or any(set(found) != set(lanes) for found in arrivals.values()):
+                raise Unreadable(f"{session.folder}/phy_data.csv: port {port} lacks some bits, "
+                                 f"transitions or lanes on {clock}")
             output_clocks = [row for row in registers if row["kind"] == "output" and row["clock"] == clock]
             if len(output_clocks) < 36 * len(lanes):
                 raise Unreadable(f"{session.folder}: {len(output_clocks)} output registers on {clock}")
+
+            skew, worst = max((max(row["late"] for row in found.values()) - min(row["early"] for row in found.values()), key)
+                              for key, found in arrivals.items())
+            timed = [row for found in arrivals.values() for row in found.values()]
             for lane in lanes:
                 own = [row for row in timed if int(row["lane"]) == lane]
                 own_registers = [row for row in output_clocks if row["site"] == f"lane{lane}"]
                 judge.text(f"{session.mode:<9} {session.corner:<6} {port:>4} {lane:>4} "
                            f"{min(row['early'] for row in own):>9.1f} {max(row['late'] for row in own):>8.1f} "
-                           f"{'':>7} {spread([row['early'] for row in own_registers] + [row['late'] for row in own_registers]):>10.1f}")
-            earliest = min(row["early"] for row in timed)
-            latest = max(row["late"] for row in timed)
+                           f"{spread([row['early'] for row in own_registers] + [row['late'] for row in own_registers]):>10.1f}")
             register_spread = spread([row["early"] for row in output_clocks] + [row["late"] for row in output_clocks])
-            judge.text(f"{session.mode:<9} {session.corner:<6} {port:>4} {'all':>4} {earliest:>9.1f} {latest:>8.1f} "
-                       f"{latest - earliest:>7.1f} {register_spread:>10.1f}")
-            results.append((session, port, latest - earliest, register_spread))
+            judge.text(f"{session.mode:<9} {session.corner:<6} {port:>4} {'all':>4} "
+                       f"{min(row['early'] for row in timed):>9.1f} {max(row['late'] for row in timed):>8.1f} "
+                       f"{register_spread:>10.1f} {skew:>7.1f}  phy_data[{worst[0]}] {worst[1]}")
+            results.append((session, port, skew, worst, register_spread))
     judge.text()
-    for session, port, pin_spread, register_spread in results:
-        judge.verdict(pin_spread <= LANE_SKEW_PS, f"{session.mode} {session.corner} port {port} lane output skew",
-                      f"{pin_spread:.1f} ps at the pins (limit {LANE_SKEW_PS:.0f}), {register_spread:.1f} ps at the output registers' clock")
+    for session, port, skew, worst, register_spread in results:
+        judge.verdict(skew <= LANE_SKEW_PS, f"{session.mode} {session.corner} port {port} lane output skew",
+                      f"{skew:.1f} ps on bit {worst[0]} {worst[1]} (limit {LANE_SKEW_PS:.0f}), "
+                      f"{register_spread:.1f} ps at the output registers' clock")
 
 
 # ----------------------------------------------------------------------

@@ -388,31 +388,23 @@ puts $summary "unclocked_registers [llength $unclocked] [lrange $unclocked 0 9]"
 
 progress "phy data arrivals"
 
-# Arrival at each die pin after the lane clock's edge, without derates,
-# for both transitions.
+# Arrival of each transition at each die pin after the lane clock's
+# edge, without derates.
 if {$mode ne "scan_shift"} {
   set table [open $out_dir/phy_data.csv w]
-  puts $table "clock,lane,pin,early,late"
+  puts $table "clock,lane,bit,transition,early,late"
   foreach lane $lanes {
     foreach port [get_ports phy_data$lane\[*\]] {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
       set pin [sta::get_port_pin $port]
-      set times {}
       foreach transition {rise fall} {
-        dict for {clock pair} [latencies $pin $transition data] {
-          lassign $pair early late
-          if {[dict exists $times $clock]} {
-            lassign [dict get $times $clock] other_early other_late
-            set early [expr {min($early, $other_early)}]
-            set late  [expr {max($late, $other_late)}]
-          }
-          dict set times $clock [list $early $late]
+        set times [latencies $pin $transition data]
+        if {![dict size $times]} {
+          error "[get_full_name $port] has no $transition arrival"
         }
-      }
-      if {![dict size $times]} {
-        error "[get_full_name $port] has no arrival"
-      }
-      dict for {clock pair} $times {
-        puts $table [format "%s,%d,%s,%.2f,%.2f" $clock $lane [get_full_name $port] {*}$pair]
+        dict for {clock pair} $times {
+          puts $table [format "%s,%d,%d,%s,%.2f,%.2f" $clock $lane $bit $transition {*}$pair]
+        }
       }
     }
   }
