@@ -12,14 +12,14 @@ module frltx_scan_tb;
   localparam int CHAINS = 2;
 `endif
 
-  localparam realtime PERIOD      = 10.0;
-  localparam realtime DRIVE_AT    = 1.0;
-  localparam realtime RISE_AT     = 5.0;
-  localparam realtime SAMPLE_AT   = 9.0;
-  localparam int      MAX_CYCLES  = 8192;
-  localparam int      LEAD_BITS   = 16;
-  localparam int      MARGIN      = 64;
-  localparam int      SHOWN       = 5;
+  localparam realtime PERIOD       = 10.0;
+  localparam realtime DRIVE_AT     = 1.0;
+  localparam realtime RISE_AT      = 5.0;
+  localparam realtime SAMPLE_AT    = 9.0;
+  localparam int      MAX_CYCLES   = 8192;
+  localparam int      LEADING_BITS = 16;
+  localparam int      MARGIN       = 64;
+  localparam int      SHOWN        = 5;
 
   // ----------------------------------------------------------------------
   // Test pins
@@ -183,7 +183,7 @@ module frltx_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 31'h2A5C_1F37 ^ (chain * 31'h0101_0421);
       for (int cycle = 0; cycle < cycles; cycle++) begin
-        if (cycle < LEAD_BITS) begin
+        if (cycle < LEADING_BITS) begin
           pattern[chain][cycle] = cycle[1];
         end else begin
           feedback = state[30] ^ state[27];
