@@ -122,6 +122,50 @@ $(LANE)/4_2_detail.odb: $(LANE)/stamps/detail
 	$(call openroad_stage,frltx_lane,flow/place_detail.tcl,$(LANE)/4_1_global.odb,$@)
 
 # ----------------------------------------------------------------------
+# Lane clock trees, routing and GDS
+# ----------------------------------------------------------------------
+
+LANE_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LANE_CELL_GDS  = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/stamps/cts: $(LANE)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/4_2_detail.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl \
+	  flow/cts.tcl flow/frltx_lane/clock_tree.tcl
+
+$(LANE)/5_1_cts.odb: $(LANE)/stamps/cts
+	$(call openroad_stage,frltx_lane,flow/cts.tcl,$(LANE)/4_2_detail.odb,$@)
+
+$(LANE)/stamps/route_global: $(LANE)/5_1_cts.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_1_cts.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/route_global.tcl
+
+$(LANE)/5_2_route_global.odb: $(LANE)/stamps/route_global
+	$(call openroad_stage,frltx_lane,flow/route_global.tcl,$(LANE)/5_1_cts.odb,$@)
+
+$(LANE)/stamps/route_detail: $(LANE)/5_2_route_global.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_2_route_global.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/route_detail.tcl
+
+$(LANE)/5_3_route_detail.odb: $(LANE)/stamps/route_detail
+	$(call openroad_stage,frltx_lane,flow/route_detail.tcl,$(LANE)/5_2_route_global.odb,$@)
+
+$(LANE)/stamps/finish: $(LANE)/5_3_route_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_3_route_detail.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/finish.tcl
+
+$(LANE)/6_final.odb: $(LANE)/stamps/finish
+	$(call openroad_stage,frltx_lane,flow/finish.tcl,$(LANE)/5_3_route_detail.odb,$@)
+
+$(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.sh
+	@echo "[frltx_lane] stream_gds.sh -> $@"
+	@scripts/stream_gds.sh $< $@ frltx_lane "$(LANE_CELL_LEFS)" "$(LANE_CELL_GDS)" > $(LANE)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LANE)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	@! grep -E '^\[ERROR\]' $(LANE)/logs/6_final_gds.log
+
+.PHONY: route-lane gds-lane
+route-lane: $(LANE)/6_final.odb
+gds-lane:   $(LANE)/6_final.gds
+
+# ----------------------------------------------------------------------
 # Lane reports and views
 # ----------------------------------------------------------------------
 
@@ -137,14 +181,14 @@ $(LANE)/stamps/targets: $(LANE)/4_2_detail.odb FORCE
 $(LANE)/reports/targets.passed: $(LANE)/stamps/targets
 	$(call openroad_stage,frltx_lane,scripts/check_targets.tcl,$(LANE)/4_2_detail.odb,$@)
 
-$(LANE)/stamps/abstract: $(LANE)/4_2_detail.odb FORCE
-	@$(stamp) $@ "" $(LANE)/4_2_detail.odb $(FLOW_COMMON) constraints/frltx_lane/clocks.sdc constraints/frltx_lane/views.sdc \
+$(LANE)/stamps/abstract: $(LANE)/6_final.odb FORCE
+	@$(stamp) $@ "" $(LANE)/6_final.odb $(LANE)/6_final.spef $(FLOW_COMMON) constraints/frltx_lane/clocks.sdc constraints/frltx_lane/views.sdc \
 	  flow/frltx_lane/settings.tcl flow/frltx_lane/abstract.tcl
 
 # Each timing view is written in a session with its corner alone; both
 # runs write the same LEF beside it.
 $(LANE)/abstract/frltx_lane_%.lib: $(LANE)/stamps/abstract
-	$(call openroad_stage,frltx_lane,flow/frltx_lane/abstract.tcl,$(LANE)/4_2_detail.odb,$@,FLOW_CORNERS=$*)
+	$(call openroad_stage,frltx_lane,flow/frltx_lane/abstract.tcl,$(LANE)/6_final.odb,$@,FLOW_CORNERS=$*)
 
 $(LANE)/abstract/frltx_lane.lef: $(LANE)/abstract/frltx_lane_slow.lib
 
@@ -213,6 +257,52 @@ $(TOP)/4_2_detail.odb: $(TOP)/stamps/detail
 	$(call openroad_stage,frltx,flow/place_detail.tcl,$(TOP)/4_1_global.odb,$@)
 
 # ----------------------------------------------------------------------
+# Top clock trees, routing and GDS
+# ----------------------------------------------------------------------
+
+TOP_CELL_LEFS = $(LANE_CELL_LEFS) $(foreach sram,128x64 64x64,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_$(sram).lef) \
+	$(LANE)/abstract/frltx_lane.lef
+TOP_CELL_GDS  = $(LANE_CELL_GDS) $(LANE)/6_final.gds
+
+$(TOP)/stamps/cts: $(TOP)/4_2_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/4_2_detail.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl \
+	  flow/cts.tcl flow/frltx/clock_tree.tcl
+
+$(TOP)/5_1_cts.odb: $(TOP)/stamps/cts
+	$(call openroad_stage,frltx,flow/cts.tcl,$(TOP)/4_2_detail.odb,$@)
+
+$(TOP)/stamps/route_global: $(TOP)/5_1_cts.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_1_cts.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/route_global.tcl
+
+$(TOP)/5_2_route_global.odb: $(TOP)/stamps/route_global
+	$(call openroad_stage,frltx,flow/route_global.tcl,$(TOP)/5_1_cts.odb,$@)
+
+$(TOP)/stamps/route_detail: $(TOP)/5_2_route_global.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_2_route_global.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/route_detail.tcl
+
+$(TOP)/5_3_route_detail.odb: $(TOP)/stamps/route_detail
+	$(call openroad_stage,frltx,flow/route_detail.tcl,$(TOP)/5_2_route_global.odb,$@)
+
+$(TOP)/stamps/finish: $(TOP)/5_3_route_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_3_route_detail.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/finish.tcl
+
+$(TOP)/6_final.odb: $(TOP)/stamps/finish
+	$(call openroad_stage,frltx,flow/finish.tcl,$(TOP)/5_3_route_detail.odb,$@)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The SRAM models have no layout, so their cells may stay empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds scripts/stream_gds.sh
+	@echo "[frltx] stream_gds.sh -> $@"
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' scripts/stream_gds.sh $< $@ frltx "$(TOP_CELL_LEFS)" "$(TOP_CELL_GDS)" \
+	  > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	@! grep -E '^\[ERROR\]' $(TOP)/logs/6_final_gds.log
+
+.PHONY: route-top gds-top
+route-top: $(TOP)/6_final.odb
+gds-top:   $(TOP)/6_final.gds
+
+# ----------------------------------------------------------------------
 # Top reports
 # ----------------------------------------------------------------------
 
@@ -227,6 +317,34 @@ $(TOP)/stamps/targets: $(TOP)/4_2_detail.odb FORCE
 
 $(TOP)/reports/targets.passed: $(TOP)/stamps/targets
 	$(call openroad_stage,frltx,scripts/check_targets.tcl,$(TOP)/4_2_detail.odb,$@)
+
+# ======================================================================
+# Routed utilization and SLVT share
+# ======================================================================
+
+.PHONY: utilization-lane utilization-top test-utilization
+
+utilization-lane: $(LANE)/6_final.odb
+	LEVEL=frltx_lane STAGE_IN=$< REPORT_DIR=$(LANE)/reports/final openroad -no_init -exit scripts/report_utilization.tcl \
+	  > $(LANE)/logs/utilization.log 2>&1 || { cat $(LANE)/logs/utilization.log | tail -8; exit 1; }
+	@cat $(LANE)/reports/final/utilization.txt
+
+utilization-top: $(TOP)/6_final.odb
+	LEVEL=frltx STAGE_IN=$< REPORT_DIR=$(TOP)/reports/final openroad -no_init -exit scripts/report_utilization.tcl \
+	  > $(TOP)/logs/utilization.log 2>&1 || { cat $(TOP)/logs/utilization.log | tail -8; exit 1; }
+	@cat $(TOP)/reports/final/utilization.txt
+
+# The routed lane with every cell swapped to SLVT must fail on its share.
+test-utilization: $(LANE)/6_final.odb
+	@mkdir -p $(LANE)/bad
+	STAGE_IN=$< STAGE_OUT=$(LANE)/bad/all_slvt.odb openroad -no_init -exit scripts/swap_to_slvt.tcl > $(LANE)/bad/all_slvt.log 2>&1
+	@if LEVEL=frltx_lane STAGE_IN=$(LANE)/bad/all_slvt.odb REPORT_DIR=$(LANE)/bad/utilization \
+	    openroad -no_init -exit scripts/report_utilization.tcl > $(LANE)/bad/utilization.log 2>&1; then \
+	  echo "report_utilization passed an all-SLVT lane"; exit 1; \
+	fi
+	@grep -q '^FAIL  SLVT 100.0% of the cells' $(LANE)/bad/utilization/utilization.txt \
+	  || { echo "report_utilization failed, but not on the SLVT share"; tail -8 $(LANE)/bad/utilization.log; exit 1; }
+	@echo "report_utilization failed on the all-SLVT lane, as it must"
 
 # ======================================================================
 # Continuous integration
@@ -285,7 +403,7 @@ ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	$(call ci_step,top_function,signoff run signoff/frltx.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_top)
 	$(call ci_step,release_latency_bad_input,THREADS=$(CI_JOBS) tb/run_release_bad_input.sh)
-	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design -j $(CI_JOBS) --out build/signoff/ci_lane)
+	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_JOBS) --out build/signoff/ci_lane)
 	$(call ci_step,lane_flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)
 	$(call ci_step,lane_targets,$(MAKE) --no-print-directory check-lane)
@@ -295,6 +413,49 @@ ci:
 	$(call ci_step,documents,python3 scripts/check_documents.py doc/*.rst runs/*.rst)
 	$(call ci_step,documents_bad_input,! python3 scripts/check_documents.py tests/cases/bad_table.rst)
 	@passed=$$(grep -c '^PASS' $(CI_SUMMARY) || true); failed=$$(grep -c '^FAIL' $(CI_SUMMARY) || true); \
+	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+include $(wildcard mk/*.mk)
+
+# ======================================================================
+# Full sign-off
+# ======================================================================
+
+# Builds both levels to GDS, then runs the sign-off command at each
+# level and the project's own checks with their bad inputs. Every step
+# runs, and the target fails at the end if any step failed.
+SIGNOFF_DIR     = build/signoff_run
+SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
+
+signoff_step = @mkdir -p $(SIGNOFF_DIR); \
+	echo "== $(1)"; \
+	if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(SIGNOFF_SUMMARY); \
+	else tail -30 $(SIGNOFF_DIR)/$(1).log; echo "FAIL $(1)" | tee -a $(SIGNOFF_SUMMARY); fi
+
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_step,lane_layout,$(MAKE) --no-print-directory gds-lane abstract-lane)
+	$(call signoff_step,top_layout,$(MAKE) --no-print-directory gds-top)
+	$(call signoff_step,lane_signoff,signoff run signoff/frltx_lane.toml -j $(THREADS))
+	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(THREADS))
+	$(call signoff_step,lane_utilization,$(MAKE) --no-print-directory utilization-lane)
+	$(call signoff_step,top_utilization,$(MAKE) --no-print-directory utilization-top)
+	$(call signoff_step,utilization_bad_input,$(MAKE) --no-print-directory test-utilization)
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,lane_skew,$(MAKE) --no-print-directory lane-skew)
+	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock-report)
+	$(call signoff_step,timing_bad_inputs,$(MAKE) --no-print-directory test-flat-timing test-lane-skew test-clock-report)
+	$(call signoff_step,lane_scan_flush,$(MAKE) --no-print-directory scan-sim-lane)
+	$(call signoff_step,top_scan_flush,$(MAKE) --no-print-directory scan-sim-top)
+	$(call signoff_step,scan_flush_bad_input,$(MAKE) --no-print-directory test-scan-sim)
+	$(call signoff_step,reset_xstate,tb/probe/run_xstate.sh)
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_SUMMARY) || true); failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY) || true); \
 	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
 
 # ======================================================================

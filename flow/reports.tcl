@@ -34,3 +34,17 @@ proc report_cells_by_unit {file_name} {
   close $report
   puts "Cells: $total in [dict size $counts] units, [format %.1f $total_area] um2"
 }
+
+# Clock latency and skew per clock
+proc report_clock_trees {file_name} {
+  report_clock_skew -setup -digits 1 > $file_name
+  report_clock_skew -hold -digits 1 >> $file_name
+  report_clock_latency -digits 1 >> $file_name
+}
+
+proc report_worst_slacks {label} {
+  puts "Slack $label:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}

@@ -228,6 +228,30 @@ proc scan_serpentine {insts row_height} {
   return $ordered
 }
 
+# Flops behind one clock gate are kept together, so that a shift link
+# rarely spans two gated branches of the tree. Groups follow each
+# other in the order of their first flop along the serpentine.
+proc scan_gate_of {inst} {
+  set net [scan_net_of $inst CLK]
+  set driver [scan_driver $net]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+
+proc scan_group_by_gate {ordered} {
+  set groups [dict create]
+  foreach inst $ordered {
+    dict lappend groups [scan_gate_of $inst] $inst
+  }
+  set grouped {}
+  dict for {gate members} $groups {
+    lappend grouped {*}$members
+  }
+  return $grouped
+}
+
 proc scan_slices {insts count} {
   set keyed {}
   foreach inst $insts {
@@ -343,7 +367,7 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports domain_order lockup_master
     set parts [llength [lsearch -all -exact $domain_order $domain]]
     set k 0
     foreach slice [scan_slices [dict get $flops $domain] $chains] {
-      set ordered [scan_serpentine $slice $row_height]
+      set ordered [scan_group_by_gate [scan_serpentine $slice $row_height]]
       set total [llength $ordered]
       for {set part 0} {$part < $parts} {incr part} {
         set first [expr {($part * $total) / $parts}]

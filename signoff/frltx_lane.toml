@@ -27,6 +27,20 @@ name = "scan_shift"
 sdc  = ["constraints/frltx_lane/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Macros of the shared bench
+# ----------------------------------------------------------------------
+
+# The partition is tested in place in the top-level bench, which
+# instantiates the SRAM models.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------
 # Port budgets of the partition
 # ----------------------------------------------------------------------
 

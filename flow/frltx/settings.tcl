@@ -77,5 +77,31 @@ set synchronized_inputs  {core_rst_n}
 # Placement
 # ----------------------------------------------------------------------
 
+# The resizer counts the partitions and SRAMs into its utilization,
+# and they fill about 70% of the core.
 set place_density        0.60
-set repair_max_utilization 60
+set repair_max_utilization 85
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# The SRAMs' inputs need about 50 ps of hold at every corner, and flat
+# timing reads hold a few picoseconds worse than this level alone.
+set hold_margin          5.0
+set hold_buffer_percent  30
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set routing_adjustment   0.25
+# Each threshold flavor has its own implant, so the gaps beside its
+# cells take fill of the same flavor.
+set filler_masters       {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavor
+  }
+}
+set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}

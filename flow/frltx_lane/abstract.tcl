@@ -18,7 +18,10 @@ write_abstract_lef -bloat_occupied_layers $views/frltx_lane.lef
 # ----------------------------------------------------------------------
 
 # With several corners loaded, the fast view would take the slow
-# clock-to-output, so the Makefile runs this once per corner.
+# clock-to-output, so the Makefile runs this once per corner. The view
+# SDC has no driving cell on the clock ports, which would otherwise be
+# counted into every arc.
 read_sdc constraints/frltx_lane/views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [file rootname $stage_in].spef
 write_timing_model -library_name [file rootname [file tail $stage_out]] $stage_out

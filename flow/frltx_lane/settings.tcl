@@ -71,3 +71,28 @@ set synchronized_inputs  {}
 
 set place_density        0.70
 set repair_max_utilization 70
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# Hold inside a partition reads a few picoseconds worse in flat timing
+# than alone, so the flow repairs to a margin. The FIFO's write data
+# reaches 27 gated entries, so most hold buffers go there.
+set hold_margin          5.0
+set hold_buffer_percent  30
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set routing_adjustment   0.25
+# Each threshold flavor has its own implant, so the gaps beside its
+# cells take fill of the same flavor.
+set filler_masters       {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavor
+  }
+}
+set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}

@@ -1,0 +1,214 @@
+# ======================================================================
+# clock_tree.tcl           Top-level clock trunks and trees
+# ======================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# SRAM and partition clock pins off the tree builder
+# ----------------------------------------------------------------------
+
+# The tree builder would put the SRAMs and partitions on one macro tree,
+# and clock the SRAMs well ahead of the registers. The SRAMs join the
+# register tree's nearest leaf once it is built, and the partitions get
+# a trunk of their own.
+proc disconnect_clock_pins {master_pattern pin_names} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+    foreach pin $pin_names {
+      set iterm [$inst findITerm $pin]
+      lappend found [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  return $found
+}
+
+set sram_clock_pins [disconnect_clock_pins fakeregfile* {rclk wclk}]
+set lane_clock_pins [disconnect_clock_pins frltx_lane core_clk]
+set core_clock_net  [lindex $lane_clock_pins 0 1]
+
+# ----------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf               BUFx12f_ASAP7_75t_L \
+  -buf_list               {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# ----------------------------------------------------------------------
+# Partition trunk
+# ----------------------------------------------------------------------
+
+# The tree builder's second pass fails in one session (CTS-0065), so
+# the partitions' core_clk pins get a binary tree of buffers by hand.
+# Each buffer stands midway between the two it drives, and the
+# partitions stand in one row at equal pitch, so the branches match.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set buffer     [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root_net   [$core_clock_net getName]
+set sinks      {}
+foreach item $lane_clock_pins {
+  set iterm [lindex $item 0]
+  lappend sinks [list $iterm {*}[pin_center $iterm]]
+}
+set sinks [lsort -integer -index 1 $sinks]
+
+set level 0
+while {[llength $sinks] > 1} {
+  set next {}
+  for {set k 0} {$k < [llength $sinks]} {incr k 2} {
+    lassign [lindex $sinks $k] west_iterm west_x west_y
+    lassign [lindex $sinks [expr {$k + 1}]] east_iterm east_x east_y
+    set name lane_trunk_${level}_[expr {$k / 2}]
+    set inst [odb::dbInst_create $block $buffer $name]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $west_iterm connect $net
+    $east_iterm connect $net
+    set x [expr {($west_x + $east_x) / 2}]
+    set y [expr {max($west_y, $east_y) + 2 * $dbu}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend next [list [$inst findITerm A] $x $y]
+  }
+  set sinks $next
+  incr level
+}
+set lane_root_iterm [lindex $sinks 0 0]
+$lane_root_iterm connect $core_clock_net
+set lane_root_name "[[$lane_root_iterm getInst] getName]/A"
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the nearest register leaf
+# ----------------------------------------------------------------------
+
+proc nearest_leaf {clock_net x y} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {[string first $clock_net [$net getName]] < 0} continue
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $clock_net's register tree found"
+  }
+  return $best
+}
+
+foreach item $sram_clock_pins {
+  lassign $item iterm net
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm connect [nearest_leaf [$net getName] $x $y]
+}
+
+# ----------------------------------------------------------------------
+# Trunks against the partitions' internal latency
+# ----------------------------------------------------------------------
+
+# Latest arrival of a rising clock edge at a pin, at any loaded corner
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {$latest * 1e12}]
+}
+
+proc mean_arrival {pins} {
+  # Arrivals are searched on demand, so a slack query comes first.
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The partitions' core_clk latency, midway between the rise of the
+# slow view's early and late clock tree paths
+proc lane_internal_latency {} {
+  global macro_libs
+  set lib [lsearch -inline [dict get $macro_libs slow] *frltx_lane_slow.lib]
+  set text [read [set channel [open $lib]]]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {pin\("core_clk"\).*?timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "no $kind rise on core_clk in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Puts one buffer ahead of a pin, on its own net
+proc delay_pin {pin name} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name $name -net_name ${name}_net
+}
+
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+set lane_pins     [get_pins u_lane*/core_clk]
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![string match u_lane* [get_full_name $pin]]} {
+    lappend register_pins $pin
+  }
+}
+set internal      [lane_internal_latency]
+set register_root {}
+foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+  if {[get_full_name $pin] ne $lane_root_name} {
+    lappend register_root [get_full_name $pin]
+  }
+}
+set lane_root     [get_pins $lane_root_name]
+puts "Trunk: [llength $lane_pins] partitions with [format %.1f $internal] ps inside, [llength $register_pins] top registers"
+
+# Each round puts one more buffer ahead of the earlier branch, until the
+# top's registers and the partitions' registers are within 10 ps.
+for {set round 0} {$round < 40} {incr round} {
+  set lane_registers [expr {[mean_arrival $lane_pins] + $internal}]
+  set top_registers  [mean_arrival $register_pins]
+  puts [format "Trunk round %d: partition registers %.1f ps, top registers %.1f ps" $round $lane_registers $top_registers]
+  if {abs($top_registers - $lane_registers) <= 10.0} break
+  if {$top_registers < $lane_registers} {
+    delay_pin [get_pins $register_root] trunk_delay_$round
+  } else {
+    delay_pin $lane_root trunk_delay_$round
+  }
+  estimate_parasitics -placement
+}

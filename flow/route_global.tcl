@@ -1,0 +1,41 @@
+# ======================================================================
+# route_global.tcl         Global routing with timing repair
+# ======================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+source flow/constraints.tcl
+source flow/reports.tcl
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/congestion.rpt
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slacks "at global route"
+
+repair_design
+repair_timing -setup -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent $hold_buffer_percent
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slacks "after repair"
+report_clock_trees $report_dir/clock_trees_global_route.txt
+write_db $stage_out
