@@ -91,6 +91,46 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray_q", "u_fifo.read_gray_q", "u_fifo.write_index_q[5]"]
+reason = "FIFO pointers in Gray code through two-stage synchronizers (specification 6.1); synthesis merges the binary index's top bit with the Gray pointer's"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_hold_q", "u_fifo.u_sync_write_hold.q", "u_fifo.read_held"]
+reason = "FIFO side holds, each seen by the other side through a synchronizer (specification 6.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.rate_select", "u_control.start_request_q", "u_control.train_enable", "u_control.train_select", "u_control.underrun_q"]
+reason = "lane control levels, held stable across the crossing and synchronized on the far side (specification 6.3, 6.8 and 6.9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_switch.enable_a", "u_clock_switch.enable_b"]
+reason = "the clock switch's enables, each synchronized to the other PHY clock before the other gate opens (specification 7)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["phy_rst_n"]
+reason = "lane reset, asserted asynchronously and released through synchronizers on each PHY clock (specification 9)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].entry_q"]
+to     = ["u_framer.word_q"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written (specification 6.1)"
+
+[[crossing]]
+scheme = "static"
+from   = ["ctl_lane_id"]
+reason = "lane number, tied to a constant at each instance of the top (specification 6.5)"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
