@@ -141,31 +141,31 @@ $(LANE)/stamps/route_global: $(LANE)/5_1_cts.odb FORCE
 $(LANE)/5_2_route_global.odb: $(LANE)/stamps/route_global
 	$(call openroad_stage,frltx_lane,flow/route_global.tcl,$(LANE)/5_1_cts.odb,$@)
 
-$(LANE)/stamps/route_detail: $(LANE)/5_2_route_global.odb FORCE
-	@$(stamp) $@ "" $(LANE)/5_2_route_global.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/route_detail.tcl
+# Hold repair in shift, then in func_12g as sign-off reads it, at
+# global route.
+$(LANE)/stamps/repair_shift: $(LANE)/5_2_route_global.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_2_route_global.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/repair_modes.tcl
 
-$(LANE)/5_3_route_detail.odb: $(LANE)/stamps/route_detail
-	$(call openroad_stage,frltx_lane,flow/route_detail.tcl,$(LANE)/5_2_route_global.odb,$@)
+$(LANE)/5_3_repair_shift.odb: $(LANE)/stamps/repair_shift
+	$(call openroad_stage,frltx_lane,flow/repair_modes.tcl,$(LANE)/5_2_route_global.odb,$@,MODE=scan_shift)
 
-# Hold repair of the routed database in shift, then in func_12g, with
-# each mode's own constraints and extracted parasitics.
-$(LANE)/stamps/eco_shift: $(LANE)/5_3_route_detail.odb FORCE
-	@$(stamp) $@ "" $(LANE)/5_3_route_detail.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/eco.tcl
+$(LANE)/stamps/repair_functional: $(LANE)/5_3_repair_shift.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_3_repair_shift.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/repair_modes.tcl
 
-$(LANE)/5_4_eco_shift.odb: $(LANE)/stamps/eco_shift
-	$(call openroad_stage,frltx_lane,flow/eco.tcl,$(LANE)/5_3_route_detail.odb,$@,MODE=scan_shift)
+$(LANE)/5_4_repair_functional.odb: $(LANE)/stamps/repair_functional
+	$(call openroad_stage,frltx_lane,flow/repair_modes.tcl,$(LANE)/5_3_repair_shift.odb,$@,MODE=func_12g)
 
-$(LANE)/stamps/eco_functional: $(LANE)/5_4_eco_shift.odb FORCE
-	@$(stamp) $@ "" $(LANE)/5_4_eco_shift.odb $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/eco.tcl
+$(LANE)/stamps/route_detail: $(LANE)/5_4_repair_functional.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_4_repair_functional.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/route_detail.tcl
 
-$(LANE)/5_5_eco_functional.odb: $(LANE)/stamps/eco_functional
-	$(call openroad_stage,frltx_lane,flow/eco.tcl,$(LANE)/5_4_eco_shift.odb,$@,MODE=func_12g)
+$(LANE)/5_5_route_detail.odb: $(LANE)/stamps/route_detail
+	$(call openroad_stage,frltx_lane,flow/route_detail.tcl,$(LANE)/5_4_repair_functional.odb,$@)
 
-$(LANE)/stamps/finish: $(LANE)/5_5_eco_functional.odb FORCE
-	@$(stamp) $@ "" $(LANE)/5_5_eco_functional.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/finish.tcl
+$(LANE)/stamps/finish: $(LANE)/5_5_route_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_5_route_detail.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/finish.tcl
 
 $(LANE)/6_final.odb: $(LANE)/stamps/finish
-	$(call openroad_stage,frltx_lane,flow/finish.tcl,$(LANE)/5_5_eco_functional.odb,$@)
+	$(call openroad_stage,frltx_lane,flow/finish.tcl,$(LANE)/5_5_route_detail.odb,$@)
 
 $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 
@@ -291,31 +291,31 @@ $(TOP)/stamps/route_global: $(TOP)/5_1_cts.odb FORCE
 $(TOP)/5_2_route_global.odb: $(TOP)/stamps/route_global
 	$(call openroad_stage,frltx,flow/route_global.tcl,$(TOP)/5_1_cts.odb,$@)
 
-$(TOP)/stamps/route_detail: $(TOP)/5_2_route_global.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_2_route_global.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/route_detail.tcl
+# Hold repair in shift, then in func_12g as sign-off reads it, at
+# global route.
+$(TOP)/stamps/repair_shift: $(TOP)/5_2_route_global.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_2_route_global.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/repair_modes.tcl
 
-$(TOP)/5_3_route_detail.odb: $(TOP)/stamps/route_detail
-	$(call openroad_stage,frltx,flow/route_detail.tcl,$(TOP)/5_2_route_global.odb,$@)
+$(TOP)/5_3_repair_shift.odb: $(TOP)/stamps/repair_shift
+	$(call openroad_stage,frltx,flow/repair_modes.tcl,$(TOP)/5_2_route_global.odb,$@,MODE=scan_shift)
 
-# Hold repair of the routed database in shift, then in func_12g, with
-# each mode's own constraints and extracted parasitics.
-$(TOP)/stamps/eco_shift: $(TOP)/5_3_route_detail.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_3_route_detail.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/eco.tcl
+$(TOP)/stamps/repair_functional: $(TOP)/5_3_repair_shift.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_3_repair_shift.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/repair_modes.tcl
 
-$(TOP)/5_4_eco_shift.odb: $(TOP)/stamps/eco_shift
-	$(call openroad_stage,frltx,flow/eco.tcl,$(TOP)/5_3_route_detail.odb,$@,MODE=scan_shift)
+$(TOP)/5_4_repair_functional.odb: $(TOP)/stamps/repair_functional
+	$(call openroad_stage,frltx,flow/repair_modes.tcl,$(TOP)/5_3_repair_shift.odb,$@,MODE=func_12g)
 
-$(TOP)/stamps/eco_functional: $(TOP)/5_4_eco_shift.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_4_eco_shift.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/eco.tcl
+$(TOP)/stamps/route_detail: $(TOP)/5_4_repair_functional.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_4_repair_functional.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/route_detail.tcl
 
-$(TOP)/5_5_eco_functional.odb: $(TOP)/stamps/eco_functional
-	$(call openroad_stage,frltx,flow/eco.tcl,$(TOP)/5_4_eco_shift.odb,$@,MODE=func_12g)
+$(TOP)/5_5_route_detail.odb: $(TOP)/stamps/route_detail
+	$(call openroad_stage,frltx,flow/route_detail.tcl,$(TOP)/5_4_repair_functional.odb,$@)
 
-$(TOP)/stamps/finish: $(TOP)/5_5_eco_functional.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_5_eco_functional.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/finish.tcl
+$(TOP)/stamps/finish: $(TOP)/5_5_route_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_5_route_detail.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/finish.tcl
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
-	$(call openroad_stage,frltx,flow/finish.tcl,$(TOP)/5_5_eco_functional.odb,$@)
+	$(call openroad_stage,frltx,flow/finish.tcl,$(TOP)/5_5_route_detail.odb,$@)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 

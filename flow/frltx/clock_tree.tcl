@@ -93,34 +93,55 @@ $lane_root_iterm connect $core_clock_net
 set lane_root_name "[[$lane_root_iterm getInst] getName]/A"
 
 # ----------------------------------------------------------------------
-# SRAM clock pins on the nearest register leaf
+# SRAM clock branch
 # ----------------------------------------------------------------------
 
-proc nearest_leaf {clock_net x y} {
-  set best ""
-  set best_distance 1e12
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set net [$output getNet]
-    if {[string first $clock_net [$net getName]] < 0} continue
-    lassign [$inst getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $clock_net's register tree found"
-  }
-  return $best
+# On the register tree's leaves the SRAMs were clocked 90 ps after the
+# registers that write them, and their 50 ps input hold then took 3,600
+# buffers, which crowded the SRAM columns until global routing could not
+# converge. A branch of their own from the root, ahead of the register
+# trunk, clocks them early instead: one buffer per port, then one per
+# SRAM beside its clock pins.
+proc clock_buffer {name input_net x y} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
 }
 
+set ports {}
 foreach item $sram_clock_pins {
   lassign $item iterm net
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm connect [nearest_leaf [$net getName] $x $y]
+  set inst [$iterm getInst]
+  regexp {g_port\[([0-9]+)\]} [$inst getName] -> port
+  lassign [pin_center $iterm] x y
+  dict set ports $port [$inst getName] [list $x $y]
+}
+
+dict for {port srams} $ports {
+  set xs {}
+  set ys {}
+  dict for {name place} $srams {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
+  }
+  set port_x   [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set port_y   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set port_net [clock_buffer sram_clock_port$port $core_clock_net $port_x $port_y]
+  set index 0
+  dict for {name place} $srams {
+    lassign $place x y
+    set sram_net [clock_buffer sram_clock_port${port}_$index $port_net $x $y]
+    foreach pin {rclk wclk} {
+      [[$block findInst $name] findITerm $pin] connect $sram_net
+    }
+    incr index
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -184,15 +205,17 @@ estimate_parasitics -placement
 set lane_pins     [get_pins u_lane*/core_clk]
 set register_pins {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![string match u_lane* [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {![string match u_lane* $name] && ![string match */u_macro/* $name]} {
     lappend register_pins $pin
   }
 }
 set internal      [lane_internal_latency]
 set register_root {}
 foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
-  if {[get_full_name $pin] ne $lane_root_name} {
-    lappend register_root [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {$name ne $lane_root_name && ![string match sram_clock_port* $name]} {
+    lappend register_root $name
   }
 }
 set lane_root     [get_pins $lane_root_name]

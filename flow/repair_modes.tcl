@@ -1,0 +1,31 @@
+# ======================================================================
+# repair_modes.tcl         Hold repair in one more mode, at global route
+# ======================================================================
+
+source flow/common.tcl
+source flow/reports.tcl
+
+# The other stages time func_12g with scan_en free. Here a mode is read
+# exactly as sign-off reads it, so shift, removal at the reset
+# synchronizers and the functional inputs get their own repair.
+set ::clock_tree_built 1
+read_sdc constraints/$level/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slacks "before the $::env(MODE) repair"
+
+# Global-route estimates read hold up to 7 ps better than the extracted
+# layout, so the margin is wider than the other stages'.
+set mode_hold_margin 12.0
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $mode_hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$::env(MODE).rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slacks "after the $::env(MODE) repair"
+write_db $stage_out
