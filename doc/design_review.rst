@@ -32,25 +32,26 @@ DR-3   Ready and acknowledge complete a transfer  serious  Ready and acknowledge
        on the edge at which reset clears the               logic reset (section 9.1 of the specification),  ``test=reset_min``: no transfer completes
        skid register                                       so no transfer completes in reset                once the domain is in reset
 DR-4   In scan shift the partition's registers    serious  scan_clk enters every clock root through a test  ``signoff run --early`` in scan_shift at
-       and its clock switch have no clock                  mux at the top. The partition's scan_shift SDC   both levels. Scan flush simulation (not
-                                                           creates scan_clk on its three clock ports        yet written)
+       and its clock switch have no clock                  mux at the top. The partition's scan_shift SDC   both levels. ``make scan-sim-lane`` and
+                                                           creates scan_clk on its three clock ports        ``make scan-sim-top`` flush every chain
 DR-5   The throughput figure cannot reach 1000    serious  Ready falls at a reserve of R = 8 free words     Bench ``test=workload`` prints
        as first defined                                    (R_AUX = 8). The figure is taken over a burst    ``FIGURE ingress_words_per_kcycle`` and
                                                            of 400 words into an empty buffer                checks for loss at the reserve
-DR-6   Sign-off's port-register window (5% of     serious  Port registers of each clock have a design       Sign-off's clocks check and the project's
-       the period) is tighter than 100 ps skew             target of 30 ps about the mean, on one balanced  clock script (after clock tree synthesis,
-                                                           branch                                           not yet run)
-DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed for about 450 ps, and skew  The project's clock insertion and skew
-       skew budget to derates                              is measured without derates                      script (not yet written)
+DR-6   Sign-off's port-register window (5% of     serious  Port registers of each clock have a design       Sign-off's clocks check at both levels and
+       the period) is tighter than 100 ps skew             target of 30 ps about the mean, on one balanced  ``make clock-report`` on the routed
+                                                           branch                                           layout
+DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed for about 450 ps, and skew  ``make clock-report`` (flat, with and
+       skew budget to derates                              is measured without derates                      without derates) on the routed layout
 DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
        half period                                         with exact input clocks                          shortest phase 1.500 ns
 DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
        banks                                               and read register in the near column             top's congestion map
-DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run --early`` at both levels and
-       clock ports                                         the top's pin budget. rel_start is split 30,     the flat timing script (not yet written)
+DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run`` at both levels and
+       clock ports                                         the top's pin budget. rel_start is split 30,     ``make flat-timing``
                                                            40 and 30 percent
 DR-11  The top's utilization was misquoted        minor    26% is stated with the cause. 56% cannot be met  The project's utilization script on the
-                                                           with legal SRAM orientations                     placed top, and the floorplan record
+                                                           with legal SRAM orientations                     routed top (``make utilization-top``), and
+                                                                                                            the floorplan record
 DR-12  Ports without a budget in some mode are    minor    In scan_shift every port is timed at 4.0 ns.     ``signoff run --early`` in every mode at
        unconstrained                                       Scan ports have functional-mode budgets          both levels
 ====== ========================================== ======== ================================================ ==========================================
@@ -70,8 +71,8 @@ SR-1   An asynchronously forced ready or          serious  The core reset is syn
 SR-2   A core reset alone lets the start          serious  The start request also needs every lane FIFO to  Bench ``test=core_reset``: four lanes start
        request rise with empty FIFOs, and one              hold at least 4 words, and every read side to    with data present and in step
        lane starts a word behind                           report that it left both resets
-SR-3   The top's IR analysis has no current for   serious  Each partition's power from its own workload     Not yet run: the top's power and IR analysis
-       the eight partitions                                run is applied at its supply pins                come with the first full pass
+SR-3   The top's IR analysis has no current for   serious  Each partition's power from its own workload     Sign-off's ir check at the top, which adds
+       the eight partitions                                run is applied at its supply pins                each partition's own run's power
 SR-4   A full auxiliary buffer blocks the video   serious  A secondary stripe goes ahead of video whenever  Bench ``test=rates`` fills the auxiliary
        that would let the packer proceed                   the last data stripe was not secondary, and      buffer mid-line with the video buffer empty
                                                            ahead of every gap
@@ -101,4 +102,20 @@ DF-6   A flush that meets lane clocks stopped by  serious  After a flush, lane r
 DF-7   A rate change on the edge that enters Run  serious  Run lasts at least 32 cycles, and a change that  Bench ``test=states``
        drops the start request before any lane             arrives earlier waits for their end
        sees it, and Stop then waits forever
+DF-8   The scan chains were stitched by location  serious  Chains keep the flops behind one clock gate      Lane clock tree run: hold buffers fell
+       across the FIFO's 27 gated clock branches,          together, in the order of their first flop along from 1,517 to 245. Sign-off's slack check
+       and each shift link between two branches            the row walk                                     in scan_shift
+       missed hold
+DF-9   The tree builder took the partitions'      serious  The partitions' core_clk pins get a matched      Top clock tree log (trunk rounds). ``make
+       internal latency from their timing view             buffer tree of their own, and the register trunk clock-report`` on the routed layout
+       and delayed the top's registers to 935 ps           is delayed until the two arrive within 10 ps
+DF-10  SRAMs hung on the register tree's leaves   serious  The SRAMs get a clock branch of their own from   Top clock tree run: hold buffers fell from
+       were clocked 90 ps after the registers              the root, ahead of the register trunk            3,599 to 815. Sign-off's slack check at
+       that write them, and their 50 ps input                                                               the top
+       hold took 3,600 buffers that crowded the
+       SRAM columns
+DF-11  A simulation that starts from all ones     serious  The assertions are to wait until their module's  Sign-off's gatesim check, failing at the
+       fires the RTL assertions before the                 reset has been seen. This RTL change is not made partition (listed in signoff/pending)
+       synchronized reset has acted, so every              yet
+       gate-level run fails
 ====== ========================================== ======== ================================================ ==========================================

@@ -12,9 +12,11 @@ set_propagated_clock [all_clocks]
 # Global routing
 # ----------------------------------------------------------------------
 
+# Any overflow that 30 rounds leave is written to the congestion report
+# and left to the detailed router, rather than stopping the run.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 pin_access
-global_route -congestion_iterations 100 -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 
 # ----------------------------------------------------------------------

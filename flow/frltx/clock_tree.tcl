@@ -88,9 +88,20 @@ while {[llength $sinks] > 1} {
   set sinks $next
   incr level
 }
+# The root's own driver is the clock mux, so each branch starts with a
+# buffer beside it.
+set root_driver [[lindex [lmap iterm [$core_clock_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+lassign [$root_driver getLocation] root_x root_y
 set lane_root_iterm [lindex $sinks 0 0]
-$lane_root_iterm connect $core_clock_net
-set lane_root_name "[[$lane_root_iterm getInst] getName]/A"
+set lane_branch [odb::dbNet_create $block lane_trunk_branch]
+$lane_branch setSigType CLOCK
+$lane_root_iterm connect $lane_branch
+set lane_root_inst [odb::dbInst_create $block $buffer lane_trunk_root]
+[$lane_root_inst findITerm A] connect $core_clock_net
+[$lane_root_inst findITerm Y] connect $lane_branch
+$lane_root_inst setLocation $root_x $root_y
+$lane_root_inst setPlacementStatus PLACED
+set lane_root_name lane_trunk_root/A
 
 # ----------------------------------------------------------------------
 # SRAM clock branch
@@ -100,8 +111,8 @@ set lane_root_name "[[$lane_root_iterm getInst] getName]/A"
 # registers that write them, and their 50 ps input hold then took 3,600
 # buffers, which crowded the SRAM columns until global routing could not
 # converge. A branch of their own from the root, ahead of the register
-# trunk, clocks them early instead: one buffer per port, then one per
-# SRAM beside its clock pins.
+# trunk, clocks them early instead: one buffer beside the root, one
+# per port, then one per SRAM beside its clock pins.
 proc clock_buffer {name input_net x y} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
@@ -118,10 +129,14 @@ set ports {}
 foreach item $sram_clock_pins {
   lassign $item iterm net
   set inst [$iterm getInst]
-  regexp {g_port\[([0-9]+)\]} [$inst getName] -> port
+  if {![regexp {g_port\\?\[([0-9]+)} [$inst getName] -> port]} {
+    error "SRAM [$inst getName] belongs to no port"
+  }
   lassign [pin_center $iterm] x y
   dict set ports $port [$inst getName] [list $x $y]
 }
+
+set sram_root_net [clock_buffer sram_clock_root $core_clock_net $root_x $root_y]
 
 dict for {port srams} $ports {
   set xs {}
@@ -132,7 +147,7 @@ dict for {port srams} $ports {
   }
   set port_x   [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set port_y   [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set port_net [clock_buffer sram_clock_port$port $core_clock_net $port_x $port_y]
+  set port_net [clock_buffer sram_clock_port$port $sram_root_net $port_x $port_y]
   set index 0
   dict for {name place} $srams {
     lassign $place x y
@@ -214,7 +229,7 @@ set internal      [lane_internal_latency]
 set register_root {}
 foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
   set name [get_full_name $pin]
-  if {$name ne $lane_root_name && ![string match sram_clock_port* $name]} {
+  if {$name ne $lane_root_name && $name ne "sram_clock_root/A"} {
     lappend register_root $name
   }
 }

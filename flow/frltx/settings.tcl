@@ -95,7 +95,10 @@ set hold_buffer_percent  30
 # Routing and fill
 # ----------------------------------------------------------------------
 
-set routing_adjustment   0.25
+# Over the SRAMs and partitions only M6 runs east-west, and the read
+# data crosses the SRAM columns there. At the partition's 25% the global
+# router overflowed by 2,700 edges, mostly beside the near SRAM pairs.
+set routing_adjustment   0.10
 # Each threshold flavor has its own implant, so the gaps beside its
 # cells take fill of the same flavor.
 set filler_masters       {}
