@@ -169,9 +169,10 @@ $(LANE)/6_final.odb: $(LANE)/stamps/finish
 
 $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 
-$(LANE)/6_final.gds: $(LANE)/6_final.def scripts/stream_gds.sh
+# The DEF has no recipe of its own, so the GDS names the database.
+$(LANE)/6_final.gds: $(LANE)/6_final.odb scripts/stream_gds.sh
 	@echo "[frltx_lane] stream_gds.sh -> $@"
-	@scripts/stream_gds.sh $< $@ frltx_lane "$(LANE_CELL_LEFS)" "$(LANE_CELL_GDS)" > $(LANE)/logs/6_final_gds.log 2>&1 \
+	@scripts/stream_gds.sh $(LANE)/6_final.def $@ frltx_lane "$(LANE_CELL_LEFS)" "$(LANE_CELL_GDS)" > $(LANE)/logs/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LANE)/logs/6_final_gds.log; rm -f $@; exit 1; }
 	@! grep -E '^\[ERROR\]' $(LANE)/logs/6_final_gds.log
 
@@ -320,9 +321,9 @@ $(TOP)/6_final.odb: $(TOP)/stamps/finish
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
 # The SRAM models have no layout, so their cells may stay empty.
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds scripts/stream_gds.sh
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds scripts/stream_gds.sh
 	@echo "[frltx] stream_gds.sh -> $@"
-	@GDS_ALLOW_EMPTY='fakeregfile_.*' scripts/stream_gds.sh $< $@ frltx "$(TOP_CELL_LEFS)" "$(TOP_CELL_GDS)" \
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' scripts/stream_gds.sh $(TOP)/6_final.def $@ frltx "$(TOP_CELL_LEFS)" "$(TOP_CELL_GDS)" \
 	  > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; rm -f $@; exit 1; }
 	@! grep -E '^\[ERROR\]' $(TOP)/logs/6_final_gds.log
 
