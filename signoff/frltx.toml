@@ -56,6 +56,21 @@ input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 
 # ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "core reset, synchronized for both edges before it reaches any register (specification 9)"
+
+[[crossing]]
+scheme = "other"
+from   = ["phy_rst0_n", "phy_rst1_n"]
+to     = ["u_lane*.phy_rst_n"]
+reason = "lane resets pass straight to the partitions, which synchronize them on each PHY clock (specification 9); the partition's own sign-off checks those synchronizers"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
