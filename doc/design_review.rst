@@ -114,8 +114,8 @@ DF-10  SRAMs hung on the register tree's leaves   serious  The SRAMs get a clock
        that write them, and their 50 ps input                                                               the top
        hold took 3,600 buffers that crowded the
        SRAM columns
-DF-11  A simulation that starts from all ones     serious  The assertions are to wait until their module's  Sign-off's gatesim check, failing at the
-       fires the RTL assertions before the                 reset has been seen. This RTL change is not made partition (listed in signoff/pending)
-       synchronized reset has acted, so every              yet
+DF-11  A simulation that starts from all ones     serious  Each module's assertions wait until its reset    Sign-off's gatesim check at the partition:
+       fires the RTL assertions before the                 has been seen. The checks stand outside          22 of 22 runs pass
+       synchronized reset has acted, so every              synthesis
        gate-level run fails
 ====== ========================================== ======== ================================================ ==========================================

@@ -319,6 +319,8 @@ module frltx_lane_fifo #(
   // on the read side the check is that it stays in the window and never
   // moves back or by more than the depth. Both sources change one bit per
   // own clock. The registers below only feed these checks.
+`ifndef SYNTHESIS
+
   logic                    stopped_before_q;
   logic                    restart_before_q;
   logic [POINTER_BITS-1:0] write_gray_before_q;
@@ -338,19 +340,34 @@ module frltx_lane_fifo #(
     read_gray_before_q       <= read_gray_q;
   end
 
+  // Checks begin once each side's reset has acted, since a simulation
+  // may start from any register state.
+  logic                    core_checks_enabled = 1'b0;
+  logic                    lane_checks_enabled = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (!core_rst_n)
+      core_checks_enabled <= 1'b1;
+
+  always_ff @(posedge lane_clk)
+    if (!lane_rst_n)
+      lane_checks_enabled <= 1'b1;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && !stopped_q && !stopped_before_q)
+    if (core_checks_enabled && core_rst_n && !stopped_q && !stopped_before_q)
       read_pointer_single_step : assert (single_step(read_gray_core, read_gray_seen_q));
-    if (core_rst_n && !restart_before_q)
+    if (core_checks_enabled && core_rst_n && !restart_before_q)
       write_source_single_step : assert (single_step(write_gray_q, write_gray_before_q));
   end
 
   always_ff @(posedge lane_clk) begin
-    if (lane_rst_n && !read_held_q && !read_held_before_q)
+    if (lane_checks_enabled && lane_rst_n && !read_held_q && !read_held_before_q)
       write_pointer_forward : assert (in_window(write_gray_lane) &&
                                       forward_distance(write_gray_lane, write_gray_lane_before_q) <= DEPTH);
-    if (lane_rst_n && !read_held_q)
+    if (lane_checks_enabled && lane_rst_n && !read_held_q)
       read_source_single_step : assert (single_step(read_gray_q, read_gray_before_q));
   end
+
+`endif
 
 endmodule

@@ -88,8 +88,20 @@ module frltx_aux_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n)
                    !(sram_read && sram_write && read_row == write_row));
-  assert property (@(posedge clk) disable iff (!rst_n || clear) stored <= 7'd64);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) stored <= 7'd64);
+
+`endif
 
 endmodule

@@ -81,12 +81,24 @@ module frltx_ingress (
     end
   end
 
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
   // Reserve covers every word in flight
-  assert property (@(posedge clk) disable iff (!rst_n || clear) video_used <= 10'd512);
-  assert property (@(posedge clk) disable iff (!rst_n || clear) aux_used <= 7'd64);
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) video_used <= 10'd512);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) aux_used <= 7'd64);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear)
                    {8'd0, video_release} <= video_used + {9'd0, word_valid});
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear)
                    {5'd0, aux_release} <= aux_used + {6'd0, word_valid});
+
+`endif
 
 endmodule

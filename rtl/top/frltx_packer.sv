@@ -179,19 +179,31 @@ module frltx_packer (
     credit_at_decision <= credit;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !stripe || credit_at_decision);
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n) !stripe || credit_at_decision);
 
   // The count is exact when fifo_space falls by one only on the edge at
   // which a stripe leaves it. A hold takes fifo_space to zero instead.
   for (genvar lane = 0; lane < 4; lane++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n)
                      fifo_space[lane] == 5'd0 || fifo_space[lane] >= lane_space[lane] ||
                      (flight_history[FLIGHT_CYCLES-1] && fifo_space[lane] == lane_space[lane] - 5'd1));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !decision_video || video_staged);
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !decision_secondary || aux_staged);
-  assert property (@(posedge clk) disable iff (!rst_n || clear) video_reserved <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n || clear) aux_reserved <= 4'd8);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) !decision_video || video_staged);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) !decision_secondary || aux_staged);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) video_reserved <= 4'd8);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) aux_reserved <= 4'd8);
+
+`endif
 
 endmodule

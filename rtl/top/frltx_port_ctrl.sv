@@ -233,8 +233,18 @@ module frltx_port_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
   // The packer's credit keeps every write clear of a full FIFO
-  assert property (@(posedge clk) disable iff (!rst_n) lane_overflow == 4'd0);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n) lane_overflow == 4'd0);
 
   // Only a lost lane ends the release request before the dwell. The
   // count below only feeds this check.
@@ -248,7 +258,9 @@ module frltx_port_ctrl (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || lane_lost)
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || lane_lost)
                    ctl_start_req || request_cycles == 7'd0 || request_cycles == RUN_DWELL_CYCLES);
+
+`endif
 
 endmodule

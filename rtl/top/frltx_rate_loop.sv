@@ -83,8 +83,20 @@ module frltx_rate_loop (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n)
                    {1'b0, decision_gap} + {1'b0, decision_video} + {1'b0, decision_secondary} <= 2'd1);
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !decision_video || video_fill >= 10'd4);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) !decision_video || video_fill >= 10'd4);
+
+`endif
 
 endmodule

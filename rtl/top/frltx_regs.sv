@@ -221,7 +221,19 @@ module frltx_regs (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (select & (select - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(access && start));
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n) (select & (select - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n) !(access && start));
+
+`endif
 
 endmodule

@@ -112,9 +112,21 @@ module frltx_video_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+
+  // Checks begin once the reset has acted, since a simulation may start
+  // from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_enabled <= 1'b1;
+
   // A row is never read at the edge that writes it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n)
                    !((bank_read & bank_write) != 4'd0 && read_row == write_row));
-  assert property (@(posedge clk) disable iff (!rst_n || clear) stored <= 10'd512);
+  assert property (@(posedge clk) disable iff (!checks_enabled || !rst_n || clear) stored <= 10'd512);
+
+`endif
 
 endmodule
