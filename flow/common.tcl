@@ -81,5 +81,5 @@ set_wire_rc -clock -layer M5
 
 # Routing layers need the tracks, which the floorplan makes.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M5
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 }

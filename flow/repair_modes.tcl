@@ -15,8 +15,10 @@ estimate_parasitics -global_routing
 report_worst_slacks "before the $::env(MODE) repair"
 
 # Global-route estimates read hold up to 7 ps better than the extracted
-# layout, so the margin is wider than the other stages'.
-set mode_hold_margin 12.0
+# layout, so the margin is wider than the other stages'. In shift the
+# input ports' hold read 26 ps better than sign-off's, since their budget
+# counts from a mean clock arrival that moves with the parasitics.
+set mode_hold_margin [dict get {scan_shift 30.0 func_12g 12.0} $::env(MODE)]
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $mode_hold_margin -max_utilization $repair_max_utilization \

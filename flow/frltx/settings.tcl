@@ -40,6 +40,10 @@ set macro_halo           0.540
 set pin_layer            M5
 set pin_length           0.240
 set min_routing_layer    M2
+# Clock nets on M4 and M5 left 2,100 edges of overflow beside the SRAM
+# columns at global route. On M6 and M7 none was left (scratch run from
+# route-2's clock-tree database).
+set clock_routing_layers M6-M7
 set max_routing_layer    M7
 
 # ----------------------------------------------------------------------

@@ -33,6 +33,7 @@ set outline_step_y       2.160
 set pin_layer            M5
 set pin_length           0.240
 set min_routing_layer    M2
+set clock_routing_layers M4-M5
 set max_routing_layer    M5
 
 # ----------------------------------------------------------------------
