@@ -504,11 +504,7 @@ probes:
 # Layout pictures
 # ======================================================================
 
-# The pictures under runs/ are generated here from the placed databases.
-.PHONY: pictures
-
-pictures: $(LANE)/4_2_detail.odb $(TOP)/4_2_detail.odb
-	STAGE_IN=$(LANE)/4_2_detail.odb STAGE_OUT=$(LANE)/placed.def openroad -no_init -exit scripts/write_def.tcl > $(LANE)/logs/placed_def.log 2>&1
-	STAGE_IN=$(TOP)/4_2_detail.odb STAGE_OUT=$(TOP)/placed.def openroad -no_init -exit scripts/write_def.tcl > $(TOP)/logs/placed_def.log 2>&1
-	$(PYTHON) scripts/layout_picture.py $(LANE)/placed.def runs/frltx_lane_placed.png
-	$(PYTHON) scripts/layout_picture.py $(TOP)/placed.def runs/frltx_placed.png $(LANE)/abstract/frltx_lane.lef
+# The pictures under runs/ are generated here from the routed DEFs.
+pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON) scripts/layout_picture.py $(LANE)/6_final.def runs/frltx_lane_routed.png
+	$(PYTHON) scripts/layout_picture.py $(TOP)/6_final.def runs/frltx_routed.png $(LANE)/abstract/frltx_lane.lef

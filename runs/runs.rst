@@ -14,20 +14,26 @@ the slow corner's setup slack of core_clk in func_12g after detailed
 placement, with 5% OCV, uncertainty and ideal clocks. Hold is the worst
 hold slack at the fast corner, before any clock tree or hold repair.
 Overflow, DRC count and routing do not apply before global routing.
+Rows from route-1 on give sign-off's slack with extracted parasitics
+where the stage is GDS, and the flow's own estimate otherwise.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
 
-========== =========== =========== ======= ======= ========= ======== ===== ==========
-Run        Level       Stage       WNS ps  TNS ps  Hold ps   Overflow DRC   Cell um2
-========== =========== =========== ======= ======= ========= ======== ===== ==========
-place-1    frltx_lane  placement   +96.3   0       -27.8     n/a      n/a   1,418
-place-1    frltx       placement   +101.7  0       -17.4     n/a      n/a   n/a
-place-2    frltx_lane  placement   +136.2  0       n/a       n/a      n/a   1,565
-place-2    frltx       placement   +85.0   0       -17.2     n/a      n/a   3,107
-========== =========== =========== ======= ======= ========= ======== ===== ==========
+========== =========== =========== ======= ======== ========= ======== ===== ==========
+Run        Level       Stage       WNS ps  TNS ps   Hold ps   Overflow DRC   Cell um2
+========== =========== =========== ======= ======== ========= ======== ===== ==========
+place-1    frltx_lane  placement   +96.3   0        -27.8     n/a      n/a   1,418
+place-1    frltx       placement   +101.7  0        -17.4     n/a      n/a   n/a
+place-2    frltx_lane  placement   +136.2  0        n/a       n/a      n/a   1,565
+place-2    frltx       placement   +85.0   0        -17.2     n/a      n/a   3,107
+route-1    frltx_lane  GDS         +87.1   0        -13.9     0        0     1,702
+route-2    frltx       global rt.  -223.3  -2,184.9 -156.8    2,121    n/a   n/a
+========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
 
 - ``placement_first.rst``: the first placements of both levels (runs
   place-1 and place-2).
+- ``route_first.rst``: the first clock trees and routing of both levels
+  (runs route-1 and route-2).

@@ -4,37 +4,47 @@ The FRL transmit adapter is the HDMI 2.1 fixed-rate-link (FRL) transmit block of
 
 ![Placed top level](runs/frltx_placed.png)
 
-The picture shows the top level after detailed placement (run place-2): eight lane partitions in the south row, ten SRAMs in the north strip over their ports. It is made by `scripts/layout_picture.py`.
+The picture shows the top level after detailed placement (run place-2): eight lane partitions in the south row, ten SRAMs in the north strip over their ports. `runs/frltx_lane_routed.png` shows the routed partition with its fill (run route-1). Both are made by `scripts/layout_picture.py`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and placed on the designed floorplan; clock tree synthesis, routing, GDS and the full `signoff run` have not been done yet. The figures below come from commit 9f56dfe (run place-2) unless a row says otherwise.
+The design is **not signed off**. The partition has been taken to GDS and through its first full `signoff run` (run route-1, at commit 99e921a, before the RTL change listed below). The top has clock trees but no routed layout: run route-2 stopped at global routing, and the cause and the next step are recorded in `runs/route_first.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. The figures below name their runs; rows marked place-2 come from commit 9f56dfe.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Ingress throughput (400-word burst) | 1000 words per 1000 cycles | 1000 | bench `test=workload` | met |
-| Bench runs | all pass | 10 of 10 | `signoff run --only bench` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants`, CI at f08618e | met |
-| core_clk setup, placed, slow corner, ideal clocks | WNS no worse than -47 ps (placement target) | +136.2 ps lane, +85.0 ps top | place-2 | met |
-| Partition utilization | 62% | 63.7% of the core (sized at 62%) | place-2, `make check-lane` | met |
+| Release-to-PHY-pin latency | at most 8 lane clocks, equal on the four lanes of a port | 6 on every lane, both ports and rates (an upper bound, counted from the port's move into Run) | bench `test=release` | met |
+| Bench runs | all pass | 11 of 11 | `signoff run --only bench` | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants` | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, shift-mode hold open; gatesim passes after the RTL change below | route-1, `signoff run signoff/frltx_lane.toml` | open |
+| Lane core_clk setup and hold, extracted, 5% OCV | slack at least 0 | setup +87.1 ps (SS), functional hold +2.1 ps (FF), shift hold -13.9 ps | route-1 | open (shift hold) |
+| Lane DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | route-1 | met |
+| Lane IR drop | at most 1.0% | 0.23% | route-1 | met |
+| Lane core_clk latency inside the partition | 200 ps share | 183 ps mean arrival at SS | route-1 | met |
+| Partition utilization | 62% at the start | 63.7% placed, 69.3% routed | place-2, route-1 (`make utilization-lane`) | met |
+| SLVT share | at most 32% | 27.0% lane | route-1 | met |
 | Top utilization outside the partitions | 56% | 38.1% | place-2, `make check-top` | open (cause below) |
-| Die aspect | about 3:1 | 335.2 x 110.4 um, 3.04 : 1 | place-2 | met |
-| Channels between partitions | at most 10 um | 4.32 um | place-2 | met |
-| SLVT share | at most 32% | 29.7% lane, 0% top | place-2 | met |
-| Partition cells | 20,000 planned | 9,435 placed (9,183 synthesized) at depth 27 | synthesis, place-2 | planned size corrected |
-| Top cells of its own | 18,000 planned | 21,861 placed (20,773 synthesized) | synthesis, place-2 | met within the ceiling |
-| Clock insertion, skew, lane output skew, IR drop, DRC, LVS | see the specification | not measured | none yet | open |
+| Die aspect, channels | about 3:1, at most 10 um | 335.2 x 110.4 um (3.04 : 1), 4.32 um | place-2 | met |
+| Partition cells | 20,000 planned | 10,399 routed (9,183 synthesized) at depth 27 | route-1 | planned size corrected |
+| Scan flush | every chain | both lane chains pass on the routed netlist (route-1); all 20 top chains pass on the placed netlists (place-2) | `make scan-sim-lane`, `make scan-sim-top` | open until the routed top |
+| Top to GDS | routed database and GDS | stopped at global route: 2,121 edges of overflow beside the SRAM columns, setup -223.3 ps and hold -156.8 ps estimated | route-2 | open |
+| Top sign-off, flat timing, lane output skew, top clock insertion and skew | see the specification | not run, since the top has no routed layout | none yet | open |
 
 Open items and their causes:
 
+- **RTL change after route-1.** Every gate-level run from the all-ones start failed in route-1, because the top's RTL assertions fired before the synchronized reset had acted (design review DF-11). The assertions now wait for their module's reset and stand outside synthesis. With that RTL and route-1's netlist, all 22 gate-level runs of the partition pass (`signoff run --only gatesim`). The change alters the synthesized netlists slightly, so both levels must be rebuilt from it before RTL freeze is declared, which has not happened yet.
+- **Shift-mode hold at the lane.** Three input paths miss hold by up to 13.9 ps and `phy_rst_n` misses removal by up to 9.1 ps in scan_shift. The flow repairs on global-route estimates at the slow and fast corners only.
 - **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
-- **Partition size.** The partition holds 9,435 placed (9,183 synthesized) cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
-- **Surviving mutants.** Four mutants survive the bench (CI run at f08618e). Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck lane reset in lane 2's block position counter (the read hold clears it one lane clock later).
-- **Not yet built:** clock trees, routing, GDS, abstract views from a routed partition, SPEF, the hand-off SDC and pin-order files, the flat timing, clock and lane-skew scripts, the top's IR analysis with partition power, and the scan flush simulation. `signoff/pending` lists every open item with its figure.
+- **Partition size.** The partition holds about 10,400 routed cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
+- **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
+- **Top routing.** Clock nets on M4 and M5 left 2,121 edges of global-route overflow beside the near SRAM pairs, and the leaf clock nets routed around it arrived over 100 ps late. A scratch run with clock nets on M6 and M7 cleared the overflow (setup -110.5 ps, hold -127.0 ps, unrepaired), and the top's setting now uses them. The next top run starts from there.
+- **Own scripts not yet run on a routed top:** flat timing, lane output skew and clock insertion and skew (`mk/sta.mk`), the top's scan flush and routed utilization. Each has been seen to fail on its bad input. The scripts ran on route-1's lane with a placed top, where they fail as expected without a top clock tree.
+- **Not yet built:** per-mode timing views, the hand-off SDC and pin-order files, and DR-1's skewed-release simulation. `signoff/pending` lists every open item of the sign-off command with its figure.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with Yosys and OpenROAD (`$FLOW_HOME`), the ASAP7 platform, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3 with docutils.
+The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with Yosys and OpenROAD (`$FLOW_HOME`), the ASAP7 platform, Verilator, Icarus Verilog 12 or later, KLayout and its Python module (`$PYTHON_EXE`) and Python 3 with docutils.
 
 ## Use
 
@@ -42,16 +52,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs signoff's lock, design, bench and mutant checks on the top, lock and design on the partition, the lane flow through global placement with its checks, `signoff run --early` on the placed lane and the synthesized top, the floorplan and scan target check with its bad input, and a strict parse of the documents. Other targets:
+It runs signoff's lock, design, bench, coverage and mutant checks on the top, and lock, design, bench and coverage on the partition, the release run's bad input, the lane flow through global placement with its checks, `signoff run --early` on the placed lane and the synthesized top, the floorplan and scan target check with its bad input, and a strict parse of the documents. Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | the top-level testbench, all runs (`tb/run_bench.sh`) |
 | `make probes` | rate-switch probe and four-state reset simulation |
 | `make place-lane`, `make place-top` | placed databases under `build/` |
+| `make gds-lane`, `make abstract-lane`, `make gds-top` | routed databases, netlists, SPEF and GDS of each level, and the lane's LEF and one Liberty view per corner |
 | `make timing-lane`, `make timing-top` | placed timing per mode |
 | `make check-lane`, `make check-top` | floorplan and scan targets |
-| `make abstract-lane` | the lane's LEF and Liberty for the top |
+| `make utilization-lane`, `make utilization-top`, `make test-utilization` | routed utilization and SLVT share, and its bad input |
+| `make scan-sim-lane`, `make scan-sim-top`, `make test-scan-sim` | scan flush of every chain on the routed netlists (Icarus), and its bad inputs |
+| `make flat-timing`, `make lane-skew`, `make clock-report` | flat timing of both levels with every partition's SPEF, per-port lane output skew, and clock insertion, skew and slew; `make test-flat-timing test-lane-skew test-clock-report` feed them bad inputs |
+| `make signoff` | rebuilds both levels to GDS, then runs `signoff run` at each level and every check above; it takes hours and runs outside CI |
 
 `build/` is a scratch folder; every result rebuilds from the committed files.
 
@@ -64,9 +78,10 @@ It runs signoff's lock, design, bench and mutant checks on the top, lock and des
 | `model/` | Python reference model |
 | `tests/cases/` | generated test vectors and their generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis configuration and the Tcl stages from floorplan to placement |
+| `flow/` | synthesis configuration and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | run table, run records and layout pictures |
-| `scripts/` | the project's own checks |
+| `runs/` | run table, run records, sign-off excerpts, `signoff.csv` and layout pictures |
+| `mk/` | make targets of the scan flush and the timing scripts |
+| `scripts/` | the project's own checks (`scripts/sta`, `scripts/scan`) and stream-out |
