@@ -124,7 +124,8 @@ the mux.
 5. Top Routing
 ==============
 
-Run route-2 reached global routing and was stopped there. The global
+Run route-2 reached global routing and was stopped there, as was
+run route-3 below. The global
 router did not clear its overflow in 100 rounds, nor in 30 with the
 layer adjustment lowered from 25% to 10%. It then handed the rest on,
 and the estimated timing was far off the clock-tree figures.
@@ -156,9 +157,15 @@ M6 and M7                0           -110.5       -127.0    560.2
 ======================== =========== ============ ========= =========
 
 Clock nets on M6 and M7 clear the overflow, and the top's setting is
-changed to them for the next run. The clock tree's leaf nets still
-arrive too late at global route, which the next run must address
-before detailed routing.
+changed to them. Run route-3 then rebuilt the top from synthesis with
+that setting and the assertion change of design review DF-11, on
+route-1's partition views, and reached global routing with no overflow
+at all. Before repair it estimated setup at -226.7 ps (TNS -8,783 ps)
+and hold at -131.7 ps, against +4.5 ps and +5.0 ps after the clock tree
+(757 hold buffers). The clock tree is estimated with M5's resistance
+after its synthesis and with the routed layers' at global route, and
+the two differ by far more at the top's 300 um spans than in the
+partition. The next run must close that gap before detailed routing.
 
 6. Not Run
 ==========

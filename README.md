@@ -8,7 +8,7 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS and through its first full `signoff run` (run route-1, at commit 99e921a, before the RTL change listed below). The top has clock trees but no routed layout: run route-2 stopped at global routing, and the cause and the next step are recorded in `runs/route_first.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. The figures below name their runs; rows marked place-2 come from commit 9f56dfe.
+The design is **not signed off**. The partition has been taken to GDS and through its first full `signoff run` (run route-1, at commit 99e921a, before the RTL change listed below). The top has clock trees but no routed layout: runs route-2 and route-3 stopped at global routing, and the cause and the next step are recorded in `runs/route_first.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. The figures below name their runs; rows marked place-2 come from commit 9f56dfe.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ The design is **not signed off**. The partition has been taken to GDS and throug
 | Die aspect, channels | about 3:1, at most 10 um | 335.2 x 110.4 um (3.04 : 1), 4.32 um | place-2 | met |
 | Partition cells | 20,000 planned | 10,399 routed (9,183 synthesized) at depth 27 | route-1 | planned size corrected |
 | Scan flush | every chain | both lane chains pass on the routed netlist (route-1); all 20 top chains pass on the placed netlists (place-2) | `make scan-sim-lane`, `make scan-sim-top` | open until the routed top |
-| Top to GDS | routed database and GDS | stopped at global route: 2,121 edges of overflow beside the SRAM columns, setup -223.3 ps and hold -156.8 ps estimated | route-2 | open |
+| Top to GDS | routed database and GDS | stopped at global route: no overflow with clocks on M6 and M7, but setup -226.7 ps and hold -131.7 ps estimated before repair (route-2 had 2,121 edges of overflow) | route-2, route-3 | open |
 | Top sign-off, flat timing, lane output skew, top clock insertion and skew | see the specification | not run, since the top has no routed layout | none yet | open |
 
 Open items and their causes:
@@ -38,7 +38,7 @@ Open items and their causes:
 - **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
 - **Partition size.** The partition holds about 10,400 routed cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
-- **Top routing.** Clock nets on M4 and M5 left 2,121 edges of global-route overflow beside the near SRAM pairs, and the leaf clock nets routed around it arrived over 100 ps late. A scratch run with clock nets on M6 and M7 cleared the overflow (setup -110.5 ps, hold -127.0 ps, unrepaired), and the top's setting now uses them. The next top run starts from there.
+- **Top routing.** Clock nets on M4 and M5 left 2,121 edges of global-route overflow beside the near SRAM pairs, and the leaf clock nets routed around it arrived over 100 ps late (route-2). With clock nets on M6 and M7, run route-3 reached global routing with no overflow, but estimated setup at -226.7 ps and hold at -131.7 ps before repair, against +4.5 ps and +5.0 ps after the clock tree. The clock tree's estimate after its synthesis (M5's resistance) and at global route differ far more over the top's spans than in the partition; closing that gap comes before the top's detailed routing.
 - **Own scripts not yet run on a routed top:** flat timing, lane output skew and clock insertion and skew (`mk/sta.mk`), the top's scan flush and routed utilization. Each has been seen to fail on its bad input. The scripts ran on route-1's lane with a placed top, where they fail as expected without a top clock tree.
 - **Not yet built:** per-mode timing views, the hand-off SDC and pin-order files, and DR-1's skewed-release simulation. `signoff/pending` lists every open item of the sign-off command with its figure.
 
