@@ -167,11 +167,25 @@ after its synthesis and with the routed layers' at global route, and
 the two differ by far more at the top's 300 um spans than in the
 partition. The next run must close that gap before detailed routing.
 
-6. Not Run
+6. Lane Rebuilt
+===============
+
+Run route-4 rebuilt the lane with ``make gds-lane abstract-lane`` from
+the RTL with the assertion change (commit ebeaad7's files) and with
+shift repaired to a 30 ps margin, which took 779 hold buffers against
+143. Synthesis gave 9,189 cells, so the outline grew slightly (2,658.5
+um2 against 2,639.9). Sign-off then passed every check but the run
+record, whose figures had moved: cell area 1,756.4 um2 (1,702.1 in
+route-1), worst hold +8.6 ps (-13.9), worst setup +59.2 ps (+87.1),
+power 1.67 mW (1.62), IR drop 0.30%. All 22 gate-level runs passed.
+The record was then renewed with ``--record``, and that run gave
+SIGNOFF PASS for the partition, with 26 checks passed and 7 not
+applicable (``runs/signoff_frltx_lane.txt``).
+
+7. Not Run
 ==========
 
 The top has no detailed route, GDS or sign-off run yet, so the flat
 timing, lane output skew and top clock scripts have not run on a
-routed layout either. Route-1's lane layout was then rebuilt from the
-RTL with the assertion change of design review DF-11 and a 30 ps shift
-hold margin; that rebuild and its sign-off are not recorded here.
+routed layout either. Route-3's top was built on route-1's partition
+views, not route-4's.

@@ -30,6 +30,7 @@ place-2    frltx       placement   +85.0   0        -17.2     n/a      n/a   3,1
 route-1    frltx_lane  GDS         +87.1   0        -13.9     0        0     1,702
 route-2    frltx       global rt.  -223.3  -2,184.9 -156.8    2,121    n/a   n/a
 route-3    frltx       global rt.  -226.7  -8,783   -131.7    0        n/a   n/a
+route-4    frltx_lane  GDS         +59.2   0        +8.6      0        0     1,756
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -37,4 +38,4 @@ The records below give the runs that decided something.
 - ``placement_first.rst``: the first placements of both levels (runs
   place-1 and place-2).
 - ``route_first.rst``: the first clock trees and routing of both levels
-  (runs route-1 to route-3).
+  (runs route-1 to route-4).

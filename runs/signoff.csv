@@ -2,16 +2,16 @@ name,figure,value
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
-frltx_lane,cell_area_um2,1702.1
-frltx_lane,core_area_um2,2483.73
-frltx_lane,die_area_um2,2639.9
+frltx_lane,cell_area_um2,1756.38
+frltx_lane,core_area_um2,2501.93
+frltx_lane,die_area_um2,2658.53
 frltx_lane,excepted_endpoints,488
 frltx_lane,exceptions,19
-frltx_lane,hold_slack_ns,-0.013852
+frltx_lane,hold_slack_ns,0.008647
 frltx_lane,max_delays_ns,0.943
 frltx_lane,period_ns,0.943
-frltx_lane,power_mw,1.61829
-frltx_lane,setup_slack_ns,0.087144
-frltx_lane,synth_cells,9183
+frltx_lane,power_mw,1.67188
+frltx_lane,setup_slack_ns,0.059165
+frltx_lane,synth_cells,9189
 frltx_lane,timed_endpoints,17317
-frltx_lane,wire_length_um,52547.7
+frltx_lane,wire_length_um,54577.5

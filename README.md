@@ -8,7 +8,7 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. The partition has been taken to GDS and through its first full `signoff run` (run route-1, at commit 99e921a, before the RTL change listed below). The top has clock trees but no routed layout: runs route-2 and route-3 stopped at global routing, and the cause and the next step are recorded in `runs/route_first.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. The figures below name their runs; rows marked place-2 come from commit 9f56dfe.
+The design is **not signed off**. The partition has been taken to GDS twice. Run route-4, at commit ebeaad7 with the RTL change listed below, gives **SIGNOFF PASS** for the partition. The top has clock trees but no routed layout: runs route-2 and route-3 stopped at global routing, and the cause and the next step are recorded in `runs/route_first.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. The figures below name their runs; rows marked place-2 come from commit 9f56dfe.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -17,24 +17,23 @@ The design is **not signed off**. The partition has been taken to GDS and throug
 | Bench runs | all pass | 11 of 11 | `signoff run --only bench` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants` | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, shift-mode hold open; gatesim passes after the RTL change below | route-1, `signoff run signoff/frltx_lane.toml` | open |
-| Lane core_clk setup and hold, extracted, 5% OCV | slack at least 0 | setup +87.1 ps (SS), functional hold +2.1 ps (FF), shift hold -13.9 ps | route-1 | open (shift hold) |
-| Lane DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | route-1 | met |
-| Lane IR drop | at most 1.0% | 0.23% | route-1 | met |
-| Lane core_clk latency inside the partition | 200 ps share | 183 ps mean arrival at SS | route-1 | met |
-| Partition utilization | 62% at the start | 63.7% placed, 69.3% routed | place-2, route-1 (`make utilization-lane`) | met |
-| SLVT share | at most 32% | 27.0% lane | route-1 | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, 7 not applicable (route-1 was SIGNOFF OPEN on shift-mode hold and gatesim) | route-4, `signoff run signoff/frltx_lane.toml` | met |
+| Lane setup and hold, extracted, 5% OCV, every mode and corner | slack at least 0 | setup +59.2 ps, hold +8.6 ps (route-1: shift hold -13.9 ps) | route-4 | met |
+| Lane DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | route-4 | met |
+| Lane IR drop | at most 1.0% | 0.30% at 1.67 mW | route-4 | met |
+| Lane core_clk latency inside the partition | 200 ps share | 184 ps mean arrival at SS | route-4 | met |
+| Partition utilization | 62% at the start | 63.7% placed (place-2), 71.0% routed | route-4 (`scripts/report_utilization.tcl`) | met |
+| SLVT share | at most 32% | 27.8% lane | route-4 | met |
 | Top utilization outside the partitions | 56% | 38.1% | place-2, `make check-top` | open (cause below) |
 | Die aspect, channels | about 3:1, at most 10 um | 335.2 x 110.4 um (3.04 : 1), 4.32 um | place-2 | met |
-| Partition cells | 20,000 planned | 10,399 routed (9,183 synthesized) at depth 27 | route-1 | planned size corrected |
-| Scan flush | every chain | both lane chains pass on the routed netlist (route-1); all 20 top chains pass on the placed netlists (place-2) | `make scan-sim-lane`, `make scan-sim-top` | open until the routed top |
+| Partition cells | 20,000 planned | 11,046 routed (9,189 synthesized) at depth 27 | route-4 | planned size corrected |
+| Scan flush | every chain | both lane chains pass on route-1's routed netlist; all 20 top chains pass on the placed netlists (place-2) | `make scan-sim-lane`, `make scan-sim-top` | open until the routed top |
 | Top to GDS | routed database and GDS | stopped at global route: no overflow with clocks on M6 and M7, but setup -226.7 ps and hold -131.7 ps estimated before repair (route-2 had 2,121 edges of overflow) | route-2, route-3 | open |
 | Top sign-off, flat timing, lane output skew, top clock insertion and skew | see the specification | not run, since the top has no routed layout | none yet | open |
 
 Open items and their causes:
 
-- **RTL change after route-1.** Every gate-level run from the all-ones start failed in route-1, because the top's RTL assertions fired before the synchronized reset had acted (design review DF-11). The assertions now wait for their module's reset and stand outside synthesis. With that RTL and route-1's netlist, all 22 gate-level runs of the partition pass (`signoff run --only gatesim`). The change alters the synthesized netlists slightly, so both levels must be rebuilt from it before RTL freeze is declared, which has not happened yet.
-- **Shift-mode hold at the lane.** Three input paths miss hold by up to 13.9 ps and `phy_rst_n` misses removal by up to 9.1 ps in scan_shift. The flow repairs on global-route estimates at the slow and fast corners only.
+- **RTL change after route-1.** Every gate-level run from the all-ones start failed in route-1, because the top's RTL assertions fired before the synchronized reset had acted (design review DF-11). The assertions now wait for their module's reset and stand outside synthesis, and the partition was rebuilt from that RTL (route-4), where all 22 gate-level runs pass. Route-1's shift-mode hold misses at three input ports (up to 13.9 ps) were closed in route-4 by repairing shift to a 30 ps margin, at the cost of 779 hold buffers. RTL freeze is not declared yet, since the top has not been routed.
 - **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
 - **Partition size.** The partition holds about 10,400 routed cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
