@@ -7,6 +7,9 @@ SHELL         := /bin/bash
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
 THREADS       ?= 8
 STAGE_TIMEOUT ?= 3600
+# The top's detailed routing took 2.5 hours at 8 threads without
+# converging (run route-8), so its routing stages get longer.
+ROUTE_TIMEOUT ?= 28800
 DESIGN_DIR    ?= designs
 
 MODES         := func_12g func_8g scan_shift
@@ -295,13 +298,17 @@ $(TOP)/5_2_route_global.odb: $(TOP)/stamps/route_global
 # Hold repair in shift, then in func_12g as sign-off reads it, at
 # global route.
 $(TOP)/stamps/repair_shift: $(TOP)/5_2_route_global.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_2_route_global.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/repair_modes.tcl
+	@$(stamp) $@ "" $(TOP)/5_2_route_global.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/repair_modes.tcl \
+	  flow/hold_trim.tcl
 
 $(TOP)/5_3_repair_shift.odb: $(TOP)/stamps/repair_shift
 	$(call openroad_stage,frltx,flow/repair_modes.tcl,$(TOP)/5_2_route_global.odb,$@,MODE=scan_shift)
 
+# The shift stage also writes the hold slack through each hold buffer,
+# which bounds the hold buffers that func_12g may take out.
 $(TOP)/stamps/repair_functional: $(TOP)/5_3_repair_shift.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_3_repair_shift.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/repair_modes.tcl
+	@$(stamp) $@ "" $(TOP)/5_3_repair_shift.odb $(TOP)/reports/shift_hold_slack.txt $(FLOW_COMMON) $(TOP_SDC) \
+	  flow/frltx/settings.tcl flow/repair_modes.tcl flow/hold_trim.tcl
 
 $(TOP)/5_4_repair_functional.odb: $(TOP)/stamps/repair_functional
 	$(call openroad_stage,frltx,flow/repair_modes.tcl,$(TOP)/5_3_repair_shift.odb,$@,MODE=func_12g)
@@ -309,14 +316,32 @@ $(TOP)/5_4_repair_functional.odb: $(TOP)/stamps/repair_functional
 $(TOP)/stamps/route_detail: $(TOP)/5_4_repair_functional.odb FORCE
 	@$(stamp) $@ "" $(TOP)/5_4_repair_functional.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/route_detail.tcl
 
+$(TOP)/5_5_route_detail.odb $(TOP)/5_6_eco.odb: STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
+
 $(TOP)/5_5_route_detail.odb: $(TOP)/stamps/route_detail
 	$(call openroad_stage,frltx,flow/route_detail.tcl,$(TOP)/5_4_repair_functional.odb,$@)
 
-$(TOP)/stamps/finish: $(TOP)/5_5_route_detail.odb FORCE
-	@$(stamp) $@ "" $(TOP)/5_5_route_detail.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/finish.tcl
+# Setup ECO on the routed database in func_12g, bounded by the hold
+# slack that scan_shift reads through each hold buffer (flow/eco.tcl).
+$(TOP)/stamps/eco_shift_slack: $(TOP)/5_5_route_detail.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_5_route_detail.odb $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/eco_shift_slack.tcl \
+	  flow/hold_trim.tcl
+
+$(TOP)/reports/eco_shift_slack.txt: $(TOP)/stamps/eco_shift_slack
+	$(call openroad_stage,frltx,flow/eco_shift_slack.tcl,$(TOP)/5_5_route_detail.odb,$@)
+
+$(TOP)/stamps/eco: $(TOP)/5_5_route_detail.odb $(TOP)/reports/eco_shift_slack.txt FORCE
+	@$(stamp) $@ "" $(TOP)/5_5_route_detail.odb $(TOP)/reports/eco_shift_slack.txt $(FLOW_COMMON) $(TOP_SDC) \
+	  flow/frltx/settings.tcl flow/eco.tcl flow/hold_trim.tcl
+
+$(TOP)/5_6_eco.odb: $(TOP)/stamps/eco
+	$(call openroad_stage,frltx,flow/eco.tcl,$(TOP)/5_5_route_detail.odb,$@,SHIFT_SLACK=$(TOP)/reports/eco_shift_slack.txt)
+
+$(TOP)/stamps/finish: $(TOP)/5_6_eco.odb FORCE
+	@$(stamp) $@ "" $(TOP)/5_6_eco.odb $(FLOW_COMMON) flow/frltx/settings.tcl flow/finish.tcl
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
-	$(call openroad_stage,frltx,flow/finish.tcl,$(TOP)/5_5_route_detail.odb,$@)
+	$(call openroad_stage,frltx,flow/finish.tcl,$(TOP)/5_6_eco.odb,$@)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 

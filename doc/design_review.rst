@@ -133,4 +133,11 @@ DF-13  The top's PHY clock muxes stood 60 um from minor    Each mux stands besid
        their south pins, and the tree builder's            a matched binary tree of three buffers           118 to 165 ps (derated). ``make
        trees reached the partitions at 118 to                                                               lane-skew`` on the routed layout (not yet
        165 ps (derated)                                                                                     run)
+DF-14  The flow read each mode's SDC before it    serious  Each stage estimates or extracts its parasitics  Scratch timing of route-8's repaired
+       estimated the parasitics, so the ports'             first and reads the SDC after them, as sign-off  database, func_12g at global route:
+       reference register was chosen on timing             does                                             -84.0 ps with the SDC first, -75.8 ps
+       without wires: at global route it stood                                                              with the parasitics first. A full run
+       about 90 ps after the mean clock arrival                                                             with the change (open)
+       at the slow corner, so input paths read
+       too late and output paths too early
 ====== ========================================== ======== ================================================ ==========================================

@@ -20,11 +20,13 @@ detailed_placement
 # ----------------------------------------------------------------------
 
 # Port delays count from the registers' mean clock arrival, which only
-# exists once the tree is built, so the constraints are read again.
+# exists once the tree is built, so the constraints are read again. The
+# parasitics come first, since the SDC picks the register nearest the
+# mean as its ports' reference from the wires loaded when it is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_trees $report_dir/clock_trees_cts.txt
 
 # ----------------------------------------------------------------------

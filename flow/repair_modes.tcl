@@ -4,14 +4,18 @@
 
 source flow/common.tcl
 source flow/reports.tcl
+source flow/hold_trim.tcl
 
 # The other stages time func_12g with scan_en free. Here a mode is read
 # exactly as sign-off reads it, so shift, removal at the reset
 # synchronizers and the functional inputs get their own repair.
+# The parasitics come first: the SDC picks the register nearest the mean
+# clock arrival as its ports' reference, and that choice follows the
+# wires loaded when it is read, as in sign-off.
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$level/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 report_worst_slacks "before the $::env(MODE) repair"
 
 # Global-route estimates read hold up to 7 ps better than the extracted
@@ -34,6 +38,13 @@ if {$level eq "frltx" && $::env(MODE) eq "scan_shift"} {
 global_route -start_incremental
 repair_timing -hold -hold_margin $mode_hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent $hold_buffer_percent
+
+# At the top, func_12g takes out shift hold buffers that cost it setup
+# (hold_trim.tcl), within the hold slack that the shift stage wrote.
+if {$level eq "frltx" && $::env(MODE) eq "func_12g"} {
+  set shift_slack [read_hold_buffer_slack $report_dir/shift_hold_slack.txt]
+  remove_hold_buffers [choose_hold_buffers $shift_slack 5.0 $mode_hold_margin]
+}
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$::env(MODE).rpt
 check_placement -verbose
@@ -41,4 +52,7 @@ global_connect
 
 estimate_parasitics -global_routing
 report_worst_slacks "after the $::env(MODE) repair"
+if {$level eq "frltx" && $::env(MODE) eq "scan_shift"} {
+  write_hold_buffer_slack $report_dir/shift_hold_slack.txt
+}
 write_db $stage_out

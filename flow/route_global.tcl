@@ -3,10 +3,7 @@
 # ======================================================================
 
 source flow/common.tcl
-set ::clock_tree_built 1
-source flow/constraints.tcl
 source flow/reports.tcl
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
 # Global routing
@@ -23,7 +20,13 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------
 
+# The constraints follow the parasitics: the SDC picks the register
+# nearest the mean clock arrival as its ports' reference, and that choice
+# follows the wires loaded when it is read, as in sign-off.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
 report_worst_slacks "at global route"
 
 repair_design

@@ -170,3 +170,85 @@ next three passes and to 486 in the fifth. The run was stopped in its sixth pass
 has no routed database, GDS or sign-off run. The next run starts from
 route-8's repaired database (``5_4_repair_functional.odb``), and the
 -84.0 ps of estimated setup needs repair before sign-off.
+
+6. Run route-8, Detailed Routing Resumed
+========================================
+
+Detailed routing of route-8 ran again from its repaired database, at
+8 threads, with the make time-out raised to 9,000 s. The router's
+count after each pass (DRT-0199) is below; the passes not listed were
+not read from the log before it was overwritten.
+
+============ ============
+Pass         Markers
+============ ============
+1            11,060
+5            486
+6            484
+7            469
+9            445
+10           412
+11           393
+12           308
+============ ============
+
+The time-out of 9,000 s then ended the run in its thirteenth pass, so
+route-8 has no routed database. The Makefile now gives the top's
+routing stages a time-out of their own (8 hours, ``ROUTE_TIMEOUT``).
+
+A scratch run of the same database stopped after four passes and wrote
+its 523 markers. They lie in two places, over the SRAM pairs of each
+port (x 40 to 80 um and 240 to 280 um, y 80 to 100 um), and 220 of them
+are shorts on M6, the only horizontal layer that crosses the SRAM
+columns, with 57 more end-of-line keep-outs on M6 and 40 cut spacing
+errors on V5:
+
+::
+
+    violation type: Short
+        srcs: net:g_port\[1\].aux_read_data\[32\] net:clknet_leaf_264_core_clock
+        bbox = (263.4770, 86.3360) - (263.6590, 86.3680) on Layer M6
+
+The global router saw no overflow there, so its M6 capacity over the
+SRAMs is higher than the detailed router finds. The slow convergence
+is taken up with the floorplan in the next build.
+
+7. Port Reference and the Setup Miss
+====================================
+
+Route-8's setup miss at global route (-84.0 ps) lay on the path from
+``scan_in[19]`` through six hold buffers to a scan input of port 1's
+packer. Its launch counted from the register that the SDC takes as the
+mean clock arrival, and that register arrived at 458.8 ps at the slow
+corner, while the mean of all core_clk registers was 368 ps. The flow
+had read each mode's SDC before it estimated the parasitics, so the
+choice of that register was made on timing without wires. Read with
+the parasitics first, as sign-off reads them, the same database gave:
+
+======================== ========== ========== ===========================
+Order                    Setup ps   TNS ps     Worst path
+======================== ========== ========== ===========================
+SDC, then parasitics     -84.0      -125.0     scan_in[19] to a scan input
+Parasitics, then SDC     -75.8      -168.6     u_lane0 to scan_out[0]
+======================== ========== ========== ===========================
+
+Both are global-route estimates in func_12g; hold stayed at +12.0 ps in
+func_12g and scan_shift. With the reference at the mean, output paths
+read later, and lane 0's scan output, which crosses from the south-west
+partition to the scan pins north of the middle through three wire
+buffers, misses by 75.8 ps (lane 0's second chain by 70.2 ps). The
+scan input path then misses by 22.6 ps. Over all 4,083 core_clk
+registers, a register's offset from the mean arrival differed by at
+most 12 ps between the slow and fast corners (global-route estimate),
+so the clock tree does not shift the window between the corners.
+
+Each stage now estimates or extracts its parasitics before it reads the
+SDC (clock tree, global route, mode repairs), the func_12g repair at
+global route takes out shift hold buffers on its setup misses within
+the hold slack that the shift stage writes for each hold buffer
+(``flow/hold_trim.tcl``), and a setup ECO on the routed database does
+the same with extracted parasitics and then resizes what still misses
+(``flow/eco.tcl``, stage ``5_6_eco``). None of these has run in a full
+build yet. The scan output paths need the scan pins nearer their
+partitions, which is a floorplan change.
+
