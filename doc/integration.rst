@@ -265,7 +265,9 @@ taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
 Pins are on M5, on the north and south edges only. The east and west
 edges carry none. The groups below are given from west to east, each in
 the order of its ports, as the top's floorplan script
-(``flow/frltx/floorplan.tcl``) places them.
+(``flow/frltx/floorplan.tcl``) places them. The lane scan group is
+new since run route-8, whose floorplan put all 43 test pins in the test
+group; no routed top has been built with it yet.
 
 ================ ============================================== ===== ============================================
 Group            Pins, in order                                 Edge  Place
@@ -273,8 +275,11 @@ Group            Pins, in order                                 Edge  Place
 Tunnel 0         ``tun0_valid``, ``tun0_data[0]`` to ``[63]``,  north West part, up to 60 um west of the middle
                  ``tun0_ready``
 Test             ``scan_clk``, ``scan_mode``, ``scan_en``,      north 56 to 20 um west of the middle
-                 ``scan_in[0]`` to ``[19]``,
-                 ``scan_out[0]`` to ``[19]``
+                 ``scan_in[16]`` to ``[19]``,
+                 ``scan_out[16]`` to ``[19]``
+Lane scan        ``scan_in[2k]``, ``scan_in[2k+1]``,            north Straight above partition k's own scan
+                 ``scan_out[2k]``, ``scan_out[2k+1]`` for lane        ports at its north-west corner; the rows
+                 k from 0 to 7                                        around them step over these pins
 Register inputs  ``reg_req``, ``reg_we``, ``reg_addr[0]`` to    north 18 to 1 um west of the middle
                  ``[9]``, ``reg_wdata[0]`` to ``[31]``
 Core clock       ``core_clk``, ``core_rst_n``                   north Middle

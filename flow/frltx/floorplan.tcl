@@ -202,22 +202,46 @@ tapcell -distance 25 \
 # port with core_clk and core_rst_n at the middle and test beside it.
 set middle [expr {$die_width / 2}]
 
+# Each partition's two chains pass straight from the top's scan ports
+# to its own, which stand at its north-west corner, so those four pins
+# stand straight above them. From the middle, lane 0's scan output took
+# three wire buffers and missed setup in func_12g (run route-8).
+set pin_width [expr {double([[[[ord::get_db] getTech] findLayer $pin_layer] getWidth]) / $dbu}]
+set reserved {}
+set index 0
+foreach lane $lanes {
+  set xs {}
+  foreach {top_pin lane_pin} [list \
+      "scan_in\[[expr {2 * $index}]\]"      "scan_in\[0\]" \
+      "scan_in\[[expr {2 * $index + 1}]\]"  "scan_in\[1\]" \
+      "scan_out\[[expr {2 * $index}]\]"     "scan_out\[0\]" \
+      "scan_out\[[expr {2 * $index + 1}]\]" "scan_out\[1\]"] {
+    set box [[$lane findITerm $lane_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $top_pin -layer $pin_layer \
+      -location [list $x [expr {$die_height - $pin_length / 2}]] \
+      -pin_size [list $pin_width $pin_length] -placed_status
+    lappend xs $x
+  }
+  lappend reserved [list [expr {[tcl::mathfunc::min {*}$xs] - 0.5}] [expr {[tcl::mathfunc::max {*}$xs] + 0.5}]]
+  incr index
+}
+
 place_pin_row north [list tun0_valid {*}[bus_bits tun0_data 0 63] tun0_ready] \
-  $edge_margin_x [expr {$middle - 60.0}]
-place_pin_row north [list scan_clk scan_mode scan_en {*}[bus_bits scan_in 0 19] {*}[bus_bits scan_out 0 19]] \
-  [expr {$middle - 56.0}] [expr {$middle - 20.0}]
+  $edge_margin_x [expr {$middle - 60.0}] $reserved
+place_pin_row north [list scan_clk scan_mode scan_en {*}[bus_bits scan_in 16 19] {*}[bus_bits scan_out 16 19]] \
+  [expr {$middle - 56.0}] [expr {$middle - 20.0}] $reserved
 place_pin_row north [list reg_req reg_we {*}[bus_bits reg_addr 0 9] {*}[bus_bits reg_wdata 0 31]] \
-  [expr {$middle - 18.0}] [expr {$middle - 1.0}]
-place_pin_row north {core_clk core_rst_n} [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+  [expr {$middle - 18.0}] [expr {$middle - 1.0}] $reserved
+place_pin_row north {core_clk core_rst_n} [expr {$middle - 0.5}] [expr {$middle + 0.5}] $reserved
 place_pin_row north [list reg_ack reg_irq {*}[bus_bits reg_rdata 0 31]] \
-  [expr {$middle + 1.0}] [expr {$middle + 18.0}]
+  [expr {$middle + 1.0}] [expr {$middle + 18.0}] $reserved
 place_pin_row north [list tun1_valid {*}[bus_bits tun1_data 0 63] tun1_ready] \
-  [expr {$middle + 60.0}] [expr {$die_width - $edge_margin_x}]
+  [expr {$middle + 60.0}] [expr {$die_width - $edge_margin_x}] $reserved
 
 # South edge: each lane's data straight below the partition's own pins,
 # and each port's PHY clocks and reset in the channel at the middle of
 # its four partitions.
-set pin_width [expr {double([[[[ord::get_db] getTech] findLayer $pin_layer] getWidth]) / $dbu}]
 set index 0
 foreach lane $lanes {
   for {set bit 0} {$bit < 36} {incr bit} {
