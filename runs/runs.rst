@@ -17,7 +17,8 @@ Overflow, DRC count and routing do not apply before global routing.
 Rows from route-1 on give sign-off's slack with extracted parasitics
 where the stage is GDS, and the flow's own estimate otherwise. The
 top's rows from route-5 on give the global router's estimate before
-repair, and a stage of det. route means that detailed routing stopped.
+repair, and a stage of det. route means that detailed routing stopped,
+with the router's last marker count under DRC where it was read.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -39,7 +40,7 @@ route-6c   frltx       global rt.  -238.2  -1,529.8 -64.2     270      n/a   n/a
 route-6d   frltx       global rt.  -293.6  -7,019.1 -138.1    423      n/a   n/a
 route-6e   frltx       det. route  -29.0   -100.0   -17.0     0        n/a   n/a
 route-7    frltx       global rt.  -267.7  -29,056   -91.0     0        n/a   n/a
-route-8    frltx       det. route  -267.7  -29,056   -91.0     0        n/a   n/a
+route-8    frltx       det. route  -267.7  -29,056   -91.0     0        308   n/a
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -49,4 +50,4 @@ The records below give the runs that decided something.
 - ``route_first.rst``: the first clock trees and routing of both levels
   (runs route-1 to route-4).
 - ``route_top.rst``: the top's routing with matched PHY clock trees and
-  its variants (runs route-5 to route-8).
+  its variants (runs route-5 to route-9).
