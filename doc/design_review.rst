@@ -135,9 +135,9 @@ DF-13  The top's PHY clock muxes stood 60 um from minor    Each mux stands besid
        165 ps (derated)                                                                                     run)
 DF-14  The flow read each mode's SDC before it    serious  Each stage estimates or extracts its parasitics  Scratch timing of route-8's repaired
        estimated the parasitics, so the ports'             first and reads the SDC after them, as sign-off  database, func_12g at global route:
-       reference register was chosen on timing             does                                             -84.0 ps with the SDC first, -75.8 ps
-       without wires: at global route it stood                                                              with the parasitics first. A full run
-       about 90 ps after the mean clock arrival                                                             with the change (open)
-       at the slow corner, so input paths read
+       reference register was chosen on timing             does; global routing reads the clocks alone      -84.0 ps with the SDC first, -75.8 ps
+       without wires: at global route it stood             before it routes                                 with the parasitics first. Run route-10
+       about 90 ps after the mean clock arrival                                                             to global route in the new order.
+       at the slow corner, so input paths read                                                              Sign-off on a routed top (open)
        too late and output paths too early
 ====== ========================================== ======== ================================================ ==========================================

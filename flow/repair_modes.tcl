@@ -40,10 +40,14 @@ repair_timing -hold -hold_margin $mode_hold_margin -max_utilization $repair_max_
   -max_buffer_percent $hold_buffer_percent
 
 # At the top, func_12g takes out shift hold buffers that cost it setup
-# (hold_trim.tcl), within the hold slack that the shift stage wrote.
+# (hold_trim.tcl), within the hold slack that the shift stage wrote, and
+# then repairs setup. In run route-10 the shift buffers on the fan-out of
+# a packer select left weak cells driving 24 to 35 fF (-78.1 ps); three
+# threshold swaps met setup, with hold at +3.5 ps in all three modes.
 if {$level eq "frltx" && $::env(MODE) eq "func_12g"} {
   set shift_slack [read_hold_buffer_slack $report_dir/shift_hold_slack.txt]
   remove_hold_buffers [choose_hold_buffers $shift_slack 5.0 $mode_hold_margin]
+  repair_timing -setup -max_utilization $repair_max_utilization -skip_buffer_removal
 }
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$::env(MODE).rpt

@@ -5,6 +5,12 @@
 source flow/common.tcl
 source flow/reports.tcl
 
+# The global router takes its clock nets, and their layers, from the
+# clocks, which are read alone here; the rest of the SDC follows the
+# parasitics below.
+read_sdc constraints/$level/clocks.sdc
+set_propagated_clock [all_clocks]
+
 # ----------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------

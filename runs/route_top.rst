@@ -176,25 +176,29 @@ route-8's repaired database (``5_4_repair_functional.odb``), and the
 
 Detailed routing of route-8 ran again from its repaired database, at
 8 threads, with the make time-out raised to 9,000 s. The router's
-count after each pass (DRT-0199) is below; the passes not listed were
-not read from the log before it was overwritten.
+count after each pass (DRT-0199) is below. Run route-9 routed the same
+database at 14 threads and gave the same counts for its first nine
+passes, and a scratch run at 4 threads the same for its first four.
 
-============ ============
-Pass         Markers
-============ ============
-1            11,060
-5            486
-6            484
-7            469
-9            445
-10           412
-11           393
-12           308
-============ ============
+============ ============ ============ ============
+Pass         Markers      Pass         Markers
+============ ============ ============ ============
+1            11,060       7            469
+2            2,004        8            452
+3            1,477        9            445
+4            523          10           412
+5            486          11           393
+6            484          12           308
+============ ============ ============ ============
 
 The time-out of 9,000 s then ended the run in its thirteenth pass, so
 route-8 has no routed database. The Makefile now gives the top's
 routing stages a time-out of their own (8 hours, ``ROUTE_TIMEOUT``).
+The twelve passes took 2.5 hours at 8 threads. At 14 threads the
+first two took 7 to 8 minutes and the next six 4 to 5 minutes each,
+and route-9 was stopped by hand in its tenth pass, since at that pace
+it could not end before this landing, and its cores went to run
+route-10 (section 8).
 
 A scratch run of the same database stopped after four passes and wrote
 its 523 markers. They lie in two places, over the SRAM pairs of each
@@ -251,4 +255,58 @@ the same with extracted parasitics and then resizes what still misses
 (``flow/eco.tcl``, stage ``5_6_eco``). None of these has run in a full
 build yet. The scan output paths need the scan pins nearer their
 partitions, which is a floorplan change.
+
+8. Run route-10
+===============
+
+Run route-10 rebuilt the top from its floorplan at 14 threads with the
+changes of section 7 and two more: each partition's four scan pins
+stand straight above its own scan ports, and M6 is kept free over all
+eight video SRAMs between their end bands. The global router first ran
+with no clock known, since the SDC now follows the parasitics, and
+routed the clock nets as signals (``Found 0 clock nets``); that run
+was stopped, and the stage now reads the clocks alone before global
+routing (``Found 468 clock nets``).
+
+======================== ========== ============ =========== ========
+Stage                    Setup ps   Hold ps      Buffers     Overflow
+======================== ========== ============ =========== ========
+Clock tree               +148.1     +5.0         838         n/a
+Global route, before     -203.0     -183.3       n/a         0
+Global route, repaired   -101.3     -94.4        126 + 16    0
+Shift hold repair        n/a        -0.5         1,293       0
+func_12g repair          -78.1      +12.0        6           0
+======================== ========== ============ =========== ========
+
+Slack is func_12g's estimate at each stage, read with the SDC after
+the parasitics; the shift row gives scan_shift's hold with the inputs'
+minimum delay lowered by 26 ps. Global routing took 62 extra rounds
+to clear its overflow (route-8: 67), and M6's resource rose from
+495,191 to 499,509. The clock tree stage, read in the new order,
+met setup by 148.1 ps where route-8's had 7.4 ps. Hold repair at global
+route stopped at -94.4 ps (RSZ-0064, 16 buffers), and the shift stage
+closed it with its own buffers.
+
+The setup miss at the end lay on the fan-out of port 1's packer select
+``video_head``: the shift repair had put five hold buffers after the
+register and two more further on, and two of them, BUFx2 cells, drove
+24 and 35 fF with slews of 193 and 285 ps. The hold-buffer trim found
+no room (the shift slack through them was 7 to 10 ps), so a setup
+repair now follows it in the func_12g stage. Tried on route-10's
+shift database at 3 threads, it swapped the threshold of three cells:
+
+======================== ========== ========== ==========
+Mode                     Setup ps   Hold ps    TNS ps
+======================== ========== ========== ==========
+func_12g                 +1.6       +3.5       0
+func_8g                  +1.6       +3.5       0
+scan_shift               +2,283.8   +3.5       0
+======================== ========== ========== ==========
+
+These are global-route estimates with the SDC read after the
+parasitics; scan_shift is read as sign-off reads it, without the
+lowered input delay. The lane 0 scan output path, with its pin now
+above the partition, no longer misses. Detailed
+routing of route-10 started from its database before this last repair
+to compare its markers with route-8's, and was stopped at this landing.
 
