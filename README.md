@@ -8,7 +8,7 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files). The top reaches global routing with no overflow and with setup and hold met after repair (runs route-5 and route-6e), but its detailed routing stopped on nets that end on SRAM pins (DRT-0255) until the SRAMs were placed on the track grid, and run route-8's detailed routing was ended by the make time-out after twelve passes, at 308 markers, so the top has no routed database, GDS or sign-off run yet. Run route-10 rebuilt the top with the parasitics read before the SDC, the lane scan pins above their partitions and M6 free over the video SRAMs, and with a setup repair added to its func_12g stage it meets setup and hold in all three modes at global route (estimate); its detailed routing was started and stopped at this landing. The records are `runs/route_first.rst` and `runs/route_top.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-5 from commit 1a77fe8's files, route-6e from 343fcd1's, route-8 from eafc6bf's and route-10 from this commit's files (its last func_12g repair tried on its database at 3 threads).
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files). The top reaches global routing with no overflow and with setup and hold met after repair (runs route-5 and route-6e), but its detailed routing stopped on nets that end on SRAM pins (DRT-0255) until the SRAMs were placed on the track grid, and run route-8's detailed routing was ended by the make time-out after twelve passes, at 308 markers, so the top has no routed database, GDS or sign-off run yet. Run route-10 rebuilt the top with the parasitics read before the SDC, the lane scan pins above their partitions and M6 free over the video SRAMs, and with a setup repair added to its func_12g stage it meets setup and hold in all three modes at global route (estimate); its detailed routing was started and stopped at this landing. The records are `runs/route_first.rst` and `runs/route_top.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-5 from commit 1a77fe8's files, route-6e from 343fcd1's, route-8 from eafc6bf's and route-10 from 04b19b3's (its last func_12g repair tried on its database at 3 threads; its make run used the stage without that repair).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
