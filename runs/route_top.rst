@@ -308,5 +308,24 @@ parasitics; scan_shift is read as sign-off reads it, without the
 lowered input delay. The lane 0 scan output path, with its pin now
 above the partition, no longer misses. Detailed
 routing of route-10 started from its database before this last repair
-to compare its markers with route-8's, and was stopped at this landing.
+to compare its markers with route-8's, at 12 threads, and was stopped
+at this landing in its sixth pass:
+
+============ ============ ============
+Pass         route-8      route-10
+============ ============ ============
+1            11,060       13,164
+2            2,004        2,616
+3            1,477        1,925
+4            523          908
+5            486          817
+============ ============ ============
+
+With M6 free over all eight video SRAMs the markers are higher at every
+pass, and 291 of the 817 are again shorts on M6, with 127 end-of-line
+keep-outs on M6 and 59 cut spacing errors on V5. Where they lie was not
+read, since the router writes its report only at its end. So the M6
+room over the far SRAMs did not cure the slow convergence, and the
+cause of route-8's M6 shorts is still open. The grid change is taken
+back, so the committed grid is route-8's again.
 

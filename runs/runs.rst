@@ -41,6 +41,7 @@ route-6d   frltx       global rt.  -293.6  -7,019.1 -138.1    423      n/a   n/a
 route-6e   frltx       det. route  -29.0   -100.0   -17.0     0        n/a   n/a
 route-7    frltx       global rt.  -267.7  -29,056   -91.0     0        n/a   n/a
 route-8    frltx       det. route  -267.7  -29,056   -91.0     0        308   n/a
+route-10   frltx       det. route  -203.0  -13,723   -183.3    0        817   n/a
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -50,4 +51,4 @@ The records below give the runs that decided something.
 - ``route_first.rst``: the first clock trees and routing of both levels
   (runs route-1 to route-4).
 - ``route_top.rst``: the top's routing with matched PHY clock trees and
-  its variants (runs route-5 to route-9).
+  its variants (runs route-5 to route-10).

@@ -17,19 +17,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------
-# M6 kept free over the video SRAMs
+# M6 kept free over the near SRAM pairs
 # ----------------------------------------------------------------------
 
-# The far pair's read data crosses the near pair on M6, and leaves its
-# own column across the far pair's inner SRAM, so no M6 strap runs over
-# a video SRAM between its end bands. With straps over the far pairs,
-# detailed routing left 269 M6 markers over the two inner far SRAMs
-# after four passes (run route-8). The grid keeps out of these
-# obstructions, which are removed again once it is built.
+# The far pair's read data crosses the near pair on M6, so no M6 strap
+# runs over the near pair between its end bands. The grid keeps out of
+# these obstructions, which are removed again once it is built.
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set keep_free {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  if {![regexp {g_bank[^0-9]*([23])} [$inst getName]]} continue
   set box [$inst getBBox]
   set band [expr {round($m6_end_band * $dbu)}]
   lappend keep_free [odb::dbObstruction_create $block $m6 \

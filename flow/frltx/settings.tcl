@@ -51,8 +51,8 @@ set max_routing_layer    M7
 # ----------------------------------------------------------------------
 
 # M5 serves the strip and channels, M6 joins the partitions' M5 pins,
-# and M7 to M9 spread the chip's feed. Over each video SRAM, M6 keeps
-# only two end bands, so the far pair's read data can pass.
+# and M7 to M9 spread the chip's feed. Over each near SRAM pair, M6
+# keeps only two end bands, so the far pair's read data can pass.
 set ir_drop_share        2.0
 set m6_end_band          4.0
 array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8  1.600 M9  1.600}

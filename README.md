@@ -8,7 +8,7 @@ The picture shows the top level after detailed placement (run place-2): eight la
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files). The top reaches global routing with no overflow and with setup and hold met after repair (runs route-5 and route-6e), but its detailed routing stopped on nets that end on SRAM pins (DRT-0255) until the SRAMs were placed on the track grid, and run route-8's detailed routing was ended by the make time-out after twelve passes, at 308 markers, so the top has no routed database, GDS or sign-off run yet. Run route-10 rebuilt the top with the parasitics read before the SDC, the lane scan pins above their partitions and M6 free over the video SRAMs, and with a setup repair added to its func_12g stage it meets setup and hold in all three modes at global route (estimate); its detailed routing was started and stopped at this landing. The records are `runs/route_first.rst` and `runs/route_top.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-5 from commit 1a77fe8's files, route-6e from 343fcd1's, route-8 from eafc6bf's and route-10 from 04b19b3's (its last func_12g repair tried on its database at 3 threads; its make run used the stage without that repair).
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files). The top reaches global routing with no overflow and with setup and hold met after repair (runs route-5 and route-6e), but its detailed routing stopped on nets that end on SRAM pins (DRT-0255) until the SRAMs were placed on the track grid, and run route-8's detailed routing was ended by the make time-out after twelve passes, at 308 markers, so the top has no routed database, GDS or sign-off run yet. Run route-10 rebuilt the top with the parasitics read before the SDC, the lane scan pins above their partitions and M6 free over the video SRAMs, and with a setup repair added to its func_12g stage it meets setup and hold in all three modes at global route (estimate); its detailed routing was stopped at this landing in its sixth pass with 817 markers, against route-8's 486 after five passes, again mostly on M6, so freeing M6 over the SRAMs did not help and the cause is open. The records are `runs/route_first.rst` and `runs/route_top.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-5 from commit 1a77fe8's files, route-6e from 343fcd1's, route-8 from eafc6bf's and route-10 from 04b19b3's (its last func_12g repair tried on its database at 3 threads; its make run used the stage without that repair).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ Open items and their causes:
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
 - **Top routing.** The gap between the clock tree's estimate and global routing that stopped route-3 is gone: with route-4's partition views and the hand-built PHY clock trees, global routing has no overflow and misses setup by 29.0 ps and hold by 17.0 ps before repair, and meets both after it (route-5). Detailed routing then stopped in its first pass on about ten nets that end on SRAM pins (DRT-0255), also with 1,084 shift hold buffers in place of 5,591 (route-6e). One tie cell for each mask pin left global routing unable to converge (route-6a), and wider SRAM columns moved the overflow to M6 (route-6c, route-6d). The cause was the SRAM pins, 24 nm squares of M4 that stood 18 nm off the M4 tracks: a scratch route of route-6e's database with the SRAMs moved onto the grid passed its first pass with no DRT-0255, and the floorplan now places them so (design review DF-12). Route-7, rebuilt that way, reached global routing with a much worse estimate (setup -267.7 ps, hold -91.0 ps before repair) and stopped in repair on a wire buffer that the legalizer could not place; route-8 continued it with a wider legalizer search, went through detailed routing's first pass with no DRT-0255, and came down to 308 markers after twelve passes, when the make time-out of 9,000 s ended it. Its markers stand over the SRAM pairs of each port, where M6 is the only horizontal layer that crosses the SRAM columns; 220 of the 523 left after four passes were shorts on M6. The top's routing stages now have a time-out of 8 hours. Route-8's setup estimate of -84.0 ps came from a flow that read the SDC before the parasitics, which chose the ports' reference register on timing without wires (design review DF-14); read as sign-off reads it, the same database misses by 75.8 ps, on lane 0's scan output to its pin north of the middle (`runs/route_top.rst`, sections 6 and 7).
 - **Own scripts not yet run on a routed top:** flat timing, lane output skew and clock insertion and skew (`mk/sta.mk`), the top's scan flush and routed utilization, and the top's hand-off views. Each has been seen to fail on its bad input. The timing scripts ran on route-1's lane with a placed top, where they fail as expected without a top clock tree.
-- **Flow changes after route-8.** Each stage now estimates or extracts its parasitics before it reads the SDC (`flow/cts.tcl`, `flow/route_global.tcl`, `flow/repair_modes.tcl`), since the SDC picks the ports' reference register from the wires loaded when it is read (design review DF-14); global routing reads the clocks alone first, so that it still knows its clock nets. The func_12g repair at global route takes out shift hold buffers on its setup misses within the hold slack that the shift stage writes (`flow/hold_trim.tcl`) and then repairs setup. Each partition's scan pins stand above it, and M6 is free over all eight video SRAMs (`flow/frltx/floorplan.tcl`, `flow/frltx/pdn.tcl`). Run route-10 took these to global routing (`runs/route_top.rst`, section 8). A setup ECO on the routed top (`flow/eco.tcl`, stage `5_6_eco`) takes out hold buffers and resizes with extracted parasitics; it has not run on a routed top. The shared scripts change the partition's stages from the clock tree on, and the partition was not rebuilt with them. The shift repair's inputs keep their minimum delay lowered by 26 ps, a correction made for the old order, until a run shows whether it is still needed.
+- **Flow changes after route-8.** Each stage now estimates or extracts its parasitics before it reads the SDC (`flow/cts.tcl`, `flow/route_global.tcl`, `flow/repair_modes.tcl`), since the SDC picks the ports' reference register from the wires loaded when it is read (design review DF-14); global routing reads the clocks alone first, so that it still knows its clock nets. The func_12g repair at global route takes out shift hold buffers on its setup misses within the hold slack that the shift stage writes (`flow/hold_trim.tcl`) and then repairs setup. Each partition's scan pins stand above it (`flow/frltx/floorplan.tcl`). Run route-10 took these to global routing, with M6 also kept free over all eight video SRAMs; that grid change raised the detailed router's markers and was taken back, so the grid is route-8's again (`runs/route_top.rst`, section 8). A setup ECO on the routed top (`flow/eco.tcl`, stage `5_6_eco`) takes out hold buffers and resizes with extracted parasitics; it has not run on a routed top. The shared scripts change the partition's stages from the clock tree on, and the partition was not rebuilt with them. The shift repair's inputs keep their minimum delay lowered by 26 ps, a correction made for the old order, until a run shows whether it is still needed.
 - **Shared flow scripts after route-4.** The shift hold margin in `flow/repair_modes.tcl` is now set per level, with the partition's values unchanged, so the partition's stages would run again in a clean build with the same settings. The partition was not rebuilt after that change.
 - **Skewed release run outside sign-off's bench.** Its bench agent reaches inside the lanes to hold their synchronizers, which sign-off's design check forbids in the bench that it runs, so `test=skewed_release` runs from `tb/run_bench.sh` and `make skewed-release` (in CI) only.
 - `signoff/pending` lists every open item of the sign-off command with its figure.
