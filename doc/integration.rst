@@ -267,14 +267,15 @@ edges carry none. The groups below are given from west to east, each in
 the order of its ports, as the top's floorplan script
 (``flow/frltx/floorplan.tcl``) places them. The lane scan group is
 new since run route-8, whose floorplan put all 43 test pins in the test
-group; no routed top has been built with it yet.
+group. The tunnel groups moved from the die's ends to the middle
+between the two auxiliary buffers in run route-11.
 
 ================ ============================================== ===== ============================================
 Group            Pins, in order                                 Edge  Place
 ================ ============================================== ===== ============================================
-Tunnel 0         ``tun0_valid``, ``tun0_data[0]`` to ``[63]``,  north West part, up to 60 um west of the middle
+Tunnel 0         ``tun0_valid``, ``tun0_data[0]`` to ``[63]``,  north 55 to 31 um west of the middle
                  ``tun0_ready``
-Test             ``scan_clk``, ``scan_mode``, ``scan_en``,      north 56 to 20 um west of the middle
+Test             ``scan_clk``, ``scan_mode``, ``scan_en``,      north 30 to 20 um west of the middle
                  ``scan_in[16]`` to ``[19]``,
                  ``scan_out[16]`` to ``[19]``
 Lane scan        ``scan_in[2k]``, ``scan_in[2k+1]``,            north Straight above partition k's own scan
@@ -285,7 +286,7 @@ Register inputs  ``reg_req``, ``reg_we``, ``reg_addr[0]`` to    north 18 to 1 um
 Core clock       ``core_clk``, ``core_rst_n``                   north Middle
 Register outputs ``reg_ack``, ``reg_irq``, ``reg_rdata[0]`` to  north 1 to 18 um east of the middle
                  ``[31]``
-Tunnel 1         ``tun1_valid``, ``tun1_data[0]`` to ``[63]``,  north East part, from 60 um east of the middle
+Tunnel 1         ``tun1_valid``, ``tun1_data[0]`` to ``[63]``,  north 31 to 55 um east of the middle
                  ``tun1_ready``
 PHY lanes        ``phy_data0`` to ``phy_data7``                 south Each below its own partition, in lane order
                                                                       with port 0 in the west. Bits 0 to 17 lie in

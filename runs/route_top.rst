@@ -329,3 +329,53 @@ room over the far SRAMs did not cure the slow convergence, and the
 cause of route-8's M6 shorts is still open. The grid change is taken
 back, so the committed grid is route-8's again.
 
+
+9. Cause of the M6 Shorts, and Run route-11
+===========================================
+
+Route-8's scratch database after four passes of detailed routing was
+written out as DEF, and its wires were counted where they cross lines
+of constant x over the strip (y 78.4 to 112 um). Over the SRAMs only
+M6 carries wires east-west. Over port 0's far bank 1 (x 58 to 66 um)
+367 nets cross on M6, 213 of them in the lower half of the SRAM (y 78.4
+to 95 um), where M6 has about 259 tracks, of which the grid's straps
+take some 35. Over the near banks (x 72 to 78 um) it is 364. Over the
+middle of the die, with no SRAM, it is at most 81 on M6, with M2 and M4
+beside it.
+
+The nets over the far bank were, by name: 76 repair buffers of the
+video buffer, 63 of the packer's own nets, 59 of the video buffer's,
+51 bits of the auxiliary buffer's read data, 35 top-level buffers and
+26 bits of write data. The cells of route-8's repaired database lay,
+in the strip:
+
+========================= ====== ========================================
+Place (x, um)             Cells  Most of them
+========================= ====== ========================================
+West of the SRAMs, 0-30   1,960  port 0 packer (1,743)
+Gap aux to bank 0         436    packer, auxiliary buffer, ingress
+Far column, 51-58         790    video buffer (336), packer (213)
+Gap far to near pair      490    packer (274), video buffer (106)
+Near column, 79-85        883    video buffer (466), packer (184)
+Middle, 94-235            13,107 both packers, register file, port logic
+========================= ====== ========================================
+
+So port 0's packer stood in two parts, one beyond all five of its
+SRAMs and one in the die's middle, and each of its nets between them,
+and the auxiliary buffer's read data from the outermost SRAM, crossed
+every bank on M6. The global router, at 10% derating, found room for
+this without overflow, but the detailed router did not.
+
+Run route-11 changes three things from route-10:
+
+- The auxiliary buffer's SRAM stands on the near pair's inner side,
+  with its pins towards the middle, where the packer reads it.
+- No cell is placed in the strip beside an SRAM edge without pins:
+  beyond the far pairs, between the pairs, and between the near pair
+  and the auxiliary buffer. The logic columns that the pins face, and
+  the rows below the SRAMs, stay open.
+- The tunnel pins stand between the two auxiliary buffers, 31 to 55 um
+  from the middle, in place of over the SRAMs at the die's ends.
+
+The global router also derates M6 by a further 30% over each SRAM, so
+that its demand there stays within what the detailed router can use.

@@ -148,14 +148,19 @@ foreach port {0 1} {
   set middle [expr {($port_west + $port_east) / 2}]
   set outward [expr {$port == 0 ? -1 : 1}]
 
-  # Macro west edges: near pair at the middle, far pair and the
-  # auxiliary buffer further out.
+  # Macro west edges: near pair at the middle, far pair further out,
+  # and the auxiliary buffer on the near pair's inner side, with its
+  # pins towards the die's middle, where the packer reads it. Placed
+  # outermost, its read data and the packer cells that the placer put
+  # beyond it crossed all four banks on M6, the one east-west layer
+  # over an SRAM: 367 wires over a far bank, and over 200 shorts there
+  # that the detailed router did not clear (runs route-8 and route-10).
   set near_west [expr {$middle - $pair_width / 2}]
   set far_west  [expr {$near_west + $outward * ($pair_width + $sram_pair_gap)}]
   if {$port == 0} {
-    set aux_west [expr {$far_west - $sram_pair_gap - $sram_width}]
+    set aux_west [expr {$near_west + $pair_width + $sram_pair_gap}]
   } else {
-    set aux_west [expr {$far_west + $pair_width + $sram_pair_gap}]
+    set aux_west [expr {$near_west - $sram_pair_gap - $sram_width}]
   }
 
   foreach inst $banks {
@@ -186,6 +191,48 @@ foreach inst [concat $lanes $banks $auxes] {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# No cells in the strip beside an SRAM edge without pins: beyond the
+# far pairs, between the pairs, and between the near pair and the
+# auxiliary buffer. A cell there is wired across an SRAM on M6 to the
+# logic it serves; the logic columns that the pins face stay open. The
+# rows below the SRAMs stay open along the whole die.
+proc pin_side {inst} {
+  # The register files' pins lie on the master's west edge.
+  return [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+}
+set srams [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [concat $banks $auxes]]
+set core      [$block getCoreArea]
+set strip_top [$core yMax]
+set keep_out {}
+set previous_east [$core xMin]
+set previous_side east
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {$previous_side ne "east" && [pin_side $inst] ne "west"} {
+    lappend keep_out [list $previous_east [$box yMin] [$box xMin] $strip_top]
+  }
+  set previous_east [$box xMax]
+  set previous_side [pin_side $inst]
+}
+# Beyond the easternmost SRAM
+if {$previous_side ne "east"} {
+  lappend keep_out [list $previous_east [[[lindex $srams end] getBBox] yMin] [$core xMax] $strip_top]
+}
+# Beyond the westernmost SRAM
+set first [lindex $srams 0]
+if {[pin_side $first] ne "west"} {
+  lappend keep_out [list [$core xMin] [[$first getBBox] yMin] [[$first getBBox] xMin] $strip_top]
+}
+foreach box $keep_out {
+  lassign $box x0 y0 x1 y1
+  if {$x1 > $x0} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts [format "Strip keep-out: %.2f..%.2f x %.2f..%.2f um" \
+      [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
 }
 
 tapcell -distance 25 \
@@ -227,17 +274,19 @@ foreach lane $lanes {
   incr index
 }
 
+# The tunnel pins stand between the two auxiliary buffers, over the
+# logic that they feed, so that no ingress wire crosses an SRAM.
 place_pin_row north [list tun0_valid {*}[bus_bits tun0_data 0 63] tun0_ready] \
-  $edge_margin_x [expr {$middle - 60.0}] $reserved
+  [expr {$middle - 55.0}] [expr {$middle - 31.0}] $reserved
 place_pin_row north [list scan_clk scan_mode scan_en {*}[bus_bits scan_in 16 19] {*}[bus_bits scan_out 16 19]] \
-  [expr {$middle - 56.0}] [expr {$middle - 20.0}] $reserved
+  [expr {$middle - 30.0}] [expr {$middle - 20.0}] $reserved
 place_pin_row north [list reg_req reg_we {*}[bus_bits reg_addr 0 9] {*}[bus_bits reg_wdata 0 31]] \
   [expr {$middle - 18.0}] [expr {$middle - 1.0}] $reserved
 place_pin_row north {core_clk core_rst_n} [expr {$middle - 0.5}] [expr {$middle + 0.5}] $reserved
 place_pin_row north [list reg_ack reg_irq {*}[bus_bits reg_rdata 0 31]] \
   [expr {$middle + 1.0}] [expr {$middle + 18.0}] $reserved
 place_pin_row north [list tun1_valid {*}[bus_bits tun1_data 0 63] tun1_ready] \
-  [expr {$middle + 60.0}] [expr {$die_width - $edge_margin_x}] $reserved
+  [expr {$middle + 31.0}] [expr {$middle + 55.0}] $reserved
 
 # South edge: each lane's data straight below the partition's own pins,
 # and each port's PHY clocks and reset in the channel at the middle of

@@ -103,6 +103,10 @@ set hold_buffer_percent  30
 # data crosses the SRAM columns there. At the partition's 25% the global
 # router overflowed by 2,700 edges, mostly beside the near SRAM pairs.
 set routing_adjustment   0.10
+# With M6 over the far banks filled to 213 of about 225 free tracks in
+# their lower half, the detailed router left over 200 shorts there (run
+# route-8); this derating keeps the global router's M6 demand below that.
+set sram_m6_adjustment   0.30
 # Each threshold flavor has its own implant, so the gaps beside its
 # cells take fill of the same flavor.
 set filler_masters       {}
