@@ -16,7 +16,11 @@ repair_timing -setup -max_utilization $repair_max_utilization
 # Legalize
 # ----------------------------------------------------------------------
 
-detailed_placement
+# The top's port buffers for partition 0's scan pins stand under the
+# pins, in the keep-out west of the SRAMs, and the nearest free row lies
+# 34 um (126 rows) below them (run route-11); the default search ends at
+# 100 rows. The wider range changes nothing where the default finds a site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect
