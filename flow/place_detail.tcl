@@ -19,7 +19,8 @@ repair_timing -setup -max_utilization $repair_max_utilization
 # The top's port buffers for partition 0's scan pins stand under the
 # pins, in the keep-out west of the SRAMs, and the nearest free row lies
 # 34 um (126 rows) below them (run route-11); the default search ends at
-# 100 rows. The wider range changes nothing where the default finds a site.
+# 100 rows. The range is given in um, as in the repair stages; it
+# changes nothing where the default range finds a site.
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

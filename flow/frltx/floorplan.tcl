@@ -226,10 +226,47 @@ set first [lindex $srams 0]
 if {[pin_side $first] ne "west"} {
   lappend keep_out [list [$core xMin] [[$first getBBox] yMin] [[$first getBBox] xMin] $strip_top]
 }
+# The rows are cut out of each keep-out, so that no tap, end cap or
+# filler stands there either: with the rows left under a placement
+# blockage, the legality check failed on 1,565 taps and end caps in it
+# (run route-11, DPL-0033).
+proc cut_rows_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set site   [$row getSite]
+    set step   [$row getSpacing]
+    set origin [$row getOrigin]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set pieces {}
+    # Whole sites west of the keep-out, then east of it
+    set west_sites [expr {max(0, ($x0 - [$box xMin]) / $step)}]
+    if {$west_sites > 0} {
+      lappend pieces [list [$box xMin] $west_sites]
+    }
+    set east_start [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$box xMax] - $east_start) / $step}]
+    if {$east_sites > 0} {
+      lappend pieces [list $east_start $east_sites]
+    }
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece x sites
+      odb::dbRow_create $block "${name}_$index" $site $x [lindex $origin 1] $orient HORIZONTAL $sites $step
+      incr index
+    }
+  }
+}
+
 foreach box $keep_out {
   lassign $box x0 y0 x1 y1
   if {$x1 > $x0} {
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    cut_rows_out $x0 $y0 $x1 $y1
     puts [format "Strip keep-out: %.2f..%.2f x %.2f..%.2f um" \
       [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
   }
