@@ -20,17 +20,11 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 # Over an SRAM only M6 runs east-west. Where the global router filled it
 # there, the detailed router left the shorts (runs route-8 and route-10),
-# so the top derates M6 over each SRAM further.
-if {[info exists sram_m6_adjustment]} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list \
-      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
-      -layer M6 -adjustment $sram_m6_adjustment
-  }
+# so the top derates M6 further. A region adjustment over each SRAM
+# wrapped the capacity of edges that had none to 65,532 (GRT-0113, run
+# route-11), so the derating covers the whole layer.
+if {[info exists m6_adjustment]} {
+  set_global_routing_layer_adjustment M6 $m6_adjustment
 }
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \

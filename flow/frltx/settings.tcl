@@ -106,7 +106,9 @@ set routing_adjustment   0.10
 # With M6 over the far banks filled to 213 of about 225 free tracks in
 # their lower half, the detailed router left over 200 shorts there (run
 # route-8); this derating keeps the global router's M6 demand below that.
-set sram_m6_adjustment   0.30
+# M6 carried 16% of its resource in route-8, so the rest of the die has
+# room for it.
+set m6_adjustment        0.30
 # Each threshold flavor has its own implant, so the gaps beside its
 # cells take fill of the same flavor.
 set filler_masters       {}
