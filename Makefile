@@ -332,7 +332,7 @@ $(TOP)/reports/eco_shift_slack.txt: $(TOP)/stamps/eco_shift_slack
 
 $(TOP)/stamps/eco: $(TOP)/5_5_route_detail.odb $(TOP)/reports/eco_shift_slack.txt FORCE
 	@$(stamp) $@ "" $(TOP)/5_5_route_detail.odb $(TOP)/reports/eco_shift_slack.txt $(FLOW_COMMON) $(TOP_SDC) \
-	  flow/frltx/settings.tcl flow/eco.tcl flow/hold_trim.tcl
+	  flow/frltx/settings.tcl flow/eco.tcl flow/hold_trim.tcl flow/trim_stripes.tcl $(TOP)/reports/route_drc.rpt
 
 $(TOP)/5_6_eco.odb: $(TOP)/stamps/eco
 	$(call openroad_stage,frltx,flow/eco.tcl,$(TOP)/5_5_route_detail.odb,$@,SHIFT_SLACK=$(TOP)/reports/eco_shift_slack.txt)

@@ -5,7 +5,9 @@
 # Hold repair at global route puts buffers on paths that start at input
 # ports, and on some of them the extracted layout then misses setup in
 # func_12g while hold keeps more slack than it needs at the fast corner.
-# This stage takes those hold buffers out while the hold slack through
+# This stage first takes out the supply stripe pieces that the detailed
+# router's last markers name (flow/trim_stripes.tcl). It then takes those
+# hold buffers out while the hold slack through
 # them, in func_12g and in scan_shift (eco_shift_slack.tcl), stays above
 # the margin, resizes what still misses setup, and routes the database
 # again.
@@ -13,6 +15,17 @@
 source flow/common.tcl
 source flow/reports.tcl
 source flow/hold_trim.tcl
+source flow/trim_stripes.tcl
+
+# ----------------------------------------------------------------------
+# Supply stripes at the router's last markers
+# ----------------------------------------------------------------------
+
+# Markers between signal nets are left to the router below, or to
+# sign-off's deck when nothing else changes here.
+set signal_markers [trim_stripes_at_markers $report_dir/route_drc.rpt]
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # The parasitics come first: the SDC picks the register nearest the mean
 # clock arrival as its ports' reference, and that choice follows the
