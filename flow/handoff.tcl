@@ -29,14 +29,45 @@ if {![file exists $spef]} {
 read_spef $spef
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "handoff: report_parasitic_annotation gave no counts: $annotation"
 }
+# A driver whose net reaches no load has no wire to annotate: the top
+# leaves six partitions' rel_start_out open (route-11). Such drivers are
+# named and left out; any other unannotated driver fails.
+set listed [regexp -all -inline {(?n)^ (\S+)$} $annotation]
+set unloaded {}
+foreach {line name} $listed {
+  # A driver is an instance pin, or an input port, whose net has its name.
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "handoff: unannotated driver $name is neither pin nor port"
+  }
+  if {$net eq ""} {
+    error "handoff: unannotated driver $name has no net"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] == 0 && [llength $outputs] == 0} {
+    lappend unloaded $name
+  }
+}
+if {[llength $listed] / 2 != $unannotated} {
+  error "handoff: [expr {[llength $listed] / 2}] unannotated drivers listed, $unannotated counted"
+}
+if {[llength $unloaded]} {
+  puts "handoff: drivers with no load, so without parasitics: [join $unloaded {, }]"
+}
+set unannotated [expr {$unannotated - [llength $unloaded]}]
 if {$unannotated || $partial} {
-  error "handoff: $spef leaves $unannotated drivers unannotated and $partial partly annotated"
+  error "handoff: $spef leaves $unannotated loaded drivers unannotated and $partial partly annotated"
 }
 
 # ----------------------------------------------------------------------

@@ -377,5 +377,165 @@ Run route-11 changes three things from route-10:
 - The tunnel pins stand between the two auxiliary buffers, 31 to 55 um
   from the middle, in place of over the SRAMs at the die's ends.
 
-The global router also derates M6 by a further 30% over each SRAM, so
-that its demand there stays within what the detailed router can use.
+The rows are cut out of the keep-outs: with rows left under a
+placement blockage, the legality check failed on 1,565 taps and end
+caps in it (DPL-0033). Detailed placement may move a cell up to
+2,000 um across and 400 um up or down, as the repair stages may, since
+the port buffers of partition 0's scan pins, placed under their pins
+in the keep-out, lie 126 rows from the nearest free row.
+
+The global router also derates M6 by 30% in place of 10%, so that its
+demand over the SRAMs stays within what the detailed router can use. A
+first attempt derated M6 over each SRAM only, by a region adjustment;
+it wrapped the capacity of edges that had none to 65,532 (GRT-0113),
+and the run was stopped in global routing.
+
+Route-11 ran from the floorplan at 14 threads (global routing onwards
+after the region adjustment was replaced). Its figures by stage, each
+func_12g's estimate read with the SDC after the parasitics (the shift
+row gives scan_shift's hold with the inputs' minimum delay lowered by
+26 ps):
+
+======================== ========== ========= =========== ========
+Stage                    Setup ps   Hold ps   Buffers     Overflow
+======================== ========== ========= =========== ========
+Clock tree               +127.3     +5.0      734         n/a
+Global route, before     +73.0      -28.1     n/a         0
+Global route, repaired   +62.3      -2.1      96 + 4      0
+Shift hold repair        n/a        -0.7      1,064       0
+func_12g repair          +33.8      +12.0     3           0
+======================== ========== ========= =========== ========
+
+Global routing took 18 extra rounds to clear its overflow (route-10: 62)
+and 3 minutes 46 seconds (route-10: 12 minutes 45 seconds). M6 carried
+65,311 of 357,747 (18.3%), against 78,614 in route-8, and M7 21,227
+(2.7%) against 5,111. Before repair, setup was 276 ps and hold 155 ps
+better than route-10's. No hold buffer was taken out for setup, and no
+path came within 5 ps of a setup miss.
+
+10. Route-11: Detailed Routing, ECO and GDS
+===========================================
+
+Detailed routing of route-11 took 34 minutes at 14 threads. The
+router's count after each pass (DRT-0199) fell fast and then held:
+
+============ ============ ============
+Pass         route-8      route-11
+============ ============ ============
+1            11,060       11,723
+2            2,004        1,496
+3            1,477        1,016
+4            523          36
+5            486          20
+6 to 49      469 to 308   18 or 19
+============ ============ ============
+
+M6 had 41 shorts after the first pass, against 275 in route-8, and
+none at the end. The 19 markers left were all on M5 at y 2.05 um, just
+below the partitions: each a spacing error, short or end-of-line
+keep-out between a VSS stripe of the top's grid and the net from a
+partition's ``phy_data`` pin down to its port buffer, which runs
+straight beside the stripe. Neither can move, so the router could not
+clear them. The ECO stage (``5_6_eco``) now takes out each supply
+stripe piece that the router's last report names, with the via stack
+on it (``flow/trim_stripes.tcl``). It took out 16 VSS stripe pieces in
+the rows below the partitions, of the 54 there, and the supply check
+still found every VDD and VSS shape connected. No signal net moved. The
+setup ECO then found no path within 5 ps of a setup miss and changed
+nothing else:
+
+======================== ========== ========= ========
+Stage                    Setup ps   Hold ps   Markers
+======================== ========== ========= ========
+Detailed route, extracted +43.8     +2.5      19
+After the ECO            +43.8      +2.5      n/a
+======================== ========== ========= ========
+
+These are the flow's func_12g figures from extracted parasitics with
+both corners loaded; the sign-off figures are in section 11. The
+detailed router did not run again after the stripes were taken out, so
+the markers after the ECO are not the router's; sign-off's design rule
+check reads the GDS.
+
+11. Route-11: Sign-off and the Project's Scripts
+================================================
+
+``signoff run signoff/frltx.toml`` ran in full on route-11's GDS (the
+stripe ECO with no netlist change) at 6 cores in 23 minutes, with the
+partition as a hardened macro from run route-4's views. Verdict:
+**SIGNOFF FAIL**, 22 checks passed; failed: gatesim, routing, ir, drc,
+lvs, clocks, electrical. The figures it recorded are in
+``runs/signoff.csv``.
+
+================ ========================================================
+Check            Route-11 result
+================ ========================================================
+slack            54 of 54 pass: setup +54.1 ps, hold +2.4 ps over every
+                 mode and corner (paths through the SRAMs are estimates:
+                 their views are typical only)
+electrical       fail: scan_mode crosses the die unbuffered to five clock
+                 muxes and eight partitions, 2.66 ns of slew at SS against
+                 0.32; 88 pins over at SS in all, among them packer pins
+                 at 0.33 to 0.42 ns; scan_clk has no port buffer
+clocks           fail: two clock pins of port 0's packer at 65.7 ps of
+                 slew at TT, against 60
+routing, drc     fail: thousands of M2 to M5 corner spacing, minimum area
+                 and V1 enclosure markers (13,711 V1.M2.EN.2 in 80 of 396
+                 windows): the ECO stage had extracted parasitics before
+                 it wrote the database, which dropped the router's
+                 patches; 2 M4 markers at an auxiliary SRAM pin
+lvs              fail: two M2 wires of the database missing from the GDS
+                 (276.456, 77.265 and 200.634, 99.477 um)
+ir               fail: 21.1% on VDD and 19.6% on VSS against 2%, at the
+                 near SRAM pairs (estimate: the SRAMs' power is Liberty's)
+gatesim          fail: 0 of 22 tests pass; every test fails from three of
+                 its four starts (seeds 1 and 3 and all-ones)
+================ ========================================================
+
+The IR figures by SRAM, read from sign-off's VDD voltage map: port 0's
+near banks 2 and 3 drop 148 mV and port 1's 128 mV, where M6 is kept
+free between the end bands; the far banks with M6 straps 26 to 38 mV;
+the auxiliary SRAMs 43 to 46 mV; the logic below the strip at most
+10 mV. Each register file draws 5.8 mW in sign-off's power run, against
+the 4 mW of the plan. The SRAM grid, M5 straps of 0.12 um at a 5.4 um
+pitch joined to M6 only at the end bands of the near pairs, is too weak
+for that current; the grid needs rework, which changes the whole top.
+
+The gate-level failures come in the first nanoseconds. In the
+synthesized netlist run from seed 1, the partition's RTL assertion
+``write_source_single_step`` fires at 1 ns; from all-ones, lane 0
+sends ``0395ff1a8`` at 12.37 ns, the end of the reset window, where the
+bench expects a block start or zero; from seed 3, lane 5 sends
+``aaaaaaaaa`` at 10.21 ns. The same tests pass from seed 2 and in the
+RTL bench, and the partition's own gate-level runs pass. The cause was
+not found in this session.
+
+The project's own scripts ran on route-11's netlists and SPEF:
+
+================ ========================================================
+Script           Result
+================ ========================================================
+flat timing      FLAT FAIL, 30 of 36 checks pass. func_12g and func_8g:
+                 setup -15.0 ps at SS on 3 endpoints (scan_in[2] to
+                 partition 1's first scan flop, through a shift hold
+                 buffer at the pin); hold -5.8 ps at FF on 8 endpoints
+                 (port 1's packer to partition 4's FIFO write data).
+                 scan_shift: hold -68.3 ps at SS on 72 endpoints, all on
+                 the first stages of the partitions' synchronizers, whose
+                 lane clock reaches the partition about 100 ps before its
+                 core_clk in shift
+lane output skew FLAT PASS, 24 checks: at most 41.0 ps at SS (limit 100)
+clock report     FLAT FAIL: core_clk insertion 450.4 ps at SS and
+                 279.4 ps at FF (limit 595); skew 123.5 ps at SS (limit
+                 100) and 88.0 ps at FF; lane clock insertion at most
+                 354.1 ps; the port registers within 40.5 ps of their
+                 mean at SS (limit 30) and 27.9 ps at FF
+utilization      FAIL: 39.9% of the die outside the partitions against
+                 56%; SLVT 0.0%
+scan flush       SCAN FLUSH PASS: 20 chains, 23,369 scan flops, on
+                 ``build/frltx/6_final.v``
+hand-off views   failed: the SPEF check counted six partitions'
+                 ``rel_start_out`` outputs, which the top leaves open, as
+                 unannotated drivers; the check now leaves out drivers
+                 whose net has no load and names them
+================ ========================================================

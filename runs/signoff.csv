@@ -1,4 +1,20 @@
 name,figure,value
+frltx,bench_ingress_words_per_kcycle,1000
+frltx,bench_release_latency_port0_lane_clocks,6
+frltx,bench_release_latency_port1_lane_clocks,6
+frltx,cell_area_um2,3355.06
+frltx,core_area_um2,36490.5
+frltx,die_area_um2,36965.5
+frltx,excepted_endpoints,1828
+frltx,exceptions,14
+frltx,hold_slack_ns,0.002433
+frltx,max_delays_ns,0.943
+frltx,period_ns,0.943
+frltx,power_mw,124.334
+frltx,setup_slack_ns,0.054145
+frltx,synth_cells,20803
+frltx,timed_endpoints,34017
+frltx,wire_length_um,215764
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6

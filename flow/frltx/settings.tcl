@@ -118,3 +118,19 @@ foreach flavor {L R SL} {
   }
 }
 set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
+
+# ----------------------------------------------------------------------
+# ECO on the routed database (flow/eco.tcl)
+# ----------------------------------------------------------------------
+
+# scan_clk met its clock muxes with no port buffer (run route-11's
+# sign-off); it gets one of the clock tree's own buffers.
+set eco_port_buffers     {scan_clk BUFx12f_ASAP7_75t_L}
+# Route-11's sign-off found 88 data pins over the 0.32 ns slew limit at
+# the slow corner, up to 0.42 ns, on nets that the repair at global
+# route had passed; the ECO repairs to 20% inside the limit.
+set eco_slew_margin      20
+# Two clock pins of port 0's packer in the channel west of partition 1,
+# 40 um from their BUFx8 leaf driver, had 65.7 ps of slew at the typical
+# corner against 60 (route-11's sign-off).
+set eco_clock_resizes    {clkbuf_leaf_392_core_clock BUFx12f_ASAP7_75t_L}
