@@ -140,4 +140,21 @@ DF-14  The flow read each mode's SDC before it    serious  Each stage estimates 
        about 90 ps after the mean clock arrival                                                             to global route in the new order.
        at the slow corner, so input paths read                                                              Sign-off on a routed top (open)
        too late and output paths too early
+DF-15  Port 0's packer stood in two parts, one    serious  The auxiliary SRAM stands on the near pair's     Route-8's wires over a far bank: 367 on
+       beyond all its SRAMs, and the auxiliary             inner side, cells are kept out of the strip      M6. Route-11: 19 router markers after 49
+       buffer's read data came from the outermost          beside pin-less SRAM edges, the tunnel pins      passes, none on M6 (route-8: 308 after
+       SRAM, so 367 nets crossed a far bank on             stand between the auxiliary buffers, and M6      12, mostly M6 shorts)
+       M6, the one east-west layer over an SRAM,           is derated by 30% at global route
+       and the detailed router left M6 shorts
+       there
+DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Open: the SRAM grid needs denser straps and      Route-11's sign-off: IR drop 21.1% on VDD
+       at 5.4 um joined to M6 only at the near             M6 or M7 over every SRAM, which changes the      and 19.6% on VSS against 2% (estimate:
+       pairs' end bands, drops 148 mV at a near            whole top                                        SRAM power from Liberty)
+       bank and 26 to 38 mV at a far bank
+DF-17  From a random start the partitions' lane   serious  Open: the bench and the assertions must allow    Sign-off's gatesim at the top: 0 of 22;
+       clock stops during the lane reset and the           for a start in any state, or the lane output     the RTL bench built with random
+       output holds a stale word into the check            must clear without a lane clock                  initialization fails the same way
+       window; a power-up pulse on the
+       synchronized reset enables the FIFO
+       assertions early
 ====== ========================================== ======== ================================================ ==========================================

@@ -73,12 +73,13 @@ foreach {port cell} $eco_port_buffers {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
   puts "Port buffer: $port through $cell"
 }
-unset_case_analysis [get_ports scan_mode]
-
 # Slew and capacitance on extracted wires, with a margin for the
 # typical and fast corners' limits and for the wires the router adds.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin \
-  -max_utilization $repair_max_utilization
+if {$eco_repair_design} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin \
+    -max_utilization $repair_max_utilization
+}
 
 # Leaf clock drivers whose sinks' slew sign-off found over the limit
 foreach {inst cell} $eco_clock_resizes {
@@ -149,4 +150,10 @@ if {$changed} {
   write_db $stage_out
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
+# The mode's SDC is read again, so that scan_mode is held as in
+# func_12g: with it free, the report after run route-11's ECO gave
+# -14.8 ps of setup and -15.2 ps of hold on paths that the mode does not
+# have, where a session of its own read +46.8 ps and +2.5 ps.
+read_sdc constraints/$level/func_12g.sdc
+set_propagated_clock [all_clocks]
 report_worst_slacks "after the ECO"

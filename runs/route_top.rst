@@ -539,3 +539,43 @@ hand-off views   failed: the SPEF check counted six partitions'
                  unannotated drivers; the check now leaves out drivers
                  whose net has no load and names them
 ================ ========================================================
+
+12. Run route-11e: an ECO That Was Taken Back
+=============================================
+
+Route-11e ran the ECO stage on route-11's routed database with four
+changes: a port buffer (BUFx12f) on ``scan_clk``; design-rule repair on
+the extracted wires with ``scan_mode`` freed from its case analysis
+and a 20% margin, which put 7 buffers on ``scan_mode``; the leaf clock
+driver of the two slow clock pins upsized to BUFx12f; and a new global
+route of the whole database with every signal wire taken out, since
+routing over the old wires had stopped on a pin that nothing had
+touched (DRT-1231). Detailed routing then ended with no marker, and
+sign-off's checks that had run when it was stopped gave:
+
+================ ====================== ================================
+Check            Route-11               Route-11e
+================ ====================== ================================
+routing          fail (patches dropped) pass
+lvs              fail (2 wires)         pass
+slack            54 of 54 pass          49 of 54: setup -155.5 ps at SS
+                                        (9 endpoints, on port 1's
+                                        packer write data), hold
+                                        -8.8 ps at FF (7 endpoints)
+electrical       18 items fail          18 items fail: 209 pins over
+                                        the slew limit at SS, up to
+                                        0.86 ns on the packers' select
+                                        nets, two over the capacitance
+                                        limit (53.5 fF against 46.1)
+================ ====================== ================================
+
+The flow's own timing of the same database in a session of its own
+read +46.8 ps of setup and +2.5 ps of hold in func_12g, so on these
+nets the flow and sign-off disagree by far more than elsewhere; the
+ECO session's own report (-14.8 ps, -15.2 ps) was read with
+``scan_mode`` still free and is not a figure of the mode. Since the ECO
+traded a slack pass for a miss, its changes were turned off
+(``flow/frltx/settings.tcl``) and the database was built again with
+only the stripe trim, now written before extraction, as run route-11f.
+The ECO is to route only the nets that it touches before it is tried
+again.

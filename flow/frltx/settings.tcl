@@ -123,14 +123,17 @@ set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
 # ECO on the routed database (flow/eco.tcl)
 # ----------------------------------------------------------------------
 
-# scan_clk met its clock muxes with no port buffer (run route-11's
-# sign-off); it gets one of the clock tree's own buffers.
-set eco_port_buffers     {scan_clk BUFx12f_ASAP7_75t_L}
-# Route-11's sign-off found 88 data pins over the 0.32 ns slew limit at
-# the slow corner, up to 0.42 ns, on nets that the repair at global
-# route had passed; the ECO repairs to 20% inside the limit.
+# Run route-11e gave scan_clk a port buffer (BUFx12f), repaired design
+# rules with scan_mode freed and a 20% margin, upsized the leaf clock
+# driver clkbuf_leaf_392_core_clock to BUFx12f, and routed the database
+# anew. The detailed router ended with no marker, but sign-off then
+# found setup at -155.5 ps and 209 pins over the slew limit on the
+# packers' select nets, where route-11 without these changes met setup
+# by 54.1 ps. The ECO's new global route is not followed by the repair
+# that follows it in the flow; how the select nets changed was not read.
+# The changes stay off until the ECO routes only the nets that it
+# touches.
+set eco_port_buffers     {}
+set eco_repair_design    0
 set eco_slew_margin      20
-# Two clock pins of port 0's packer in the channel west of partition 1,
-# 40 um from their BUFx8 leaf driver, had 65.7 ps of slew at the typical
-# corner against 60 (route-11's sign-off).
-set eco_clock_resizes    {clkbuf_leaf_392_core_clock BUFx12f_ASAP7_75t_L}
+set eco_clock_resizes    {}
