@@ -444,12 +444,12 @@ still found every VDD and VSS shape connected. No signal net moved. The
 setup ECO then found no path within 5 ps of a setup miss and changed
 nothing else:
 
-======================== ========== ========= ========
-Stage                    Setup ps   Hold ps   Markers
-======================== ========== ========= ========
-Detailed route, extracted +43.8     +2.5      19
-After the ECO            +43.8      +2.5      n/a
-======================== ========== ========= ========
+========================== ========== ========= ========
+Stage                      Setup ps   Hold ps   Markers
+========================== ========== ========= ========
+Detailed route, extracted  +43.8      +2.5      19
+After the ECO              +43.8      +2.5      n/a
+========================== ========== ========= ========
 
 These are the flow's func_12g figures from extracted parasitics with
 both corners loaded; the sign-off figures are in section 11. The
@@ -579,3 +579,40 @@ traded a slack pass for a miss, its changes were turned off
 only the stripe trim, now written before extraction, as run route-11f.
 The ECO is to route only the nets that it touches before it is tried
 again.
+
+13. Run route-11f: the Top's Sign-off
+=====================================
+
+Route-11f is route-11's routing with the ECO stage as committed at
+201bcab: the 16 stripe pieces taken out, no netlist change, and the
+database written before extraction, so that the router's patches stay.
+``signoff run signoff/frltx.toml`` ran in full on its GDS at 6 cores
+in 25 minutes, with route-4's partition views:
+
+**SIGNOFF FAIL frltx: 25 passed; failed: gatesim, ir, clocks,
+electrical; not applicable: frozen, antenna, rebuilt, faults, record.**
+
+Routing, LVS and DRC, which failed on route-11's GDS, now pass; the
+deck ran on 80 of the die's 396 windows. Slack passes in every mode and
+corner with setup +54.1 ps and hold +2.4 ps. The four failing checks
+fail as on route-11 (section 11): electrical on ``scan_mode``,
+``scan_clk`` and the packers' select nets, clocks on two clock pins at
+65.7 ps at TT, ir at 21.1% and 19.6%, and gatesim 0 of 22. Four
+mutants survive, as listed in the README. The figures are in
+``runs/signoff.csv``, and an excerpt of the verdict is in
+``runs/signoff_frltx.txt``.
+
+The project's scripts ran on route-11f's netlists and SPEF, which
+equal route-11's, with the results of section 11: flat timing and the
+clock report fail, lane output skew passes (at most 41.0 ps), the
+routed utilization is 39.9%, and all 20 scan chains flush
+(``SCAN FLUSH PASS``, 23,369 scan flops, 25 minutes in Icarus). The
+layout picture ``runs/frltx_routed.png`` is made from its DEF.
+
+``make handoff-top`` then built the top's hand-off views from
+route-11f: GDS, LEF, netlist, SPEF, one SDC for each of the three modes,
+nine Liberty views (a mode and a corner each) and the pin-order file
+(255 pins on the north edge, 294 on the south). The SPEF check named the
+six partitions' ``rel_start_out`` outputs, which the top leaves open, as
+drivers without a load and passed; ``make test-handoff`` still fails on
+its cut SPEF.

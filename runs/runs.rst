@@ -19,6 +19,11 @@ where the stage is GDS, and the flow's own estimate otherwise. The
 top's rows from route-5 on give the global router's estimate before
 repair, and a stage of det. route means that detailed routing stopped,
 with the router's last marker count under DRC where it was read.
+For the top's GDS rows (route-11 on), slack and hold are sign-off's
+over every mode and corner, and DRC is the detailed router's last
+count; route-11 and route-11f share one routing, whose 19 markers the
+ECO stage took out with their supply stripes, and route-11e was routed
+again in its ECO stage. The top's cell area is sign-off's figure.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -42,6 +47,10 @@ route-6e   frltx       det. route  -29.0   -100.0   -17.0     0        n/a   n/a
 route-7    frltx       global rt.  -267.7  -29,056   -91.0     0        n/a   n/a
 route-8    frltx       det. route  -267.7  -29,056   -91.0     0        308   n/a
 route-10   frltx       det. route  -203.0  -13,723   -183.3    0        817   n/a
+route-11   frltx       GDS         +54.1   0        +2.4      0        19    3,355
+route-11e  frltx       GDS         -155.5  -672.9   -8.8      n/a      0     n/a
+route-11f  frltx       GDS         +54.1   0        +2.4      0        19    3,355
+route-12   frltx_lane  GDS         +61.0   0        +6.9      0        0     1,754
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -51,4 +60,5 @@ The records below give the runs that decided something.
 - ``route_first.rst``: the first clock trees and routing of both levels
   (runs route-1 to route-4).
 - ``route_top.rst``: the top's routing with matched PHY clock trees and
-  its variants (runs route-5 to route-10).
+  its variants (runs route-5 to route-11f), and the partition rebuilt
+  from the committed stages (run route-12).

@@ -2,13 +2,13 @@
 
 The FRL transmit adapter is the HDMI 2.1 fixed-rate-link (FRL) transmit block of a USB4 dock router. It takes two DisplayPort streams that the router tunnels to it and sends each as FRL traffic on one HDMI port of four lanes. It is built in ASAP7 with `core_clk` at 0.943 ns (1.06 GHz). The top level `frltx` holds the per-port ingress, decapsulator, video and auxiliary buffers (ten SRAM macros), packer, rate loop and port control, and the register port. The lane partition `frltx_lane` (lane FIFO, scrambler, Reed-Solomon parity, 16b/18b line code, training patterns and glitch-free lane clock switch) is hardened once and placed eight times along the south edge.
 
-![Placed top level](runs/frltx_placed.png)
+![Routed top level](runs/frltx_routed.png)
 
-The picture shows the top level after detailed placement (run place-2): eight lane partitions in the south row, ten SRAMs in the north strip over their ports. `runs/frltx_lane_routed.png` shows the routed partition with its fill (run route-1). Both are made by `scripts/layout_picture.py`.
+The picture shows the routed top level (run route-11f): eight lane partitions in the south row and, in the north strip, each port's four video SRAMs in two mirrored pairs with the auxiliary SRAM on the inner side, and the top logic between the ports and below the SRAMs. `runs/frltx_placed.png` shows the placed top of run place-2 and `runs/frltx_lane_routed.png` the routed partition with its fill. All are made by `scripts/layout_picture.py` (`make pictures`).
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files). The top reaches global routing with no overflow and with setup and hold met after repair (runs route-5 and route-6e), but its detailed routing stopped on nets that end on SRAM pins (DRT-0255) until the SRAMs were placed on the track grid, and run route-8's detailed routing was ended by the make time-out after twelve passes, at 308 markers, so the top has no routed database, GDS or sign-off run yet. Run route-10 rebuilt the top with the parasitics read before the SDC, the lane scan pins above their partitions and M6 free over the video SRAMs, and with a setup repair added to its func_12g stage it meets setup and hold in all three modes at global route (estimate); its detailed routing was stopped at this landing in its sixth pass with 817 markers, against route-8's 486 after five passes, again mostly on M6, so freeing M6 over the SRAMs did not help and the cause is open. The records are `runs/route_first.rst` and `runs/route_top.rst`. `make gds-lane abstract-lane gds-top` builds both levels from the committed files. Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-5 from commit 1a77fe8's files, route-6e from 343fcd1's, route-8 from eafc6bf's and route-10 from 04b19b3's (its last func_12g repair tried on its database at 3 threads; its make run used the stage without that repair).
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files) and again in run route-12, which rebuilt it from commit da53de2's files (the same partition stages as the current commit's). The top has its first routed database and GDS, run route-11f (commit 201bcab's files, with route-4's partition views), built by `make gds-top`: detailed routing ended with 19 markers, all between the top's M5 supply stripes and partition pins below the partitions, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+54.1 ps, +2.4 ps), and routing, LVS, equivalence, crossings, bench, coverage, mutants and power pass (25 checks); electrical (scan_mode unbuffered, 2.66 ns of slew; packer select nets up to 0.42 ns), clock-pin slew (65.7 ps at TT on two pins), IR drop (21.1% against 2%, at the near SRAM pairs), and gate-level simulation (0 of 22, from random starts) fail, and DRC passes on the 80 of 396 windows that the deck ran on; the details are below and in `signoff/pending`. Route-11 moved each auxiliary SRAM to its near pair's inner side and kept cells out of the strip beside pin-less SRAM edges, which took the M6 shorts that had stalled routes 8 and 10 away (design review DF-15). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 12). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's (route-11f is route-11's routing with the ECO stage of 201bcab) and route-12 from da53de2's.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -18,7 +18,7 @@ The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The 
 | Bench runs | all pass | 12 of 12 (`tb/run_bench.sh`), sign-off's bench check 19 of 19 | CI at commit 7e0a1a1 | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants` | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, 7 not applicable (route-1 was SIGNOFF OPEN on shift-mode hold and gatesim) | route-4, `signoff run signoff/frltx_lane.toml` | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, 8 not applicable; rebuilt from the committed partition stages, again SIGNOFF PASS with setup +61.0 ps and hold +6.9 ps (route-12) | route-4, route-12, `signoff run signoff/frltx_lane.toml` | met |
 | Lane setup and hold, extracted, 5% OCV, every mode and corner | slack at least 0 | setup +59.2 ps, hold +8.6 ps (route-1: shift hold -13.9 ps) | route-4 | met |
 | Lane DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | route-4 | met |
 | Lane IR drop | at most 1.0% | 0.30% at 1.67 mW | route-4 | met |
@@ -26,25 +26,30 @@ The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The 
 | Partition utilization | 62% at the start | 63.7% placed (place-2), 71.0% routed | route-4 (`scripts/report_utilization.tcl`) | met |
 | SLVT share | at most 32% | 27.8% lane | route-4 | met |
 | Lane hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built | route-4, `make handoff-lane` | met |
-| Top utilization outside the partitions | 56% | 38.1% | place-2, `make check-top` | open (cause below) |
+| Top utilization outside the partitions | 56% | 39.9% routed (38.1% placed, place-2) | route-11f, `make utilization-top` | open (cause below) |
 | Die aspect, channels | about 3:1, at most 10 um | 335.2 x 110.4 um (3.04 : 1), 4.32 um | place-2 | met |
 | Partition cells | 20,000 planned | 11,046 routed (9,189 synthesized) at depth 27 | route-4 | planned size corrected |
-| Top timing at global route, after repair | slack at least 0 | setup +1.6 ps and hold +3.5 ps in func_12g and func_8g, shift hold +3.5 ps, with the SDC read after the parasitics as sign-off reads it; global-route estimates, not sign-off | route-10 | estimate only |
-| Top PHY clock trees | matched from the south pin to the four partitions | hand-built binary trees, 100 to 128 ps at the partitions' pins (derated, clock tree stage) | route-5 | built, not yet measured on a routed top |
-| Scan flush | every chain | both lane chains pass on route-1's routed netlist; all 20 top chains pass on the placed netlists (place-2) | `make scan-sim-lane`, `make scan-sim-top` | open until the routed top |
-| Top to GDS | routed database and GDS | route-5 and route-6e stopped in detailed routing on 11 nets at the SRAM pin edges (DRT-0255); with the SRAMs on the track grid, route-8 passed that point and was down to 308 markers after twelve passes (2.5 hours at 8 threads) when the make time-out ended it; the markers stand over the SRAM pairs, mostly shorts on M6 | route-5 to route-8 | open |
-| Top sign-off, flat timing, lane output skew, top clock insertion and skew, top hand-off views | see the specification | not run, since the top has no routed layout | none yet | open |
+| Top setup and hold, extracted, 5% OCV, every mode and corner | slack at least 0 | sign-off: setup +54.1 ps, hold +2.4 ps, with the partition's timing views (route-4's); flat, with the partitions' SPEF: setup -15.0 ps (3 endpoints, a scan input into partition 1), hold -5.8 ps at FF (8, port 1's packer into partition 4), shift hold -68.3 ps (72, the partitions' synchronizer first stages) | route-11f, `signoff run`, `make flat-timing` | met at sign-off; flat timing open |
+| Lane output skew per port | at most 100 ps | at most 41.0 ps at SS, 20.8 ps at FF | route-11f, `make lane-skew` | met |
+| Scan flush | every chain | both lane chains pass on route-1's routed netlist; all 20 top chains (23,369 scan flops) pass on the routed top netlist | `make scan-sim-lane`, `make scan-sim-top` (route-11f) | met |
+| Top to GDS | routed database and GDS | built by `make gds-top`; 19 router markers after 49 passes, all between M5 supply stripes and partition pins, cleared by taking out 16 stripe pieces in the ECO stage; sign-off's routing and LVS checks pass | route-11f | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical, clocks, ir and gatesim fail (`signoff/pending`); DRC passes on 80 of 396 windows | route-11f, `signoff run signoff/frltx.toml` | open |
+| core_clk insertion and skew, port registers (DR-6, DR-7) | insertion at most 595 ps, skew at most 100 ps, port registers within 30 ps of their mean | insertion 450.4 ps at SS and 279.4 ps at FF; skew 123.5 ps at SS and 88.0 ps at FF; port registers within 40.5 ps at SS and 27.9 ps at FF; lane clock insertion at most 354.1 ps | route-11f, `make clock-report` | open at SS |
+| Top IR drop | at most 2.0% | 21.1% on VDD and 19.6% on VSS at the near SRAM pairs, 26 to 38 mV at the far pairs (estimate: SRAM power from Liberty) | route-11f, sign-off's ir check | open (design review DF-16) |
+| Top hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built: GDS, LEF, netlist, SPEF, three SDC, nine Liberty views and the pin-order file (255 north, 294 south pins); six partitions' open `rel_start_out` outputs named as drivers without a load | route-11f, `make handoff-top` | built from a top that is not signed off |
 
 Open items and their causes:
 
 - **RTL change after route-1.** Every gate-level run from the all-ones start failed in route-1, because the top's RTL assertions fired before the synchronized reset had acted (design review DF-11). The assertions now wait for their module's reset and stand outside synthesis, and the partition was rebuilt from that RTL (route-4), where all 22 gate-level runs pass. Route-1's shift-mode hold misses at three input ports (up to 13.9 ps) were closed in route-4 by repairing shift to a 30 ps margin, at the cost of 779 hold buffers. The top's routing runs since then called for no RTL change (their fixes are in the floorplan, clock tree and repair scripts), so **RTL freeze is declared at commit 3c19d4c** (`doc/spec.rst`, section 1.2). From here an RTL change names its reason, a report, a review finding or a failing test, in its commit message.
-- **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1%. The floorplan record gives the outlines tried (`runs/placement_first.rst`).
+- **Top utilization.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs. With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 38.1% (39.9% routed, route-11f). The floorplan record gives the outlines tried (`runs/placement_first.rst`).
 - **Partition size.** The partition holds about 10,400 routed cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
-- **Top routing.** The gap between the clock tree's estimate and global routing that stopped route-3 is gone: with route-4's partition views and the hand-built PHY clock trees, global routing has no overflow and misses setup by 29.0 ps and hold by 17.0 ps before repair, and meets both after it (route-5). Detailed routing then stopped in its first pass on about ten nets that end on SRAM pins (DRT-0255), also with 1,084 shift hold buffers in place of 5,591 (route-6e). One tie cell for each mask pin left global routing unable to converge (route-6a), and wider SRAM columns moved the overflow to M6 (route-6c, route-6d). The cause was the SRAM pins, 24 nm squares of M4 that stood 18 nm off the M4 tracks: a scratch route of route-6e's database with the SRAMs moved onto the grid passed its first pass with no DRT-0255, and the floorplan now places them so (design review DF-12). Route-7, rebuilt that way, reached global routing with a much worse estimate (setup -267.7 ps, hold -91.0 ps before repair) and stopped in repair on a wire buffer that the legalizer could not place; route-8 continued it with a wider legalizer search, went through detailed routing's first pass with no DRT-0255, and came down to 308 markers after twelve passes, when the make time-out of 9,000 s ended it. Its markers stand over the SRAM pairs of each port, where M6 is the only horizontal layer that crosses the SRAM columns; 220 of the 523 left after four passes were shorts on M6. The top's routing stages now have a time-out of 8 hours. Route-8's setup estimate of -84.0 ps came from a flow that read the SDC before the parasitics, which chose the ports' reference register on timing without wires (design review DF-14); read as sign-off reads it, the same database misses by 75.8 ps, on lane 0's scan output to its pin north of the middle (`runs/route_top.rst`, sections 6 and 7).
-- **Own scripts not yet run on a routed top:** flat timing, lane output skew and clock insertion and skew (`mk/sta.mk`), the top's scan flush and routed utilization, and the top's hand-off views. Each has been seen to fail on its bad input. The timing scripts ran on route-1's lane with a placed top, where they fail as expected without a top clock tree.
-- **Flow changes after route-8.** Each stage now estimates or extracts its parasitics before it reads the SDC (`flow/cts.tcl`, `flow/route_global.tcl`, `flow/repair_modes.tcl`), since the SDC picks the ports' reference register from the wires loaded when it is read (design review DF-14); global routing reads the clocks alone first, so that it still knows its clock nets. The func_12g repair at global route takes out shift hold buffers on its setup misses within the hold slack that the shift stage writes (`flow/hold_trim.tcl`) and then repairs setup. Each partition's scan pins stand above it (`flow/frltx/floorplan.tcl`). Run route-10 took these to global routing, with M6 also kept free over all eight video SRAMs; that grid change raised the detailed router's markers and was taken back, so the grid is route-8's again (`runs/route_top.rst`, section 8). A setup ECO on the routed top (`flow/eco.tcl`, stage `5_6_eco`) takes out hold buffers and resizes with extracted parasitics; it has not run on a routed top. The shared scripts change the partition's stages from the clock tree on, and the partition was not rebuilt with them. The shift repair's inputs keep their minimum delay lowered by 26 ps, a correction made for the old order, until a run shows whether it is still needed.
-- **Shared flow scripts after route-4.** The shift hold margin in `flow/repair_modes.tcl` is now set per level, with the partition's values unchanged, so the partition's stages would run again in a clean build with the same settings. The partition was not rebuilt after that change.
+- **Top gate-level simulation.** Sign-off's gatesim check fails 22 of 22 tests at the top: each fails from three of its four starts (seeds 1 and 3 and all-ones) and passes from seed 2. The RTL bench built with Verilator's random initialization fails the same way, so the netlists are not the cause. From all-ones, a partition's lane clock switch stops the lane clock from 3.4 ns until 12.4 ns, during the lane reset, and the lane output keeps the training word it loaded on the first edge into the window where the bench checks for zero; from seed 1, a power-up pulse on the top's synchronized core reset enables the lane FIFO's assertions before the real reset has acted (design review DF-17). The partition's own gate-level runs pass. Whether the bench, the assertions or the lane output's reset should change is open; each needs an RTL or bench change and a rebuild of both levels.
+- **Top IR drop.** 21.1% on VDD and 19.6% on VSS against 2.0%, at the near SRAM pairs, where M6 is kept free between the end bands and the SRAMs' M5 straps (0.12 um at a 5.4 um pitch) join the grid only there; 26 to 38 mV at the far pairs. Each register file draws 5.8 mW in sign-off's power run against the plan's 4 mW. The SRAM grid needs rework, which changes the whole top (design review DF-16). These figures rest on the typical-only SRAM model and are estimates.
+- **Top electrical and clock slew.** `scan_mode` and `scan_clk` are held by case analysis in func_12g, so no repair stage buffered them: `scan_mode` crosses the die unbuffered (2.66 ns of slew at SS) and `scan_clk` has no port buffer. Packer select nets reach 0.33 to 0.42 ns at SS in sign-off, where the flow's extraction reads them below 0.15 ns. Two clock pins in the channel west of partition 1 have 65.7 ps of slew at TT against 60. An ECO that buffered and repaired these and routed the whole top again (route-11e) cleared the router but made sign-off's setup miss by 155.5 ps, so it was taken back; the ECO is to route only the nets it touches (`runs/route_top.rst`, section 12).
+- **Top DRC sampling.** Sign-off's deck passes route-11f on the 80 of the die's 396 windows that it ran on; the other windows were not run. Route-11's GDS had thousands of M2 to M5 markers because the ECO stage wrote its database after extraction, which drops the router's patches; the stage now writes it first.
+- **Flat timing and clock skew.** Flat timing with every partition's SPEF misses setup by 15.0 ps on scan inputs into partitions 1, 6 and 7 (the shift hold buffers at the pins), hold by 5.8 ps at FF from port 1's packer into partition 4, and shift hold by up to 68.3 ps on the first stages of the partitions' synchronizers, where in shift the lane clock reaches a partition about 100 ps before its core_clk. The sign-off check, which reads the partition's timing views, passes these paths. core_clk skew is 123.5 ps at SS against 100, and the port registers stand within 40.5 ps of their mean against 30 (DR-6).
+- **Partition views of the top.** Route-11f was built and signed off with route-4's partition views. The committed partition stages build route-12, whose LEF is the same and whose Liberty arcs differ from route-4's by up to 37 ps (slow) and 18 ps (fast), so a clean `make` rebuilds the top from route-12's views, and the top was not yet built that way.
 - **Skewed release run outside sign-off's bench.** Its bench agent reaches inside the lanes to hold their synchronizers, which sign-off's design check forbids in the bench that it runs, so `test=skewed_release` runs from `tb/run_bench.sh` and `make skewed-release` (in CI) only.
 - `signoff/pending` lists every open item of the sign-off command with its figure.
 
