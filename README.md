@@ -8,7 +8,7 @@ The picture shows the routed top level (run route-11f): eight lane partitions in
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files) and again in run route-12, which rebuilt it from commit da53de2's files (the same partition stages as the current commit's). The top has its first routed database and GDS, run route-11f (commit 201bcab's files, with route-4's partition views), built by `make gds-top`: detailed routing ended with 19 markers, all between the top's M5 supply stripes and partition pins below the partitions, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+54.1 ps, +2.4 ps), and routing, LVS, equivalence, crossings, bench, coverage, mutants and power pass (25 checks); electrical (scan_mode unbuffered, 2.66 ns of slew; packer select nets up to 0.42 ns), clock-pin slew (65.7 ps at TT on two pins), IR drop (21.1% against 2%, at the near SRAM pairs), and gate-level simulation (0 of 22, from random starts) fail, and DRC passes on the 80 of 396 windows that the deck ran on; the details are below and in `signoff/pending`. Route-11 moved each auxiliary SRAM to its near pair's inner side and kept cells out of the strip beside pin-less SRAM edges, which took the M6 shorts that had stalled routes 8 and 10 away (design review DF-15). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 12). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's (route-11f is route-11's routing with the ECO stage of 201bcab) and route-12 from da53de2's.
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files) and again in run route-12, which rebuilt it from commit da53de2's files (the same partition stages as the current commit's). The top has its first routed database and GDS, run route-11f (commit 201bcab's files, with route-4's partition views), built by `make gds-top`: detailed routing ended with 19 markers, all between the top's M5 supply stripes and partition pins below the partitions, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+54.1 ps, +2.4 ps), and routing, LVS, equivalence, crossings, bench, coverage, mutants and power pass (25 checks); electrical (scan_mode unbuffered, 2.66 ns of slew; packer select nets up to 0.42 ns), clock-pin slew (65.7 ps at TT on two pins), IR drop (21.1% against 2%, at the near SRAM pairs), and gate-level simulation (0 of 22, from random starts) fail, and DRC passes on the 80 of 396 windows that the deck ran on; the details are below and in `signoff/pending`. Route-11 moved each auxiliary SRAM to its near pair's inner side and kept cells out of the strip beside pin-less SRAM edges, which took the M6 shorts that had stalled routes 8 and 10 away (design review DF-15). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 12). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's (route-11f is route-11's routing with the ECO stage of 201bcab; the stages up to detailed routing have not changed since ea704cf and 4dfab0e), both at 14 threads (`make gds-top THREADS=14`; the Makefile's default is 8, and a run repeats exactly only at its own thread count), and route-12 from da53de2's.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
