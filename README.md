@@ -46,7 +46,7 @@ Open items and their causes:
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
 - **Top gate-level simulation.** Sign-off's gatesim check fails 22 of 22 tests at the top: each fails from three of its four starts (seeds 1 and 3 and all-ones) and passes from seed 2. The RTL bench built with Verilator's random initialization fails the same way, so the netlists are not the cause. From all-ones, a partition's lane clock switch stops the lane clock from 3.4 ns until 12.4 ns, during the lane reset, and the lane output keeps the training word it loaded on the first edge into the window where the bench checks for zero; from seed 1, a power-up pulse on the top's synchronized core reset enables the lane FIFO's assertions before the real reset has acted (design review DF-17). The partition's own gate-level runs pass. Whether the bench, the assertions or the lane output's reset should change is open; each needs an RTL or bench change and a rebuild of both levels.
 - **Top IR drop.** 21.1% on VDD and 19.6% on VSS against 2.0%, at the near SRAM pairs, where M6 is kept free between the end bands and the SRAMs' M5 straps (0.12 um at a 5.4 um pitch) join the grid only there; 26 to 38 mV at the far pairs. Each register file draws 5.8 mW in sign-off's power run against the plan's 4 mW. The SRAM grid needs rework, which changes the whole top (design review DF-16). These figures rest on the typical-only SRAM model and are estimates.
-- **Top electrical and clock slew.** `scan_mode` and `scan_clk` are held by case analysis in func_12g, so no repair stage buffered them: `scan_mode` crosses the die unbuffered (2.66 ns of slew at SS) and `scan_clk` has no port buffer. Packer select nets reach 0.33 to 0.42 ns at SS in sign-off, where the flow's extraction reads them below 0.15 ns. Two clock pins in the channel west of partition 1 have 65.7 ps of slew at TT against 60. An ECO that buffered and repaired these and routed the whole top again (route-11e) cleared the router but made sign-off's setup miss by 155.5 ps, so it was taken back; the ECO is to route only the nets it touches (`runs/route_top.rst`, section 12).
+- **Top electrical and clock slew.** `scan_mode` and `scan_clk` are held by case analysis in func_12g, so no repair stage buffered them: `scan_mode` crosses the die unbuffered (2.66 ns of slew at SS) and `scan_clk` has no port buffer. Packer select nets reach 0.33 to 0.42 ns at SS in sign-off, where the flow reads them below 0.15 ns; on one of them (port 1's `_02941_`, a BUFx2 driving ten loads across the channel between partitions 5 and 6) the flow and sign-off read the same wire capacitance, 20.6 fF, so the difference lies in the slew they propagate, and its cause was not found. Two clock pins in the channel west of partition 1 have 65.7 ps of slew at TT against 60. An ECO that buffered and repaired these and routed the whole top again (route-11e) cleared the router but made sign-off's setup miss by 155.5 ps, so it was taken back; the ECO is to route only the nets it touches (`runs/route_top.rst`, section 12).
 - **Top DRC sampling.** Sign-off's deck passes route-11f on the 80 of the die's 396 windows that it ran on; the other windows were not run. Route-11's GDS had thousands of M2 to M5 markers because the ECO stage wrote its database after extraction, which drops the router's patches; the stage now writes it first.
 - **Flat timing and clock skew.** Flat timing with every partition's SPEF misses setup by 15.0 ps on scan inputs into partitions 1, 6 and 7 (the shift hold buffers at the pins), hold by 5.8 ps at FF from port 1's packer into partition 4, and shift hold by up to 68.3 ps on the first stages of the partitions' synchronizers, where in shift the lane clock reaches a partition about 100 ps before its core_clk. The sign-off check, which reads the partition's timing views, passes these paths. core_clk skew is 123.5 ps at SS against 100, and the port registers stand within 40.5 ps of their mean against 30 (DR-6).
 - **Partition views of the top.** Route-11f was built and signed off with route-4's partition views. The committed partition stages build route-12, whose LEF is the same and whose Liberty arcs differ from route-4's by up to 37 ps (slow) and 18 ps (fast), so a clean `make` rebuilds the top from route-12's views, and the top was not yet built that way.
