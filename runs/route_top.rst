@@ -616,3 +616,22 @@ nine Liberty views (a mode and a corner each) and the pin-order file
 six partitions' ``rel_start_out`` outputs, which the top leaves open, as
 drivers without a load and passed; ``make test-handoff`` still fails on
 its cut SPEF.
+
+14. Run route-12: the Partition from the Committed Stages
+=========================================================
+
+The shared stage scripts changed after route-4 (the SDC read after the
+parasitics, the clocks read alone before global routing, the hold-buffer
+trim, per-level shift margins). Run route-12 built the partition from a
+clean clone at commit da53de2 at 6 threads, from synthesis to its views,
+and ``signoff run signoff/frltx_lane.toml`` ran on it in full:
+**SIGNOFF PASS**, 26 checks passed, with setup +61.0 ps and hold
++6.9 ps (route-4: +59.2 ps and +8.6 ps), 9,189 synthesized cells,
+1,754.1 um2 of cells, 1.67 mW, and no router marker after its fifth
+pass. Its later stage changes (the legalizer's range in detailed
+placement, the top's M6 derating in global routing) left the
+partition's databases the same byte for byte: the stages ran again in
+the same clone at commit 445cf5c and the next stages found their inputs
+unchanged. Its LEF equals route-4's; its Liberty arcs differ from
+route-4's by up to 37 ps at the slow corner and 18 ps at the fast one.
+The top's runs route-11 to route-11f used route-4's views.
