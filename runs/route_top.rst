@@ -627,8 +627,8 @@ clean clone at commit da53de2 at 6 threads, from synthesis to its views,
 and ``signoff run signoff/frltx_lane.toml`` ran on it in full:
 **SIGNOFF PASS**, 26 checks passed, with setup +61.0 ps and hold
 +6.9 ps (route-4: +59.2 ps and +8.6 ps), 9,189 synthesized cells,
-1,754.1 um2 of cells, 1.67 mW, and no router marker after its fifth
-pass. Its later stage changes (the legalizer's range in detailed
+1,754.1 um2 of cells and 1.67 mW; its detailed routing ended with no
+marker. Its later stage changes (the legalizer's range in detailed
 placement, the top's M6 derating in global routing) left the
 partition's databases the same byte for byte: the stages ran again in
 the same clone at commit 445cf5c and the next stages found their inputs
