@@ -8,7 +8,7 @@ The picture shows the routed top level (run route-11f): eight lane partitions in
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files) and again in run route-12, which rebuilt it from commit da53de2's files (the same partition stages as the current commit's). The top has its first routed database and GDS, run route-11f (commit 201bcab's files, with route-4's partition views), built by `make gds-top`: detailed routing ended with 19 markers, all between the top's M5 supply stripes and partition pins below the partitions, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+54.1 ps, +2.4 ps), and routing, LVS, equivalence, crossings, bench, coverage, mutants and power pass (25 checks); electrical (scan_mode unbuffered, 2.66 ns of slew; packer select nets up to 0.42 ns), clock-pin slew (65.7 ps at TT on two pins), IR drop (21.1% against 2%, at the near SRAM pairs), and gate-level simulation (0 of 22, from random starts) fail, and DRC passes on the 80 of 396 windows that the deck ran on; the details are below and in `signoff/pending`. Route-11 moved each auxiliary SRAM to its near pair's inner side and kept cells out of the strip beside pin-less SRAM edges, which took the M6 shorts that had stalled routes 8 and 10 away (design review DF-15). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 12). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's (route-11f is route-11's routing with the ECO stage of 201bcab; the stages up to detailed routing have not changed since ea704cf and 4dfab0e), both at 14 threads (`make gds-top THREADS=14`; the Makefile's default is 8, and a run repeats exactly only at its own thread count), and route-12 from da53de2's.
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files) and again in run route-12, which rebuilt it from commit da53de2's files (the same partition stages as the current commit's). The top has its first routed database and GDS, run route-11f (commit 201bcab's files, with route-4's partition views), built by `make gds-top`: detailed routing ended with 19 markers, all between the top's M5 supply stripes and partition pins below the partitions, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+54.1 ps, +2.4 ps), and routing, LVS, equivalence, crossings, bench, coverage, mutants and power pass (25 checks); electrical (scan_mode unbuffered, 2.66 ns of slew; packer select nets up to 0.42 ns), clock-pin slew (65.7 ps at TT on two pins), IR drop (21.1% against 2%, at the near SRAM pairs), and gate-level simulation (0 of 22, from random starts) fail, and DRC passes on the 80 of 396 windows that the deck ran on; the details are below and in `signoff/pending`. Route-11 moved each auxiliary SRAM to its near pair's inner side and kept cells out of the strip beside pin-less SRAM edges, which took the M6 shorts that had stalled routes 8 and 10 away (design review DF-15). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 14). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's (route-11f is route-11's routing with the ECO stage of 201bcab; the stages up to detailed routing have not changed since ea704cf and 4dfab0e), both at 14 threads (`make gds-top THREADS=14`; the Makefile's default is 8, and a run repeats exactly only at its own thread count), and route-12 from da53de2's.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -18,7 +18,7 @@ The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The 
 | Bench runs | all pass | 12 of 12 (`tb/run_bench.sh`), sign-off's bench check 19 of 19 | CI at commit 7e0a1a1 | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 caught (4 survivors listed below) | `signoff run --only mutants` | met |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, 8 not applicable; rebuilt from the committed partition stages, again SIGNOFF PASS with setup +61.0 ps and hold +6.9 ps (route-12) | route-4, route-12, `signoff run signoff/frltx_lane.toml` | met |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, 7 not applicable (route-4); rebuilt from the committed partition stages, again SIGNOFF PASS with 26 checks passed, setup +61.0 ps and hold +6.9 ps (route-12, run in a clone outside the project folder, where the lock check had nothing to compare) | route-4, route-12, `signoff run signoff/frltx_lane.toml` | met |
 | Lane setup and hold, extracted, 5% OCV, every mode and corner | slack at least 0 | setup +59.2 ps, hold +8.6 ps (route-1: shift hold -13.9 ps) | route-4 | met |
 | Lane DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | route-4 | met |
 | Lane IR drop | at most 1.0% | 0.30% at 1.67 mW | route-4 | met |
@@ -27,7 +27,7 @@ The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The 
 | SLVT share | at most 32% | 27.8% lane | route-4 | met |
 | Lane hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built | route-4, `make handoff-lane` | met |
 | Top utilization outside the partitions | 56% | 39.9% routed (38.1% placed, place-2) | route-11f, `make utilization-top` | open (cause below) |
-| Die aspect, channels | about 3:1, at most 10 um | 335.2 x 110.4 um (3.04 : 1), 4.32 um | place-2 | met |
+| Die aspect, channels | about 3:1, at most 10 um | 328.3 x 112.6 um (2.92 : 1), 4.32 um channels (place-2: 335.2 x 110.4 um) | route-11f | met |
 | Partition cells | 20,000 planned | 11,046 routed (9,189 synthesized) at depth 27 | route-4 | planned size corrected |
 | Top setup and hold, extracted, 5% OCV, every mode and corner | slack at least 0 | sign-off: setup +54.1 ps, hold +2.4 ps, with the partition's timing views (route-4's); flat, with the partitions' SPEF: setup -15.0 ps (3 endpoints, a scan input into partition 1), hold -5.8 ps at FF (8, port 1's packer into partition 4), shift hold -68.3 ps (72, the partitions' synchronizer first stages) | route-11f, `signoff run`, `make flat-timing` | met at sign-off; flat timing open |
 | Lane output skew per port | at most 100 ps | at most 41.0 ps at SS, 20.8 ps at FF | route-11f, `make lane-skew` | met |
