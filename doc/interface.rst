@@ -344,6 +344,11 @@ controller sees the lanes stop reporting ready and restarts the port as
 the specification gives in section 8, which ``PSTAT`` shows. In Fill,
 Run or Stop this sets the port's lane-lost bit of ``IRQ_STATUS``.
 
+At power-up the registers can hold any value, and the lane clock
+switch may have to hand over to phy_a before the lane clock runs. From
+power-up the lanes therefore send 36'h0 once ``phy_rstN_n`` has been low
+for its minimum length (section 6.3).
+
 ``tunN_ready`` is not affected, so the tunnel port goes on accepting
 words while its buffers have room. The register port, the written
 registers, the counters and the other port are not affected.

@@ -175,7 +175,7 @@ module frltx_tb;
     .phy_a_clk  (phy_a_clk0),
     .phy_b_clk  (phy_b_clk0),
     .phy_rst_n  (bus.phy_rst0_n),
-    .checking   (bus.checking),
+    .checking   (bus.lane_checking),
     .phy_data   ({phy_data[3], phy_data[2], phy_data[1], phy_data[0]})
   );
 
@@ -183,7 +183,7 @@ module frltx_tb;
     .phy_a_clk  (phy_a_clk1),
     .phy_b_clk  (phy_b_clk1),
     .phy_rst_n  (bus.phy_rst1_n),
-    .checking   (bus.checking),
+    .checking   (bus.lane_checking),
     .phy_data   ({phy_data[7], phy_data[6], phy_data[5], phy_data[4]})
   );
 

@@ -17,6 +17,7 @@ interface frltx_tb_bus (
   logic        phy_rst0_n = 0;
   logic        phy_rst1_n = 0;
   logic        checking   = 0;
+  logic        lane_checking = 0;
   real         core_period  = 0.943;
   realtime     core_stretch = 0.0;
 

@@ -525,13 +525,20 @@ class frltx_tb_test;
 
   // The first register request is presented so that the first edge that
   // samples it is the first live edge after the reset, M+3.
+  //
+  // The start may be in any register state, so the lane outputs are checked
+  // only once the lane resets have been held for their minimum length.
+  // Until then a lane clock switch may still be handing over to phy_a, with
+  // its lane clock stopped and the output register at its start value.
   task initial_reset();
     logic [31:0] value;
     int          release_edge;
 
     #(10.0);
     bus.checking = 1;
-    #(20.0);
+    #(PHY_RESET_TIME - 10.0);
+    bus.lane_checking = 1;
+    #(30.0 - PHY_RESET_TIME);
     bus.phy_rst0_n = 1;
     bus.phy_rst1_n = 1;
     @(posedge bus.core_clk);

@@ -341,12 +341,14 @@ module frltx_lane_fifo #(
   end
 
   // Checks begin once each side's reset has acted, since a simulation
-  // may start from any register state.
+  // may start from any register state. A core reset does not clear the
+  // write pointer, whose index and Gray code can disagree until the hold
+  // handshake first restarts it, so the core side waits for that restart.
   logic                    core_checks_enabled = 1'b0;
   logic                    lane_checks_enabled = 1'b0;
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (pointer_restart)
       core_checks_enabled <= 1'b1;
 
   always_ff @(posedge lane_clk)
