@@ -319,13 +319,15 @@ Level          Grid                                Supply pins                  
 
 The static IR drop limit is 3% of the supply per rail. It is split into
 2.0% at the top and 1.0% in a partition, because the drops of the two
-levels add. The analysis takes 4 mW for each of the ten SRAMs, and
-applies each partition's power from its own workload run at its supply
-pins. No IR analysis has run yet. It follows routing.
+levels add. The analysis takes each SRAM at its Liberty power at the
+workload activity plus 4 mW (9.8 mW in all), and applies each
+partition's power from its own workload run at its supply pins.
 
-Over the near SRAM pair of each port the top keeps M6 free of straps
-except for a band at each end, because the far pair's read data
-crosses there on M6.
+Over each SRAM the top adds five M5 strap pairs of 0.312 um at a
+1.62 um pitch, which take up its M4 supply rails, and M7 pairs at a
+5.4 um pitch. The M6 straps of the core cross the SRAMs as well. M8
+runs at a 5.4 um pitch and M9 at 10.8 um, since neither carries
+signals.
 
 9. SRAM Views
 =============

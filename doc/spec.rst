@@ -511,7 +511,9 @@ Static IR drop is at most 3% of the supply on each rail, shared as 2.0%
 at the top and 1.0% in a partition, because the drops of the two
 levels add. The partition's grid ends in M5 straps that are its supply
 pins. The top joins them with M6 straps and carries its grid to M8 and
-M9, where the chip's grid feeds it. Each SRAM is taken at 4 mW.
+M9, where the chip's grid feeds it. Each SRAM is taken at its Liberty
+power at the workload activity (5.8 mW) plus 4 mW, 9.8 mW in all, so
+each SRAM has its own straps on M5 and M7.
 
 The top's IR analysis must carry the current of all eight partitions.
 Each partition's power comes from its own analysis with the workload

@@ -43,12 +43,67 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 report_worst_slacks "at global route"
 
-repair_design
+# At the top, the routed read data nets came out longer than their
+# global routes, and an INVx1 driving one reached 400 ps of slew at SS
+# against the library's 320 (run route-11f), so the repair keeps a margin.
+if {[info exists repair_slew_margin]} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent $hold_buffer_percent
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Slow clock leaves
+# ----------------------------------------------------------------------
+
+# One leaf of the top's tree ran down the channel beside a partition,
+# and its far registers saw 102 ps of clock slew at SS here and 65.7 ps
+# at TT in sign-off (run route-11f). Such sinks move to a copy of their
+# leaf buffer, placed among them and driven from the same net, so the
+# leaf's delay is kept. The split follows -start_incremental, because
+# the global router crashed on a net made before it (run route-14).
+if {[info exists clock_leaf_slew_target]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach leaf [get_cells clkbuf_leaf_*] {
+    set inst [$block findInst [get_full_name $leaf]]
+    set leaf_net [[$inst findITerm Y] getNet]
+    set slow {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] > $clock_leaf_slew_target} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow] == 0} continue
+
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set net  [odb::dbNet_create $block [$leaf_net getName]_split]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] -> sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set count [llength $slow]
+    $copy setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+    $copy setPlacementStatus PLACED
+    puts "Clock leaf [$inst getName]: $count sinks over $clock_leaf_slew_target ps moved to [$copy getName]"
+  }
+}
+
 # A repair buffer on a long net can land over a partition or SRAM, far
 # from any free site, so the legalizer may look further than its default
 # 500 sites and 100 rows (DPL-0036 at the top).

@@ -51,14 +51,20 @@ set max_routing_layer    M7
 # ----------------------------------------------------------------------
 
 # M5 serves the strip and channels, M6 joins the partitions' M5 pins,
-# and M7 to M9 spread the chip's feed. Over each near SRAM pair, M6
-# keeps only two end bands, so the far pair's read data can pass.
+# and M7 to M9 spread the chip's feed. M8 and M9 carry no signals, so
+# their mesh is dense. The SRAMs get their own M5 and M7 (pdn.tcl).
 set ir_drop_share        2.0
-set m6_end_band          4.0
-array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8  1.600 M9  1.600}
-array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8  0.400 M9  0.400}
-array set strap_pitch    {M5 5.400 M6 5.400 M7 10.800 M8 21.600 M9 21.600}
-array set strap_offset   {M5 1.200 M6 1.500 M7  2.000 M8  4.000 M9  4.000}
+array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8 1.600 M9  1.600}
+array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8 0.400 M9  0.400}
+array set strap_pitch    {M5 5.400 M6 5.400 M7 10.800 M8 5.400 M9 10.800}
+array set strap_offset   {M5 1.200 M6 1.500 M7  2.000 M8 1.000 M9  4.000}
+
+# Over each SRAM, five M5 pairs keep off its pin edge, and the M7 pairs
+# fall between the core's.
+array set sram_strap_width   {M5 0.312 M7 0.544}
+array set sram_strap_spacing {M5 0.216 M7 0.192}
+array set sram_strap_pitch   {M5 1.620 M7 5.400}
+array set sram_strap_offset  {M5 0.900 M7 1.000}
 
 # ----------------------------------------------------------------------
 # Scan
@@ -70,6 +76,7 @@ set scan_chains          4
 set scan_in_ports        {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set scan_out_ports       {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set scan_enable_port     scan_en
+set free_test_ports      {scan_mode scan_clk}
 set scan_domain_order    {core_clk}
 set scan_keep_out        {}
 set scan_lockup_master   DLLx1_ASAP7_75t_L
@@ -94,6 +101,11 @@ set repair_max_utilization 85
 # timing reads hold a few picoseconds worse than this level alone.
 set hold_margin          5.0
 set hold_buffer_percent  30
+set repair_slew_margin   25
+
+# Worst clock-pin slew at SS on global-route wires. Sign-off's limit is
+# 60 ps at TT, which read 65.7 ps where this read 102 ps (run route-11f).
+set clock_leaf_slew_target 50.0
 
 # ----------------------------------------------------------------------
 # Routing and fill
