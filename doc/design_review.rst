@@ -151,10 +151,11 @@ DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Open: the SRAM grid n
        at 5.4 um joined to M6 only at the near             M6 or M7 over every SRAM, which changes the      and 19.6% on VSS against 2% (estimate:
        pairs' end bands, drops 148 mV at a near            whole top                                        SRAM power from Liberty)
        bank and 26 to 38 mV at a far bank
-DF-17  From a random start the partitions' lane   serious  Open: the bench and the assertions must allow    Sign-off's gatesim at the top: 0 of 22;
-       clock stops during the lane reset and the           for a start in any state, or the lane output     the RTL bench built with random
-       output holds a stale word into the check            must clear without a lane clock                  initialization fails the same way
-       window; a power-up pulse on the
-       synchronized reset enables the FIFO
-       assertions early
+DF-17  From a random start the partitions' lane   serious  Fixed in the bench and one assertion, with no    The RTL bench from random starts (all 12
+       clock stops during the lane reset and the           change to the design. The bench checks the lane  tests from all ones and seeds 1 to 40)
+       output holds a stale word into the check            outputs once the lane resets have been low for   passes; sign-off's gatesim on route-11f's
+       window; a power-up pulse on the                     their minimum length (interface 6.2 and 6.3),    netlists passes 22 of 22 (commit f0d55fc)
+       synchronized reset enables the FIFO                 and the FIFO's write-pointer checks start at the
+       assertions early                                    first pointer restart, since a core reset does
+                                                           not clear the write pointer
 ====== ========================================== ======== ================================================ ==========================================
