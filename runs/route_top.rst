@@ -635,3 +635,111 @@ the same clone at commit 445cf5c and the next stages found their inputs
 unchanged. Its LEF equals route-4's; its Liberty arcs differ from
 route-4's by up to 37 ps at the slow corner and 18 ps at the fast one.
 The top's runs route-11 to route-11f used route-4's views.
+
+15. Run route-13 and the Gate-Level Fix
+=======================================
+
+Run route-13 built the top from commit c764e0c's files with route-12's
+partition views, at 6 threads in a clone outside the project folder.
+Its global route read setup -10.4 ps and hold -85.1 ps before repair
+and +32.1 ps and -21.2 ps after it, against -72.0 ps and -170.1 ps for
+route-14 below. Detailed routing reached 19 markers, route-11's count,
+and stayed there through 8 optimization passes in 65 minutes, when it
+was stopped. It has no GDS and no sign-off.
+
+The gate-level misses of route-11f (design review DF-17) were traced in
+the RTL bench built with Verilator's random initialization. From a
+random start, a partition's lane clock switch may first hand over to
+phy_a, with the lane clock stopped, so the output register kept its
+start value until 12.4 ns, while the bench checked the lanes from
+10 ns. The lane reset's minimum length is 18 ns (interface document,
+section 6.3), and every lane output was 0 by 13.2 ns over 200 random
+starts, so the bench now checks the lanes from then on. The FIFO's
+write-pointer assertion enabled itself on the power-up value of the
+top's last reset stage, before any pointer restart, and now waits for
+the first one; it stands outside synthesis, and the partition's netlist
+is unchanged. The RTL bench then passed all 12 tests from all ones and
+from seeds 1 to 40. ``signoff run signoff/frltx.toml --only gatesim``
+on route-11f's netlists (commit f0d55fc) passed all 22 tests and named
+the pending row, which was taken out.
+
+16. Run route-14: the SRAM Grid, Test Ports and Clock Leaves
+============================================================
+
+Route-14 built the top from commit cf3a371's files at 8 threads with
+route-12's partition views, from synthesis to GDS. It carries three
+fixes for route-11f's sign-off misses:
+
+- Over each SRAM the grid has five M5 pairs of 0.312 um at a 1.62 um
+  pitch and M7 pairs at 5.4 um, the core's M6 straps now cross the near
+  pairs, and M8 and M9 run at 5.4 and 10.8 um. A static analysis of the
+  floorplan in OpenROAD, with each SRAM at 9.84 mW and each partition
+  at 1.67 mW and no standard cells, read 154 mV at a near SRAM with the
+  old grid (sign-off: 148 mV) and 7.8 mV with this one.
+- ``scan_mode`` and ``scan_clk`` are freed from case analysis in the
+  flow and false-pathed there, so that they get port buffers and slew
+  repair, and the repair at global route keeps a 25% slew margin.
+- After repair at global route, a clock leaf whose sinks exceed 50 ps
+  of slew at SS has those sinks moved to a copy of its buffer placed
+  among them. Made before ``global_route -start_incremental``, the copy
+  crashed the global router (signal 11 in ``addDirtyNet``); it now
+  follows it. Leaf 392's four sinks moved.
+
+The global route had no overflow. Setup and hold read -72.0 ps and
+-170.1 ps before repair, +60.0 ps and -36.2 ps after it, and +15.3 ps
+and +12.0 ps after the shift and functional repair stages, which added
+1,047 and 10 hold buffers. Detailed routing ran 51 minutes and ended
+with the same 19 markers between M5 supply stripes and partition pins
+as route-11, and the ECO stage took out those 16 stripe pieces.
+
+``signoff run signoff/frltx.toml`` ran in full on the GDS at 6 cores:
+
+**SIGNOFF FAIL frltx: 25 passed; failed: clocks, electrical, levels;
+open: ir; not applicable: frozen, antenna, rebuilt, faults, record.**
+
+Electrical and clocks now pass every item, and fail only because their
+pending rows named nothing that failed; the rows were taken out.
+Setup passes at +25.5 ps (a scan input into partition 1 at SS) and
+hold at +8.3 ps (FF). Gatesim passes all 22 tests. DRC passes on the
+80 of 396 windows that the deck ran on. IR drop passes on VDD (1.39%)
+and misses on VSS by 0.09 points: 2.09% (14.6 mV) at two SRAM clock
+buffers in the top row of the column between port 1's near SRAMs,
+3.6 um from the nearest M5 stripe of the core grid. The levels check
+found no run of the partition's own on its current GDS and RTL, because
+route-12's sign-off ran in a clone; it ran again in the project folder
+(section 17). Power is 111.2 mW and the cell area 3,461.3 um2.
+
+The project's scripts on route-14 gave these results:
+
+- Flat timing fails. Setup misses by 26.1 ps at SS from ``scan_in[2]``
+  into partition 1 in the functional modes. FF hold passes (+3.8 ps).
+  Shift hold misses by 9.1 ps at SS (3 endpoints) and 34.3 ps at FF
+  (260 endpoints), on paths inside partitions between lane clock and
+  core_clk registers. At global route the partitions' core_clk pins in
+  shift were 28 to 36 ps later than their PHY clock pins at partitions
+  0 and 1, and 5 to 12 ps earlier at the others.
+- Lane output skew passes (at most 31.2 ps at SS), but the run fails
+  its parasitics check, as does the clock report: the split left leaf
+  392's own buffer with no load and no wire. A leaf whose sinks are all
+  slow is now moved instead (commit 0c02777).
+- The clock report fails: core_clk skew 159.7 ps at SS against 100,
+  with the top's own registers between 348.9 and 489.8 ps, and the port
+  registers within 52.8 ps of their mean against 30.
+- Utilization outside the partitions is 40.6%. All 20 scan chains
+  flush.
+
+17. The Partition Rebuilt Again and Signed Off in the Project Folder
+===================================================================
+
+The shared stage scripts changed again for route-14 (the freed test
+ports, the slew margin and the leaf split, which the partition's
+settings leave off) and so did the FIFO's assertion. Run route-12b
+built the partition again in the clone from commit cf3a371 at 6
+threads. Its synthesized netlist and final database are the same byte
+for byte as route-12's, its LEF is the same, its three Liberty views
+hold the same arcs in another order, and its GDS differs only in its
+time stamps. ``signoff run signoff/frltx_lane.toml`` then ran in full
+in the project folder on route-12's GDS with the current RTL:
+**SIGNOFF PASS frltx_lane**, 26 checks passed, setup +61.0 ps and hold
++6.9 ps, 1.67 mW. This is the partition run that the top's levels check
+reads.

@@ -51,6 +51,8 @@ route-11   frltx       GDS         +54.1   0        +2.4      0        19    3,3
 route-11e  frltx       GDS         -155.5  -672.9   -8.8      n/a      0     n/a
 route-11f  frltx       GDS         +54.1   0        +2.4      0        19    3,355
 route-12   frltx_lane  GDS         +61.0   0        +6.9      0        0     1,754
+route-13   frltx       det. route  -10.4   -10.4    -85.1     0        19    n/a
+route-14   frltx       GDS         +25.5   0        +8.3      0        19    3,461
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -60,5 +62,6 @@ The records below give the runs that decided something.
 - ``route_first.rst``: the first clock trees and routing of both levels
   (runs route-1 to route-4).
 - ``route_top.rst``: the top's routing with matched PHY clock trees and
-  its variants (runs route-5 to route-11f), and the partition rebuilt
-  from the committed stages (run route-12).
+  its variants (runs route-5 to route-11f), the partition rebuilt from
+  the committed stages (run route-12), and the top with the reworked
+  SRAM grid (runs route-13 and route-14).

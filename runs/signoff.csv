@@ -2,32 +2,32 @@ name,figure,value
 frltx,bench_ingress_words_per_kcycle,1000
 frltx,bench_release_latency_port0_lane_clocks,6
 frltx,bench_release_latency_port1_lane_clocks,6
-frltx,cell_area_um2,3355.06
+frltx,cell_area_um2,3461.26
 frltx,core_area_um2,36490.5
 frltx,die_area_um2,36965.5
 frltx,excepted_endpoints,1828
 frltx,exceptions,14
-frltx,hold_slack_ns,0.002433
+frltx,hold_slack_ns,0.008274
 frltx,max_delays_ns,0.943
 frltx,period_ns,0.943
-frltx,power_mw,124.334
-frltx,setup_slack_ns,0.054145
+frltx,power_mw,111.16
+frltx,setup_slack_ns,0.025489
 frltx,synth_cells,20803
 frltx,timed_endpoints,34017
-frltx,wire_length_um,215764
+frltx,wire_length_um,240835
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
-frltx_lane,cell_area_um2,1756.38
+frltx_lane,cell_area_um2,1754.12
 frltx_lane,core_area_um2,2501.93
 frltx_lane,die_area_um2,2658.53
 frltx_lane,excepted_endpoints,488
 frltx_lane,exceptions,19
-frltx_lane,hold_slack_ns,0.008647
+frltx_lane,hold_slack_ns,0.006857
 frltx_lane,max_delays_ns,0.943
 frltx_lane,period_ns,0.943
-frltx_lane,power_mw,1.67188
-frltx_lane,setup_slack_ns,0.059165
+frltx_lane,power_mw,1.67079
+frltx_lane,setup_slack_ns,0.060996
 frltx_lane,synth_cells,9189
 frltx_lane,timed_endpoints,17317
-frltx_lane,wire_length_um,54577.5
+frltx_lane,wire_length_um,54440.6
