@@ -729,7 +729,7 @@ The project's scripts on route-14 gave these results:
   flush.
 
 17. The Partition Rebuilt Again and Signed Off in the Project Folder
-===================================================================
+====================================================================
 
 The shared stage scripts changed again for route-14 (the freed test
 ports, the slew margin and the leaf split, which the partition's
