@@ -83,33 +83,22 @@ if {[info exists clock_leaf_slew_target]} {
     }
     if {[llength $slow] == 0} continue
 
-    # Where every sink is slow, the leaf buffer itself moves among them.
-    set count [llength $slow]
-    set x 0
-    set y 0
-    foreach iterm $slow {
-      lassign [$iterm getAvgXY] -> sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    set x [expr {int($x / $count)}]
-    set y [expr {int($y / $count)}]
-    if {$count == [llength [$leaf_net getITerms]] - 1} {
-      $inst setLocation $x $y
-      puts "Clock leaf [$inst getName]: all $count sinks over $clock_leaf_slew_target ps, buffer moved among them"
-      continue
-    }
-
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
     set net  [odb::dbNet_create $block [$leaf_net getName]_split]
     $net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm Y] connect $net
+    set x 0
+    set y 0
     foreach iterm $slow {
       $iterm disconnect
       $iterm connect $net
+      lassign [$iterm getAvgXY] -> sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
     }
-    $copy setLocation $x $y
+    set count [llength $slow]
+    $copy setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
     $copy setPlacementStatus PLACED
     puts "Clock leaf [$inst getName]: $count sinks over $clock_leaf_slew_target ps moved to [$copy getName]"
   }

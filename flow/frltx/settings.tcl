@@ -52,14 +52,11 @@ set max_routing_layer    M7
 
 # M5 serves the strip and channels, M6 joins the partitions' M5 pins,
 # and M7 to M9 spread the chip's feed. M8 and M9 carry no signals, so
-# their mesh is dense. The SRAMs get their own M5 and M7 (pdn.tcl). At
-# a 5.4 um M5 pitch, two SRAM clock buffers in the top row of a column
-# between SRAMs stood 3.6 um from the nearest stripe and dropped 2.09% on
-# VSS (run route-14), so M5 runs at half that pitch.
+# their mesh is dense. The SRAMs get their own M5 and M7 (pdn.tcl).
 set ir_drop_share        2.0
 array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8 1.600 M9  1.600}
 array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8 0.400 M9  0.400}
-array set strap_pitch    {M5 2.700 M6 5.400 M7 10.800 M8 5.400 M9 10.800}
+array set strap_pitch    {M5 5.400 M6 5.400 M7 10.800 M8 5.400 M9 10.800}
 array set strap_offset   {M5 1.200 M6 1.500 M7  2.000 M8 1.000 M9  4.000}
 
 # Over each SRAM, five M5 pairs keep off its pin edge, and the M7 pairs
