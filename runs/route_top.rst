@@ -743,3 +743,27 @@ in the project folder on route-12's GDS with the current RTL:
 **SIGNOFF PASS frltx_lane**, 26 checks passed, setup +61.0 ps and hold
 +6.9 ps, 1.67 mW. This is the partition run that the top's levels check
 reads.
+
+18. Run route-15: a Denser M5 Grid, Taken Back
+==============================================
+
+Route-15 built the top from commit 0c02777's files at 7 threads in the
+clone, with route-12b's partition views. It halved the core's M5 strap
+pitch to 2.7 um against route-14's IR miss, and moved a clock leaf
+buffer whose sinks are all slow instead of copying it. The global route
+had no overflow, but setup and hold read -151.4 ps and -106.6 ps before
+repair and -21.9 ps and -76.3 ps after it (route-14: -72.0 and -170.1,
+then +60.0 and -36.2); the functional repair stage ended at +1.3 ps and
++9.8 ps, and the shift stage added 1,497 hold buffers (route-14: 1,047).
+
+Detailed routing ran 95 minutes over 56 passes and ended with 38
+markers. Besides the M5 stripe pieces below the partitions, 11 were
+shorts on M6 between partition output nets and the bottom M6 supply
+straps at y 1.9 to 2.6 um, where the denser M5 had pushed those nets.
+The ECO stage's stripe trim removes every supply shape that a marker
+touches, so it took out both bottom M6 straps along the whole die, and
+its power-grid check then stopped the run (PSM-0069, unconnected M1
+rails). There is no GDS and no sign-off. The change was reverted (commit
+f858e58), so the flow is route-14's again. The IR miss needs a fix that
+leaves the rows below the partitions as they are, and the trim must
+keep long straps.

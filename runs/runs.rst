@@ -53,6 +53,7 @@ route-11f  frltx       GDS         +54.1   0        +2.4      0        19    3,3
 route-12   frltx_lane  GDS         +61.0   0        +6.9      0        0     1,754
 route-13   frltx       det. route  -10.4   -10.4    -85.1     0        19    n/a
 route-14   frltx       GDS         +25.5   0        +8.3      0        19    3,461
+route-15   frltx       det. route  -151.4  -803.4   -106.6    0        38    n/a
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -64,4 +65,4 @@ The records below give the runs that decided something.
 - ``route_top.rst``: the top's routing with matched PHY clock trees and
   its variants (runs route-5 to route-11f), the partition rebuilt from
   the committed stages (run route-12), and the top with the reworked
-  SRAM grid (runs route-13 and route-14).
+  SRAM grid (runs route-13 to route-15).

@@ -8,7 +8,7 @@ The picture shows the routed top level (run route-14): eight lane partitions in 
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files), in run route-12 (commit da53de2's files, rebuilt in a clone), and again in the project folder on route-12's GDS with the current RTL (setup +61.0 ps, hold +6.9 ps); run route-12b rebuilt it from commit cf3a371's files with the same database byte for byte. The top's latest routed run is route-14 (commit cf3a371's files, 8 threads, route-12's partition views), built by `make gds-top`: the global route had no overflow, detailed routing ended with the 19 markers between M5 supply stripes and partition pins that route-11 had, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+25.5 ps, +8.3 ps), and electrical, clocks and gate-level simulation, which failed in route-11f, now pass with routing, LVS, DRC (80 of 396 windows), equivalence, crossings, bench, coverage, mutants and power. IR drop misses on VSS by 0.09 points (2.09% against 2.0%, at two SRAM clock buffers 3.6 um from the nearest M5 stripe), and the levels check wanted the partition's own run on its current GDS, which has since passed. Route-14 reworked the SRAM grid (design review DF-16), freed the test ports in the flow so that they are buffered and repaired, and splits slow clock leaves; the gate-level fix is in the bench and one assertion (DF-17). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 17). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's at 14 threads, route-12 from da53de2's and route-14 from cf3a371's at 8 threads (`make gds-top THREADS=8`, the Makefile's default; a run repeats exactly only at its own thread count).
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files), in run route-12 (commit da53de2's files, rebuilt in a clone), and again in the project folder on route-12's GDS with the current RTL (setup +61.0 ps, hold +6.9 ps); run route-12b rebuilt it from commit cf3a371's files with the same database byte for byte. The top's latest routed run is route-14 (commit cf3a371's files, 8 threads, route-12's partition views), built by `make gds-top`: the global route had no overflow, detailed routing ended with the 19 markers between M5 supply stripes and partition pins that route-11 had, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+25.5 ps, +8.3 ps), and electrical, clocks and gate-level simulation, which failed in route-11f, now pass with routing, LVS, DRC (80 of 396 windows), equivalence, crossings, bench, coverage, mutants and power. IR drop misses on VSS by 0.09 points (2.09% against 2.0%, at two SRAM clock buffers 3.6 um from the nearest M5 stripe), and the levels check wanted the partition's own run on its current GDS, which has since passed. Route-14 reworked the SRAM grid (design review DF-16), freed the test ports in the flow so that they are buffered and repaired, and splits slow clock leaves; the gate-level fix is in the bench and one assertion (DF-17). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 18). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's at 14 threads, route-12 from da53de2's and route-14 from cf3a371's at 8 threads (`make gds-top THREADS=8`, the Makefile's default; a run repeats exactly only at its own thread count). The current commit's flow, constraints and RTL are cf3a371's, so `make gds-top THREADS=8` rebuilds route-14; route-15's denser M5 grid failed in its ECO stage and was taken back.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -45,10 +45,10 @@ Open items and their causes:
 - **Partition size.** The partition holds about 10,400 routed cells at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
 - **Top gate-level simulation (closed).** Sign-off's gatesim failed 22 of 22 tests in route-11f from random starts. A lane clock switch may first hand over to phy_a with the lane clock stopped, so the bench now checks the lane outputs once the lane resets have been low for their 18 ns minimum, and the FIFO's write-pointer assertion, which had enabled itself on the power-up value of the top's last reset stage, waits for the first pointer restart (design review DF-17, commit f0d55fc, outside synthesis). The RTL bench passes from all ones and seeds 1 to 40, and sign-off's gatesim passes 22 of 22 on route-11f's and route-14's netlists.
-- **Top IR drop.** Route-11f dropped 21.1% at the near SRAM pairs, where one 0.12 um M5 strap per SRAM met M6 only at the pair's end bands. Route-14 gives each SRAM five M5 pairs and M7 pairs of its own, lets the core's M6 cross the near pairs, and runs M8 and M9 at 5.4 and 10.8 um (design review DF-16): VDD drops 1.39%, and VSS 2.09% at two SRAM clock buffers in the top row of the column between port 1's near SRAMs, 3.6 um from the nearest M5 stripe. The M5 pitch is halved to 2.7 um in the next run. Sign-off takes each SRAM at its Liberty power at the workload (5.8 mW) plus the locked 4 mW, so these figures are estimates.
+- **Top IR drop.** Route-11f dropped 21.1% at the near SRAM pairs, where one 0.12 um M5 strap per SRAM met M6 only at the pair's end bands. Route-14 gives each SRAM five M5 pairs and M7 pairs of its own, lets the core's M6 cross the near pairs, and runs M8 and M9 at 5.4 and 10.8 um (design review DF-16): VDD drops 1.39%, and VSS 2.09% at two SRAM clock buffers in the top row of the column between port 1's near SRAMs, 3.6 um from the nearest M5 stripe. Run route-15 halved the M5 pitch to 2.7 um, but the denser M5 pushed the partitions' output nets onto the bottom M6 straps, detailed routing ended with 38 markers, and the ECO stage's trim then cut those straps; the change was taken back (`runs/route_top.rst`, section 18). Sign-off takes each SRAM at its Liberty power at the workload (5.8 mW) plus the locked 4 mW, so these figures are estimates.
 - **Top electrical and clock slew (closed).** In route-11f `scan_mode` crossed the die unbuffered (2.66 ns of slew at SS), `scan_clk` had no port buffer, an INVx1 on port 1's read data reached 0.40 ns after routing against the library's 0.32 ns, and a clock leaf running down a channel gave 65.7 ps at TT. The flow now frees the test ports from case analysis (and false-paths them, since the functional modes hold them constant), keeps a 25% slew margin in the repair at global route, and moves the sinks of a clock leaf over 50 ps at SS to a buffer among them; route-14 passes both checks.
 - **Top DRC sampling.** Sign-off's deck passes route-14 on the 80 of the die's 396 windows that it ran on; the other windows were not run.
-- **Flat timing and clock skew.** Flat timing with every partition's SPEF misses setup by 26.1 ps from `scan_in[2]` into partition 1 in the functional modes (sign-off, which reads the partition's view, gives that path +25.5 ps), and shift hold by 9.1 ps at SS and 34.3 ps at FF on paths inside partitions between lane clock and core_clk registers. Those paths need the partitions' core_clk and PHY clock pins to arrive together in shift, as in the partition's own sign-off; at global route they differed by up to 36 ps. core_clk skew is 159.7 ps at SS against 100, because the top's own registers span 348.9 to 489.8 ps, and the port registers stand within 52.8 ps of their mean against 30 (DR-6). The lane skew and clock report runs also fail their parasitics check on the clock leaf buffer that route-14's split left without load; the flow now moves such a buffer instead.
+- **Flat timing and clock skew.** Flat timing with every partition's SPEF misses setup by 26.1 ps from `scan_in[2]` into partition 1 in the functional modes (sign-off, which reads the partition's view, gives that path +25.5 ps), and shift hold by 9.1 ps at SS and 34.3 ps at FF on paths inside partitions between lane clock and core_clk registers. Those paths need the partitions' core_clk and PHY clock pins to arrive together in shift, as in the partition's own sign-off; at global route they differed by up to 36 ps. core_clk skew is 159.7 ps at SS against 100, because the top's own registers span 348.9 to 489.8 ps, and the port registers stand within 52.8 ps of their mean against 30 (DR-6). The lane skew and clock report runs also fail their parasitics check on the clock leaf buffer that route-14's split left without load (all four of its sinks moved); moving such a buffer instead was tried in route-15 and taken back with it. The 105 latest top registers (port 1's packer, about 489 ps) hang on leaf 354 at the die's east end, about 45 um from its parent buffer.
 - **Partition views of the top.** Route-14 was built and signed off with route-12's partition views, which the committed stages rebuild (route-12b). Route-11f used route-4's, whose Liberty arcs differ by up to 37 ps.
 - **Skewed release run outside sign-off's bench.** Its bench agent reaches inside the lanes to hold their synchronizers, which sign-off's design check forbids in the bench that it runs, so `test=skewed_release` runs from `tb/run_bench.sh` and `make skewed-release` (in CI) only.
 - `signoff/pending` lists every open item of the sign-off command with its figure.
