@@ -767,3 +767,19 @@ rails). There is no GDS and no sign-off. The change was reverted (commit
 f858e58), so the flow is route-14's again. The IR miss needs a fix that
 leaves the rows below the partitions as they are, and the trim must
 keep long straps.
+
+19. Route-14 Signed Off Again
+=============================
+
+With the partition's own run in the project folder (section 17) and the
+electrical and clocks rows out of ``signoff/pending``, ``signoff run
+signoff/frltx.toml`` ran again in full on route-14's GDS at 8 cores:
+
+**SIGNOFF OPEN frltx: 28 passed; open: ir; not applicable: frozen,
+antenna, rebuilt, faults, record.**
+
+Levels now passes, and every figure is as in section 16 except power,
+124.5 mW against 111.2 mW, since the partitions' power now comes from
+their own run on the current GDS. IR drop is unchanged (1.39% on VDD,
+2.09% on VSS), so it stays the one open check. DRC again ran on 80 of
+the 396 windows.

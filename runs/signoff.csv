@@ -10,7 +10,7 @@ frltx,exceptions,14
 frltx,hold_slack_ns,0.008274
 frltx,max_delays_ns,0.943
 frltx,period_ns,0.943
-frltx,power_mw,111.16
+frltx,power_mw,124.527
 frltx,setup_slack_ns,0.025489
 frltx,synth_cells,20803
 frltx,timed_endpoints,34017

@@ -8,7 +8,7 @@ The picture shows the routed top level (run route-14): eight lane partitions in 
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files), in run route-12 (commit da53de2's files, rebuilt in a clone), and again in the project folder on route-12's GDS with the current RTL (setup +61.0 ps, hold +6.9 ps); run route-12b rebuilt it from commit cf3a371's files with the same database byte for byte. The top's latest routed run is route-14 (commit cf3a371's files, 8 threads, route-12's partition views), built by `make gds-top`: the global route had no overflow, detailed routing ended with the 19 markers between M5 supply stripes and partition pins that route-11 had, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+25.5 ps, +8.3 ps), and electrical, clocks and gate-level simulation, which failed in route-11f, now pass with routing, LVS, DRC (80 of 396 windows), equivalence, crossings, bench, coverage, mutants and power. IR drop misses on VSS by 0.09 points (2.09% against 2.0%, at two SRAM clock buffers 3.6 um from the nearest M5 stripe), and the levels check wanted the partition's own run on its current GDS, which has since passed. Route-14 reworked the SRAM grid (design review DF-16), freed the test ports in the flow so that they are buffered and repaired, and splits slow clock leaves; the gate-level fix is in the bench and one assertion (DF-17). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 18). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's at 14 threads, route-12 from da53de2's and route-14 from cf3a371's at 8 threads (`make gds-top THREADS=8`, the Makefile's default; a run repeats exactly only at its own thread count). The current commit's flow, constraints and RTL are cf3a371's, so `make gds-top THREADS=8` rebuilds route-14; route-15's denser M5 grid failed in its ECO stage and was taken back.
+The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The partition gives **SIGNOFF PASS** in run route-4 (commit ebeaad7's files), in run route-12 (commit da53de2's files, rebuilt in a clone), and again in the project folder on route-12's GDS with the current RTL (setup +61.0 ps, hold +6.9 ps); run route-12b rebuilt it from commit cf3a371's files with the same database byte for byte. The top's latest routed run is route-14 (commit cf3a371's files, 8 threads, route-12's partition views), built by `make gds-top`: the global route had no overflow, detailed routing ended with the 19 markers between M5 supply stripes and partition pins that route-11 had, and the ECO stage took those 16 stripe pieces out. `signoff run signoff/frltx.toml` ran in full on it: **SIGNOFF FAIL**. Setup and hold pass in every mode and corner (+25.5 ps, +8.3 ps), and electrical, clocks and gate-level simulation, which failed in route-11f, now pass with routing, LVS, DRC (80 of 396 windows), equivalence, crossings, bench, coverage, mutants and power. IR drop misses on VSS by 0.09 points (2.09% against 2.0%, at two SRAM clock buffers 3.6 um from the nearest M5 stripe). The levels check first wanted the partition's own run on its current GDS; once that ran, sign-off on route-14 gave **SIGNOFF OPEN** with 28 checks passed and IR drop its only open check. Route-14 reworked the SRAM grid (design review DF-16), freed the test ports in the flow so that they are buffered and repaired, and splits slow clock leaves; the gate-level fix is in the bench and one assertion (DF-17). The records are `runs/route_first.rst` and `runs/route_top.rst` (sections 9 to 19). Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 from 04b19b3's files, route-11 and route-11f from 201bcab's at 14 threads, route-12 from da53de2's and route-14 from cf3a371's at 8 threads (`make gds-top THREADS=8`, the Makefile's default; a run repeats exactly only at its own thread count). The current commit's flow, constraints and RTL are cf3a371's, so `make gds-top THREADS=8` rebuilds route-14; route-15's denser M5 grid failed in its ECO stage and was taken back.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -33,7 +33,7 @@ The design is **not signed off**. RTL freeze is declared at commit 3c19d4c. The 
 | Lane output skew per port | at most 100 ps | at most 31.2 ps at SS, 17.4 ps at FF; the run fails its parasitics check on one clock buffer left without load | route-14, `make lane-skew` | skew met; run open |
 | Scan flush | every chain | both lane chains pass on route-1's routed netlist; all 20 top chains (23,369 scan flops) pass on the routed top netlist | `make scan-sim-lane`, `make scan-sim-top` (route-14) | met |
 | Top to GDS | routed database and GDS | built by `make gds-top`; no global-route overflow; 19 router markers, all between M5 supply stripes and partition pins, cleared by taking out 16 stripe pieces in the ECO stage; sign-off's routing, LVS and DRC checks pass | route-14 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; IR drop open at 2.09% on VSS; levels wanted the partition's run on its current GDS, which has since passed; electrical, clocks and gatesim (22 of 22) now pass; DRC passes on 80 of 396 windows | route-14, `signoff run signoff/frltx.toml` | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, IR drop open at 2.09% on VSS; electrical, clocks and gatesim (22 of 22) pass; DRC passes on 80 of 396 windows; 124.5 mW | route-14, `signoff run signoff/frltx.toml` | open (IR drop) |
 | core_clk insertion and skew, port registers (DR-6, DR-7) | insertion at most 595 ps, skew at most 100 ps, port registers within 30 ps of their mean | insertion 489.8 ps at SS and 323.0 ps at FF; skew 159.7 ps at SS and 130.1 ps at FF; port registers within 52.8 ps at SS and 41.5 ps at FF; lane clock insertion at most 350.1 ps | route-14, `make clock-report` | open |
 | Top IR drop | at most 2.0% | 1.39% on VDD and 2.09% (14.6 mV) on VSS, at two SRAM clock buffers in the column between port 1's near SRAMs (route-11f: 21.1% and 19.6%); estimate: SRAM power from Liberty plus 4 mW | route-14, sign-off's ir check | open |
 | Top hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built: GDS, LEF, netlist, SPEF, three SDC, nine Liberty views and the pin-order file (255 north, 294 south pins); the leaf buffer left without load and six partitions' open `rel_start_out` outputs named as drivers without a load | route-14, `make handoff-top` | built from a top that is not signed off |
