@@ -42,4 +42,5 @@ global_connect
 
 report_worst_slacks "after the tree"
 report_cells_by_unit $report_dir/cells_cts.txt
+check_clock_buffer_loads
 write_db $stage_out

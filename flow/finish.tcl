@@ -16,6 +16,7 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_clock_buffer_loads
 
 # ----------------------------------------------------------------------
 # Final views

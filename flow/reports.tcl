@@ -48,3 +48,40 @@ proc report_worst_slacks {label} {
   report_tns -digits 1
   report_worst_slack -min -digits 1
 }
+
+# Stops the stage on a clock buffer or inverter whose output drives no
+# pin: its net would have no parasitics, and sign-off's and the project's
+# timing runs fail on it (the leaf split of run route-14 left one). A
+# clock cell is one that the tree builder named, or one fed by a clock
+# net.
+proc check_clock_buffer_loads {} {
+  set block [ord::get_db_block]
+  set idle {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} continue
+    set clock_cell [string match clkbuf_* [$inst getName]]
+    set output {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {!$clock_cell} continue
+    set loads 0
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set net [$output getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {$loads == 0} { lappend idle [$inst getName] }
+  }
+  if {[llength $idle]} {
+    error "[llength $idle] clock buffers drive no pin: [lrange $idle 0 9]"
+  }
+  puts "Clock buffers: every one drives at least one pin"
+}

@@ -74,14 +74,32 @@ if {[info exists clock_leaf_slew_target]} {
     set inst [$block findInst [get_full_name $leaf]]
     set leaf_net [[$inst findITerm Y] getNet]
     set slow {}
+    set sinks 0
     foreach iterm [$leaf_net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      incr sinks
       set pin [get_pins [$iterm getName]]
       if {[get_property $pin slew_max] > $clock_leaf_slew_target} {
         lappend slow $iterm
       }
     }
     if {[llength $slow] == 0} continue
+
+    # Where every sink is slow, a copy would leave the leaf buffer
+    # without load (run route-14), so the buffer itself moves among them.
+    if {[llength $slow] == $sinks} {
+      set x 0
+      set y 0
+      foreach iterm $slow {
+        lassign [$iterm getAvgXY] -> sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      $inst setLocation [expr {int($x / $sinks)}] [expr {int($y / $sinks)}]
+      $inst setPlacementStatus PLACED
+      puts "Clock leaf [$inst getName]: all $sinks sinks over $clock_leaf_slew_target ps, buffer moved among them"
+      continue
+    }
 
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
     set net  [odb::dbNet_create $block [$leaf_net getName]_split]
@@ -111,6 +129,7 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose
 global_connect
+check_clock_buffer_loads
 
 estimate_parasitics -global_routing
 report_worst_slacks "after repair"
