@@ -458,6 +458,8 @@ ci:
 	$(call ci_step,top_function,signoff run signoff/frltx.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_top)
 	$(call ci_step,release_latency_bad_input,THREADS=$(CI_JOBS) tb/run_release_bad_input.sh)
 	$(call ci_step,skewed_release,$(MAKE) --no-print-directory skewed-release THREADS=$(CI_JOBS))
+	$(call ci_step,bench_all,THREADS=$(CI_JOBS) tb/run_bench.sh)
+	$(call ci_step,reset_bad_input,THREADS=$(CI_JOBS) tb/run_reset_bad_input.sh)
 	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_JOBS) --out build/signoff/ci_lane)
 	$(call ci_step,lane_flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)

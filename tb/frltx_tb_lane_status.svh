@@ -96,11 +96,20 @@ class frltx_tb_lane_status;
 
   // The specification leaves open what a lane sends between a core reset
   // and its stop, and the lane clock may move to phy_a meanwhile, so the
-  // monitor drops the block that is under way.
+  // monitor drops the block that is under way. A start request that was
+  // crossing into the lanes when the reset reached them can still release
+  // them for a few lane clocks, so nothing is taken from the lanes until
+  // the seventh lane clock edge after edge K+3. With a switch from phy_b
+  // to phy_a on the way that edge comes at most 40 ns after the reset is
+  // asserted.
+  localparam realtime CORE_RESET_QUIET = 50.0;
+
   bit          drop_block = 0;
+  realtime     quiet_until = 0.0;
 
   function void core_reset_asserted();
-    drop_block = 1;
+    drop_block  = 1;
+    quiet_until = $realtime + CORE_RESET_QUIET;
   endfunction
 
   // A lane reset clears the lanes from the second lane clock edge on

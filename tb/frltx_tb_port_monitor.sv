@@ -131,10 +131,14 @@ module frltx_tb_port_monitor #(
     if (training(status))
       return;
 
-    if (status.drop_block) begin
+    if (status.drop_block || $realtime < status.quiet_until) begin
       status.drop_block = 0;
       for (int lane = 0; lane < 4; lane++)
         decoders[lane].start_resync();
+      if ($realtime < status.quiet_until) begin
+        status.idle = 0;
+        return;
+      end
     end
 
     // Four lanes

@@ -64,6 +64,29 @@ class frltx_tb_test;
   localparam realtime     CORE_SLOW_TIME           = 1500.0;
 
   // ----------------------------------------------------------------------
+  // Partition record of the reset probe (tb/frltx_tb_reset_probe.sv)
+  // ----------------------------------------------------------------------
+
+  localparam int      PROBE_RATE_SEL       = 0;
+  localparam int      PROBE_FLUSH_FALL     = 1;
+  localparam int      PROBE_READY_RISE     = 2;
+  localparam int      PROBE_FIRST_WRITE    = 3;
+  localparam int      PROBE_START_REQUEST  = 4;
+  localparam int      PROBE_RELEASE_STROBE = 5;
+  localparam int      PROBE_BLOCK_START    = 6;
+  localparam int      PROBE_ENABLE_A       = 7;
+  localparam int      PROBE_ENABLE_B       = 8;
+  localparam int      PROBE_CORE_RESET     = 9;
+  localparam int      PROBE_EVENTS         = 10;
+  localparam int      PROBE_CORE_ZERO_EDGE = 7;
+  localparam realtime PROBE_START_TIME     = 0.1;
+
+  static int      probe_agents = 0;
+  static bit      probe_checking = 0;
+  static bit      probe_random_start = 0;
+  static realtime probe_time [2][PROBE_EVENTS];
+
+  // ----------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------
 
@@ -107,7 +130,10 @@ class frltx_tb_test;
     join_none
 
     self_check();
-    initial_reset();
+    if (name == "reset_power_up")
+      initial_reset_minimum();
+    else
+      initial_reset();
     run_test(name);
 
     if (lane_status[0].samples == 0 || lane_status[1].samples == 0)
@@ -535,7 +561,8 @@ class frltx_tb_test;
     int          release_edge;
 
     #(10.0);
-    bus.checking = 1;
+    bus.checking   = 1;
+    probe_checking = 1;
     #(PHY_RESET_TIME - 10.0);
     bus.lane_checking = 1;
     #(30.0 - PHY_RESET_TIME);
@@ -554,37 +581,91 @@ class frltx_tb_test;
       fail($sformatf("ID read at the first live edge after reset returns %08h", value));
   endtask
 
+  // Power-up from a random register state, with every reset low from the
+  // start for exactly its minimum length. The simulator fills the
+  // registers (+verilator+rand+reset+2, or +1 for all ones), and the reset
+  // probe sees the lane outputs before their first edge. A run that starts
+  // from zeros cannot test this, so it fails.
+  task initial_reset_minimum();
+    logic [31:0] value;
+    int          release_edge;
+    realtime     core_offset = 0.1 + 0.1 * (seed % 7);
+
+    #(2 * PROBE_START_TIME);
+    if (probe_agents != 8)
+      fail($sformatf("%0d reset probes are bound, 8 are needed (tb/frltx_tb_reset_probe.sv)",
+                     probe_agents));
+    else if (!probe_random_start)
+      fail("every lane output is 0 before its first edge, so the registers did not start from a random state");
+
+    #(10.0 - $realtime);
+    bus.checking   = 1;
+    probe_checking = 1;
+    wait (bus.core_edges == CORE_RESET_CYCLES);
+    #(core_offset);
+    bus.core_rst_n = 1;
+    release_edge   = bus.core_edges + 1;
+    $display("power-up: core_rst_n low for %0d edges, released at %0.3f ns", CORE_RESET_CYCLES,
+             $realtime);
+    if (register_port.edge_count != CORE_RESET_CYCLES || traffic[0].edge_count != CORE_RESET_CYCLES)
+      fail("the bench's edge count does not start at the first core_clk edge");
+    fork
+      begin
+        #(PHY_RESET_TIME - $realtime);
+        bus.lane_checking = 1;
+        bus.phy_rst0_n    = 1;
+        bus.phy_rst1_n    = 1;
+        $display("power-up: phy_rst0_n and phy_rst1_n low for %0.3f ns", $realtime);
+      end
+    join_none
+    wait (bus.core_edges == release_edge + 1);
+    reg_read(ADDRESS_ID, value);
+    if (register_port.first_edge_of_last != release_edge + 3)
+      fail($sformatf("the first request was sampled at edge M+%0d",
+                     register_port.first_edge_of_last - release_edge));
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read at the first live edge after reset returns %08h", value));
+  endtask
+
   function realtime test_limit_ns(string name);
     case (name)
-      "workload":       return 40000.0;
-      "registers":      return 30000.0;
-      "rate_switch":    return 120000.0;
-      "core_reset":     return 30000.0;
-      "lane_reset":     return 30000.0;
-      "reset_min":      return 60000.0;
-      "training":       return 20000.0;
-      "rates":          return 40000.0;
-      "states":         return 60000.0;
-      "release":        return 60000.0;
-      "skewed_release": return 80000.0;
-      default:          return 0.0;
+      "workload":         return 40000.0;
+      "registers":        return 30000.0;
+      "rate_switch":      return 120000.0;
+      "core_reset":       return 30000.0;
+      "lane_reset":       return 30000.0;
+      "reset_min":        return 60000.0;
+      "training":         return 20000.0;
+      "rates":            return 40000.0;
+      "states":           return 60000.0;
+      "release":          return 60000.0;
+      "skewed_release":   return 80000.0;
+      "reset_access":     return 40000.0;
+      "reset_power_up":   return 60000.0;
+      "core_reset_sweep": return 1000000.0;
+      "lane_reset_sweep": return 1000000.0;
+      default:            return 0.0;
     endcase
   endfunction
 
   task run_test(string name);
     case (name)
-      "workload":       test_workload();
-      "registers":      test_registers();
-      "rate_switch":    test_rate_switch();
-      "core_reset":     test_core_reset();
-      "lane_reset":     test_lane_reset();
-      "reset_min":      test_reset_min();
-      "training":       test_training();
-      "rates":          test_rates();
-      "states":         test_states();
-      "release":        test_release();
-      "skewed_release": test_skewed_release();
-      default:          fail({"unknown test ", name});
+      "workload":         test_workload();
+      "registers":        test_registers();
+      "rate_switch":      test_rate_switch();
+      "core_reset":       test_core_reset();
+      "lane_reset":       test_lane_reset();
+      "reset_min":        test_reset_min();
+      "training":         test_training();
+      "rates":            test_rates();
+      "states":           test_states();
+      "release":          test_release();
+      "skewed_release":   test_skewed_release();
+      "reset_access":     test_reset_access();
+      "reset_power_up":   test_reset_power_up();
+      "core_reset_sweep": test_reset_sweep(0);
+      "lane_reset_sweep": test_reset_sweep(1);
+      default:            fail({"unknown test ", name});
     endcase
   endtask
 
@@ -2140,6 +2221,552 @@ class frltx_tb_test;
     $display("FIGURE skewed_releases %0d", skewed_releases);
 
     finish_ports("after the skewed releases");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_access: tunnel words and a register access in the first cycle
+  // after each reset ends
+  // ----------------------------------------------------------------------
+
+  localparam logic [31:0] ACCESS_PATTERN = 32'hC0DE5EED;
+  localparam int          ACCESS_LATENCY = 3;
+
+  // A wrong expectation that the access checks must fail on
+  int access_shift = 0;
+
+  // Edge of the first word that the port accepts from now on
+  task first_accept(int port, output int edge_number);
+    longint accepted = traffic[port].accepted;
+    realtime start = $realtime;
+    edge_number = -1;
+    while (traffic[port].accepted == accepted) begin
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("port %0d accepted no tunnel word after the reset", port));
+        return;
+      end
+      @(posedge bus.core_clk);
+      #(STEP);
+    end
+    edge_number = traffic[port].last_accept_edge;
+  endtask
+
+  task check_access(int first_edge, string what);
+    if (register_port.first_edge_of_last != first_edge + access_shift)
+      fail($sformatf("the register request %0s was served as first sampled at edge %0d, expected %0d",
+                     what, register_port.first_edge_of_last, first_edge + access_shift));
+    if (register_port.ack_edge != first_edge + ACCESS_LATENCY + access_shift)
+      fail($sformatf("the register request %0s was acknowledged at edge %0d, expected %0d",
+                     what, register_port.ack_edge, first_edge + ACCESS_LATENCY + access_shift));
+  endtask
+
+  // The core reset is released just after edge M-1, with a new packet at
+  // the head of each tunnel port and a register request in place for edge
+  // M, the first edge that samples core_rst_n high. The sources hold their
+  // first word from M on. The block serves the request as first sampled
+  // at edge M+3. The write enables port 0, and a port's ready rises two
+  // edges after its enabling write takes effect.
+  task core_reset_access(bit write);
+    logic [31:0] value;
+    int          release_edge;
+    int          enable_ack [2];
+    int          accept_edge [2];
+    string       what = write ? "(a write)" : "(a read)";
+
+    reg_write(ADDRESS_SCRATCH, ACCESS_PATTERN);
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent = 10;
+      traffic[port].send_traffic(600, RATE_FULL);
+    end
+    #(800.0);
+
+    @(posedge bus.core_clk);
+    #(0.3);
+    bus.core_rst_n = 0;
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].enabled = 0;
+      lane_status[port].core_reset_asserted();
+    end
+    $display("core reset from %0.3f ns for %0d edges, %0s at the first edge after it", $realtime,
+             CORE_RESET_CYCLES, write ? "a write" : "a read");
+    repeat (CORE_RESET_CYCLES - 1) @(posedge bus.core_clk);
+    #(STEP);
+    fork
+      if (write)
+        set_port(0, 1, 0);
+      else
+        reg_read(ADDRESS_SCRATCH, value);
+    join_none
+    @(posedge bus.core_clk);
+    #(STEP);
+    bus.core_rst_n = 1;
+    release_edge   = bus.core_edges + 1;
+    forget_ports();
+    for (int port = 0; port < 2; port++) begin
+      traffic[port].idle_percent      = 0;
+      traffic[port].swap_when_blocked = 0;
+      traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+      traffic[port].send_packet(HEADER_VIDEO, 16);
+      traffic[port].send_packet(HEADER_SECONDARY, 8);
+    end
+
+    accept_edge = '{-2, -2};
+    fork
+      first_accept(0, accept_edge[0]);
+      first_accept(1, accept_edge[1]);
+    join_none
+    wait (register_port.ack_edge > release_edge);
+    check_access(release_edge + 3, {"held from the first edge after a core reset ", what});
+    if (write) begin
+      enable_ack[0] = register_port.ack_edge;
+      reg_expect(port_address(0, PCTRL), 32'h1, "PCTRL 0 written in the first cycle after a core reset");
+    end else begin
+      if (value !== 32'h0)
+        fail($sformatf("SCRATCH read in the first cycle after a core reset returns %08h", value));
+      set_port(0, 1, 0);
+      enable_ack[0] = register_port.ack_edge;
+    end
+    set_port(1, 1, 1);
+    enable_ack[1] = register_port.ack_edge;
+    wait (accept_edge[0] != -2 && accept_edge[1] != -2);
+
+    // Ready rises at edge A+2 after the write's acknowledge rises at A,
+    // so the word held since edge M is first taken at A+3.
+    for (int port = 0; port < 2; port++)
+      if (accept_edge[port] != enable_ack[port] + 2 + access_shift)
+        fail($sformatf("port %0d took the word offered since the end of a core reset at edge %0d, expected %0d",
+                       port, accept_edge[port], enable_ack[port] + 2 + access_shift));
+    for (int port = 0; port < 2; port++)
+      traffic[port].swap_when_blocked = 1;
+    wait_state(0, STATE_RUN, 4000, "start after a core reset");
+    wait_state(1, STATE_RUN, 4000, "start after a core reset");
+    irq_expected[IRQ_RELEASED]     = 1;
+    irq_expected[IRQ_RELEASED + 1] = 1;
+    wait_both_drained(10000, "first words after a core reset");
+  endtask
+
+  // The lane reset is released just after edge F-1, with both tunnel
+  // ports offering words and a register request in place for edge F. The
+  // lane reset touches neither port, so both take their word at F and the
+  // request is served as first sampled there.
+  task lane_reset_access(int port, bit write);
+    logic [31:0] value;
+    logic [31:0] pattern = ACCESS_PATTERN ^ 32'(port + 2 * write);
+    bit          served = 0;
+    int          release_edge;
+    int          releases = lane_status[port].releases;
+    string       what = $sformatf("in the first cycle after a lane reset of port %0d (%0s)", port,
+                                  write ? "a write" : "a read");
+
+    reg_write(ADDRESS_SCRATCH, pattern);
+    for (int index = 0; index < 2; index++) begin
+      traffic[index].idle_percent = 0;
+      traffic[index].send_traffic(300, RATE_FULL);
+    end
+    #(100.0);
+
+    scoreboards[port].allow_loss();
+    lane_edge(port);
+    #(1.3);
+    lane_status[port].lane_reset_asserted();
+    if (port == 0)
+      bus.phy_rst0_n = 0;
+    else
+      bus.phy_rst1_n = 0;
+    $display("lane reset of port %0d from %0.3f ns, %0s at the first edge after it", port,
+             $realtime, write ? "a write" : "a read");
+    #(PHY_RESET_TIME);
+    @(posedge bus.core_clk);
+    #(STEP);
+    fork
+      begin
+        if (write)
+          reg_write(ADDRESS_SCRATCH, ~pattern);
+        else
+          reg_read(ADDRESS_SCRATCH, value);
+        served = 1;
+      end
+    join_none
+    @(posedge bus.core_clk);
+    #(0.3);
+    if (port == 0)
+      bus.phy_rst0_n = 1;
+    else
+      bus.phy_rst1_n = 1;
+    lane_status[port].lane_reset_released();
+    release_edge = bus.core_edges + 1;
+
+    wait_until_edge(release_edge, "first edge after a lane reset");
+    for (int index = 0; index < 2; index++)
+      if (traffic[index].last_accept_edge != release_edge + access_shift)
+        fail($sformatf("port %0d took no tunnel word at the first edge after a lane reset of port %0d (last at %0d, expected %0d)",
+                       index, port, traffic[index].last_accept_edge, release_edge + access_shift));
+    wait (served);
+    check_access(release_edge, what);
+    if (write)
+      reg_expect(ADDRESS_SCRATCH, ~pattern, {"SCRATCH written ", what});
+    else if (value !== pattern)
+      fail($sformatf("SCRATCH read %0s returns %08h, expected %08h", what, value, pattern));
+
+    wait_releases(port, releases + 1, 4000, "lane reset with an access");
+    wait_state(port, STATE_RUN, 2000, "lane reset with an access");
+    irq_expected[IRQ_LANE_LOST + port] = 1;
+    irq_expected[IRQ_RELEASED + port]  = 1;
+    send_after_loss(port);
+    wait_both_drained(10000, "traffic after a lane reset with an access");
+    scoreboards[port].end_loss(LOST_STRIPES_MOST);
+  endtask
+
+  task test_reset_access();
+    void'($value$plusargs("access_shift=%d", access_shift));
+
+    start_ports(0, 1);
+    for (int port = 0; port < 2; port++) begin
+      lane_reset_access(port, 0);
+      lane_reset_access(port, 1);
+    end
+    core_reset_access(0);
+    core_reset_access(1);
+    for (int port = 0; port < 2; port++)
+      traffic[port].send_traffic(300, RATE_FULL);
+    finish_ports("after resets with an access in their first cycle");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // reset_power_up: minimum resets from a random register state, then
+  // minimum resets alone and together from random traffic
+  // ----------------------------------------------------------------------
+
+  task test_reset_power_up();
+    check_reset_values("after the power-up reset of minimum length");
+    test_reset_min();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // core_reset_sweep, lane_reset_sweep: a reset in every cycle of the
+  // transfers between clocks in a port start
+  // ----------------------------------------------------------------------
+
+  // A start from Off at the other rate crosses between the clocks in this
+  // order: the new rate select into both legs of each lane's clock
+  // switch, the end of the flush into the lane and lane ready back, the
+  // first FIFO writes into the lane, the start request into the lane and
+  // the release strobe to the four lanes, and the first FIFO reads back
+  // into the core. Each is timed at the port's first lane, from the edge
+  // that launches it to the edge at which it arrives. Where the ports do
+  // not show the arrival, it is the launch plus its register and
+  // synchronizer stages, with one more clock of the receiving side.
+  localparam int      CROSS_RATE_SELECT  = 0;
+  localparam int      CROSS_LANE_READY   = 1;
+  localparam int      CROSS_WRITE        = 2;
+  localparam int      CROSS_RELEASE      = 3;
+  localparam int      CROSS_READ         = 4;
+  localparam int      CROSSINGS          = 5;
+  localparam int      CROSS_CYCLES_MOST  = 64;
+  localparam int      SWEEP_FIRST        = -2;
+  localparam int      SWEEP_PAST         = 3;
+  localparam realtime SAME_EDGE          = 0.001;
+
+  // core_clk, phy_a and phy_b come back to the same phases every 9000
+  // core cycles (8487 ns), so starts on that grid repeat the same
+  // crossings, cycle for cycle, up to the reset.
+  localparam int      SWEEP_PERIOD_EDGES = 9000;
+
+  bit      sweep_hit [CROSSINGS][CROSS_CYCLES_MOST];
+  int      sweep_before [CROSSINGS];
+  int      sweep_after [CROSSINGS];
+  int      sweep_cycles [CROSSINGS];
+  realtime sweep_launch [CROSSINGS];
+  realtime sweep_reference [PROBE_EVENTS];
+  realtime sweep_reference_trigger = -1.0;
+  int      sweep_base = -1;
+  int      sweep_iterations = 0;
+
+  // A sweep cut short is the bad input that the cover check must fail on
+  int      sweep_offsets = 1000;
+
+  function string crossing_name(int crossing);
+    case (crossing)
+      CROSS_RATE_SELECT: return "rate select";
+      CROSS_LANE_READY:  return "lane ready";
+      CROSS_WRITE:       return "write pointer";
+      CROSS_RELEASE:     return "release strobe";
+      default:           return "read pointer";
+    endcase
+  endfunction
+
+  // Launch and arrival of a crossing in a record, -1 where not seen
+  function void crossing_span(int crossing, bit rate, realtime record [PROBE_EVENTS],
+                              output realtime launch, output realtime finish);
+    realtime lane = rate ? PHY_B_PERIOD : PHY_A_PERIOD;
+    launch = -1.0;
+    finish = -1.0;
+    case (crossing)
+      CROSS_RATE_SELECT: begin
+        launch = record[PROBE_RATE_SEL];
+        finish = record[rate ? PROBE_ENABLE_B : PROBE_ENABLE_A];
+      end
+      CROSS_LANE_READY: begin
+        launch = record[PROBE_FLUSH_FALL];
+        finish = record[PROBE_READY_RISE];
+      end
+      CROSS_WRITE: begin
+        launch = record[PROBE_FIRST_WRITE];
+        if (launch >= 0.0)
+          finish = launch + bus.core_period + 3 * lane;
+      end
+      CROSS_RELEASE: begin
+        launch = record[PROBE_START_REQUEST];
+        finish = record[PROBE_BLOCK_START];
+      end
+      // The first FIFO read comes with the block start, L_REL lane clocks
+      // after the edge that takes the strobe, and its pointer then passes
+      // two core stages and the space register
+      default: begin
+        if (record[PROBE_RELEASE_STROBE] >= 0.0) begin
+          launch = record[PROBE_RELEASE_STROBE] + 2 * lane;
+          finish = record[PROBE_RELEASE_STROBE] + 4 * lane + 4 * bus.core_period;
+        end
+      end
+    endcase
+  endfunction
+
+  function int core_cycles(realtime span);
+    return int'($floor((span + SAME_EDGE) / bus.core_period));
+  endfunction
+
+  // A reset that reaches a register at the edge at which the crossing
+  // would load it stops the crossing, so cycle n of a crossing (from 0)
+  // ends at the edge n+1 core cycles after the launch. A crossing that
+  // ends between edges is counted in the core edges that it spans.
+  function int cycle_index(realtime span);
+    return int'($ceil((span - SAME_EDGE) / bus.core_period)) - 1;
+  endfunction
+
+  // Where the reset met each crossing: before its launch, after its
+  // arrival, or in flight, with the core cycles since the launch
+  function void sweep_classify(int kind, int offset, bit rate, realtime record [PROBE_EVENTS],
+                               realtime trigger_time, realtime reset_time);
+    realtime launch;
+    realtime finish;
+    int      cycle;
+    string   text = "";
+
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      crossing_span(crossing, rate, record, launch, finish);
+      if (launch < 0.0 || launch >= reset_time - SAME_EDGE) begin
+        sweep_before[crossing]++;
+        text = {text, $sformatf(", %0s before", crossing_name(crossing))};
+      end else if (finish >= 0.0 && finish < reset_time - SAME_EDGE) begin
+        sweep_after[crossing]++;
+      end else begin
+        cycle = cycle_index(reset_time - launch);
+        if (cycle < CROSS_CYCLES_MOST)
+          sweep_hit[crossing][cycle] = 1;
+        text = {text, $sformatf(", %0s cycle %0d", crossing_name(crossing), cycle)};
+      end
+    end
+    sweep_iterations++;
+    $display("sweep: %0s reset at T%0s%0d reaches the port at T+%0.3f ns%0s", kind ? "lane" : "core",
+             offset < 0 ? "" : "+", offset, reset_time - trigger_time, text);
+  endfunction
+
+  // One start of the port from Off at its parked rate to the given rate.
+  // The enabling write takes effect at edge T, and the reset (kind 0 the
+  // core reset, 1 the port's lane reset, -1 none) is asserted just after
+  // edge T+offset. The record holds what the port's first lane did
+  // before the reset reached it: a core reset at edge K+3, with K the
+  // first edge that samples it low, and a lane reset at once.
+  task sweep_start(int port, int kind, int offset, bit rate, output realtime record [PROBE_EVENTS],
+                   output realtime trigger_time, output realtime reset_time,
+                   output int releases);
+    int call_edge;
+    int trigger_edge;
+
+    @(posedge bus.core_clk);
+    #(STEP);
+    if (sweep_base < 0)
+      sweep_base = bus.core_edges + 1;
+    call_edge = sweep_base;
+    while (call_edge <= bus.core_edges)
+      call_edge += SWEEP_PERIOD_EDGES;
+    wait_until_edge(call_edge, "sweep start");
+    trigger_edge = call_edge + 4;
+    for (int index = 0; index < PROBE_EVENTS; index++)
+      probe_time[port][index] = -1.0;
+    reset_time = -1.0;
+    releases   = lane_status[port].releases;
+
+    fork
+      set_port(port, 1, rate);
+      begin
+        wait_until_edge(trigger_edge, "sweep trigger");
+        trigger_time = $realtime - STEP;
+      end
+      if (kind == 0) begin
+        wait_until_edge(trigger_edge + offset - 1, "sweep core reset");
+        fork
+          core_reset(CORE_RESET_CYCLES, 0.3, 0);
+          begin
+            wait_until_edge(trigger_edge + offset + 4, "sweep core reset arrival");
+            reset_time = $realtime - STEP;
+            record     = probe_time[port];
+            releases   = lane_status[port].releases;
+            if (probe_time[port][PROBE_CORE_RESET] < reset_time - SAME_EDGE ||
+                probe_time[port][PROBE_CORE_RESET] > reset_time + SAME_EDGE)
+              fail($sformatf("lane %0d first sampled its core_rst_n low at %0.3f ns, edge K+3 is at %0.3f ns",
+                             4 * port, probe_time[port][PROBE_CORE_RESET], reset_time));
+          end
+        join
+      end else if (kind == 1) begin
+        wait_until_edge(trigger_edge + offset, "sweep lane reset");
+        #(0.4);
+        reset_time = $realtime;
+        record     = probe_time[port];
+        releases   = lane_status[port].releases;
+        lane_reset(port, PHY_RESET_TIME);
+      end
+    join
+
+    if (register_port.first_edge_of_last != call_edge + 2)
+      fail($sformatf("the enabling write was first sampled at edge %0d, expected %0d",
+                     register_port.first_edge_of_last, call_edge + 2));
+    if (kind < 0) begin
+      wait_releases(port, releases + 1, 4000, "sweep reference start");
+      record = probe_time[port];
+    end
+    for (int index = 0; index < PROBE_EVENTS; index++)
+      if (reset_time >= 0.0 && record[index] >= reset_time - SAME_EDGE)
+        record[index] = -1.0;
+  endtask
+
+  // A timestamp and one packet of each kind must reach the lanes whole
+  task sweep_traffic(int port, string what);
+    traffic[port].idle_percent = 0;
+    traffic[port].send_packet(HEADER_TIMESTAMP, 0, RATE_FULL);
+    traffic[port].send_packet(HEADER_VIDEO, 4 * random_range(1, 4));
+    traffic[port].send_packet(HEADER_SECONDARY, 4);
+    wait_drained(port, 4000, what);
+  endtask
+
+  // One reset in one start, then the port must run and carry traffic, and
+  // is parked again: Off, with its lanes on the parked rate's clock
+  task sweep_iteration(int port, int kind, int offset, bit rate, bit park_rate,
+                       output realtime record [PROBE_EVENTS], output realtime trigger_time);
+    realtime     reset_time;
+    int          releases;
+    string       what = $sformatf("%0s reset at T%0s%0d", kind == 0 ? "core" : kind == 1 ? "lane" :
+                                  "no", offset < 0 ? "" : "+", offset);
+
+    sweep_start(port, kind, offset, rate, record, trigger_time, reset_time, releases);
+    if (kind >= 0) begin
+      for (int index = 0; index < PROBE_EVENTS; index++)
+        if (index != PROBE_CORE_RESET && record[index] >= 0.0 &&
+            (record[index] - trigger_time > sweep_reference[index] - sweep_reference_trigger + SAME_EDGE ||
+             record[index] - trigger_time < sweep_reference[index] - sweep_reference_trigger - SAME_EDGE))
+          fail($sformatf("the start with a %0s did not repeat the reference start: probe event %0d at T+%0.3f ns, not T+%0.3f ns",
+                         what, index, record[index] - trigger_time,
+                         sweep_reference[index] - sweep_reference_trigger));
+      sweep_classify(kind, offset, rate, record, trigger_time, reset_time);
+    end
+
+    if (kind == 0) begin
+      check_reset_values({"after a ", what});
+      start_port(port, park_rate);
+      sweep_traffic(port, {"traffic after a ", what});
+    end else begin
+      wait_releases(port, releases + 1, 4000, what);
+      wait_state(port, STATE_RUN, 2000, what);
+      check_rate_in_use(port);
+      sweep_traffic(port, {"traffic after a ", what});
+      if (rate != park_rate) begin
+        disable_port(port);
+        start_port(port, park_rate);
+      end
+    end
+    disable_port(port);
+    reg_write(ADDRESS_IRQ_STATUS, 32'hFF);
+    irq_expected = '0;
+  endtask
+
+  task test_reset_sweep(int kind);
+    int      port = (seed - 1) % 2;
+    bit      park_rate = port;
+    bit      rate = !port;
+    realtime reference [PROBE_EVENTS];
+    realtime record [PROBE_EVENTS];
+    realtime trigger_time;
+    realtime launch;
+    realtime finish;
+    int      last_offset = 0;
+    int      offset;
+    string   text;
+
+    void'($value$plusargs("sweep_offsets=%d", sweep_offsets));
+    if (probe_agents != 8) begin
+      fail($sformatf("%0d reset probes are bound, 8 are needed (tb/frltx_tb_reset_probe.sv)",
+                     probe_agents));
+      return;
+    end
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      sweep_before[crossing] = 0;
+      sweep_after[crossing]  = 0;
+      for (int cycle = 0; cycle < CROSS_CYCLES_MOST; cycle++)
+        sweep_hit[crossing][cycle] = 0;
+    end
+
+    // Park the port, then one start without a reset for the timeline.
+    // The first edges after a core reset release the hold of every lane
+    // FIFO once more, so the start waits for them.
+    #(300.0);
+    if (park_rate) begin
+      start_port(port, park_rate);
+      disable_port(port);
+    end
+    sweep_iteration(port, -1, 0, rate, park_rate, reference, trigger_time);
+    sweep_reference         = reference;
+    sweep_reference_trigger = trigger_time;
+    text = "";
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      crossing_span(crossing, rate, reference, launch, finish);
+      if (launch < 0.0 || finish < launch) begin
+        fail($sformatf("the %0s crossing was not seen in a start of port %0d", crossing_name(crossing),
+                       port));
+        return;
+      end
+      sweep_launch[crossing] = launch - trigger_time;
+      sweep_cycles[crossing] = core_cycles(finish - launch);
+      if (core_cycles(finish - trigger_time) > last_offset)
+        last_offset = core_cycles(finish - trigger_time);
+      text = {text, $sformatf(", %0s from T+%0.3f ns for %0d core cycles", crossing_name(crossing),
+                              sweep_launch[crossing], sweep_cycles[crossing])};
+    end
+    $display("sweep: port %0d from rate %0d to %0d%0s", port, park_rate, rate, text);
+
+    // Every offset from before the first launch to after the last arrival
+    for (offset = SWEEP_FIRST; offset <= last_offset + SWEEP_PAST && offset < sweep_offsets; offset++)
+      sweep_iteration(port, kind, offset, rate, park_rate, record, trigger_time);
+
+    for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
+      text = "";
+      for (int cycle = 0; cycle < sweep_cycles[crossing]; cycle++)
+        if (!sweep_hit[crossing][cycle])
+          text = {text, $sformatf(" %0d", cycle)};
+      if (text != "")
+        fail($sformatf("no %0s reset met the %0s crossing in its core cycles%0s", kind ? "lane" : "core",
+                       crossing_name(crossing), text));
+      if (sweep_before[crossing] == 0 || sweep_after[crossing] == 0)
+        fail($sformatf("the %0s resets did not start before the %0s crossing and end after it",
+                       kind ? "lane" : "core", crossing_name(crossing)));
+      $display("sweep: %0s crossing of %0d core cycles, %0s resets before it %0d, in each cycle %0s, after it %0d",
+               crossing_name(crossing), sweep_cycles[crossing], kind ? "lane" : "core",
+               sweep_before[crossing], text == "" ? "yes" : "no", sweep_after[crossing]);
+    end
+    $display("FIGURE reset_sweep_iterations %0d", sweep_iterations);
+
+    start_ports(0, 1);
+    for (int index = 0; index < 2; index++)
+      traffic[index].send_traffic(300, RATE_FULL);
+    finish_ports("after the reset sweep");
   endtask
 
 endclass

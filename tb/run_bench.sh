@@ -25,6 +25,13 @@ RUNS=(
   "+test=states"
   "+test=release"
   "+test=skewed_release"
+  "+test=reset_access"
+  "+test=reset_power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+  "+test=reset_power_up +seed=2 +verilator+rand+reset+1"
+  "+test=core_reset_sweep +seed=1"
+  "+test=core_reset_sweep +seed=2"
+  "+test=lane_reset_sweep +seed=1"
+  "+test=lane_reset_sweep +seed=2"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -38,6 +45,7 @@ BENCH=(
   tb/frltx_tb_tunnel_source.sv
   tb/frltx_tb_port_monitor.sv
   tb/frltx_tb_lane_skew.sv
+  tb/frltx_tb_reset_probe.sv
   tb/frltx_tb.sv
 )
 
