@@ -539,7 +539,14 @@ probes:
 # Layout pictures
 # ======================================================================
 
+.PHONY: floorplan-picture
+
 # The pictures under runs/ are generated here from the routed DEFs.
-pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb
+pictures: $(LANE)/6_final.odb $(TOP)/6_final.odb floorplan-picture
 	$(PYTHON) scripts/layout_picture.py $(LANE)/6_final.def runs/frltx_lane_routed.png
 	$(PYTHON) scripts/layout_picture.py $(TOP)/6_final.def runs/frltx_routed.png $(LANE)/abstract/frltx_lane.lef
+
+# The floorplan picture colours the top's own cells by unit and leaves
+# out routing and the supply grid.
+floorplan-picture: $(TOP)/6_final.odb
+	$(PYTHON) scripts/floorplan_picture.py $(TOP)/6_final.def runs/frltx_floorplan.png $(LANE)/abstract/frltx_lane.lef

@@ -10,7 +10,10 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_path, png_path = sys.argv[1], sys.argv[2]
-extra_lefs = sys.argv[3:]
+# KLayout reads relative LEF paths from the DEF's folder, so the
+# partition's LEF is given absolute: with a relative path the partitions
+# came out as empty boxes.
+extra_lefs = [os.path.abspath(path) for path in sys.argv[3:]]
 
 # ----------------------------------------------------------------------
 # LEF and DEF
