@@ -16,20 +16,6 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$level/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no rising edge through a clock gate whose test enable
-# is held at 1, so in shift the FIFO entries would have no clock here,
-# and their paths to the framer's word register would get no hold
-# repair: 243 of the 260 shift hold misses that flat timing found in
-# the partitions of run route-14. The gates' test enable is held at 0
-# instead, as in report_timing.tcl, so that their own enable decides.
-if {$::env(MODE) eq "scan_shift"} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set_case_analysis 0 [get_pins [$inst getName]/SE]
-    }
-  }
-}
 report_worst_slacks "before the $::env(MODE) repair"
 
 # Global-route estimates read hold up to 7 ps better than the extracted

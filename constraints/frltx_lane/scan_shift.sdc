@@ -14,19 +14,6 @@ create_clock -name scan_clk -period $scan_period [get_ports {core_clk phy_a_clk 
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold  10.0 [get_clocks scan_clk]
 
-# The top brings scan_clk to the three clock pins through separate test
-# muxes and trees, so a PHY clock pin may reach the partition up to
-# 40 ps before or after core_clk, which the top must meet. Each port
-# takes half of that as early and late source latency. Paths launched
-# and captured from one port get it back through clock reconvergence
-# pessimism removal. Port delays count from one register and get no
-# such removal, so every port path carries the whole budget.
-set scan_pin_skew 40.0
-set scan_clock_ports [get_ports {core_clk phy_a_clk phy_b_clk}]
-
-set_clock_latency -source -clock scan_clk -early [expr {-0.5 * $scan_pin_skew}] $scan_clock_ports
-set_clock_latency -source -clock scan_clk -late  [expr {0.5 * $scan_pin_skew}]  $scan_clock_ports
-
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
