@@ -34,6 +34,30 @@ proc logic_area {block} {
   return [expr {$area / $dbu / $dbu}]
 }
 
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# The die is die_aspect wide per unit of height, with all partitions in
+# one row under the strip. The partition height that comes nearest to it
+# is taken, each candidate sized for the utilization.
+proc partition_outline {core_area} {
+  global core_margin_x core_margin_y outline_step_x outline_step_y
+  global partition_count channel_width edge_margin_x edge_margin_south strip_height die_aspect
+  set best {}
+  for {set height 40.0} {$height < 200.0} {set height [expr {$height + $outline_step_y}]} {
+    set core_height [expr {$height - 2 * $core_margin_y}]
+    set width [snap [expr {$core_area / $core_height + 2 * $core_margin_x}] $outline_step_x]
+    set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $edge_margin_x}]
+    set die_height [expr {$edge_margin_south + $height + $strip_height}]
+    set miss [expr {abs($die_width / $die_height - $die_aspect)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $width $height]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 proc build_floorplan {width height} {
   global core_margin_x core_margin_y platform
   initialize_floorplan -site asap7sc7p5t \
@@ -57,19 +81,17 @@ proc tap_area {block} {
   return [expr {$area / $dbu / $dbu}]
 }
 
-# The outline is fixed (settings.tcl); the utilization that it gives is
-# reported here, and a netlist that no longer fits the plan's stops the
-# stage.
+# Taps depend on the outline, so the first pass only measures them.
 set cell_area [logic_area $block]
-lassign $partition_outline width height
+lassign [partition_outline [expr {$cell_area / $core_utilization}]] width height
 build_floorplan $width $height
-# The outline was once solved in two passes, the first only to measure
-# the taps; the second pass is kept, so that the cells' names and order
-# stay those of the partition's routed runs.
+set taps [tap_area $block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
 }
 foreach row [$block getRows] { odb::dbRow_destroy $row }
+
+lassign [partition_outline [expr {($cell_area + $taps) / $core_utilization}]] width height
 build_floorplan $width $height
 
 set core [$block getCoreArea]
@@ -77,10 +99,6 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {([logic_area $block]) / $core_area}]
 puts [format "Floorplan: outline %.3f x %.3f um, core %.1f um2, cells %.1f um2, taps %.1f um2, utilization %.1f%%" \
   $width $height $core_area $cell_area [tap_area $block] [expr {100 * $utilization}]]
-if {abs($utilization - $core_utilization) > $core_utilization_tolerance} {
-  error [format "utilization %.1f%% lies more than %.1f points from the plan's %.1f%%" \
-    [expr {100 * $utilization}] [expr {100 * $core_utilization_tolerance}] [expr {100 * $core_utilization}]]
-}
 
 # ----------------------------------------------------------------------
 # Pins

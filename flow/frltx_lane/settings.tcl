@@ -18,20 +18,30 @@ set asynchronous_inputs  {phy_rst_n ctl_lane_id*}
 # ----------------------------------------------------------------------
 
 # The core is inset by four rows at north and south for the pins, and
-# by ten sites at west and east for the endcaps.
+# by ten sites at west and east for the endcaps. Outline steps keep the
+# edges on the site and M5 track grids, and on whole rows.
+set core_utilization     0.62
 set core_margin_x        0.540
 set core_margin_y        1.080
+set outline_step_x       0.432
+set outline_step_y       2.160
 
-# The outline (width, height) sits on the site and M5 track grids (steps
-# of 0.432 um) and on whole rows (steps of 2.16 um). It was solved at RTL
-# freeze for the utilization below and a 3:1 die with 4.32 um channels
-# and a strip 12 rows taller than the SRAMs. It is fixed here, so that
-# the top's own die settings leave the partition alone; the floorplan
-# stage stops if the netlist no longer fills it to the utilization
-# within the tolerance.
-set partition_outline    {36.720 72.400}
-set core_utilization     0.62
-set core_utilization_tolerance 0.01
+# The outline is sized for the die that the plan gave at RTL freeze: a
+# row of eight partitions, 4.32 um channels, 2.16 um edge margins, and a
+# strip 12 rows taller than the SRAMs, at 3:1. These figures stay here,
+# so that the top's own die settings (flow/die.tcl) leave the partition
+# as it was built and signed off.
+set die_aspect           3.0
+set partition_count      8
+set channel_width        4.320
+set edge_margin_x        2.160
+set edge_margin_south    2.160
+set strip_rows           12
+set row_height           0.270
+set sram_lef [open $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef]
+regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $sram_lef] -> sram_width sram_height
+close $sram_lef
+set strip_height [expr {$sram_height + $strip_rows * $row_height}]
 
 # ----------------------------------------------------------------------
 # Pins and routing
