@@ -10,6 +10,12 @@
 # Each supply stripe piece that the router's report names in a marker is
 # taken out with the vias on it; the rows keep their supply through the
 # other stripes, 5.4 um apart.
+#
+# Only short pieces go. In run route-15 a marker on a bottom M6 strap
+# took out that strap along the whole die, and the power-grid check then
+# stopped the run; a marker on a shape longer than trim_stripe_length
+# (um) is left to the router and counted with the others.
+set trim_stripe_length 10.0
 
 proc read_drc_markers {report} {
   set markers {}
@@ -68,6 +74,13 @@ proc trim_stripes_at_markers {report} {
         if {[$stripe isVia] || [[$stripe getTechLayer] getName] ne $layer_name} continue
         if {[$stripe xMin] > $mx1 || [$stripe xMax] < $mx0 || [$stripe yMin] > $my1 || [$stripe yMax] < $my0} continue
         set sx0 [$stripe xMin]; set sy0 [$stripe yMin]; set sx1 [$stripe xMax]; set sy1 [$stripe yMax]
+        if {max($sx1 - $sx0, $sy1 - $sy0) > $::trim_stripe_length * $dbu} {
+          puts [format "Stripe kept: %s %s x %.3f..%.3f y %.3f..%.3f um is longer than %.1f um (%s)" \
+            $supply $layer_name [expr {double($sx0) / $dbu}] [expr {double($sx1) / $dbu}] \
+            [expr {double($sy0) / $dbu}] [expr {double($sy1) / $dbu}] $::trim_stripe_length $type]
+          incr left
+          continue
+        }
         # The via stack on the stripe, down to the rails and up to the
         # strap above, lies within the stripe's outline; the rails' own
         # via rows and the straps run far beyond it and stay.

@@ -54,16 +54,110 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # at the workload (typical-only model), and one M5 strap per macro with
 # M6 only at its ends dropped 148 mV (run route-11f). Dense M5 takes the
 # rails up, and M6 and M7 at half the core pitch lead to the M8 mesh.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width(M5) -spacing $sram_strap_spacing(M5) -pitch $sram_strap_pitch(M5) -offset $sram_strap_offset(M5)
-add_pdn_stripe -grid srams -layer M7 -width $sram_strap_width(M7) -spacing $sram_strap_spacing(M7) -pitch $sram_strap_pitch(M7) -offset $sram_strap_offset(M7)
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid srams -layers {M7 M8}
+proc add_sram_grid {name selection} {
+  global macro_halo sram_strap_width sram_strap_spacing sram_strap_pitch sram_strap_offset
+  define_pdn_grid -name $name -voltage_domains CORE -macro {*}$selection \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid $name -layer M5 -width $sram_strap_width(M5) -spacing $sram_strap_spacing(M5) -pitch $sram_strap_pitch(M5) -offset $sram_strap_offset(M5)
+  add_pdn_stripe -grid $name -layer M7 -width $sram_strap_width(M7) -spacing $sram_strap_spacing(M7) -pitch $sram_strap_pitch(M7) -offset $sram_strap_offset(M7)
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
+
+# The column grids below take over the SRAMs west of a logic column.
+add_sram_grid srams -default
+
+# ----------------------------------------------------------------------
+# Logic columns between SRAMs
+# ----------------------------------------------------------------------
+
+# The cells in a logic column lie up to 3.6 um along the M1 and M2 rails
+# (46 ohm/um) from the one core M5 pair that crosses it, and at the top
+# of port 1's near column the clock buffers dropped 14.6 mV on VSS (run
+# route-14). Each column that holds rows gets two M5 pairs of its own, a
+# quarter of its width in from either side. They are straps of the west
+# SRAM's grid that run east of the macro, and one that would crowd a core
+# strap gives way to it.
+
+# The grid takes glob patterns, and the instance names hold brackets.
+proc glob_quote {name} {
+  return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# SRAMs from west to east
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+    lappend srams [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+
+set core_top      [[$block getCoreArea] yMax]
+set halo          [expr {round($macro_halo * $dbu)}]
+set pair_width    [expr {round(($strap_width(M5) + $strap_spacing(M5)) * $dbu)}]
+set widest_column [expr {round(2 * $strap_pitch(M5) * $dbu)}]
+set column        0
+foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+  set west     [lindex $west 1]
+  set west_box [$west getBBox]
+  set east_box [[lindex $east 1] getBBox]
+  set x0 [expr {[$west_box xMax] + $halo}]
+  set x1 [expr {[$east_box xMin] - $halo}]
+  set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+
+  # The open middle of the strip keeps the core pitch
+  if {$x1 - $x0 >= $widest_column} continue
+
+  # Gaps kept free of cells have no rows
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMin] >= $y0 && [$box yMax] <= $core_top} {
+      incr rows
+    }
+  }
+  if {$rows == 0} continue
+
+  # Straps placed from the west SRAM's edge
+  set pitch  [expr {($x1 - $x0) / 2}]
+  set offset [expr {$x0 + $pitch / 2 - $pair_width / 2 - [$west_box xMin]}]
+  add_sram_grid column_$column [list -instances [list [glob_quote [$west getName]]]]
+  add_pdn_stripe -grid column_$column -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
+    -pitch [expr {double($pitch) / $dbu}] -offset [expr {double($offset) / $dbu}] -number_of_straps 2 -allow_out_of_core
+  add_pdn_connect -grid column_$column -layers {M2 M5}
+  puts [format "Column %d: cells at %.3f..%.3f um, M5 pairs at %.3f and %.3f um" $column \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($x0 + $pitch / 2) / $dbu}] [expr {double($x0 + $pitch / 2 + $pitch) / $dbu}]]
+  incr column
+}
 
 pdngen
+
+# Where a column's straps reach past a core pair, pdngen builds that
+# pair's via stacks to the rails a second time. The copies are removed.
+foreach net_name {VDD VSS} {
+  set seen [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set shape [[$box getTechLayer] getName]
+      } elseif {[$box getBlockVia] ne "NULL"} {
+        set shape [[$box getBlockVia] getName]
+      } else {
+        set shape [[$box getTechVia] getName]
+      }
+      set key [list $shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $seen $key]} {
+        odb::dbSBox_destroy $box
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------
 # Checks
