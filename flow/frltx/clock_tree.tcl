@@ -43,6 +43,60 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# The builder places each branch buffer on its tree's geometric branch
+# point. Where that point fell among the SRAMs or partitions, the buffer
+# stood up to 46 um from the leaves that it drives, and after routing
+# their 12-leaf net alone took 56 ps, putting port 1's packer registers
+# 130 ps after the rest (run route-14). Each branch buffer, from the
+# deepest level up, moves to the centre of the pins that it drives when
+# it stands further than branch_buffer_reach from it, so that the long
+# wire runs from a parent with few loads.
+proc center_of_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] -> load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr count
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc centre_branch_buffers {reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_} [$inst getName] -> level]} {
+      lappend branches [list $level $inst]
+    }
+  }
+  set moved 0
+  foreach item [lsort -integer -decreasing -index 0 $branches] {
+    set inst [lindex $item 1]
+    set center [center_of_loads $inst]
+    if {![llength $center]} continue
+    lassign $center x y
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / $dbu}]
+    if {$distance > $reach} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Branch buffers: $moved moved to the centre of their loads"
+}
+
+if {[info exists branch_buffer_reach]} {
+  centre_branch_buffers $branch_buffer_reach
+}
+
 # ----------------------------------------------------------------------
 # Partition trunk and PHY clock trees
 # ----------------------------------------------------------------------
