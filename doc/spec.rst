@@ -522,3 +522,68 @@ partition's supply pins. The analysis fails when a partition has no
 power value. The top's own analysis alone would load the grid with
 less than a quarter of the design's cells and miss the drop that the
 partitions' FIFO write sides cause at 1.06 GHz.
+
+13. Floorplan
+=============
+
+13.1 Targets
+------------
+
+The die is a rectangle of about 3:1. The eight partitions sit in one
+row along the south edge, in lane order, at 62% utilization, with
+channels of at most 10 um between them. The north strip holds the top's
+logic and the ten SRAMs, flush with the north edge, in the kit's R0,
+MX, MY or R180 orientations, each pair's pin edges facing a shared logic
+column. The tunnel and register pins stand on the north edge, the PHY
+pins on the south edge. The locked limits add a goal of at most
+32,200 um2 for the die.
+
+13.2 Smallest die
+-----------------
+
+Each quantity below is in um. With partitions of width w and height h
+(w h fixed by the partition's cells and taps at 62%), channels c_i,
+edge margins e_x and e_s, SRAMs of height H and r strip rows of
+0.27 um, the die is
+
+    W = 8 w + (c_1 + ... + c_7) + 2 e_x
+    D = e_s + h + H + 0.27 r, rounded up to a row, plus 1.08
+
+The SRAMs may not be turned a quarter, so H is 33.6 whatever the logic
+needs. Channels and edge margins are whole steps of 0.432 um, so that
+the partitions' pins stay on the site and M5 track grids.
+
+``scripts/die_bounds.py`` evaluates these for the partition's cells and
+taps at RTL freeze (1,547.3 um2) and prints the table below. The first
+part lets the partition's outline follow the die, and picks the outline
+nearest 3:1; the last column gives the smallest die of any aspect. The
+second part keeps the partition as built (36.720 x 72.400 um).
+
+======= ====== ====== ==== ================= ================= =======
+Channel Edge x Edge s Rows Partition          Die at about 3:1  um2
+======= ====== ====== ==== ================= ================= =======
+4.320   2.160  2.160  12   37.584 x 70.24    335.23 x 110.43   37,020
+4.320   2.160  2.160  4    36.720 x 72.40    328.32 x 110.43   36,256
+2.160   1.296  2.160  12   38.880 x 68.08    328.75 x 108.27   35,594
+2.160   1.296  2.160  4    37.584 x 70.24    318.38 x 108.27   34,471
+1.296   0.864  1.080  4    38.880 x 68.08    321.84 x 105.03   33,803
+======= ====== ====== ==== ================= ================= =======
+
+Any aspect allows about 28,100 to 33,600 um2, but only as a square or a
+die taller than it is wide. At about 3:1, even with channels of 1.3 um,
+which hold no cell between the partitions' halos, and four strip rows,
+which hold none under the SRAMs' halos, the die stays above 33,800 um2.
+The goal of 32,200 um2 is therefore out of reach under the targets of
+section 13.1: the 33.6 um SRAM height, taken whole into every outline,
+and the single row of partitions that sets the width leave no 3:1
+outline that small.
+
+======= ====== ====== ==== ========================= =======
+Channel Edge x Edge s Rows Die, partition as built   um2
+======= ====== ====== ==== ========================= =======
+4.320   2.160  2.160  12   328.32 x 112.59 (2.92:1)  36,966
+4.320   2.160  2.160  4    328.32 x 110.43 (2.97:1)  36,256
+2.160   1.296  2.160  12   311.47 x 112.59 (2.77:1)  35,069
+2.160   1.296  2.160  4    311.47 x 110.43 (2.82:1)  34,396
+1.296   0.864  1.080  4    304.56 x 109.35 (2.79:1)  33,304
+======= ====== ====== ==== ========================= =======

@@ -47,7 +47,10 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width  [expr {double([$lane_master getWidth]) / $dbu}]
 set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 
-set die_width  [expr {$partition_count * $lane_width + ($partition_count - 1) * $channel_width + 2 * $edge_margin_x}]
+if {[llength $channel_widths] != $partition_count - 1} {
+  error "[llength $channel_widths] channel widths for $partition_count partitions"
+}
+set die_width  [expr {$partition_count * $lane_width + [tcl::mathop::+ {*}$channel_widths] + 2 * $edge_margin_x}]
 set die_height [expr {$edge_margin_south + $lane_height + $strip_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height + 2 * $core_margin}]
 
@@ -65,8 +68,11 @@ puts [format "Die: %.3f x %.3f um (%.2f : 1), lanes %.3f x %.3f um" \
 
 set lane_x {}
 set index 0
+set x $edge_margin_x
 foreach lane $lanes {
-  set x [expr {$edge_margin_x + $index * ($lane_width + $channel_width)}]
+  if {$index > 0} {
+    set x [expr {$x + $lane_width + [lindex $channel_widths [expr {$index - 1}]]}]
+  }
   place_macro -macro_name [$lane getName] -location [list $x $edge_margin_south] -orientation R0 -exact
   $lane setPlacementStatus FIRM
   lappend lane_x [expr {double([[$lane getBBox] xMin]) / $dbu}]
@@ -340,7 +346,7 @@ foreach lane $lanes {
 }
 
 foreach port {0 1} {
-  set channel_middle [expr {[lindex $lane_x [expr {4 * $port + 2}]] - $channel_width / 2}]
+  set channel_middle [expr {[lindex $lane_x [expr {4 * $port + 2}]] - [lindex $channel_widths [expr {4 * $port + 1}]] / 2}]
   place_pin_row south [list phy_a_clk$port phy_rst${port}_n phy_b_clk$port] \
     [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]
 }

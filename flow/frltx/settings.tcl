@@ -41,9 +41,16 @@ set pin_layer            M5
 set pin_length           0.240
 set min_routing_layer    M2
 # Clock nets on M4 and M5 left 2,100 edges of overflow beside the SRAM
-# columns at global route. On M6 and M7 none was left (scratch run from
-# route-2's clock-tree database).
-set clock_routing_layers M6-M7
+# columns at global route (scratch run from route-2's clock-tree
+# database). On M6 and M7 alone, the one east-west layer over the SRAMs
+# was so full that the global router took clock nets in the strip on
+# detours over twice their length: at port 1's east end a 12-leaf net
+# came to 42.7 fF and 63.7 ps against 18.4 fF and 9.3 ps estimated when
+# the tree was built, and those registers arrived 130 ps after the rest
+# (run route-14). On M4 to M7, from route-14's tree, the global route
+# had no overflow and the top's registers spread over 99 ps at SS
+# against 148 ps.
+set clock_routing_layers M4-M7
 set max_routing_layer    M7
 
 # ----------------------------------------------------------------------
@@ -52,7 +59,8 @@ set max_routing_layer    M7
 
 # M5 serves the strip and channels, M6 joins the partitions' M5 pins,
 # and M7 to M9 spread the chip's feed. M8 and M9 carry no signals, so
-# their mesh is dense. The SRAMs get their own M5 and M7 (pdn.tcl).
+# their mesh is dense. The SRAMs get their own M5 and M7, and the logic
+# columns between them their own M5 (pdn.tcl).
 set ir_drop_share        2.0
 array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8 1.600 M9  1.600}
 array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8 0.400 M9  0.400}
@@ -102,6 +110,10 @@ set repair_max_utilization 85
 set hold_margin          5.0
 set hold_buffer_percent  30
 set repair_slew_margin   25
+
+# A branch buffer further than this from the centre of the pins that it
+# drives moves there once the tree is built (clock_tree.tcl).
+set branch_buffer_reach  15.0
 
 # Worst clock-pin slew at SS on global-route wires. Sign-off's limit is
 # 60 ps at TT, which read 65.7 ps where this read 102 ps (run route-11f).
