@@ -147,10 +147,13 @@ DF-15  Port 0's packer stood in two parts, one    serious  The auxiliary SRAM st
        M6, the one east-west layer over an SRAM,           is derated by 30% at global route
        and the detailed router left M6 shorts
        there
-DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Open: the SRAM grid needs denser straps and      Route-11's sign-off: IR drop 21.1% on VDD
-       at 5.4 um joined to M6 only at the near             M6 or M7 over every SRAM, which changes the      and 19.6% on VSS against 2% (estimate:
-       pairs' end bands, drops 148 mV at a near            whole top                                        SRAM power from Liberty)
-       bank and 26 to 38 mV at a far bank
+DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Each SRAM has five M5 pairs and M7 pairs of its  Route-11's sign-off: 21.1% on VDD and
+       at 5.4 um joined to M6 only at the near             own, the core's M6 crosses the near pairs, and   19.6% on VSS; route-14's: 1.39% and 2.09%.
+       pairs' end bands, drops 148 mV at a near            M8 and M9 run at 5.4 and 10.8 um (route-14).     Estimate on route-14's database with and
+       bank and 26 to 38 mV at a far bank;                 Each logic column between SRAMs that holds rows  without the column straps: VSS 2.78% to
+       route-14 then dropped 2.09% on VSS at two           gets two M5 pairs of its own (closure record,    1.23%. Sign-off's ir check on the next
+       clock buffers 3.6 um along the rails from           section 3)                                       routed top (estimates: SRAM power from
+       the nearest M5 stripe                                                                                Liberty plus 4 mW)
 DF-17  From a random start the partitions' lane   serious  Fixed in the bench and one assertion, with no    The RTL bench from random starts (all 12
        clock stops during the lane reset and the           change to the design. The bench checks the lane  tests from all ones and seeds 1 to 40)
        output holds a stale word into the check            outputs once the lane resets have been low for   passes; sign-off's gatesim on route-11f's
@@ -158,4 +161,28 @@ DF-17  From a random start the partitions' lane   serious  Fixed in the bench an
        synchronized reset enables the FIFO                 and the FIFO's write-pointer checks start at the
        assertions early                                    first pointer restart, since a core reset does
                                                            not clear the write pointer
+DF-18  The top's clock nets, routed on M6 and M7  serious  Clock nets route on M4 to M7, and each branch    Global route from route-14's placement:
+       only, took detours over the SRAMs at                buffer further than 15 um from the centre of its the top's registers spread over 83.7 ps at
+       global route, and twelve leaves of port             loads moves there once the tree is built         SS against 147.9 (run ck-2). ``make clock-
+       1's packer arrived 130 ps after the rest                                                             report`` on the next routed top
+       (skew 159.7 ps against 100)
+DF-19  The leaf split left a clock buffer without minor    A leaf buffer whose sinks are all slow moves     ``check_clock_buffer_loads`` fails on
+       load, whose net had no parasitics, and              among them, and the clock tree, global route and route-14's global-route database and
+       three timing runs failed on it                      finish stages stop on any clock buffer without   passes on run ck-2
+                                                           load
+DF-20  The partition's shift constraints take its serious  Open. A 30 ps budget between the clock pins as   Sign-off on run lane-16 (closure record,
+       three clock pins as one, and the FIFO               source latency, with the entries timed in the    section 5). ``make flat-timing`` on the
+       entries' paths are never repaired in                shift repair, was built (run lane-16) and taken  next routed top
+       shift; flat timing missed shift hold by             back: sign-off charges the budget to every input
+       34.3 ps at FF                                       path, where hold then failed by 15.7 ps, and
+                                                           takes source latency only on a clock
+DF-21  After a core reset the partitions see      minor    Open: no change to the design yet. The           Found by the reset probe of the reset
+       ``ctl_flush`` low for about two edges, so           specification keeps a port's lanes flushed in    matrix (lane 0: ready high from 44.53 to
+       each lane's write hold drops and                    Off (section 8), and ``PSTAT`` would show the    51.13 ns); no check fails on it yet
+       ``ctl_lane_ready`` is high for one cycle            lane-ready bits for one cycle
+       while the port is Off
+DF-22  The die-area goal of 32,200 um2 cannot be  minor    Open: the smallest die of about 3:1 is derived   Floorplan attempts fl-1 to fl-5 at global
+       met with a 33.6 um SRAM strip, one row of           in section 13 of the specification (over 33,800  route (closure record, section 1)
+       partitions at 62% and a die of about 3:1            um2); the channels where nothing crosses are
+                                                           narrowed to 2.16 um
 ====== ========================================== ======== ================================================ ==========================================

@@ -1,0 +1,477 @@
+.. ======================================================================
+.. closure.rst              Closure runs after route-14
+.. ======================================================================
+
+==============
+Closure Passes
+==============
+
+The runs below start from route-14 (commit cf3a371's flow) and its
+sign-off: SIGNOFF OPEN with IR drop on VSS the one open check, and the
+project's flat timing, clock report and lane skew runs failing. Each
+section gives the tool's lines, the cause, the fix and the figures
+before and after. Runs named fl-N are floorplan attempts judged at
+global route; ck-N are clock-tree runs from route-14's placement; lane-N
+are partition rebuilds.
+
+1. Die Outline: Three Attempts at Global Route
+==============================================
+
+The locked limits now hold the die to 32,200 um2; route-14's die is
+328.32 x 112.59 um, 36,965.5 um2. Section 13 of the specification
+derives the smallest die that the floorplan targets allow: at about
+3:1 no outline falls below about 33,800 um2, so the goal is out of
+reach, and the attempts below look for the smallest die that still
+routes and meets timing. The partition's outline is now fixed in its
+own settings (36.720 x 72.400 um), so that the top's die settings no
+longer resize it. Each attempt ran in a clone at 4 threads from
+route-14's synthesized netlist and route-12's partition views, up to and
+including the repair at global route.
+
+fl-1, a short strip. The strip kept 4 rows under the SRAMs instead of
+12 (just the two halos), and the strip's ends beyond the far SRAM pairs
+were opened to cells, so that the logic that stood in the rows moved
+beside the SRAMs. Die 328.32 x 110.43 um (36,256 um2, 2.97:1). The
+global router needed 50 minutes and ended with overflow:
+
+::
+
+    M4              375509         62489           16.64%             1 /  0 / 79
+    M6              344225         75065           21.81%             4 /  0 / 1049
+    M7              759551         59286            7.81%             1 /  1 / 34
+    Total          2734835        476284           17.42%             9 /  2 / 1168
+    [INFO GRT-0018] Total wirelength: 328053 um
+
+Setup read -95.5 ps (TNS -5,678 ps) and hold -119.8 ps before repair.
+Without the rows, the packers' lane-write registers, which the plan
+puts in the strip directly north of each partition, moved to the strip's
+ends and middle, and their wires to the partitions crossed the SRAMs on
+M6, the one east-west layer there. The run was stopped after this
+report.
+
+fl-2, narrow channels. All seven channels 2.16 um, the edge margins
+1.08 um. Die 311.04 x 112.59 um (35,020 um2, 2.76:1). An edge margin of
+1.08 um is not a whole step of 0.432 um, so every partition's pins
+stood half an M5 track off the top's grid:
+
+::
+
+    [WARNING DRT-0418] Term u_lane7/ctl_overflow has no pins on routing grid
+
+The run was stopped and repeated with 1.296 um edges (311.47 x
+112.59 um, 35,069 um2). Its global route ended with overflow over the
+partitions beside the channels at the middle of each port and between
+the ports, at x 60 to 80 and 220 to 240 um:
+
+::
+
+    M6              324586         63265           19.49%             3 /  1 / 577
+    M7              736257         71090            9.66%             1 /  2 / 129
+    Total          2577197        450109           17.47%             8 /  3 / 718
+    [INFO GRT-0018] Total wirelength: 308535 um
+
+Setup read -186.9 ps and hold -92.8 ps before repair. Those channels
+carry the PHY clock and reset pins, their test muxes and the scan
+nets down to them, and the partition trunk; with 2.16 um, less the two
+0.54 um halos, they hold no cell and about seven M5 tracks.
+
+fl-3, a taller, narrower partition. The partition outline went to
+33.264 x 79.920 um (the same core area, 61.9%), floorplanned with its
+grid in the clone and abstracted from there, with route-12's timing
+views; channels and strip as route-14. Die 300.67 x 120.15 um
+(36,126 um2, 2.50:1). The global route had no overflow (wirelength
+316,368 um against route-14's 290,929 um), but setup read -286.5 ps
+(TNS -1,764 ps) before repair and -17.3 ps after it, and hold -43.3 ps,
+against route-14's -72.0 and +60.0 ps. The die is further from 3:1 and
+the longer partitions lengthen every wire between the strip and the
+partitions' south halves. Its 2.4% saving does not pay for a partition
+rebuild and the timing lost, so it is not taken further.
+
+fl-4, narrow channels where nothing crosses. The channels at the middle
+of each port and between the ports keep 4.32 um; the other four take
+2.16 um, with 1.296 um edges. Die 317.95 x 112.59 um (35,798 um2,
+2.82:1). It ran with the rest of this record's flow changes (column
+straps, clock layers, branch buffers).
+Its global route needed extra iterations and then had no overflow
+(wirelength 298,892 um). Setup read -151.3 ps (TNS -778.8 ps) and hold
+-105.0 ps before repair, and -15.0 ps (one endpoint, ``scan_in[16]``
+through eleven hold buffers that the clock tree stage had put on the
+scan input, to port 0's packer) and -72.4 ps after it. But the top's
+registers spread over 401.6 to 557.7 ps at SS: the placer had spread
+port 0's packer ``video_stage`` registers 35 um down the 4.32 um channel
+at the port's middle (leaves at x 67 to 82 um, y 40 to 77 um), and their
+leaves arrived 150 ps after the strip's. In route-14 port 1's latest
+registers also stood in a channel, between lanes 6 and 7.
+
+fl-5 is fl-4 with the channels kept free of cells above the partitions'
+south rows (a keep-out from 2.16 um above their south edge to their
+north edge, rows cut out). Its global route needed 26 extra iterations
+and then had no overflow (wirelength 303,544 um). Setup read -90.4 ps
+(TNS -242.1 ps) and hold -242.4 ps before repair: with the channels
+closed, the strip took every top cell and the global router's work grew
+with it. The repair at global route had run for over 20 minutes at 6
+threads when it was stopped, so that the final run could start; its
+figures after repair were not read.
+
+The outline taken to GDS keeps route-14's channels and strip
+(328.32 x 112.59 um): fl-1 and fl-2 overflowed, fl-3 moves the die to
+2.5:1 and costs timing and a partition rebuild for 2.4% of area, and
+fl-4 and fl-5 save 3.2% but either spread the top's registers over
+156 ps or crowd the strip until the global router needs many extra
+passes. The die-area goal stays in ``signoff/pending`` with the
+derivation of section 13 of the specification.
+
+======== ================== ======== ======= ======== ========= ==========
+Attempt  Die, um            um2      Aspect  Overflow Setup ps  Hold ps
+======== ================== ======== ======= ======== ========= ==========
+route-14 328.32 x 112.59    36,966   2.92    0        -72.0     -170.1
+fl-1     328.32 x 110.43    36,256   2.97    1,168    -95.5     -119.8
+fl-2     311.47 x 112.59    35,069   2.77    718      -186.9    -92.8
+fl-3     300.67 x 120.15    36,126   2.50    0        -286.5    -115.1
+fl-4     317.95 x 112.59    35,798   2.82    0        -151.3    -105.0
+fl-5     317.95 x 112.59    35,798   2.82    0        -90.4     -242.4
+======== ================== ======== ======= ======== ========= ==========
+
+Setup and hold are the global router's estimate at SS before repair,
+with 5% OCV. Route-14's row is its own global route with the flow of
+commit cf3a371.
+
+2. The core_clk Tree at the Top
+===============================
+
+Route-14's clock report gave core_clk skew of 159.7 ps at SS, the top's
+registers from 348.9 to 489.8 ps. A script in the scratch area read the
+clock arrival at every top register clock pin at SS (no derate) on
+route-14's databases, grouped by leaf buffer:
+
+================================ ============ ============ ===============
+Parasitics                       Earliest ps  Latest ps    Latest leaves
+================================ ============ ============ ===============
+Placement estimate (5_1_cts)     384.7        411.6        spread evenly
+Global route (5_2_route_global)  366.9        514.8        x 281 to 307 um
+Extracted (6_final.spef)         383.2        546.6        x 281 to 307 um
+================================ ============ ============ ===============
+
+The twelve latest leaves hang on one branch buffer, clkbuf_5_21_0 at
+(263.4, 77.1) um, up to 46 um from them, and its parent clkbuf_2_2_0
+drives two buffers 24 and 23 um away. On the path to
+``g_port[1].u_packer/video_stage[233]`` the two nets read:
+
+::
+
+    (tree estimate)    2   13.9   22.3   22.3 ^ clkbuf_2_2_0_core_clock/Y
+                      27.3    5.2            ^ clkbuf_3_5_0_core_clock/A
+                      12   18.4   27.8   21.9 ^ clkbuf_5_21_0_core_clock/Y
+                      40.3    9.3            ^ clkbuf_leaf_354_core_clock/A
+    (global route)     2   37.2   44.0   24.3 ^ clkbuf_2_2_0_core_clock/Y
+                     124.9   36.6            ^ clkbuf_3_5_0_core_clock/A
+                      12   42.7   35.1   23.4 ^ clkbuf_5_21_0_core_clock/Y
+                     212.5   63.7            ^ clkbuf_leaf_354_core_clock/A
+
+The load of both nets more than doubled from the tree builder's
+estimate to the global route: the clock was routed on M6 and M7 only,
+and M6 is the one east-west layer over the SRAMs, where the packers'
+read data and lane-write nets fill it (DF-15 derates it by 30%), so
+the router took these nets on detours (170 um of M7 guides for
+clkbuf_2_2_0's net, whose three pins lie within 47 x 14 um). No repair sees this, since the tree is
+balanced on the estimate.
+
+Two changes followed, each tried at global route from route-14's
+placement in a clone at 4 threads:
+
+- ck-1: clock nets on M4 to M7 (``clock_routing_layers``), from
+  route-14's clock-tree database. Earlier, clock nets on M4 and M5
+  alone had overflowed beside the SRAM columns (route-2); with M4 to M7
+  the global route had no overflow.
+- ck-2: as ck-1, and once the builder has run, each branch buffer that
+  stands more than 15 um (``branch_buffer_reach``) from the centre of
+  the pins it drives moves there, from the deepest level up, so that the
+  long wire runs from a parent with few loads (19 buffers moved). The
+  tree stage ran again from route-14's placement.
+
+======== ============ ============ ========= ========== ============ ==========
+Run      Earliest ps  Latest ps    Spread ps Setup ps   Hold ps      Partition
+                                             (repaired) (repaired)   pins, ps
+======== ============ ============ ========= ========== ============ ==========
+route-14 366.9        514.8        147.9     +60.0      -36.2        230 to 280
+ck-1     397.9        497.1        99.2      -16.3      n/a          286 to 296
+ck-2     386.2        469.9        83.7      +98.3      -22.7        245 to 294
+======== ============ ============ ========= ========== ============ ==========
+
+Arrivals are at SS on the global router's parasitics, at the top's own
+registers. In ck-1 the worst setup path ran from port 1's rate loop to
+its packer's ``fifo_wr_data`` registers, which in route-14 were clocked
+late at the east end and so had the skew in their favour. In ck-2 the
+partitions' core_clk pins of lanes 6 and 7 arrived 45 ps after the
+other six: the trunk net to those two pins took a detour at the east
+end, where port 1's packer stands.
+
+3. Top IR Drop: Straps in the Logic Columns
+===========================================
+
+Sign-off's ir check on route-14:
+
+::
+
+    drop/VDD  pass  1.3877 % (at most 2), 9.71 mV at sram_clock_port1_4 (248.346, 110.43)
+    drop/VSS  fail  2.0901 % (at most 2), 14.6 mV at sram_clock_port1_4 (248.346, 110.16)
+
+The two BUFx12f buffers of port 1's SRAM clock branch stand in the top
+row of the logic column between port 1's near SRAMs, 3.6 um along the
+M1 and M2 rails (about 46 ohm/um for the 18 nm M2 rail) from the one
+core M5 VSS stripe that crosses the column at x 244.68 um. The rails,
+not the grid above, take the drop.
+
+The pdn stage now gives each logic column that holds rows two M5 pairs
+of its own, a quarter of its width in from either side, as straps of
+the grid of the SRAM west of it, joined down to the rails and up to M6.
+Columns are found from the SRAMs' positions, so they follow the
+floorplan. The open middle of the strip keeps the core pitch, and no
+shape over the partition row or in the rows below the SRAMs changes.
+pdngen built a second copy of the core pairs' via stacks where the new
+straps reach them; an exact-duplicate pass after pdngen removes those
+copies (1,561, and 28 duplicate M5-M6 vias that were already over the
+partition row).
+
+An estimate in the scratch area rebuilt route-14's grid, with and
+without the column straps, on its routed database, and loaded it with
+sign-off's per-instance power from its power check, each SRAM at its
+Liberty power plus the locked 4 mW and each partition at 1.67 mW. It
+reads about 1.33 times sign-off's drop at the hot spot (19.47 mV where
+sign-off read 14.63 mV on the same database), so the figures after the
+change are conservative. They are estimates, since the SRAM power rests
+on the typical-only model.
+
+========================= =========================== ===========================
+Net                       Route-14's grid             With column straps
+========================= =========================== ===========================
+VSS                       19.47 mV (2.78%), SRAM      8.64 mV (1.23%), same
+                          clock buffers of port 1     buffers
+VDD                       13.53 mV (1.93%), same      9.43 mV (1.35%), beside
+                          buffers                     port 0's auxiliary SRAM
+Worst VSS per column, mV  10.4, 15.3, 19.5, 12.3      5.1, 7.7, 8.6, 4.8
+========================= =========================== ===========================
+
+Sign-off's ir check runs each partition's power at its supply pins: its
+script sets ``psm::set_inst_power`` on each of u_lane0 to u_lane7 to
+1.6708 mW, the power of the partition's own run (design review SR-3),
+and each SRAM to about 9.84 mW.
+
+4. Clock Buffers Without Load
+=============================
+
+Route-14's leaf split moved all four sinks of clkbuf_leaf_392 to its
+copy, and left the original driving nothing. Its net had no parasitics,
+and the lane skew, clock report and flat timing runs failed their
+parasitics check on it. The split now moves a leaf buffer whose sinks
+are all slow among them instead of copying it, and
+``check_clock_buffer_loads`` (``flow/reports.tcl``) stops the clock
+tree, global route and finish stages on any clock buffer or inverter
+that drives no pin. On route-14's global-route database it fails:
+
+::
+
+    FAILED: 1 clock buffers drive no pin: clkbuf_leaf_392_core_clock
+
+and on route-12's partition it passes. In ck-2 the split moved
+clkbuf_leaf_392 among its four sinks and the check passed.
+
+5. Partition Clock Pins in Shift
+================================
+
+Flat timing of route-14 missed shift hold inside the partitions by
+9.1 ps at SS (3 endpoints) and 34.3 ps at FF (260). The partition's
+shift constraints clock all three clock ports with one clock,
+``scan_clk``, and so took them as arriving together. At the top the
+partitions' PHY clock pins reached them up to 57 ps (SS) and 37 ps (FF)
+before core_clk at lanes 0 and 1, whose core_clk pins the top's trunk
+reached about 35 ps after the other six, and within 15 ps elsewhere.
+243 of the 260 misses ran from the FIFO entries to the framer's word
+register.
+
+The attempts below gave each of the partition's clock ports, in its
+scan_shift constraints, half of a budget (40 ps, then 30 ps) as early
+and late source latency (``set_clock_latency -source -early/-late``). A six-flop design in sta,
+with 5% derates, shows what it does at FF: a path launched and captured
+from one port keeps its slack at every budget (10.47 ps; the report
+credits it back as clock reconvergence pessimism), while a path between
+core_clk and a PHY clock port loses exactly the budget. Port delays
+count from one register with ``-reference_pin`` and get no such credit,
+so every port path carries the whole budget too. The top's part would be
+to bring each partition's three clock pins within the budget of each
+other in shift.
+
+The FIFO entries were never repaired in shift: their clock gates' test
+enable is held at 1 by ``scan_mode``, and OpenSTA then passes no rising
+edge through the gate. The attempts' shift repair held the test enable
+at 0, as the placed timing report already does, so that the entries
+were clocked and their paths timed.
+
+Three partition builds ran to the repair stages, each in a clone at 8
+threads:
+
+======== ====== ======== ================ ============= ============ ============
+Build    Budget Shift    Hold buffers in  Shift hold    func_12g     func_12g
+         ps     margin   the shift stage  after, ps     setup, ps    hold, ps
+======== ====== ======== ================ ============= ============ ============
+route-12 none   30       779              n/a           n/a          n/a
+lane-a   40     30       3,201, stopped   -34.0         n/a          n/a
+lane-b   40     15, 30   2,489            n/a           -48.6        +14.8
+                at ports
+lane-c   30     15       2,014            +14.3         +51.8        +13.7
+======== ====== ======== ================ ============= ============ ============
+
+Lane-a stopped at the resizer's buffer limit (RSZ-0060). In lane-b the
+inputs' extra 15 ps of hold margin put buffers on input paths that are
+tight in func_12g. Lane-c takes a 15 ps margin everywhere in shift,
+since the budget carries the pins' difference and every port path with
+it. Its figures are the global router's estimates after the func_12g
+repair.
+
+Lane-c went on to GDS as run lane-16 (12,030 cells, 1,828.1 um2 against
+route-12's 1,754.1 um2; no router marker). ``signoff run
+signoff/frltx_lane.toml`` on it:
+
+::
+
+    FAIL  slack        67 of 69 items passed
+            fail removal/scan_shift/FF: -0.011414 ns (at least 0), phy_rst_n to u_clock_switch/u_reset_sync_a/rst_n_out$_DFF_PN0_/RESETN; 2 of 8 endpoints miss
+            fail hold/scan_shift/FF: -0.0157 ns (at least 0), ctl_train_sel[1] to u_control/train_select[1]$_SDFF_PN0_/D; 80 of 7324 endpoints miss
+    FAIL  sdc          33 of 34 items passed
+            fail read/scan_shift: core_clk, phy_a_clk, phy_b_clk: set a source latency on the clock, not on a pin or port
+    SIGNOFF FAIL frltx_lane (not signed off): 25 passed; failed: slack, sdc, record
+
+Setup passed (+60.3 ps) and the partition's own paths met hold. Two
+things failed:
+
+- The misses are all on input ports. The budget sits in the
+  constraints, so sign-off charges it to every port path, and the
+  inputs' hold also reads about 26 ps worse at sign-off than at global
+  route (the reason the top's inputs get 26 ps more). The repair's
+  15 ps covered neither. Covering both would put about 70 ps of hold
+  delay on input paths that are tight in func_12g, as lane-b showed.
+- Sign-off takes source latency only on a clock. On the six-flop design,
+  half the budget as early and late source latency on the clock gives
+  the same slacks as half on each of the three ports (same-port paths
+  credited, cross-port paths charged the whole budget), since the three
+  ports carried equal latency.
+
+The budget was therefore taken back, with the shift repair's test-enable
+change, and the partition stays route-12's: its floorplan stage, now
+fed with the plan's die figures from its own settings, writes
+route-12's floorplan byte for byte. The shift misses inside the
+partitions stay open (``signoff/pending``, ``flat_timing``). What a next
+attempt needs: the budget on the clock; a top that brings each
+partition's three clock pins within a smaller budget, which the new
+clock layers may allow (section 2: core_clk pins within 10 ps in ck-1);
+and input ports whose shift hold does not pay the pins' budget, for
+example an input minimum delay that gives it back, with a written
+reason.
+
+With the partition's solver fed from its own settings, a clone of commit
+0409423 re-ran the partition's stages from route-12's synthesized
+netlist at 8 threads: every stage's database from the floorplan to the
+func_12g repair (2_floorplan to 5_4_repair_functional) came out byte
+for byte as route-12's. Detailed routing was stopped then, to free the
+cores for the top; route-12b had shown it repeats byte for byte from
+the same input at the same thread count. ``signoff run
+signoff/frltx_lane.toml`` on route-12's GDS with commit 0409423's files
+gave **SIGNOFF PASS frltx_lane: 28 passed** (setup +61.0 ps, hold
++6.9 ps, die 2,658.5 um2 against the new goal of 2,710 um2, 9,189
+synthesized cells against the new ceiling of 18,400).
+
+6. The Partition's Timing View against Flat Timing
+==================================================
+
+On route-14, flat timing gave setup -26.1 ps at SS from ``scan_in[2]``
+to partition 1's ``scan_in[0]`` in func_12g, and sign-off through the
+partition's view +25.5 ps. Both were reproduced in the scratch area
+(``sta`` set up as ``scripts/sta/flat_session.tcl`` does, and
+``openroad`` with the database, the view and the SDC as sign-off reads
+them), and compared stage by stage:
+
+========================== ================================ ================================ ==========
+Stage                      Flat                             View                             View gains
+========================== ================================ ================================ ==========
+Input delay reference      a lane FIFO entry register,      a port 0 packer register,        +35.2 ps
+                           422.4 ps                         387.2 ps
+Driver at the partition    4.3 fF, 31.3 ps slew             4.3 fF, 31.2 ps slew             0
+Clock at the partition pin 1,183.1 ps, 62.6 ps slew         1,184.7 ps, 65.8 ps slew         +1.6 ps
+Inside the partition       data 157.4 ps (x 1.05), clock    one setup arc of -5.11 ps        +14.8 ps
+                           165.4 ps (x 0.95), setup 17.7 ps
+Slack                      -26.1 ps                         +25.5 ps                         51.6 ps
+========================== ================================ ================================ ==========
+
+Two causes:
+
+- The view is optimistic. ``write_timing_model`` writes the check arcs
+  without the 5% derates, which the top applies to delay arcs only, and
+  takes every arc at zero input and clock slew. At
+  ``u_lane0/ctl_train_sel[1]`` an INVx4 driving 65 fF gives 684.9 ps of
+  slew at the pin, and the view was 114 ps optimistic there; at SS, 59
+  timed partition inputs see more than 320 ps of slew. The view
+  declares no ``max_transition`` on its pins, so sign-off's electrical
+  check does not see those slews either.
+- Flat timing and sign-off count the port budgets from different
+  registers. The SDC's ``at_mean_arrival`` takes the register nearest
+  the mean clock arrival over the registers it can see: in the flat
+  session that mean includes the partitions' own registers (390.0 ps at
+  SS), at sign-off only the top's (359.4 ps). The partitions' registers
+  arrive on average 38 ps after the top's, though the trunk stage
+  balances them to within 10 ps on its placement estimate.
+
+A rewritten view writer (in the scratch area; ``abstract.tcl`` and the
+Makefile's abstract stamp) measures each setup and hold arc over clock
+slews of 15, 40 and 80 ps and data slews of 10 to 700 ps with the
+derates loaded, and each clock-to-output arc over clock slew and load
+without derates, and writes them as tables; it stops if the counts of
+measured and written arcs differ (382 checks and 168 output arcs). It
+takes about 10.5 minutes a corner instead of 16 s. On route-14's
+databases, with the boundary pins' 100 worst paths by flat slack and
+the 100 worst by view slack (100 to 120 pins), view slack minus flat
+slack in ps (minimum, median, maximum):
+
+======================= ====================== ====================== ======================
+Mode, check             View as written,       View as written,       New view,
+                        flat reference         sign-off's reference   sign-off's reference
+======================= ====================== ====================== ======================
+func_12g/8g, SS setup   -26.7, +24.9, +114.4   +8.0, +14.9, +114.4    -0.5, +1.9, +4.6
+func_12g/8g, FF hold    -3.8, +8.9, +13.0      -3.8, +8.9, +13.0      -0.1, +0.3, +0.7
+scan_shift, SS setup    -31.6, -31.1, +141.0   +7.4, +7.9, +102.0     -1.3, -1.0, +4.9
+scan_shift, FF hold     -9.0, +8.9, +13.0      -3.8, +8.9, +13.0      -0.1, +0.3, +0.7
+======================= ====================== ====================== ======================
+
+With the new view and the same reference register, every pin compared
+lies within 5 ps of flat timing. The example path reads +11.8 ps through
+the new view, against +9.1 ps flat. Sign-off would then read the worst
+boundary setup at SS as +11.8 ps (was +25.5) and the worst boundary
+hold at FF as +4.1 ps (was +14.8). Not run: sign-off on the new views,
+``make abstract-lane`` and ``make flat-timing`` with them, SS hold and
+FF setup, and the typical view's comparison. The reference register
+stays to be settled: either the trunk balances the partitions' measured
+latency after routing, or flat timing takes its mean over the top's own
+registers as sign-off does; until then flat timing stays about 35 ps
+from sign-off on the scan ports.
+
+7. The Partition Trunk at Global Route
+======================================
+
+In route-16 (section 8) the global route clocked the partitions'
+core_clk pins of lanes 4 to 7 about 80 ps after lanes 0 to 3 (360.2 to
+365.1 ps against 279.8 to 284.4 ps at SS). The trunk's upper buffers
+stand one row further out per level, so lane_trunk_1_1 stood at
+(245.97, 78.84) um, just inside the logic column between port 1's near
+SRAMs, where the new column straps' via stacks take M3 and M4 tracks.
+Run ck-3 put every trunk level in the row of the first (y 76.4 um) and
+ran the tree and the global route again from route-16's placement:
+
+::
+
+    LANE core_clk pins: 342.0 424.6 345.5 345.4 297.8 297.6 321.7 321.6
+
+Lane 1 then came 125 ps after lanes 4 and 5: the rows under the SRAMs
+hold the packers' lane-write registers, and the trunk nets, 41 to 82 um
+long, take detours there too. The change was not kept. The trunk nets
+need routing that the global router does not detour, for example a
+non-default rule or a layer of their own, or a balancing step after
+global routing; none was tried.
