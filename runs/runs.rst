@@ -24,6 +24,9 @@ over every mode and corner, and DRC is the detailed router's last
 count; route-11 and route-11f share one routing, whose 19 markers the
 ECO stage took out with their supply stripes, and route-11e was routed
 again in its ECO stage. The top's cell area is sign-off's figure.
+Rows fl-1 to fl-5 and ck-1 to ck-3 give the global router's estimate
+before repair, and lane-16's slack is sign-off's (its hold miss is on
+input ports in scan_shift).
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -54,6 +57,15 @@ route-12   frltx_lane  GDS         +61.0   0        +6.9      0        0     1,7
 route-13   frltx       det. route  -10.4   -10.4    -85.1     0        19    n/a
 route-14   frltx       GDS         +25.5   0        +8.3      0        19    3,461
 route-15   frltx       det. route  -151.4  -803.4   -106.6    0        38    n/a
+fl-1       frltx       global rt.  -95.5   -5,678   -119.8    1,168    n/a   n/a
+fl-2       frltx       global rt.  -186.9  -186.9   -92.8     718      n/a   n/a
+fl-3       frltx       global rt.  -286.5  -1,764.0 -115.1    0        n/a   n/a
+fl-4       frltx       global rt.  -151.3  -778.8   -105.0    0        n/a   n/a
+fl-5       frltx       global rt.  -90.4   -242.1   -242.4    0        n/a   n/a
+ck-1       frltx       global rt.  -238.3  -1,749.3 -39.6     0        n/a   n/a
+ck-2       frltx       global rt.  +7.4    0        -40.3     0        n/a   n/a
+ck-3       frltx       global rt.  -31.4   -58.0    -132.6    0        n/a   n/a
+lane-16    frltx_lane  GDS         +60.3   0        -15.7     0        0     1,828
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -66,3 +78,6 @@ The records below give the runs that decided something.
   its variants (runs route-5 to route-11f), the partition rebuilt from
   the committed stages (run route-12), and the top with the reworked
   SRAM grid (runs route-13 to route-15).
+- ``closure.rst``: the floorplan attempts (fl-1 to fl-5), the clock
+  runs (ck-1 to ck-3), the column straps, the partition's shift budget
+  (lane-a to lane-16), the view against flat timing, and route-16.
