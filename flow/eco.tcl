@@ -91,8 +91,20 @@ foreach {inst cell} $eco_clock_resizes {
 # Hold buffers to take out
 # ----------------------------------------------------------------------
 
+# A changed netlist is routed anew below, from fresh guides. In run
+# route-16 this stage took out 16 hold buffers for -45.5 ps of setup,
+# and the database routed anew came back with 339 hold misses
+# (-193.4 ps) and 164 pins over the slew limit; routing only the touched
+# nets stopped when the incremental global route was started on the
+# routed database (GRT-0703). Until the stage routes incrementally it
+# changes no cell.
+set eco_setup_changes 0
+
 set shift_slack [read_hold_buffer_slack $::env(SHIFT_SLACK)]
-set removed [choose_hold_buffers $shift_slack $setup_margin $hold_margin]
+set removed {}
+if {$eco_setup_changes} {
+  set removed [choose_hold_buffers $shift_slack $setup_margin $hold_margin]
+}
 
 # ----------------------------------------------------------------------
 # Netlist changes and routing
@@ -101,8 +113,10 @@ set removed [choose_hold_buffers $shift_slack $setup_margin $hold_margin]
 remove_hold_buffers $removed
 
 # What still misses setup is resized; no buffer goes in or out here.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -max_utilization $repair_max_utilization
+if {$eco_setup_changes} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -max_utilization $repair_max_utilization
+}
 
 set changed 0
 dict for {name master} [instance_masters] {
