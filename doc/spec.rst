@@ -587,3 +587,68 @@ Channel Edge x Edge s Rows Die, partition as built   um2
 2.160   1.296  2.160  4    311.47 x 110.43 (2.82:1)  34,396
 1.296   0.864  1.080  4    304.56 x 109.35 (2.79:1)  33,304
 ======= ====== ====== ==== ========================= =======
+
+13.3 Floorplan as built
+-----------------------
+
+The floorplan attempts of the closure record (fl-1 to fl-5) tried a
+shorter strip, narrower channels and a taller partition. Each either
+overflowed at global route, moved the die away from 3:1, or spread the
+top's clock, so the outline keeps the partition as built, 4.32 um
+channels and a strip 12 rows taller than the SRAMs:
+
+================================ =============================================
+Item                             As built
+================================ =============================================
+Die                              328.32 x 112.59 um, 2.92:1, 36,965.5 um2
+Partitions                       36.720 x 72.400 um at x = 2.16 + 41.04 i um,
+                                 y = 2.16 um, R0, lane order west to east
+Channels, edge margins           4.32 um; 2.16 um at west, east and south
+North strip                      33.6 um SRAMs flush with the core's north
+                                 edge, 12 rows under them
+SRAMs of each port               far pair, near pair and auxiliary SRAM, each
+                                 pair mirrored about a 6.48 um logic column,
+                                 4.32 um between pairs; port 1 mirrors port 0
+                                 about the die's middle
+Keep-outs                        the strip beside SRAM edges without pins, and
+                                 a 0.54 um halo round every macro
+Pins                             tunnel, register, clock, reset and test pins
+                                 at the north edge's middle; phy_data straight
+                                 below each partition's own pins; each port's
+                                 PHY clocks and reset in the channel at the
+                                 middle of its partitions
+Supply grid                      M1 and M2 rails; M5 pairs at 5.4 um, and two
+                                 pairs in each logic column; M6 at 5.4 um
+                                 landing on the partitions' M5 straps; M7 at
+                                 10.8 um; each SRAM its own M5 and M7 pairs; M8
+                                 at 5.4 um and M9, the block's supply pins, at
+                                 10.8 um
+================================ =============================================
+
+14. Clocks at the Top
+=====================
+
+``core_clk`` enters at the north edge's middle and passes the test
+clock mux. From the mux:
+
+- the SRAM branch: one BUFx12f beside the root, one per port, and one
+  beside each SRAM's clock pins, ahead of the register trunk (design
+  review DF-10);
+- the partition trunk: a binary tree of BUFx12f over the eight
+  partitions' core_clk pins, each buffer midway between the two it
+  drives (DF-9);
+- the register tree: the tree builder's, over the top's own registers,
+  with buffers of 4 to 12 drive; each branch buffer further than 15 um
+  from the centre of its loads is moved there once the tree is built
+  (DF-18), and a leaf whose sinks see more than 50 ps of clock slew at
+  the slow corner at global route is split or moved among them (DF-19).
+
+The register tree's root is delayed by whole BUFx12f stages until the
+top's registers and the partitions' registers (their pin arrival plus
+the partition's internal latency from its slow view, about 160 ps) lie
+within 10 ps at the tree stage. Clock nets route on M4 to M7.
+
+Each port's two PHY clocks enter at a south pin in the channel at the
+middle of its four partitions, pass a test mux beside the pin, and
+reach the four partitions through a binary tree of three BUFx12f
+stages 1 um below their pins (DF-13).

@@ -475,3 +475,100 @@ long, take detours there too. The change was not kept. The trunk nets
 need routing that the global router does not detour, for example a
 non-default rule or a layer of their own, or a balancing step after
 global routing; none was tried.
+
+8. Run route-16
+===============
+
+Route-16 built the top from commit 0409423's files (``make gds-top`` at
+8 threads, in a clone), with route-12's partition, which those files
+rebuild byte for byte up to the func_12g repair (section 6's last
+paragraph): route-14's outline, the column straps, clock nets on M4 to
+M7, branch buffers moved to their loads, and leaves split or moved.
+Floorplan to clock tree took 5 minutes, global route and its repair 17,
+the two repair stages 3, detailed routing 56 and the first ECO stage 43.
+
+========================= ============ ============ ========================
+Stage                     Setup ps     Hold ps      Notes
+========================= ============ ============ ========================
+Clock tree                +131.9       +5.0         622 hold buffers
+Global route, before      -66.1        -80.6        no overflow, 276,711 um
+Global route, repaired    +31.8        -10.8        293 repair, 38 hold
+                                                    buffers
+scan_shift repair         n/a          -12.0        1,248 hold buffers
+func_12g repair           +0.4         +12.0        7 hold buffers
+Extracted, before ECO     -45.5        +0.5         func_12g, SS and FF
+========================= ============ ============ ========================
+
+Route-14's global route had read -72.0 and -170.1 ps before repair and
++60.0 and -36.2 ps after it. Detailed routing ended after 49 passes with
+19 markers, all between the bottom M5 VSS stripe pieces and partition
+pins as in route-11 and route-14; the ECO stage took those 16 pieces out.
+At global route the top's registers spread from 386.0 to 515.9 ps at SS,
+but the partitions' core_clk pins of lanes 4 to 7 came 80 ps after
+lanes 0 to 3 (section 7). The extracted func_12g setup miss, -45.5 ps,
+lies on the scan inputs of partitions 4 to 7, whose shift hold took more
+delay because those partitions are clocked late.
+
+The first ECO took out 16 of those hold buffers (22 of 113 ps of shift
+hold margin each) and then routed the whole database anew, as the stage
+did then. Its router reached 0 markers, but sign-off found:
+
+::
+
+    fail slew/func_12g/SS: 164 pins over; worst g_port[1].u_packer/_06433_/Y 0.6545 ns (at most 0.32)
+    fail hold/func_12g/SS: -0.19341 ns (at least 0), g_port[0].u_video_buffer/g_bank[3].u_sram/u_macro/rdata_out[28] to g_port[0].u_video_buffer/read_data[28]$_DFF_P_/D; 339 of 9623 endpoints miss
+    fail port_skew/func_12g/SS/core_clk: 0.095683 ns (at most 0.04715), g_port[0].u_ingress/word_data[25]$_DFF_P_/CLK at 0.4666, mean 0.3709; 26 of 216 port registers over
+
+The routes that the repairs had been made on were gone: a new global
+and detailed route of every net, clock nets included, is not followed
+by any repair. An ECO that destroys only the touched nets' wires and
+starts an incremental global route on the routed database stopped at
+once (``[ERROR GRT-0703] No segment was found in the routing that
+connects to the pin position``). The ECO stage now changes no cell, and
+ran again on the same detailed route (commit 7a5896d); that database is
+route-16's.
+
+The IR check passed in both sign-off runs: VSS 0.99% (6.93 mV) after
+the first ECO and 0.93% (6.52 mV) on route-16, VDD 1.06% (7.43 mV) in
+both, against route-14's 2.09% and 1.39%, with each partition at its own
+1.67 mW (estimates: SRAM power from Liberty plus 4 mW).
+
+``signoff run signoff/frltx.toml -j 6 --record`` on route-16
+(``runs/signoff_frltx.txt``):
+
+::
+
+    fail slew/func_12g/SS: 3 pins over; worst g_port[1].u_packer/_10364_/B 0.3658 ns (at most 0.32)
+    fail hold/func_12g/FF: -0.003143 ns (at least 0), g_port[0].u_packer/fifo_wr_data[248]$_DFFE_PP_/QN to u_lane3/fifo_wr_data[32]; 14 of 9623 endpoints miss
+    fail setup/func_12g/SS: -0.017095 ns (at least 0), scan_in[10] to u_lane5/scan_in[0]; 4 of 9632 endpoints miss
+    fail port_skew/func_12g/SS/core_clk: 0.054789 ns (at most 0.04715), g_port[0].u_ingress/word_data[46]$_DFF_P_/CLK at 0.4114, mean 0.3566; 18 of 216 port registers over
+    fail slew/func_12g/TT: 145.5 ps (at most 60), g_port[0].u_packer/aux_stage[25]$_DFFE_PP_/CLK; 6 of 4083 pins over
+    SIGNOFF FAIL frltx (not signed off): 25 passed; failed: slack, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop, routing, LVS, DRC (80 of 396 windows), gatesim (22 of 22),
+mutants, levels, bench, coverage and power (124.55 mW) pass; cell area
+3,483.9 um2. Against route-14 the IR miss is closed, and slack,
+clocks and electrical, which passed there, now fail by small margins
+except the clock slew at six of port 0's packer registers, whose leaf
+was not traced. Each failing item stands in ``signoff/pending`` for the
+next run. The project's scripts on route-16:
+
+======================== ===================================================== ======
+Script                   Result                                                Status
+======================== ===================================================== ======
+``make lane-skew``       at most 27.8 ps at SS and 14.7 ps at FF, every        pass
+                         driver annotated (route-14: failed its parasitics
+                         check)
+``make clock-report``    core_clk skew 187.4 ps at SS and 150.8 ps at FF       fail
+                         against 100; insertion 507.4 and 338.4 ps; port
+                         registers within 71.4 ps at SS against 30
+``make flat-timing``     setup -103.3 ps (31), hold -11.1 ps at FF (78),       fail
+                         shift hold -56.5 ps at SS (36) and -76.8 ps at FF
+                         (148)
+``make utilization-top`` 40.7% against 56%; SLVT 0.2%                          fail
+``make scan-sim-top``    all 20 chains (23,369 scan flops) flush on the        pass
+                         routed netlist, 1,398 s
+======================== ===================================================== ======
+
+Most of the flat and clock misses follow from the partition trunk of
+section 7, which clocks partitions 4 to 7 about 80 ps late.

@@ -66,6 +66,7 @@ ck-1       frltx       global rt.  -238.3  -1,749.3 -39.6     0        n/a   n/a
 ck-2       frltx       global rt.  +7.4    0        -40.3     0        n/a   n/a
 ck-3       frltx       global rt.  -31.4   -58.0    -132.6    0        n/a   n/a
 lane-16    frltx_lane  GDS         +60.3   0        -15.7     0        0     1,828
+route-16   frltx       GDS         -17.1   -48.2    -3.1      0        19    3,484
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
