@@ -147,13 +147,13 @@ DF-15  Port 0's packer stood in two parts, one    serious  The auxiliary SRAM st
        M6, the one east-west layer over an SRAM,           is derated by 30% at global route
        and the detailed router left M6 shorts
        there
-DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Each SRAM has five M5 pairs and M7 pairs of its  Route-11's sign-off: 21.1% on VDD and
-       at 5.4 um joined to M6 only at the near             own, the core's M6 crosses the near pairs, and   19.6% on VSS; route-14's: 1.39% and 2.09%.
-       pairs' end bands, drops 148 mV at a near            M8 and M9 run at 5.4 and 10.8 um (route-14).     Estimate on route-14's database with and
-       bank and 26 to 38 mV at a far bank;                 Each logic column between SRAMs that holds rows  without the column straps: VSS 2.78% to
-       route-14 then dropped 2.09% on VSS at two           gets two M5 pairs of its own (closure record,    1.23%. Sign-off's ir check on the next
-       clock buffers 3.6 um along the rails from           section 3)                                       routed top (estimates: SRAM power from
-       the nearest M5 stripe                                                                                Liberty plus 4 mW)
+DF-16  The top's SRAM grid, M5 straps of 0.12 um  serious  Each SRAM has five M5 pairs and M7 pairs of its  Sign-off's ir check: route-11f 21.1% on
+       at 5.4 um joined to M6 only at the near             own, the core's M6 crosses the near pairs, and   VDD and 19.6% on VSS; route-14 1.39% and
+       pairs' end bands, drops 148 mV at a near            M8 and M9 run at 5.4 and 10.8 um (route-14).     2.09%; route-16 1.06% and 0.93%
+       bank and 26 to 38 mV at a far bank;                 Each logic column between SRAMs that holds rows  (estimates: SRAM power from Liberty plus 4
+       route-14 then dropped 2.09% on VSS at two           gets two M5 pairs of its own (closure record,    mW)
+       clock buffers 3.6 um along the rails from           section 3)
+       the nearest M5 stripe
 DF-17  From a random start the partitions' lane   serious  Fixed in the bench and one assertion, with no    The RTL bench from random starts (all 12
        clock stops during the lane reset and the           change to the design. The bench checks the lane  tests from all ones and seeds 1 to 40)
        output holds a stale word into the check            outputs once the lane resets have been low for   passes; sign-off's gatesim on route-11f's
@@ -161,15 +161,16 @@ DF-17  From a random start the partitions' lane   serious  Fixed in the bench an
        synchronized reset enables the FIFO                 and the FIFO's write-pointer checks start at the
        assertions early                                    first pointer restart, since a core reset does
                                                            not clear the write pointer
-DF-18  The top's clock nets, routed on M6 and M7  serious  Clock nets route on M4 to M7, and each branch    Global route from route-14's placement:
-       only, took detours over the SRAMs at                buffer further than 15 um from the centre of its the top's registers spread over 83.7 ps at
-       global route, and twelve leaves of port             loads moves there once the tree is built         SS against 147.9 (run ck-2). ``make clock-
-       1's packer arrived 130 ps after the rest                                                             report`` on the next routed top
-       (skew 159.7 ps against 100)
+DF-18  The top's clock nets, routed on M6 and M7  serious  Clock nets route on M4 to M7, and each branch    Global route: the top's registers spread
+       only, took detours over the SRAMs at                buffer further than 15 um from the centre of its over 83.7 ps (run ck-2) and 130 ps
+       global route, and twelve leaves of port             loads moves there once the tree is built. Open:  (route-16) against 147.9. ``make clock-
+       1's packer arrived 130 ps after the rest            the partition trunk then clocked partitions 4 to report`` on route-16: skew 187.4 ps at SS,
+       (skew 159.7 ps against 100)                         7 about 80 ps late                               open
 DF-19  The leaf split left a clock buffer without minor    A leaf buffer whose sinks are all slow moves     ``check_clock_buffer_loads`` fails on
-       load, whose net had no parasitics, and              among them, and the clock tree, global route and route-14's global-route database and
-       three timing runs failed on it                      finish stages stop on any clock buffer without   passes on run ck-2
-                                                           load
+       load, whose net had no parasitics, and              among them, and the clock tree, global route and route-14's global-route database;
+       three timing runs failed on it                      finish stages stop on any clock buffer without   route-16's lane skew, clock report and
+                                                           load                                             flat timing runs find every driver
+                                                                                                            annotated
 DF-20  The partition's shift constraints take its serious  Open. A 30 ps budget between the clock pins as   Sign-off on run lane-16 (closure record,
        three clock pins as one, and the FIFO               source latency, with the entries timed in the    section 5). ``make flat-timing`` on the
        entries' paths are never repaired in                shift repair, was built (run lane-16) and taken  next routed top

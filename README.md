@@ -45,7 +45,7 @@ Rows marked place-2 come from commit 9f56dfe, route-4 from ebeaad7, route-10 fro
 | Top sign-off | SIGNOFF PASS | route-16: SIGNOFF FAIL, open: slack, electrical, clocks (each listed in `signoff/pending` for the next run); route-14: SIGNOFF OPEN, IR drop its one open check | route-16, route-14, `signoff run signoff/frltx.toml` | open |
 | core_clk insertion and skew, port registers (DR-6, DR-7) | insertion at most 595 ps, skew at most 100 ps, port registers within 30 ps of their mean | insertion 507.4 ps at SS and 338.4 ps at FF; skew 187.4 ps at SS and 150.8 ps at FF, with partitions 4 to 7 about 80 ps late through the partition trunk; port registers within 71.4 ps at SS (route-14: skew 159.7 ps) | route-16, `make clock-report` | open |
 | Top IR drop | at most 2.0% | 0.93% (6.52 mV) on VSS and 1.06% (7.43 mV) on VDD, each partition at its own 1.67 mW (route-14: 2.09% and 1.39%); estimate: SRAM power from Liberty plus 4 mW | sign-off's ir check on route-16's grid | met |
-| Top hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built: GDS, LEF, netlist, SPEF, three SDC, nine Liberty views and the pin-order file (255 north, 294 south pins); the leaf buffer left without load and six partitions' open `rel_start_out` outputs named as drivers without a load | route-14, `make handoff-top` | built from a top that is not signed off |
+| Top hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built: GDS, LEF, netlist, SPEF, three SDC, nine Liberty views and the pin-order file (255 north, 294 south pins); six partitions' open `rel_start_out` outputs named as drivers without a load | route-16, `make handoff-top` | built from a top that is not signed off |
 
 Open items and their causes:
 
