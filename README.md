@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs signoff's lock, design, bench, coverage and mutant checks on the top, and lock, design, bench and coverage on the partition, the release run's bad input, the skewed release run with its bad input, the lane flow through global placement with its checks, `signoff run --early` on the placed lane and the synthesized top, the floorplan and scan target check with its bad input, and a strict parse of the documents. Other targets:
+It runs signoff's lock, design, bench, coverage and mutant checks on the top, and lock, design, bench and coverage on the partition, the release run's bad input, the skewed release run with its bad input, every run of `tb/run_bench.sh` (the reset test matrix included) and the reset runs' bad inputs, the lane flow through global placement with its checks, `signoff run --early` on the placed lane and the synthesized top, the floorplan and scan target check with its bad input, and a strict parse of the documents. Other targets:
 
 | Target | Result |
 |---|---|
