@@ -549,8 +549,13 @@ IR drop, routing, LVS, DRC (80 of 396 windows), gatesim (22 of 22),
 mutants, levels, bench, coverage and power (124.55 mW) pass; cell area
 3,483.9 um2. Against route-14 the IR miss is closed, and slack,
 clocks and electrical, which passed there, now fail by small margins
-except the clock slew at six of port 0's packer registers, whose leaf
-was not traced. Each failing item stands in ``signoff/pending`` for the
+except the clock slew at six of port 0's packer registers. Their leaf,
+clkbuf_leaf_81, drives five registers in the logic column between
+port 0's near SRAMs and two, 25 um away, in the column between its far
+SRAMs; the split at global route found all seven slow and moved the
+buffer to their centre, which lies over an SRAM, and legalization put
+it back beside the five. A split by cluster, not by slew alone, is the
+fix still to make. Each failing item stands in ``signoff/pending`` for the
 next run. The project's scripts on route-16:
 
 ======================== ===================================================== ======

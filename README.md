@@ -55,7 +55,7 @@ Open items and their causes:
 - **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
 - **Top gate-level simulation (closed).** Sign-off's gatesim failed 22 of 22 tests in route-11f from random starts. A lane clock switch may first hand over to phy_a with the lane clock stopped, so the bench now checks the lane outputs once the lane resets have been low for their 18 ns minimum, and the FIFO's write-pointer assertion, which had enabled itself on the power-up value of the top's last reset stage, waits for the first pointer restart (design review DF-17, commit f0d55fc, outside synthesis). The RTL bench passes from all ones and seeds 1 to 40, and sign-off's gatesim passes 22 of 22 on route-11f's and route-14's netlists.
 - **Top IR drop (closed).** Route-14 dropped 2.09% on VSS at two SRAM clock buffers 3.6 um along the thin M1 and M2 rails from the one M5 stripe crossing their logic column. Each logic column between SRAMs now gets two M5 pairs of its own, and route-16 drops 0.93% on VSS and 1.06% on VDD, with each partition at its own power (design review DF-16). Sign-off takes each SRAM at its Liberty power at the workload (5.8 mW) plus the locked 4 mW, so these figures are estimates.
-- **Top electrical, clock slew and port skew.** Route-14 passed both after the test ports were freed and slow leaves split. Route-16 has 3 pins of port 1's packer at up to 0.366 ns against 0.32 ns after detailed routing, 6 clock pins of port 0's packer at 145.5 ps of slew at TT against 60 ps (their leaf is not yet traced), and 18 of 216 port registers up to 54.8 ps from the core_clk mean against 47.2 ps. The last setup and hold misses of route-16 (-17.1 ps on 4 partition scan inputs, -3.1 ps on 14 partition inputs) also stay, because the ECO stage that would take hold buffers out routed the whole database anew, which broke hold (339 misses) and slew (164 pins); it now changes no cell until it routes only the nets it touches.
+- **Top electrical, clock slew and port skew.** Route-14 passed both after the test ports were freed and slow leaves split. Route-16 has 3 pins of port 1's packer at up to 0.366 ns against 0.32 ns after detailed routing, 6 clock pins of port 0's packer at 145.5 ps of slew at TT against 60 ps (their leaf, clkbuf_leaf_81, drives five registers in one logic column and two in the next, 25 um away over an SRAM pair; the leaf split at global route moved it to the centre of all seven, which legalization put back beside the five), and 18 of 216 port registers up to 54.8 ps from the core_clk mean against 47.2 ps. The last setup and hold misses of route-16 (-17.1 ps on 4 partition scan inputs, -3.1 ps on 14 partition inputs) also stay, because the ECO stage that would take hold buffers out routed the whole database anew, which broke hold (339 misses) and slew (164 pins); it now changes no cell until it routes only the nets it touches.
 - **Top DRC sampling.** Sign-off's deck runs on a sample of the die's windows in each top run (route-14: 80 of 396); the other windows were not run.
 - **Flat timing and clock skew.** On route-16, flat timing with every partition's SPEF misses setup by 103.3 ps (31 endpoints) and hold by 11.1 ps at FF, and shift hold by 56.5 ps at SS and 76.8 ps at FF; core_clk skew is 187.4 ps at SS against 100. The main cause is the partition trunk: at global route it clocked partitions 4 to 7 about 80 ps after 0 to 3, because its upper buffers stand in the strip's crowded rows and columns and the global router detours its 41 to 82 um nets (`runs/closure.rst`, section 7); putting every trunk level in one row was worse. The top's own registers improved (130 ps at global route against 148 ps in route-14) with clock nets on M4 to M7 and branch buffers moved to their loads. Two more causes stand apart from the layout: flat timing counts the port budgets from a mean clock arrival that includes the partitions' registers, about 35 ps from sign-off's, and the partition's shift constraints take its three clock pins as one; a 30 ps budget there was built and taken back (section 5).
 - **Partition views of the top.** Route-16 and route-14 were built and signed off with route-12's partition views. Those views are optimistic: `write_timing_model` writes the check arcs without the 5% derates and every arc at zero slew, so on a boundary path sign-off read +25.5 ps where flat timing read -26.1 ps, and 59 partition inputs see over 320 ps of slew that no check reads. A view writer that measures the arcs over input and clock slew with the derates loaded brought every boundary pin within 5 ps of flat timing on route-14's databases (`runs/closure.rst`, section 6); it is in the flow since commit dd6737c, and no top run has used its views yet, so the next build of both levels will differ from route-16.
