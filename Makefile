@@ -496,40 +496,87 @@ include $(wildcard mk/*.mk)
 
 # Builds both levels to GDS, then runs the sign-off command at each
 # level and the project's own checks with their bad inputs. Every step
-# runs, and the target fails at the end if any step failed.
-SIGNOFF_DIR     = build/signoff_run
-SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
+# runs, whatever the steps before it gave, and the target fails at the
+# end if any step failed or left no line in the summary.
+#
+# The steps run as four chains side by side once the top is routed
+# (SIGNOFF_CHAINS jobs). A chain orders steps that share a build folder
+# or a session (the flat sessions serve flat timing, lane skew and the
+# clock report), and the top's sign-off waits for the partition's, since
+# it judges the partition's views from that run. The layout stages keep
+# THREADS threads whatever runs beside them.
+SIGNOFF_DIR       = build/signoff_run
+SIGNOFF_SUMMARY   = $(SIGNOFF_DIR)/summary.txt
+SIGNOFF_CHAINS   ?= 4
+LANE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS  ?= 6
 
 signoff_step = @mkdir -p $(SIGNOFF_DIR); \
-	echo "== $(1)"; \
-	if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(SIGNOFF_SUMMARY); \
-	else tail -30 $(SIGNOFF_DIR)/$(1).log; echo "FAIL $(1)" | tee -a $(SIGNOFF_SUMMARY); fi
+	echo "== $(1) started $$(date -u +%H:%M:%S)"; start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; else tail -30 $(SIGNOFF_DIR)/$(1).log; verdict=FAIL; fi; \
+	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_SUMMARY)
 
-.PHONY: signoff
+SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
+	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
+	top_scan_flush scan_flush_bad_input reset_xstate rate_switch_timed rate_switch_timed_bad_input \
+	handoff handoff_bad_input
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_step,lane_layout,$(MAKE) --no-print-directory gds-lane abstract-lane)
-	$(call signoff_step,top_layout,$(MAKE) --no-print-directory gds-top)
-	$(call signoff_step,lane_signoff,signoff run signoff/frltx_lane.toml -j $(THREADS))
-	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(THREADS))
-	$(call signoff_step,lane_utilization,$(MAKE) --no-print-directory utilization-lane)
-	$(call signoff_step,top_utilization,$(MAKE) --no-print-directory utilization-top)
-	$(call signoff_step,utilization_bad_input,$(MAKE) --no-print-directory test-utilization)
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,lane_skew,$(MAKE) --no-print-directory lane-skew)
-	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock-report)
-	$(call signoff_step,timing_bad_inputs,$(MAKE) --no-print-directory test-flat-timing test-lane-skew test-clock-report)
-	$(call signoff_step,lane_scan_flush,$(MAKE) --no-print-directory scan-sim-lane)
-	$(call signoff_step,top_scan_flush,$(MAKE) --no-print-directory scan-sim-top)
-	$(call signoff_step,scan_flush_bad_input,$(MAKE) --no-print-directory test-scan-sim)
-	$(call signoff_step,reset_xstate,tb/probe/run_xstate.sh)
-	$(call signoff_step,rate_switch_timed,$(MAKE) --no-print-directory rate-switch-timed)
-	$(call signoff_step,rate_switch_timed_bad_input,$(MAKE) --no-print-directory test-rate-switch-timed)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	$(call signoff_step,handoff_bad_input,$(MAKE) --no-print-directory test-handoff)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_CHAINS) $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_SUMMARY) || true); failed=$$(grep -c '^FAIL' $(SIGNOFF_SUMMARY) || true); \
-	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0
+	  echo "$$passed passed, $$failed failed, of $(words $(SIGNOFF_STEPS)) steps"; \
+	  test "$$failed" -eq 0 && test "$$passed" -eq $(words $(SIGNOFF_STEPS))
+
+# Layouts, then the partition's sign-off and flush beside the top's layout.
+signoff-lane_layout:
+	$(call signoff_step,lane_layout,$(MAKE) --no-print-directory gds-lane abstract-lane)
+signoff-top_layout: signoff-lane_layout
+	$(call signoff_step,top_layout,$(MAKE) --no-print-directory gds-top)
+signoff-lane_signoff: signoff-lane_layout
+	$(call signoff_step,lane_signoff,signoff run signoff/frltx_lane.toml -j $(LANE_SIGNOFF_JOBS))
+signoff-lane_scan_flush: signoff-lane_layout
+	$(call signoff_step,lane_scan_flush,$(MAKE) --no-print-directory scan-sim-lane)
+signoff-scan_flush_bad_input: signoff-lane_scan_flush
+	$(call signoff_step,scan_flush_bad_input,$(MAKE) --no-print-directory test-scan-sim)
+
+# Chain 1: the top's sign-off, then the hand-off views.
+signoff-top_signoff: signoff-top_layout signoff-lane_signoff
+	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(TOP_SIGNOFF_JOBS))
+signoff-handoff: signoff-top_signoff
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+signoff-handoff_bad_input: signoff-handoff
+	$(call signoff_step,handoff_bad_input,$(MAKE) --no-print-directory test-handoff)
+
+# Chain 2: utilization, then the flat sessions and their reports.
+signoff-top_utilization: signoff-top_layout
+	$(call signoff_step,top_utilization,$(MAKE) --no-print-directory utilization-top)
+signoff-lane_utilization: signoff-top_utilization
+	$(call signoff_step,lane_utilization,$(MAKE) --no-print-directory utilization-lane)
+signoff-utilization_bad_input: signoff-lane_utilization
+	$(call signoff_step,utilization_bad_input,$(MAKE) --no-print-directory test-utilization)
+signoff-flat_timing: signoff-utilization_bad_input
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+signoff-lane_skew: signoff-flat_timing
+	$(call signoff_step,lane_skew,$(MAKE) --no-print-directory lane-skew)
+signoff-clock_report: signoff-lane_skew
+	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock-report)
+signoff-timing_bad_inputs: signoff-clock_report
+	$(call signoff_step,timing_bad_inputs,$(MAKE) --no-print-directory test-flat-timing test-lane-skew test-clock-report)
+
+# Chain 3: the top's flush, then the four-state reset run.
+signoff-top_scan_flush: signoff-top_layout signoff-scan_flush_bad_input
+	$(call signoff_step,top_scan_flush,$(MAKE) --no-print-directory scan-sim-top)
+signoff-reset_xstate: signoff-top_scan_flush
+	$(call signoff_step,reset_xstate,tb/probe/run_xstate.sh)
+
+# Chain 4: the timed rate switch and its bad input.
+signoff-rate_switch_timed: signoff-top_layout
+	$(call signoff_step,rate_switch_timed,$(MAKE) --no-print-directory rate-switch-timed)
+signoff-rate_switch_timed_bad_input: signoff-rate_switch_timed
+	$(call signoff_step,rate_switch_timed_bad_input,$(MAKE) --no-print-directory test-rate-switch-timed)
 
 # ======================================================================
 # Simulation

@@ -175,17 +175,14 @@ set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
 # ECO on the routed database (flow/eco.tcl)
 # ----------------------------------------------------------------------
 
-# Run route-11e gave scan_clk a port buffer (BUFx12f), repaired design
-# rules with scan_mode freed and a 20% margin, upsized the leaf clock
-# driver clkbuf_leaf_392_core_clock to BUFx12f, and routed the database
-# anew. The detailed router ended with no marker, but sign-off then
-# found setup at -155.5 ps and 209 pins over the slew limit on the
-# packers' select nets, where route-11 without these changes met setup
-# by 54.1 ps. The ECO's new global route is not followed by the repair
-# that follows it in the flow; how the select nets changed was not read.
-# The changes stay off until the ECO routes only the nets that it
-# touches.
+# The ECO stage changes cells only with ECO_CHANGES=1 (flow/eco.tcl);
+# by default it takes out the stripes at the detailed router's markers
+# and routes again. With the changes on, it adds the port buffers and
+# clock driver sizes below, repairs slew and capacitance with
+# eco_slew_margin percent of margin, and then setup and hold. Run
+# route-11e, which routed the whole database anew after such changes,
+# lost 209 ps of setup on the packers' select nets, so both lists stay
+# empty.
 set eco_port_buffers     {}
-set eco_repair_design    0
 set eco_slew_margin      20
 set eco_clock_resizes    {}
