@@ -503,8 +503,10 @@ include $(wildcard mk/*.mk)
 # (SIGNOFF_CHAINS jobs). A chain orders steps that share a build folder
 # or a session (the flat sessions serve flat timing, lane skew and the
 # clock report), and the top's sign-off waits for the partition's, since
-# it judges the partition's views from that run. The layout stages keep
-# THREADS threads whatever runs beside them.
+# it judges the partition's views from that run. Each step runs in a
+# make of its own, without the chains' job slots, since the flow's own
+# targets must run one after another; the layout stages keep THREADS
+# threads whatever runs beside them.
 SIGNOFF_DIR       = build/signoff_run
 SIGNOFF_SUMMARY   = $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_CHAINS   ?= 4
@@ -513,7 +515,7 @@ TOP_SIGNOFF_JOBS  ?= 6
 
 signoff_step = @mkdir -p $(SIGNOFF_DIR); \
 	echo "== $(1) started $$(date -u +%H:%M:%S)"; start=$$(date +%s); \
-	if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; else tail -30 $(SIGNOFF_DIR)/$(1).log; verdict=FAIL; fi; \
+	if env -u MAKEFLAGS -u MFLAGS THREADS=$(THREADS) $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; else tail -30 $(SIGNOFF_DIR)/$(1).log; verdict=FAIL; fi; \
 	echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_SUMMARY)
 
 SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
