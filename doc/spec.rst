@@ -438,10 +438,12 @@ Step State         Action
 6, 7 Idle          Port disabled to Off, then enabled at the other rate, both
                    ways
 8    Data          Rate changed in Run. The lane reset of each port is
-                   asserted for 20 ns, 13.5 ns (port 0) and 18.0 ns (port 1)
+                   asserted for 20 ns, 21.0 ns (port 0) and 18.0 ns (port 1)
                    after ``ctl_rate_sel`` changes at the port's first lane.
                    Port 0's reset then falls just after its new leg has
-                   started, and port 1's while both legs are off
+                   started (17.96 ns after the change in zero delay), and
+                   port 1's while both legs are off. The run fails if a
+                   reset meets another state of the legs
 ==== ============= ============================================================
 
 **Pulse.** A pulse is measured at the output pin Y of the kit OR gate
@@ -527,10 +529,18 @@ rise and fall delays differ makes one phase shorter than 1.5 ns, so the
 requirement cannot be met as written at 12 Gb/s.
 
 The four lanes of a port restart on one edge at every restart of every
-run. In step 8, port 0 restarts twice, 26 lane clocks apart, after the
-lane reset that falls just after its new leg has started. The run
-expects one restart a step and counts the second as a miss. Its cause
-has not been traced. Both misses stand in ``signoff/pending`` under
+run. Up to route-18, port 0 restarted twice in step 8, and the run
+counted the second restart as a miss. The cause was in the bench: its
+reset task waited on ``@(rate_sel[4 * port])``, and Icarus does not
+wake on a bit picked by an automatic argument, so both ports' tasks
+woke on port 1's change. Port 0's reset then fell in Run, about 37 ns
+after its first restart, and the port restarted again, as section 8
+requires of a lane that stops being ready in Run. The task now watches
+the whole vector and compares the port's bit. With port 0's reset swept
+from 0 to 150 ns after the change in 1.5 ns steps in zero delay, every
+reset up to the first block character at the pins gave one restart,
+and every later one two, each on one edge for the four lanes. The
+shortest-pulse miss stands in ``signoff/pending`` under
 ``rate_switch_timed``.
 
 The top run reads its SDF in one file for the top and one for each

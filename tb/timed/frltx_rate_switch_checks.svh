@@ -254,16 +254,39 @@
     wait_state(1, 3'd4, 1);
   endtask
 
-  // The lane reset falls inside the handover of every lane of the port:
-  // after the old leg has stopped and before the new one starts.
-  realtime reset_delay [PORTS] = '{13.5, 18.0};
+  // Port 0's lane reset falls just after the new leg of every lane of
+  // the port has started (17.96 ns after the change in zero delay), and
+  // port 1's inside the handover, after the old leg has stopped and
+  // before the new one starts. The run fails if a reset meets another
+  // state, so that a change of delays cannot move the case unseen.
+  realtime reset_delay [PORTS] = '{21.0, 18.0};
+  bit      reset_in_new_leg [PORTS] = '{1, 0};
 
+  // Icarus does not wake on a bit picked by an automatic argument: with
+  // @(rate_sel[4 * port]) both ports' copies woke on port 1's change, so
+  // port 0's reset fell in Run, after its restart. The whole vector is
+  // watched and the port's bit compared.
   task automatic reset_in_handover(int port);
-    @(rate_sel[4 * port]);
+    logic old_select;
+    old_select = rate_sel[4 * port];
+    do
+      @(rate_sel);
+    while (rate_sel[4 * port] === old_select);
+    $display("TIMED NOTE  port %0d ctl_rate_sel changed at %0.3f ns", port, $realtime);
     #(reset_delay[port]);
     $display("TIMED NOTE  port %0d lane reset at %0.3f ns, enables a %b b %b", port, $realtime,
              {enable_a[4 * port + 3], enable_a[4 * port + 2], enable_a[4 * port + 1], enable_a[4 * port]},
              {enable_b[4 * port + 3], enable_b[4 * port + 2], enable_b[4 * port + 1], enable_b[4 * port]});
+    begin
+      logic [3:0] leg_a, leg_b, new_leg, old_leg;
+      leg_a   = {enable_a[4 * port + 3], enable_a[4 * port + 2], enable_a[4 * port + 1], enable_a[4 * port]};
+      leg_b   = {enable_b[4 * port + 3], enable_b[4 * port + 2], enable_b[4 * port + 1], enable_b[4 * port]};
+      new_leg = rate_sel[4 * port] ? leg_b : leg_a;
+      old_leg = rate_sel[4 * port] ? leg_a : leg_b;
+      if (old_leg !== 4'b0000 || new_leg !== (reset_in_new_leg[port] ? 4'b1111 : 4'b0000))
+        fail($sformatf("port %0d lane reset met old leg %b and new leg %b, expected %s", port, old_leg,
+                       new_leg, reset_in_new_leg[port] ? "the new leg started" : "both legs stopped"));
+    end
     phy_rst_n[port] = 0;
     #(LANE_RESET);
     phy_rst_n[port] = 1;
