@@ -495,7 +495,8 @@ include $(wildcard mk/*.mk)
 # ======================================================================
 
 # Builds both levels to GDS, then runs the sign-off command at each
-# level and the project's own checks with their bad inputs. Every step
+# level, which writes its figures to runs/signoff.csv, and the project's
+# own checks with their bad inputs. Every step
 # runs, whatever the steps before it gave, and the target fails at the
 # end if any step failed or left no line in the summary.
 #
@@ -538,7 +539,7 @@ signoff-lane_layout:
 signoff-top_layout: signoff-lane_layout
 	$(call signoff_step,top_layout,$(MAKE) --no-print-directory gds-top)
 signoff-lane_signoff: signoff-lane_layout
-	$(call signoff_step,lane_signoff,signoff run signoff/frltx_lane.toml -j $(LANE_SIGNOFF_JOBS))
+	$(call signoff_step,lane_signoff,signoff run signoff/frltx_lane.toml -j $(LANE_SIGNOFF_JOBS) --record)
 signoff-lane_scan_flush: signoff-lane_layout
 	$(call signoff_step,lane_scan_flush,$(MAKE) --no-print-directory scan-sim-lane)
 signoff-scan_flush_bad_input: signoff-lane_scan_flush
@@ -546,7 +547,7 @@ signoff-scan_flush_bad_input: signoff-lane_scan_flush
 
 # Chain 1: the top's sign-off, then the hand-off views.
 signoff-top_signoff: signoff-top_layout signoff-lane_signoff
-	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(TOP_SIGNOFF_JOBS))
+	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(TOP_SIGNOFF_JOBS) --record)
 signoff-handoff: signoff-top_signoff
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 signoff-handoff_bad_input: signoff-handoff
