@@ -21,3 +21,11 @@ if {[info exists free_test_ports]} {
   unset_case_analysis [get_ports $free_test_ports]
   set_false_path -from [get_ports $free_test_ports]
 }
+
+# The PHY clock muxes' shift input comes from the partition trunk at the
+# top, which carries core_clk outside shift. With scan_mode free, the
+# flow's timing would take core_clk through it into the PHY trees, where
+# sign-off's modes block it by case analysis.
+if {[info exists shift_tap_cells]} {
+  set_disable_timing -from B1 -to Y [get_cells $shift_tap_cells]
+}

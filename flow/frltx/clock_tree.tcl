@@ -398,6 +398,52 @@ for {set step 1} {$step < $steps} {incr step} {
 $tree_root connect [[$feed findITerm Y] getNet]
 puts "Partition trunk: [llength $drivers] partition buffers, [expr {$steps - 1}] feed repeaters"
 
+# In shift, each port's PHY clock muxes take scan_clk from the partition
+# trunk, at the input of the trunk buffer over the port's four
+# partitions, instead of from the scan_clk pin. The mux stands beside
+# that buffer, and the PHY tree below it has the trunk's shape, so a
+# partition's three clock pins share the clock path down to there. On
+# route-18 the two paths parted 52 ps from the pin, and the 5% derates
+# on about 300 ps of separate path each put the PHY pins' late arrival
+# 78 to 85 ps (SS) and 51 to 56 ps (FF) after core_clk's early one, so
+# that flat timing missed shift hold inside the partitions by 32.8 ps
+# (design review DF-20). With the tap (trial sh-1) it passed, by
+# 4.0 ps at SS. In shift the core clock mux passes scan_clk, so the muxes
+# see the same clock; in the functional modes their select blocks this
+# input, and the flow disables its arcs (shift_tap_cells).
+foreach {mux port} {u_phy_a_clock_mux0 0 u_phy_b_clock_mux0 0 u_phy_a_clock_mux1 1 u_phy_b_clock_mux1 1} {
+  set tap_buffer [$block findInst lane_trunk_1_$port]
+  if {$tap_buffer eq "NULL"} {
+    error "no trunk buffer lane_trunk_1_$port over port $port's partitions"
+  }
+  set tap_net [[$tap_buffer findITerm A] getNet]
+  set scan_input [[$block findInst $mux/u_mux] findITerm B1]
+  set old_net [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect $tap_net
+  puts "Shift tap: $mux/u_mux/B1 from [$old_net getName] to [$tap_net getName]"
+  # Buffers that drove only this input go, from the mux up
+  set net $old_net
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"
+        || ![[$driver getMaster] isCoreAutoPlaceable] || [$driver findITerm A] eq "NULL"} break
+    set parent_net [[$driver findITerm A] getNet]
+    puts "Shift tap: [$driver getName] drove only the old scan_clk input and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $parent_net
+  }
+}
+
 # ----------------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------------
@@ -598,14 +644,16 @@ for {set round 0} {$round < 40} {incr round} {
 
 # In shift, scan_clk reaches each partition's core_clk pin through the
 # core clock mux and the partition trunk, and its two PHY clock pins
-# through the port's PHY clock muxes and their trees. The partition's
-# shift constraints clock all three pins with one clock, so they must
-# arrive together. In route-16 the PHY pins came 40 to 90 ps before
-# core_clk at SS, and flat timing missed shift hold inside the
-# partitions by 56.5 ps. Buffers on each PHY mux's scan_clk input, which
-# only shift uses, bring its tree to the mean core_clk arrival of the
-# port's four partitions. A clock on scan_clk is made for the
-# measurement only and deleted after it.
+# through the trunk tap above, the port's PHY clock muxes and their
+# trees. The partition's shift constraints clock all three pins with one
+# clock, so they must arrive together. Where a PHY tree comes before the
+# port's mean core_clk arrival by more than half a step, buffers on its
+# mux's shift input, which only shift uses, bring it there (route-16,
+# before the tap: the PHY pins 40 to 90 ps before core_clk at SS). With
+# the tap the PHY trees came 3.9 to 5.2 ps after core_clk on placement
+# parasitics, and none was needed. A clock on scan_clk is made for the
+# measurement only and deleted after it, and the muxes' shift arcs are
+# enabled for it.
 proc scan_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
@@ -633,6 +681,7 @@ proc mean_scan_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+unset_disable_timing -from B1 -to Y [get_cells $shift_tap_cells]
 create_clock -name shift_balance -period 10000.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks shift_balance]
 for {set round 0} {$round < 20} {incr round} {
@@ -654,3 +703,4 @@ for {set round 0} {$round < 20} {incr round} {
   if {$inserted == 0} break
 }
 delete_clock [get_clocks shift_balance]
+set_disable_timing -from B1 -to Y [get_cells $shift_tap_cells]

@@ -141,6 +141,10 @@ set port_register_outputs {tun* reg_*}
 # the partitions' core_clk in shift, in steps of about this many ps at
 # SS (clock_tree.tcl).
 set shift_balance_cell   BUFx4f_ASAP7_75t_L
+# The PHY clock muxes whose shift input the partition trunk drives
+# (flow/frltx/clock_tree.tcl). With scan_mode free, the flow's own
+# timing would carry core_clk through that input into the PHY trees.
+set shift_tap_cells {u_phy_a_clock_mux0/u_mux u_phy_a_clock_mux1/u_mux u_phy_b_clock_mux0/u_mux u_phy_b_clock_mux1/u_mux}
 set shift_balance_step   18.0
 
 # Worst clock-pin slew at SS on global-route wires. Sign-off's limit is
