@@ -52,8 +52,9 @@ DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed 
 DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
        half period                                         with exact input clocks                          shortest phase 1.500 ns. Timed run
                                                                                                             ``make rate-switch-timed`` on the routed
-                                                                                                            netlists with SDF: 1.4863 ns at SS and
-                                                                                                            1.4946 ns at FF (top run), a listed miss
+                                                                                                            netlists with SDF: 1.4855 ns at SS and
+                                                                                                            1.4947 ns at FF (top run, rel-1), a listed
+                                                                                                            miss
 DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
        banks                                               and read register in the near column             top's congestion map
 DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run`` at both levels and
@@ -175,14 +176,19 @@ DF-19  The leaf split left a clock buffer without minor    A leaf buffer whose s
        three timing runs failed on it                      finish stages stop on any clock buffer without   route-16's lane skew, clock report and
                                                            load                                             flat timing runs find every driver
                                                                                                             annotated
-DF-20  The partition's shift constraints take its serious  Open. A 30 ps budget between the clock pins as   Sign-off on run lane-16 (closure record,
-       three clock pins as one, and the FIFO               source latency, with the entries timed in the    section 5). make flat-timing on route-18:
-       entries' paths are never repaired in                shift repair, was built (run lane-16) and taken  shift hold -32.8 ps at SS and -31.7 ps at
-       shift; flat timing missed shift hold by             back: sign-off charges the budget to every input FF, from the FIFO entries to the framer's
-       34.3 ps at FF                                       path, where hold then failed by 15.7 ps, and     word register, open
-                                                           takes source latency only on a clock. The top
-                                                           now brings the three pins together in shift
-                                                           (DF-26)
+DF-20  The partition's shift constraints take its serious  Release 1.0: open. A 30 ps budget between the    make flat-timing on rel-1: -32.8 ps at SS
+       three clock pins as one, and the FIFO               clock pins as source latency, with the entries   (576) and -31.7 ps at FF (634), open.
+       entries' paths are never repaired in                timed in the shift repair, was built (run        Trial sh-1 (4 threads, route-18's
+       shift; flat timing missed shift hold by             lane-16) and taken back: sign-off charges the    placement, to GDS): flat shift hold +4.0
+       34.3 ps at FF (route-14) and by 32.8 ps at          budget to every input path, where hold then      ps at SS and +2.0 ps at FF, FLAT PASS,
+       SS and 31.7 ps at FF (route-18, rel-1)              failed by 15.7 ps. The cause at the top: in      clock report and lane skew pass (release
+                                                           shift the PHY muxes took scan_clk from its pin,  record, section 7); not yet in a release
+                                                           so a partition's PHY and core_clk pins shared 52
+                                                           ps of clock path, and the 5% derates on about
+                                                           300 ps of separate path each exceeded the
+                                                           partition's 30 ps margin. After the release the
+                                                           muxes take scan_clk from the partition trunk
+                                                           over the port's partitions (trial sh-1)
 DF-21  After a core reset the partitions see      minor    Open: no change to the design yet. The           Found by the reset probe of the reset
        ``ctl_flush`` low for about two edges, so           specification keeps a port's lanes flushed in    matrix (lane 0: ready high from 44.53 to
        each lane's write hold drops and                    Off (section 8), and ``PSTAT`` would show the    51.13 ns); no check fails on it yet
@@ -221,4 +227,11 @@ DF-27  The ECO stage routed the whole database    serious  One mode a session on
        read 28 ps of setup that sign-off did not           default; slew misses take the SLVT flavour of
                                                            their driver, and a marker on a long supply
                                                            strap cuts a gap in it
+DF-28  The timed rate switch counted a second     minor    The task watches the whole rate-select vector    Zero-delay sweep of port 0's reset from 0
+       restart of port 0: its reset task waited            and compares the port's bit; port 0's reset      to 150 ns (101 runs): one restart up to
+       on a bit picked by an automatic argument,           falls 21.0 ns after its change, just after its   the first block character, two after it.
+       Icarus woke both ports' tasks on port 1's           new leg starts, and the run fails if a reset     make rate-switch-timed in rel-1: 7
+       change, and port 0's lane reset fell in             meets another state of the legs. The design is   restarts per lane at both levels and
+       Run after its restart                               unchanged                                        corners, each on one edge (release record,
+                                                                                                            section 6)
 ====== ========================================== ======== ================================================ ==========================================

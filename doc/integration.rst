@@ -177,16 +177,15 @@ without a shape, or a DEF without a signal pin.
 2.5 Runs
 --------
 
-The views of both levels were built by ``make handoff`` at commit
-6bca56e with one session of four threads at a time, from the final
-databases of run route-12 (lane) and run route-16 (top). The top's
-sessions read route-12's per-corner lane views, the ones that route-16
-was built and signed off with. Those views were written before the view
-writer measured arcs over slew, so the lane inside the top's models
-has single-valued check arcs. The run took 10 min 44 s. Its arcs are
-listed below. Each clock-to-output figure is the larger of rise and fall at
-the smallest load of its table (1.44 fF), from ``phy_data[0]`` of the
-lane and ``phy_data0[0]`` of the top.
+The views of both levels were built by ``make handoff`` inside ``make
+signoff`` at commit 11bc444 (release 1.0, run rel-1), from the final
+databases of that run, in 4 min 6 s, with ``HANDOFF_JOBS`` 3 sessions of
+4 threads side by side. The top's sessions read rel-1's per-corner lane
+views, the ones that the top was built and signed off with. Its arcs
+are listed below. Each clock-to-output figure is the larger of rise and
+fall at the smallest load of its table (1.44 fF), from ``phy_data[0]``
+of the lane and ``phy_data0[0]`` of the top. The counts and figures
+were read from the Liberty files after the run.
 
 ========== ========== ========================================== ======================= ==========================
 Level      Mode       Arcs by clock                              Ports without arcs      Clock-to-output, slow /
@@ -198,27 +197,27 @@ Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``, 
                       ``phy_b_clk`` 47                           ``scan_en``             from ``phy_b_clk``
 Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           444.5 / 308.5 / 235.2 ps
                                                                                          from each clock pin
-Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           571.2 / 399.7 / 307.6 ps
+Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           573.8 / 400.3 / 307.1 ps
                       ``phy_a_clk1`` 147 each, ``phy_b_clk0``    ``scan_mode``,          from ``phy_a_clk0``
                       and ``phy_b_clk1`` 3 each                  ``scan_en``
-Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           569.3 / 400.3 / 309.7 ps
+Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           572.2 / 401.0 / 309.4 ps
                       ``phy_a_clk1`` 3 each, ``phy_b_clk0`` and  ``scan_mode``,          from ``phy_b_clk0``
                       ``phy_b_clk1`` 147 each                    ``scan_en``
-Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   795.8 / 573.3 / 451.2 ps
+Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   837.8 / 606.8 / 479.5 ps
                                                                  five functional clock   from ``scan_clk``
                                                                  pins
 ========== ========== ========================================== ======================= ==========================
 
 Every top session named the six open ``rel_start_out`` outputs of lanes
 1 to 3 and 5 to 7 as drivers without a load, which therefore have no
-parasitics. No other driver was left unannotated.
+parasitics.
 
 ``make test-handoff`` gives both writers their bad inputs
 (``tests/cases/handoff/``) and passes only when each fails with its own
 message: a pin off the edge, a pin without a shape, a DEF with supply
 pins alone, a missing SPEF, a SPEF cut after its first net, an SDC
 without clocks, a driving cell on a clock port, and a mean arrival used
-as a number. It passed on route-12's lane database in the same clone
+as a number. It passed in rel-1, on that run's lane database
 (``build/handoff_test/``), in 1 min 10 s.
 
 3. Modes

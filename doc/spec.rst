@@ -826,9 +826,18 @@ and core_clk must reach each partition together, since the partition's
 shift constraints clock all three with scan_clk: BUFx4f buffers on each
 PHY mux's scan_clk input, which only shift uses, bring the mean PHY pin
 arrival of its four partitions within half a buffer (9 ps) of their
-mean core_clk arrival on placement parasitics.
+mean core_clk arrival on placement parasitics. That is release 1.0's
+structure. There the two paths part 52 ps from the scan_clk pin, and
+with the 5% derates on the roughly 300 ps that each then runs alone,
+flat timing misses shift hold inside the partitions (DF-20). From
+commit 3c13926 on, the muxes' scan_clk input is taken from the
+partition trunk, at the input of the trunk buffer over the port's four
+partitions, beside which the muxes stand; a partition's three clock
+pins then share about 223 ps of path at SS, and trial sh-1 met flat
+shift hold by 4.0 ps at SS and 2.0 ps at FF (release record, section 7).
 
-Measured on route-18's extracted layout (``make clock-report``, flat,
+Measured on route-18's extracted layout, which release 1.0 (run rel-1)
+rebuilt byte for byte (``make clock-report``, flat,
 with every partition's SPEF, propagated arrival at the register clock
 pins without derates): core_clk insertion at most 472.5 ps at SS and
 284.6 ps at FF, against 595 ps; skew over every core_clk register, the

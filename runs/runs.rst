@@ -28,7 +28,9 @@ figures over func_12g and scan_shift, since sign-off has not run on it.
 The top's cell area is sign-off's figure. Rows fl-1 to fl-5 and ck-1 to
 ck-8 give the global router's estimate before repair (overflow was not
 read in ck-4 to ck-8), and lane-16's slack is sign-off's (its hold miss
-is on input ports in scan_shift).
+is on input ports in scan_shift). Rel-1 is release 1.0, built by ``make
+signoff`` from a clean checkout at commit 11bc444; sh-1 ran at 4 threads
+from route-18's placement with commit 3c13926's flow.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -78,6 +80,9 @@ ck-9       frltx       global rt.  +54.3   0        -2.5      n/a      n/a   n/a
 route-17   frltx       global rt.  -161.6  -961.0   -175.5    0        n/a   n/a
 route-16e  frltx       ECO         +5.9    0        +5.3      n/a      0     n/a
 route-18   frltx       GDS         +14.3   0        +7.0      0        18    3,423
+rel-1      frltx_lane  GDS         +61.0   0        +6.9      0        0     1,754
+rel-1      frltx       GDS         +14.3   0        +7.0      0        18    3,423
+sh-1       frltx       GDS         +27.0   0        +5.7      0        18    3,431
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -95,3 +100,7 @@ The records below give the runs that decided something.
   straps, the partition's shift budget (lane-a to lane-16), the view
   against flat timing, route-16 and its ECO (route-16e), the trunk
   south of the partitions and route-18.
+- ``release.rst``: release 1.0, built and judged by ``make signoff``
+  from a clean checkout (run rel-1), the timed rate switch's bench
+  fault, and the PHY muxes' shift input from the partition trunk
+  (trial sh-1).
