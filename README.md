@@ -54,7 +54,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 - **RTL change after route-1.** Every gate-level run from the all-ones start failed in route-1, because the top's RTL assertions fired before the synchronized reset had acted (design review DF-11). The assertions now wait for their module's reset and stand outside synthesis, and the partition was rebuilt from that RTL (route-4), where all 22 gate-level runs pass. Route-1's shift-mode hold misses at three input ports (up to 13.9 ps) were closed in route-4 by repairing shift to a 30 ps margin, at the cost of 779 hold buffers. The top's routing runs since then called for no RTL change (their fixes are in the floorplan, clock tree and repair scripts), so **RTL freeze is declared at commit 3c19d4c** (`doc/spec.rst`, section 1.2). From here an RTL change names its reason, a report, a review finding or a failing test, in its commit message.
 - **Top utilization and die area.** The SRAMs are 33.6 um tall and may not be turned a quarter, so the north strip must be about 37 um tall whatever the logic needs, and from route-18 on it has 24 rows under the SRAMs instead of 12, since with 12 the global router detoured the clock nets there (design review DF-24). With the partitions at 62% and a 3:1 die, the area outside the partitions is filled to 37.8% routed (route-18), and the die (38,029.3 um2) misses the locked goal of 32,200 um2. `scripts/die_bounds.py` and section 13 of the specification show that no outline of about 3:1 falls below about 33,800 um2; attempts fl-1 to fl-5 (a shorter strip, narrower channels, a taller partition) overflowed at global route, lost timing or spread the clock (`runs/closure.rst`, sections 1 and 9).
 - **Partition size.** The partition holds 11,015 routed cells (rel-1) at the largest accepted FIFO depth, against 20,000 planned. No logic is added to reach a size; the planned figures are corrected in `doc/spec.rst`.
-- **Surviving mutants.** Four mutants survive the bench. Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later).
+- **Surviving mutants.** Four mutants survive the bench in the top's sign-off (the same four in rel-1). Each was studied on a hand-made copy of the RTL, and none can be seen at the pins, so they stay listed as weaknesses of the bench rather than being removed: a stuck first stage of lane 4's clock-switch reset synchronizer (the leg leaves reset one clock early, within what the specification allows), a write-stopped flag stuck low in lane 2's FIFO (equivalent, since the space register is 0 whenever the flag is set), a stuck reset in port 0's packer video count (cleared one edge later by the port's clear), and a stuck reset in lane 2's block position counter (the read hold clears it one lane clock later). The partition's own sign-off run in rel-1 draws other mutants and leaves three survivors, which have not been studied: the lane reset term of the training pattern register `u_training.prbs_q` stuck at 0, `u_control.start_seen_q` stuck at 0, and `u_fifo.write_at_start_q` stuck at 0; the check passes with them, and each needs a better test or a reason.
 - **Top gate-level simulation (closed).** Sign-off's gatesim failed 22 of 22 tests in route-11f from random starts. A lane clock switch may first hand over to phy_a with the lane clock stopped, so the bench now checks the lane outputs once the lane resets have been low for their 18 ns minimum, and the FIFO's write-pointer assertion, which had enabled itself on the power-up value of the top's last reset stage, waits for the first pointer restart (design review DF-17, commit f0d55fc, outside synthesis). The RTL bench passes from all ones and seeds 1 to 40, and sign-off's gatesim passes 22 of 22 on route-11f's and route-14's netlists.
 - **Top IR drop (closed).** Route-14 dropped 2.09% on VSS at two SRAM clock buffers 3.6 um along the thin M1 and M2 rails from the one M5 stripe crossing their logic column. Each logic column between SRAMs now gets two M5 pairs of its own, and route-18 drops 0.99% (6.94 mV) on VSS and 1.07% (7.46 mV) on VDD, with each partition at its own power (design review DF-16). Sign-off takes each SRAM at its Liberty power at the workload plus the locked 4 mW, so these figures are estimates.
 - **Top slack, electrical, clock slew and port skew (closed).** Route-16 missed setup by 17.1 ps on partition scan inputs and hold by 3.1 ps on partition inputs, had 3 pins over the slew limit, 6 clock pins at 145.5 ps of slew and port registers 54.8 ps from their mean. Route-18 meets them all at sign-off: setup +14.3 ps, hold +7.0 ps, clock-pin slew at most 18.3 ps at TT, port registers within 21.1 ps. Two packer INVx1 outputs at 346.5 and 323.8 ps of slew after detailed routing took their SLVT flavour in the ECO stage, which needs no new wire. The ECO stage's timing repairs, which route the nets they touch, stay off by default: on route-18 they ended at 284 router markers (`runs/closure.rst`, section 11).
