@@ -189,11 +189,13 @@ DF-20  The partition's shift constraints take its serious  Release 1.0: open. A 
                                                            partition's 30 ps margin. After the release the
                                                            muxes take scan_clk from the partition trunk
                                                            over the port's partitions (trial sh-1)
-DF-21  After a core reset the partitions see      minor    Open: no change to the design yet. The           Found by the reset probe of the reset
-       ``ctl_flush`` low for about two edges, so           specification keeps a port's lanes flushed in    matrix (lane 0: ready high from 44.53 to
-       each lane's write hold drops and                    Off (section 8), and ``PSTAT`` would show the    51.13 ns); no check fails on it yet
-       ``ctl_lane_ready`` is high for one cycle            lane-ready bits for one cycle
-       while the port is Off
+DF-21  After a core reset ``ctl_lane_ready`` was  minor    Release 1.0: open. After the release the         Reset probe: ready must stay 0 after a
+       high for about 7 cycles while the port was          register resets to 1, so the hold stays on       core reset until the partition samples
+       Off or flushing: the partition's input              through the release                              ctl_flush low; it failed all 11 runs of
+       register of ``ctl_flush`` reset to 0, so            (``rtl/lane/frltx_lane_control.sv``); the        the reset test matrix on release 1.0's RTL
+       in the first cycle after the release the            partition must be hardened again                 and passes with the fix, with every run of
+       write side's hold request dropped and its                                                            tb/run_bench.sh and the four-state run
+       hold handshake ran once
 DF-22  The die-area goal of 32,200 um2 cannot be  minor    Open: the smallest die of about 3:1 is derived   Floorplan attempts fl-1 to fl-5 at global
        met with a 33.6 um SRAM strip, one row of           in section 13 of the specification (over 33,800  route (closure record, section 1)
        partitions at 62% and a die of about 3:1            um2); the outline keeps 4.32 um channels, and

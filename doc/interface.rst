@@ -394,11 +394,15 @@ At the partition, ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow``
 and ``ctl_underrun`` are 0 from the first edge that samples the
 partition's ``core_rst_n`` low. After the release, ``fifo_space`` stays
 0 until the write side leaves its hold (specification, section 6.2).
-Note that the partition's input register holds ``ctl_flush`` low while
-its ``core_rst_n`` is low, so for about two edges after the release the
-write side's hold can drop and ``ctl_lane_ready`` can be high for one
-cycle while the port is Off, which ``PSTAT`` can show. This is the open
-finding DF-21 of the design review, and no check fails on it yet.
+The partition's input register of ``ctl_flush`` holds 1 while its
+``core_rst_n`` is low, so the write side's hold stays on through the
+release, and ``ctl_lane_ready`` stays 0 until the partition samples
+``ctl_flush`` low. Release 1.0 does not meet this: its partition reset
+that register to 0, so that in the first cycle after the release the
+write side's hold dropped, and ``ctl_lane_ready`` was high for about 7
+cycles while the port was Off or flushing, which ``PSTAT`` could show
+(design review DF-21; the RTL is fixed after the release, and the
+partition must be hardened again).
 
 6.2 Lane reset
 --------------

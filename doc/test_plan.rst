@@ -24,7 +24,11 @@ fail a run when ``tunN_ready`` or ``reg_ack`` is high at an edge from K+3
 to M+3 of a core reset (interface document, section 6.1). The reset probe
 checks each partition's ``fifo_space``, ``ctl_lane_ready``,
 ``ctl_overflow`` and ``ctl_underrun`` while the partition sees a reset
-(interface document, sections 6.1 and 6.2). It also checks that each lane
+(interface document, sections 6.1 and 6.2). After a core reset it checks that
+``ctl_lane_ready`` stays 0 until the partition samples ``ctl_flush`` low;
+on release 1.0's RTL this check failed in all 11 runs of the reset test
+matrix (the first failure: lane 4 ready at 42.656 ns), and it passes on
+the RTL with the fix of design review DF-21. It also checks that each lane
 sends 36'h0 from the seventh lane clock edge after edge K+3, and from the
 first lane clock edge after ``phy_rstN_n`` falls, until its port starts
 again. The RTL's assertions on the lane FIFO pointers are on in every

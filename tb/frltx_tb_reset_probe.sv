@@ -44,6 +44,7 @@ module frltx_tb_reset_probe (
   int      core_zero_count = -1;
   realtime core_zero_from = 0.0;
   bit      lane_zero_armed = 0;
+  bit      core_flush_armed = 0;
   realtime lane_zero_from = 0.0;
 
   // Before its first lane clock edge a lane's output register shows its
@@ -125,6 +126,21 @@ module frltx_tb_reset_probe (
         fail($sformatf("lane %0d: space %0d, ready %0b after a core_clk edge with phy_rst_n low",
                        lane_id, fifo_space, ctl_lane_ready));
     end
+  end
+
+  // After a core reset the port is Off and its lanes stay flushed, so
+  // ready stays 0 until the partition samples ctl_flush low
+  always @(posedge core_clk) begin
+    bit flush_seen_low;
+    flush_seen_low = core_rst_n && !ctl_flush;
+    if (!core_rst_n)
+      core_flush_armed = 1;
+    #(SETTLE);
+    if (flush_seen_low)
+      core_flush_armed = 0;
+    if (frltx_tb_test::probe_checking && core_flush_armed && core_rst_n && ctl_lane_ready)
+      fail($sformatf("lane %0d: ready %0b after its core reset and before ctl_flush falls",
+                     lane_id, ctl_lane_ready));
   end
 
   // A lane sends 36'h0 from the seventh lane clock edge after the edge

@@ -62,10 +62,12 @@ module frltx_lane_control (
   // Partition input registers
   // ----------------------------------------------------------------------
 
+  // The flush resets high, so the write side's hold never sees a gap
+  // between the end of the core reset and the first ctl_flush sample.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rate_select_q   <= 1'b0;
-      flush_q         <= 1'b0;
+      flush_q         <= 1'b1;
       train_enable_q  <= 1'b0;
       train_select_q  <= 2'd0;
       start_request_q <= 1'b0;
