@@ -521,8 +521,8 @@ signoff_step = @mkdir -p $(SIGNOFF_DIR); \
 
 SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
-	top_scan_flush scan_flush_bad_input reset_xstate rate_switch_timed rate_switch_timed_bad_input \
-	handoff handoff_bad_input
+	top_scan_flush scan_flush_bad_input reset_xstate xstate_netlist xstate_netlist_bad_input \
+	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -569,11 +569,16 @@ signoff-clock_report: signoff-lane_skew
 signoff-timing_bad_inputs: signoff-clock_report
 	$(call signoff_step,timing_bad_inputs,$(MAKE) --no-print-directory test-flat-timing test-lane-skew test-clock-report)
 
-# Chain 3: the top's flush, then the four-state reset run.
+# Chain 3: the top's flush, then the four-state reset runs of the RTL
+# and of the routed netlists.
 signoff-top_scan_flush: signoff-top_layout signoff-scan_flush_bad_input
 	$(call signoff_step,top_scan_flush,$(MAKE) --no-print-directory scan-sim-top)
 signoff-reset_xstate: signoff-top_scan_flush
 	$(call signoff_step,reset_xstate,tb/probe/run_xstate.sh)
+signoff-xstate_netlist: signoff-reset_xstate
+	$(call signoff_step,xstate_netlist,$(MAKE) --no-print-directory xstate-netlist)
+signoff-xstate_netlist_bad_input: signoff-xstate_netlist
+	$(call signoff_step,xstate_netlist_bad_input,$(MAKE) --no-print-directory test-xstate-netlist)
 
 # Chain 4: the timed rate switch and its bad input.
 signoff-rate_switch_timed: signoff-top_layout

@@ -118,11 +118,30 @@ on its own check: ``test=reset_access`` expecting every edge one later
 (``access_shift=1``), ``test=reset_power_up`` started from zeros, and
 ``test=core_reset_sweep`` cut off after 40 offsets (``sweep_offsets=40``).
 
-2.3 Not run
+2.3 Four-state runs
+-------------------
+
+``tb/probe/run_xstate.sh`` starts the RTL in Icarus with every register
+at X, Icarus's power-up value, applies the resets and a few register
+accesses, and fails on any X at the outputs from 60 ns on: the port
+ready and interrupt outputs and ``reg_rdata`` under ``reg_ack`` at every
+core edge (3,227 edges), and the 288 ``phy_data`` bits at every PHY
+clock edge. ``tb/probe/run_xstate_netlist.sh`` (``make xstate-netlist``)
+runs the same bench on the routed top netlist with the partition's
+netlist in its eight copies, the kit's cell models in zero delay and the
+SRAMs' behavioural models. Its bad input
+(``tb/probe/run_xstate_netlist_bad_input.sh``, ``make
+test-xstate-netlist``) writes a partition netlist whose output register
+``u_output/phy_data[0]`` takes its own QN, so that no reset reaches it,
+and passes only when the run fails on ``phy_data``. On release 1.0's
+netlists the run passed in 217 s and the bad input failed at 61.87 ns.
+An X that does not reach an output is not seen.
+
+2.4 Not run
 -----------
 
-The new runs have not been run on a netlist, and sign-off's bench check
-does not run them.
+The reset test matrix's runs have not been run on a netlist, and
+sign-off's bench check does not run them.
 
 3. Collisions
 =============

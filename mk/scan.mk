@@ -48,3 +48,18 @@ scan-placed-netlists:
 	    timeout 600 openroad -no_init -exit scripts/scan/write_netlist.tcl > $(SCAN_DIR)/$${level}_placed.log 2>&1 \
 	    || { tail -20 $(SCAN_DIR)/$${level}_placed.log; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------
+# Four-state reset run of the routed netlists
+# ----------------------------------------------------------------------
+
+# The four-state bench of tb/probe/run_xstate.sh on the routed netlists,
+# and its bad input: a partition netlist with one output register that
+# no reset reaches must fail.
+.PHONY: xstate-netlist test-xstate-netlist
+
+xstate-netlist:
+	tb/probe/run_xstate_netlist.sh --top $(SCAN_TOP_NETLIST) --lane $(SCAN_LANE_NETLIST)
+
+test-xstate-netlist:
+	tb/probe/run_xstate_netlist_bad_input.sh --top $(SCAN_TOP_NETLIST) --lane $(SCAN_LANE_NETLIST)

@@ -314,3 +314,21 @@ Sh-1 is not part of release 1.0. Its flow change is commit 3c13926,
 after the release, and the next release rebuilds both levels with it. The thin
 shift margin of the FIFO entries is the next thing to widen, in the
 partition's own shift repair, which does not time them today.
+
+8. Four-State Reset Run of the Netlists
+=======================================
+
+Rel-1 ran the four-state reset bench on the RTL only. After the release,
+``tb/probe/run_xstate_netlist.sh`` ran the same bench on rel-1's routed
+netlists (the top's ``6_final.v`` with the partition's in its eight
+copies), with the kit's cell models as the scan flush builds them, in
+zero delay: ``XSTATE PASS: 3227 core edges checked``, in 217 s. A trace
+module compiled beside the bench in a copy of the run showed that the
+check is not empty: ``reg_ack`` and
+``reg_rdata`` are X at 0.47 ns and all 288 ``phy_data`` bits at 5 ns,
+and every output is known by 35 ns. Its bad input, the partition
+netlist with ``u_output/phy_data[0]`` fed from its own QN, failed at
+61.87 ns on port 0's ``phy_data``, and a run with no resets at all
+failed with 23,204 unknown outputs. The scripts are in the commit after
+the DF-21 fix, and ``make signoff`` runs both from then on.
+

@@ -8,7 +8,7 @@ The picture shows the top level's floorplan as routed in run rel-1, the build of
 
 ## Release 1.0
 
-Release 1.0 is commit **11bc444**. Run rel-1 built it from a clean checkout with an empty `build/` by `make signoff` at 8 threads on 2026-12-26, in 3 h 2 min: both levels to GDS, `signoff run` at each level, the project's checks and the hand-off views (`runs/release.rst`). Every figure in this section and in the table below is rel-1's unless a row names another run. Rel-1 rebuilt every database byte for byte as the earlier runs in the project folder built them (the partition as route-12, the top as route-18), so figures of those runs quoted elsewhere hold for it too. Commits after 11bc444 add the shift tap of item 2 below to the top's clock-tree stage (3c13926), the partition RTL fix of item 4 and the records of rel-1; `make signoff` at a later commit builds both levels with them, which no clean run has done yet.
+Release 1.0 is commit **11bc444**. Run rel-1 built it from a clean checkout with an empty `build/` by `make signoff` at 8 threads on 2026-12-26, in 3 h 2 min: both levels to GDS, `signoff run` at each level, the project's checks and the hand-off views (`runs/release.rst`). Every figure in this section and in the table below is rel-1's unless a row names another run. Rel-1 rebuilt every database byte for byte as the earlier runs in the project folder built them (the partition as route-12, the top as route-18), so figures of those runs quoted elsewhere hold for it too. Commits after 11bc444 add the shift tap of item 2 below to the top's clock-tree stage (3c13926), the partition RTL fix of item 4, the four-state run of the netlists and the records of rel-1; `make signoff` at a later commit builds both levels with them, which no clean run has done yet.
 
 - **Partition `frltx_lane`: SIGNOFF PASS** (26 checks passed; setup +61.0 ps, hold +6.9 ps, die 2,658.5 um2 against the goal of 2,710; `runs/signoff_frltx_lane.txt`).
 - **Top `frltx`: SIGNOFF OPEN, not signed off**: 27 checks passed, and the die-area goal is the one open item (38,029.3 um2 against 32,200). Setup +14.3 ps and hold +7.0 ps over every mode and corner, LVS, DRC (sampled windows), IR drop, clocks, gate-level simulation (22 of 22) and the partition's level check pass (`runs/signoff_frltx.txt`, `runs/signoff.csv`).
@@ -21,7 +21,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 2. **Flat shift hold inside the partitions**: -32.8 ps at SS (576 endpoints) and -31.7 ps at FF (634), FIFO entries to the framer. The PHY clock muxes take scan_clk from its pin, so a partition's PHY clock pins and its core_clk pin share only 52 ps of clock path, and the 5% derates on about 300 ps of separate path each exceed the partition's 30 ps shift margin; the FIFO entries are not repaired in shift at all (design review DF-20). **Fixed after the release** (commit 3c13926, `flow/frltx/clock_tree.tcl`): the muxes take scan_clk from the partition trunk, and trial sh-1 (4 threads, from route-18's placement) passed flat timing, shift hold +4.0 ps at SS and +2.0 ps at FF, functional setup +34.9 ps, and its top sign-off gave SIGNOFF OPEN with 28 passed and the die-area goal the one open item, setup +27.0 ps and hold +5.7 ps (`runs/release.rst`, section 7). It is not in release 1.0.
 3. **Timed rate switch**: shortest lane clock pulse 1.4855 ns at SS and 1.4947 ns at FF against 1.5 ns, the PHY clocks' exact 50% duty through cells whose rise and fall delays differ (DR-8). The extra restart of port 0 listed up to route-18 was a fault of the bench, fixed in commit a646e90; rel-1 counts 7 restarts per lane, each on one edge for the four lanes of a port.
 4. **Lane ready after a core reset** (DF-21): in release 1.0, `ctl_lane_ready` is high for about 7 cycles after each core reset while the port is Off or flushing, because the partition's input register of `ctl_flush` resets to 0. The RTL is fixed after the release (that register resets to 1), and the reset probe now fails on the old RTL and passes on the new; the partition must be hardened again, so the fix is not in release 1.0's layout.
-5. **Not run on the layout**: the four-state reset run is an RTL simulation; the routed netlists are simulated from random starts by sign-off's gatesim only. The top's DRC runs on sampled windows.
+5. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows. The four-state reset run, which rel-1 ran on the RTL, also passes on rel-1's routed netlists (`make xstate-netlist`, run after the release with a later commit's script, 217 s; its bad input fails as it must); from the next release on `make signoff` runs it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 | Top utilization outside the partitions | 56% | 37.8% routed | rel-1, `make utilization-top` | open |
 | Die area | at most 32,200 um2 (goal) | 38,029.3 um2, 328.32 x 115.83 um (2.83 : 1), 4.32 um channels | rel-1 sign-off | open |
 | Scan flush | every chain | 2 partition chains (2,411 scan flops) and 20 top chains flush on the routed netlists | rel-1, `make scan-sim-lane`, `make scan-sim-top` (1,824 s) | met |
-| Four-state reset | no X at the outputs after the resets | outputs checked on 3,227 core edges from an all-X start, on the RTL | rel-1, `tb/probe/run_xstate.sh` | met on the RTL; not run on the netlists |
+| Four-state reset | no X at the outputs after the resets | outputs checked on 3,227 core edges from an all-X start, on the RTL and on the routed netlists of both levels | rel-1, `tb/probe/run_xstate.sh`; `make xstate-netlist` on rel-1's netlists after the release | met |
 | Top to GDS | routed database and GDS | no global-route overflow; 18 router markers between supply stripes and signal wires, cleared in the ECO stage by taking out 16 stripe pieces and cutting one strap gap; routing and LVS pass | rel-1 | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, the die-area goal open | rel-1 | open |
 | Hand-off views of both levels | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built, and the writers' bad inputs fail as they must | rel-1, `make handoff`, `make test-handoff` | met; the top's are from a top whose sign-off is OPEN |
@@ -63,7 +63,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 - **Flat timing.** In rel-1 (as in route-18), flat timing with every partition's SPEF meets setup (+8.8 ps) and hold (+7.0 ps at FF) in both functional modes, but misses shift hold inside the partitions by 32.8 ps at SS (576 endpoints) and 31.7 ps at FF (634): from the lane FIFO entries to the framer's word register, and at FF also 58 synchronizer first stages. In shift the partition's core_clk pin and its PHY clock pins share only the 52 ps of clock path up to the scan_clk pin's buffers, and the 5% derates on the roughly 300 ps that each then runs alone put the PHY pins' late arrival 78 to 85 ps after core_clk's early one at SS, against the partition's 30 ps shift margin; the FIFO entries, whose clock gates hold their test enable at 1 in shift, are not repaired in shift at all (design review DF-20). Commit 3c13926, after the release, feeds the PHY muxes' shift input from the partition trunk, above the port's four partitions; trial sh-1 took it to GDS at 4 threads from route-18's placement and passed flat timing (shift hold +4.0 ps at SS and +2.0 ps at FF, functional setup +34.9 ps and hold +5.7 ps) and `make clock-report` (skew 82.8 ps at SS) (`runs/release.rst`, section 7). The next release rebuilds with it; the entries' margin stays thin until the partition's shift repair times them.
 - **Partition views of the top.** Route-18 is the first top built and signed off with the partition views from the slew-table writer (commit dd6737c): each setup and hold arc is measured over input and clock slew with the derates loaded, and each clock-to-output arc over clock slew and load. On route-14's databases this brought every boundary pin within 5 ps of flat timing (`runs/closure.rst`, section 6). The hand-off Liberty models are still written by `write_timing_model` as it is, without those tables (`doc/integration.rst`).
 - **Lane ready after a core reset (fixed in the RTL after the release).** In release 1.0, after every core reset each partition's input register of `ctl_flush` leaves reset at 0 for one cycle, the lane FIFO's write hold drops and runs its handshake once, and `ctl_lane_ready` is high for about 7 cycles while the port is Off or flushing, which section 8 of the specification does not allow (design review DF-21). The register now resets to 1 (`rtl/lane/frltx_lane_control.sv`), and the reset probe checks that ready stays 0 until the partition samples `ctl_flush` low: the check failed in all 11 runs of the reset test matrix on the release's RTL and passes on the fixed RTL. The partition's layout in release 1.0 still has the fault; the next release hardens it again.
-- **Four-state reset on the RTL only.** `tb/probe/run_xstate.sh` runs the resets in Icarus with every register at X, Icarus's power-up value, and checks the outputs for X on 3,227 core edges after them (rel-1: pass), on the RTL. No four-state run of the routed netlists exists; sign-off's gatesim runs them from random two-state starts (22 of 22 pass at each level).
+- **Four-state reset of the netlists (closed after the release).** `tb/probe/run_xstate.sh` runs the resets in Icarus with every register at X, Icarus's power-up value, and checks the outputs for X on 3,227 core edges after them; rel-1 ran it on the RTL. `make xstate-netlist` (`tb/probe/run_xstate_netlist.sh`) runs the same bench on the routed top netlist with the partition's netlist in its eight copies, with the kit's cell models in zero delay, and passed on rel-1's netlists in 217 s. Its bad input (`make test-xstate-netlist`), a partition netlist whose output register `u_output/phy_data[0]` takes its own QN so that no reset reaches it, fails at 61.87 ns on port 0's `phy_data`, as it must. Both ran after rel-1, on its netlists, with the scripts of a later commit; `make signoff` runs them from then on. Registers whose X does not reach an output are not seen by this check.
 - **Skewed release run outside sign-off's bench.** Its bench agent reaches inside the lanes to hold their synchronizers, which sign-off's design check forbids in the bench that it runs, so `test=skewed_release` runs from `tb/run_bench.sh` and `make skewed-release` (in CI) only.
 - `signoff/pending` lists every open item of the sign-off command with its figure.
 
@@ -104,7 +104,8 @@ It runs signoff's lock, design, bench, coverage and mutant checks on the top, an
 | Target | Result |
 |---|---|
 | `make bench` | the top-level testbench, all runs (`tb/run_bench.sh`) |
-| `make probes` | rate-switch probe and four-state reset simulation |
+| `make probes` | rate-switch probe and four-state reset simulation of the RTL |
+| `make xstate-netlist`, `make test-xstate-netlist` | the four-state reset simulation on the routed netlists of both levels (Icarus), and its bad input |
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make gds-lane`, `make abstract-lane`, `make gds-top` | routed databases, netlists, SPEF and GDS of each level, and the lane's LEF and one Liberty view per corner |
 | `make timing-lane`, `make timing-top` | placed timing per mode |
