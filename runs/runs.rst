@@ -102,5 +102,5 @@ The records below give the runs that decided something.
   south of the partitions and route-18.
 - ``release.rst``: release 1.0, built and judged by ``make signoff``
   from a clean checkout (run rel-1), the timed rate switch's bench
-  fault, and the PHY muxes' shift input from the partition trunk
-  (trial sh-1).
+  fault, the PHY muxes' shift input from the partition trunk (trial
+  sh-1), and the four-state reset run of the netlists.

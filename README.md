@@ -18,7 +18,7 @@ Release 1.0 is commit **11bc444**. Run rel-1 built it from a clean checkout with
 Open, with figure and cause (details below the table and in `signoff/pending`):
 
 1. **Die area** 38,029.3 um2 against the goal of 32,200, and **top utilization** 37.8% against 56%: the 33.6 um SRAMs and the 24 rows under them set the north strip's height; no outline of about 3:1 falls below about 33,800 um2 (`doc/spec.rst`, section 13; floorplan attempts fl-1 to fl-5).
-2. **Flat shift hold inside the partitions**: -32.8 ps at SS (576 endpoints) and -31.7 ps at FF (634), FIFO entries to the framer. The PHY clock muxes take scan_clk from its pin, so a partition's PHY clock pins and its core_clk pin share only 52 ps of clock path, and the 5% derates on about 300 ps of separate path each exceed the partition's 30 ps shift margin; the FIFO entries are not repaired in shift at all (design review DF-20). **Fixed after the release** (commit 3c13926, `flow/frltx/clock_tree.tcl`): the muxes take scan_clk from the partition trunk, and trial sh-1 (4 threads, from route-18's placement) passed flat timing, shift hold +4.0 ps at SS and +2.0 ps at FF, functional setup +34.9 ps, and its top sign-off gave SIGNOFF OPEN with 28 passed and the die-area goal the one open item, setup +27.0 ps and hold +5.7 ps (`runs/release.rst`, section 7). It is not in release 1.0.
+2. **Flat shift hold inside the partitions**: -32.8 ps at SS (576 endpoints) and -31.7 ps at FF (634), FIFO entries to the framer. The PHY clock muxes take scan_clk from its pin, so a partition's PHY clock pins and its core_clk pin share only 52 ps of clock path, and the 5% derates on about 300 ps of separate path each exceed the partition's 30 ps shift margin; the FIFO entries are not repaired in shift at all (design review DF-20). **A fix is committed after the release** (commit 3c13926, `flow/frltx/clock_tree.tcl`): the muxes take scan_clk from the partition trunk, and trial sh-1 (4 threads, from route-18's placement) passed flat timing, shift hold +4.0 ps at SS and +2.0 ps at FF, functional setup +34.9 ps, and its top sign-off gave SIGNOFF OPEN with 28 passed and the die-area goal the one open item, setup +27.0 ps and hold +5.7 ps (`runs/release.rst`, section 7). It is not in release 1.0.
 3. **Timed rate switch**: shortest lane clock pulse 1.4855 ns at SS and 1.4947 ns at FF against 1.5 ns, the PHY clocks' exact 50% duty through cells whose rise and fall delays differ (DR-8). The extra restart of port 0 listed up to route-18 was a fault of the bench, fixed in commit a646e90; rel-1 counts 7 restarts per lane, each on one edge for the four lanes of a port.
 4. **Lane ready after a core reset** (DF-21): in release 1.0, `ctl_lane_ready` is high for about 7 cycles after each core reset while the port is Off or flushing, because the partition's input register of `ctl_flush` resets to 0. The RTL is fixed after the release (that register resets to 1), and the reset probe now fails on the old RTL and passes on the new; the partition must be hardened again, so the fix is not in release 1.0's layout.
 5. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows. The four-state reset run, which rel-1 ran on the RTL, also passes on rel-1's routed netlists (`make xstate-netlist`, run after the release with a later commit's script, 217 s; its bad input fails as it must); from the next release on `make signoff` runs it.
