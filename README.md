@@ -29,7 +29,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 | Release-to-PHY-pin latency | at most 8 lane clocks, equal on the four lanes of a port | 6 on every lane, both ports and rates (an upper bound, counted from the port's move into Run) | bench `test=release`, rel-1 sign-off | met |
 | Restart after a rate switch or lane reset with the lanes skewed by 0 to 2 lane clocks (DR-1) | four lanes start on one lane clock edge | 24 of 24 releases on one edge; the run fails with one lane a lane clock late | bench `test=skewed_release`, `make skewed-release` (CI) | met |
 | Rate switch under traffic on the routed netlists with SDF, SS and FF (DR-8) | no switch output pulse under 1.5 ns; the four lanes of a port restart on one lane clock | shortest pulse at `u_or/Y` 1.4855 ns at SS and 1.4947 ns at FF (top run), 1.4955 and 1.4993 ns (partition run); 7 restarts per lane, each on one edge for the four lanes of a port | rel-1, `make rate-switch-timed` | open (pulse) |
-| Bench runs | all pass | 21 of 21 (`tb/run_bench.sh`, with the reset test matrix and the directed collision run); sign-off's bench check 19 of 19 (top) and 16 of 16 (partition) | CI at commit 11bc444; rel-1 sign-off | met |
+| Bench runs | all pass | 21 of 21 (`tb/run_bench.sh`, with the reset test matrix and the directed collision run); sign-off's bench check 19 of 19 (top) and 16 of 16 (partition) | CI at commit 11bc444 and at ad9b2ae (with the DF-21 fix and the new reset probe check); rel-1 sign-off | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | rel-1 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 caught at the top (survivors listed below) | rel-1 sign-off | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +61.0 ps, hold +6.9 ps | rel-1 | met |
