@@ -1419,7 +1419,8 @@ class frltx_tb_test;
   endtask
 
   // ----------------------------------------------------------------------
-  // training: four patterns on both ports, released and off
+  // training: four patterns on both ports, released and off, and the
+  // PRBS-15 pattern through a lane reset
   // ----------------------------------------------------------------------
 
   task wait_training(int port, int mode, int words, int limit_ns, string what);
@@ -1469,6 +1470,25 @@ class frltx_tb_test;
     wait_training(1, frltx_tb_lane_status::TRAINING_OFF, 0, 1000, "training of a port that is off");
     wait_idle(1, 100, "after training of a port that is off");
 
+    // Lane reset in the middle of a pattern. The reset clears the lane's
+    // PRBS-15 generator, so the pattern after it starts again from the seed.
+    disable_port(0);
+    lane_status[0].start_training(2'd2);
+    set_port(0, 0, 0, 1, 2'd2);
+    wait_training(0, frltx_tb_lane_status::TRAINING_ON, 40, 1000, "PRBS-15 pattern before a lane reset");
+    lane_edge(0);
+    #(1.0);
+    lane_status[0].stop_training();
+    lane_reset(0, PHY_RESET_TIME);
+    lane_status[0].start_training(2'd2);
+    wait_training(0, frltx_tb_lane_status::TRAINING_ON, 40, 1000,
+                  "PRBS-15 pattern did not start again from its seed after a lane reset");
+    set_port(0, 0, 0, 0, 2'd2);
+    lane_status[0].stop_training();
+    wait_training(0, frltx_tb_lane_status::TRAINING_OFF, 0, 1000, "PRBS-15 pattern after a lane reset");
+    wait_idle(0, 100, "after training through a lane reset");
+
+    start_port(0, 0);
     start_port(1, 1);
     for (int port = 0; port < 2; port++)
       traffic[port].send_traffic(600, RATE_FULL);
