@@ -7,8 +7,9 @@
 // Bound into every lane. It records, for the first lane of each port,
 // the edges at which the partition takes each step of a port start, and
 // checks the partition's outputs against the interface document,
-// sections 6.1 and 6.2, while a reset is applied. It reaches inside the
-// design, so it stays out of the sign-off bench.
+// sections 6.1 and 6.2, while a reset is applied. It also checks that the
+// release strobe lasts one lane clock, which the top's pins do not show.
+// It reaches inside the design, so it stays out of the sign-off bench.
 module frltx_tb_reset_probe (
   input logic [2:0]  lane_id,
   input logic        core_clk,
@@ -177,6 +178,23 @@ module frltx_tb_reset_probe (
         fail($sformatf("lane %0d sends %09h after a lane clock edge that follows the fall of phy_rst_n",
                        lane_id, phy_data));
     end
+  end
+
+  // ----------------------------------------------------------------------
+  // Release strobe
+  // ----------------------------------------------------------------------
+
+  // The strobe is high for one lane clock per rise of the synchronized
+  // request (specification, section 6.3). The top reads only lane 0's and
+  // lane 4's, and a released lane ignores it, so a longer strobe is seen
+  // here alone.
+  bit strobe_before = 0;
+
+  always @(posedge lane_clk) begin
+    #(SETTLE);
+    if (frltx_tb_test::probe_checking && rel_start_out && strobe_before)
+      fail($sformatf("lane %0d: rel_start_out is high for a second lane clock", lane_id));
+    strobe_before = rel_start_out;
   end
 
 endmodule
