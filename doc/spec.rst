@@ -362,7 +362,9 @@ The PRBS-15 generator holds a 15-bit state s and takes 36 steps per lane
 clock. One step computes b = s[14] ^ s[13] and sets s = {s[13:0], b}.
 The bit of step i (i = 0 to 35) goes to ``phy_data[i]``. The state is
 loaded with ``{1'b1, ctl_lane_id, 11'h5A5}`` on every lane clock on which
-training is off, so a pattern starts from the seed. Each lane
+training is off, so a pattern starts from the seed. A lane reset loads
+the seed too, so after it the pattern starts again from the seed while
+training stays on. Each lane
 synchronizes ``ctl_train_en`` by itself, so the four lanes of a port
 can start or end a pattern up to one lane clock apart.
 

@@ -31,7 +31,8 @@ matrix (the first failure: lane 4 ready at 42.656 ns), and it passes on
 the RTL with the fix of design review DF-21. It also checks that each lane
 sends 36'h0 from the seventh lane clock edge after edge K+3, and from the
 first lane clock edge after ``phy_rstN_n`` falls, until its port starts
-again. The RTL's assertions on the lane FIFO pointers are on in every
+again, and that each lane's ``rel_start_out`` is high for one lane clock
+(specification, section 6.3). The RTL's assertions on the lane FIFO pointers are on in every
 run.
 
 2. Resets
