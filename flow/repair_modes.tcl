@@ -39,6 +39,33 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $mode_hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent $hold_buffer_percent
 
+# In the partition, shift paths between the core_clk pin and the PHY
+# clock pins get a second pass. The top may deliver those pins up to
+# 30 ps apart in shift, so such paths take that budget as hold
+# uncertainty on top of the SDC's 10 ps, while paths within one pin's
+# tree keep 10 ps. The clock gates' test enable is held at 0 here, since
+# with it at 1 OpenSTA passes no rising edge and the FIFO entries behind
+# the gates, which feed the framer, would go untimed (release 1.1's
+# first run missed flat shift hold there by 3.7 ps at FF).
+if {$level eq "frltx_lane" && $::env(MODE) eq "scan_shift"} {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+  }
+  set scan_period [get_property [get_clocks scan_clk] period]
+  create_clock -name scan_clk     -period $scan_period [get_ports core_clk]
+  create_clock -name scan_clk_phy -period $scan_period [get_ports {phy_a_clk phy_b_clk}]
+  set_propagated_clock [all_clocks]
+  foreach clock {scan_clk scan_clk_phy} {
+    set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks $clock]
+    set_clock_uncertainty -hold  10.0 [get_clocks $clock]
+  }
+  set_clock_uncertainty -hold 40.0 -from [get_clocks scan_clk]     -to [get_clocks scan_clk_phy]
+  set_clock_uncertainty -hold 40.0 -from [get_clocks scan_clk_phy] -to [get_clocks scan_clk]
+  report_worst_slacks "before the shift repair between clock pins"
+  repair_timing -hold -hold_margin 0.0 -max_utilization $shift_pin_max_utilization \
+    -max_buffer_percent $hold_buffer_percent
+}
+
 # At the top, func_12g takes out shift hold buffers that cost it setup
 # (hold_trim.tcl), within the hold slack that the shift stage wrote, and
 # then repairs setup. In run route-10 the shift buffers on the fan-out of

@@ -100,6 +100,11 @@ set repair_max_utilization 70
 set hold_margin          5.0
 set hold_buffer_percent  30
 
+# The shift repair's 30 ps margin fills the core to the 70% ceiling, and
+# its second pass, between the core_clk and PHY clock pins, adds about a
+# hundred delay cells after that.
+set shift_pin_max_utilization 74
+
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------
