@@ -838,6 +838,17 @@ partitions, beside which the muxes stand; a partition's three clock
 pins then share about 223 ps of path at SS, and trial sh-1 met flat
 shift hold by 4.0 ps at SS and 2.0 ps at FF (release record, section 7).
 
+The partition allows the top 30 ps between the scan_clk arrivals at its
+core_clk pin and at its PHY clock pins in shift. Its shift hold repair
+therefore times every path between the core_clk pin's tree and the PHY
+pins' trees with 40 ps of hold uncertainty, the SDC's 10 ps plus that
+budget, and paths within one pin's tree with 10 ps. For that pass the
+clock gates' test enable is held at 0, so that the FIFO entries behind
+the gates are timed as well. ``make clock-report`` measures the budget
+at the top: for each partition, the spread of the early arrivals, and
+of the late ones, over the cells that its three clock pins drive,
+without derates.
+
 Measured on route-18's extracted layout, which release 1.0 (run rel-1)
 rebuilt byte for byte (``make clock-report``, flat,
 with every partition's SPEF, propagated arrival at the register clock

@@ -86,13 +86,15 @@ clock-report: flat-sessions-all
 # Bad inputs
 # ======================================================================
 
-# Each case times func_12g at the slow corner with one known fault in
-# its input, and the check must fail on that fault. The sessions are
-# kept until an input changes; the checks run every time.
-STA_BAD     = $(STA_DIR)/bad
-BAD_SESSION = flat/func_12g_slow
-BAD_REPORT  = --modes func_12g --corners slow
-BAD_INPUTS  = $(FLAT_STAMP) mk/sta.mk scripts/sta/delay_lane_clock.py
+# Each case times one mode at the slow corner, func_12g unless named,
+# with one known fault in its input, and the check must fail on that
+# fault. The sessions are kept until an input changes; the checks run
+# every time.
+STA_BAD       = $(STA_DIR)/bad
+BAD_SESSION   = flat/func_12g_slow
+SHIFT_SESSION = flat/scan_shift_slow
+BAD_REPORT    = --modes func_12g --corners slow
+BAD_INPUTS    = $(FLAT_STAMP) mk/sta.mk scripts/sta/delay_lane_clock.py
 
 # $(call expect_fail,CHECK,CASE,LINE): the check fails on the case, and
 # on LINE.
@@ -173,10 +175,26 @@ $(STA_BAD)/late_lane/$(BAD_SESSION)/summary.txt: $(BAD_INPUTS)
 
 .PHONY: test-clock-report-cases
 
-test-clock-report-cases: $(foreach case,late_lane late_core slew_limit,$(STA_BAD)/$(case)/$(BAD_SESSION)/summary.txt)
+test-clock-report-cases: $(foreach case,late_lane late_core slew_limit,$(STA_BAD)/$(case)/$(BAD_SESSION)/summary.txt) \
+                         $(STA_BAD)/late_shift/$(SHIFT_SESSION)/summary.txt
 	$(call expect_fail,clocks,late_lane,func_12g slow lane 3 clock insertion)
 	$(call expect_fail,clocks,late_core,func_12g slow core_clk skew)
 	$(call expect_fail,clocks,slew_limit,func_12g slow core_clk clock-path slew)
+	@! $(call flat_report,clocks,$(STA_BAD)/late_shift/clocks.txt,$@,$(STA_BAD)/late_shift/$(SHIFT_SESSION),--modes scan_shift --corners slow) > /dev/null \
+	  || { echo "clocks passed the case late_shift"; exit 1; }
+	@grep -q '^FAIL  scan_shift slow lane 3 shift clock pins' $(STA_BAD)/late_shift/clocks.txt \
+	  || { echo "clocks failed the case late_shift, but not on lane 3's shift clock pins"; exit 1; }
+	@echo "clocks fails late_shift on 'scan_shift slow lane 3 shift clock pins', as it must"
+
+# Twenty-four buffers ahead of u_lane3's PHY clock pins in shift put
+# them behind its core_clk pin by more than the partition's budget.
+$(STA_BAD)/late_shift/$(SHIFT_SESSION)/summary.txt: $(BAD_INPUTS)
+	@mkdir -p $(STA_BAD)/late_shift
+	@$(PYTHON) scripts/sta/delay_lane_clock.py $(FLAT_TOP_NETLIST) $(STA_BAD)/late_shift/frltx.v \
+	  --instance u_lane3 --pins phy_a_clk,phy_b_clk --buffers 24
+	@echo "[sta] bad input: u_lane3's PHY clock pins behind a buffer chain in shift"
+	@$(call flat_session,$(STA_BAD)/late_shift/$(SHIFT_SESSION),scan_shift,slow,$(FLAT_SDC_DIR)/scan_shift.sdc,$(STA_BAD)/late_shift/frltx.v,$(FLAT_TOP_SPEF),$(lane_spefs)) \
+	  || { grep -v '^Warning' $(STA_BAD)/late_shift/$(SHIFT_SESSION)/session.log | tail -20; exit 1; }
 
 # Twenty-four buffers ahead of u_lane6's core_clk pin delay its FIFO
 # write side against the rest of the tree.

@@ -18,6 +18,7 @@ CORE_SKEW_PS      = 100.0
 PORT_WINDOW_PS    = 30.0
 LANE_INSERTION_PS = 595.0
 LANE_SKEW_PS      = 100.0
+SHIFT_PINS_PS     = 30.0
 
 LANES      = range(8)
 PORT_LANES = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
@@ -321,6 +322,7 @@ def judge_clocks(judge, sessions):
 
     columns = ["clock", "site", "kind", "pin", "early", "late", "derated_early", "derated_late"]
     core_rows = []
+    shift_pin_rows = []
     lane_rows = []
     port_rows = []
     slew_rows = []
@@ -338,6 +340,19 @@ def judge_clocks(judge, sessions):
                              f"{max(r['late'] for r in scan):>8.1f} {'':>8} "
                              f"{spread([r['early'] for r in scan] + [r['late'] for r in scan]):>7.1f} "
                              f"{spread([r['derated_early'] for r in scan] + [r['derated_late'] for r in scan]):>8.1f}  no target")
+            pins = session.table("partition_clock_pins.csv", ["clock", "lane", "pin", "early", "late"])
+            for lane in LANES:
+                own = {row["pin"]: row for row in pins if int(row["lane"]) == lane}
+                if set(own) != {"core_clk", "phy_a_clk", "phy_b_clk"} or any(
+                        row["clock"] != "scan_clk" for row in pins if int(row["lane"]) == lane):
+                    raise Unreadable(f"{session.folder}/partition_clock_pins.csv: lane {lane} lacks a clock pin "
+                                     f"or has another clock than scan_clk")
+                difference = max(spread([row[side] for row in own.values()]) for side in ("early", "late"))
+                shift_pin_rows.append(f"{label} {lane:>4d} " + " ".join(
+                    f"{own[pin]['early']:>8.1f} {own[pin]['late']:>8.1f}" for pin in ("core_clk", "phy_a_clk", "phy_b_clk"))
+                    + f" {difference:>7.1f}")
+                judge.verdict(difference <= SHIFT_PINS_PS, f"{session.mode} {session.corner} lane {lane} shift clock pins",
+                              f"within {difference:.1f} ps of each other (budget {SHIFT_PINS_PS:.0f})")
         else:
             core = [row for row in arrivals if row["clock"] == "core_clk" and row["kind"] != "sram"]
             lanes_core = [row for row in core if row["site"] != "top"]
@@ -418,6 +433,14 @@ def judge_clocks(judge, sessions):
     judge.text(f"{'mode':<10} {'corner':<6} {'clock':<10} {'regs':>6} {'earliest':>8} {'top':>8} {'lanes':>8} "
                f"{'skew':>7} {'derated':>8}")
     for row in core_rows:
+        judge.text(row)
+    judge.text()
+    judge.text("scan_clk at each lane's three clock pins in shift, at the cells that each pin drives,")
+    judge.text("without derates: early and late arrival per pin, and the larger spread over the")
+    judge.text("three pins of the early or of the late arrivals.")
+    judge.text()
+    judge.text(f"{'mode':<10} {'corner':<6} {'lane':>4} {'core_clk':>17} {'phy_a_clk':>17} {'phy_b_clk':>17} {'spread':>7}")
+    for row in shift_pin_rows:
         judge.text(row)
     judge.text()
     judge.text("Lane clock from the PHY clock pin through the test mux and the lane's clock switch:")
