@@ -52,8 +52,8 @@ DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed 
 DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
        half period                                         with exact input clocks                          shortest phase 1.500 ns. Timed run
                                                                                                             ``make rate-switch-timed`` on the routed
-                                                                                                            netlists with SDF: 1.4855 ns at SS and
-                                                                                                            1.4947 ns at FF (top run, rel-1), a listed
+                                                                                                            netlists with SDF: 1.4849 ns at SS and
+                                                                                                            1.4942 ns at FF (top run, rel-3), a listed
                                                                                                             miss
 DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
        banks                                               and read register in the near column             top's congestion map
@@ -176,26 +176,29 @@ DF-19  The leaf split left a clock buffer without minor    A leaf buffer whose s
        three timing runs failed on it                      finish stages stop on any clock buffer without   route-16's lane skew, clock report and
                                                            load                                             flat timing runs find every driver
                                                                                                             annotated
-DF-20  The partition's shift constraints take its serious  Release 1.0: open. A 30 ps budget between the    make flat-timing on rel-1: -32.8 ps at SS
-       three clock pins as one, and the FIFO               clock pins as source latency, with the entries   (576) and -31.7 ps at FF (634), open.
-       entries' paths are never repaired in                timed in the shift repair, was built (run        Trial sh-1 (4 threads, route-18's
-       shift; flat timing missed shift hold by             lane-16) and taken back: sign-off charges the    placement, to GDS): flat shift hold +4.0
-       34.3 ps at FF (route-14) and by 32.8 ps at          budget to every input path, where hold then      ps at SS and +2.0 ps at FF, FLAT PASS,
-       SS and 31.7 ps at FF (route-18, rel-1)              failed by 15.7 ps. The cause at the top: in      clock report and lane skew pass (release
-                                                           shift the PHY muxes took scan_clk from its pin,  record, section 7); not yet in a release
-                                                           so a partition's PHY and core_clk pins shared 52
-                                                           ps of clock path, and the 5% derates on about
-                                                           300 ps of separate path each exceeded the
-                                                           partition's 30 ps margin. After the release the
-                                                           muxes take scan_clk from the partition trunk
-                                                           over the port's partitions (trial sh-1)
-DF-21  After a core reset ``ctl_lane_ready`` was  minor    Release 1.0: open. After the release the         Reset probe: ready must stay 0 after a
-       high for about 7 cycles while the port was          register resets to 1, so the hold stays on       core reset until the partition samples
-       Off or flushing: the partition's input              through the release                              ctl_flush low; it failed all 11 runs of
-       register of ``ctl_flush`` reset to 0, so            (``rtl/lane/frltx_lane_control.sv``); the        the reset test matrix on release 1.0's RTL
-       in the first cycle after the release the            partition must be hardened again                 and passes with the fix, with every run of
-       write side's hold request dropped and its                                                            tb/run_bench.sh and the four-state run
-       hold handshake ran once
+DF-20  The partition's shift constraints take its serious  Closed in release 1.1. A 30 ps budget as source  make flat-timing: rel-1 -32.8 ps at SS
+       three clock pins as one, and the FIFO               latency in the partition's sign-off constraints  (576) and -31.7 ps at FF (634); rel-2 -3.7
+       entries' paths are never repaired in                was built (run lane-16) and taken back, since    ps at FF (18, all FIFO entry 26 to the
+       shift; flat timing missed shift hold by             sign-off charged it to every input path. The PHY framer); rel-3 FLAT PASS, shift hold +3.7
+       34.3 ps at FF (route-14), by 32.8 ps at SS          muxes take scan_clk from the partition trunk     ps at SS and +6.6 ps at FF. make clock-
+       and 31.7 ps at FF (route-18, rel-1) and by          over the port's partitions (trial sh-1), so a    report measures the budget: 26.0 to 31.8
+       3.7 ps at FF (rel-2)                                partition's three pins share about 223 ps of     ps at SS (lane 4 over, open) and 12.9 to
+                                                           path. The partition's shift repair has a second  16.6 ps at FF in rel-3 (release 1.1
+                                                           pass in which core_clk and the PHY pins are      record, section 3)
+                                                           clocks of their own, paths between them take 40
+                                                           ps of hold uncertainty (the SDC's 10 ps plus the
+                                                           30 ps budget) and the clock gates' test enable
+                                                           is held at 0, so that the entries are timed
+                                                           (specification, section 14)
+DF-21  After a core reset ``ctl_lane_ready`` was  minor    Closed in release 1.1. The register resets to 1, Reset probe: ready must stay 0 after a
+       high for about 7 cycles while the port was          so the hold stays on through the release         core reset until the partition samples
+       Off or flushing: the partition's input              (``rtl/lane/frltx_lane_control.sv``), and the    ctl_flush low; it failed all 11 runs of
+       register of ``ctl_flush`` reset to 0, so            partition was hardened again (rel-3)             the reset test matrix on release 1.0's RTL
+       in the first cycle after the release the                                                             and passes with the fix, with every run of
+       write side's hold request dropped and its                                                            tb/run_bench.sh and the four-state run;
+       hold handshake ran once                                                                              rel-3's partition sign-off, gate-level
+                                                                                                            simulation and four-state run of the
+                                                                                                            netlists pass
 DF-22  The die-area goal of 32,200 um2 cannot be  minor    Open: the smallest die of about 3:1 is derived   Floorplan attempts fl-1 to fl-5 at global
        met with a 33.6 um SRAM strip, one row of           in section 13 of the specification (over 33,800  route (closure record, section 1)
        partitions at 62% and a die of about 3:1            um2); the outline keeps 4.32 um channels, and

@@ -178,9 +178,9 @@ without a shape, or a DEF without a signal pin.
 --------
 
 The views of both levels were built by ``make handoff`` inside ``make
-signoff`` at commit 11bc444 (release 1.0, run rel-1), from the final
-databases of that run, in 4 min 6 s, with ``HANDOFF_JOBS`` 3 sessions of
-4 threads side by side. The top's sessions read rel-1's per-corner lane
+signoff`` at commit 52d4d34 (release 1.1, run rel-3), from the final
+databases of that run, in 4 min 36 s, with ``HANDOFF_JOBS`` 3 sessions of
+4 threads side by side. The top's sessions read rel-3's per-corner lane
 views, the ones that the top was built and signed off with. Its arcs
 are listed below. Each clock-to-output figure is the larger of rise and
 fall at the smallest load of its table (1.44 fF), from ``phy_data[0]``
@@ -191,19 +191,19 @@ were read from the Liberty files after the run.
 Level      Mode       Arcs by clock                              Ports without arcs      Clock-to-output, slow /
                                                                                          typical / fast
 ========== ========== ========================================== ======================= ==========================
-Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          444.5 / 308.5 / 235.2 ps
+Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          458.4 / 317.7 / 244.0 ps
                       ``phy_b_clk`` 3                            ``scan_en``             from ``phy_a_clk``
-Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          442.5 / 308.0 / 235.7 ps
+Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          462.4 / 321.1 / 246.9 ps
                       ``phy_b_clk`` 47                           ``scan_en``             from ``phy_b_clk``
-Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           444.5 / 308.5 / 235.2 ps
+Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           458.4 / 317.7 / 244.0 ps
                                                                                          from each clock pin
-Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           573.8 / 400.3 / 307.1 ps
+Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           587.1 / 409.2 / 315.7 ps
                       ``phy_a_clk1`` 147 each, ``phy_b_clk0``    ``scan_mode``,          from ``phy_a_clk0``
                       and ``phy_b_clk1`` 3 each                  ``scan_en``
-Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           572.2 / 401.0 / 309.4 ps
+Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           596.4 / 417.6 / 323.5 ps
                       ``phy_a_clk1`` 3 each, ``phy_b_clk0`` and  ``scan_mode``,          from ``phy_b_clk0``
                       ``phy_b_clk1`` 147 each                    ``scan_en``
-Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   837.8 / 606.8 / 479.5 ps
+Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   838.7 / 596.0 / 465.4 ps
                                                                  five functional clock   from ``scan_clk``
                                                                  pins
 ========== ========== ========================================== ======================= ==========================
@@ -217,8 +217,8 @@ parasitics.
 message: a pin off the edge, a pin without a shape, a DEF with supply
 pins alone, a missing SPEF, a SPEF cut after its first net, an SDC
 without clocks, a driving cell on a clock port, and a mean arrival used
-as a number. It passed in rel-1, on that run's lane database
-(``build/handoff_test/``), in 1 min 10 s.
+as a number. It passed in rel-3, on that run's lane database
+(``build/handoff_test/``), in 1 min 17 s.
 
 3. Modes
 ========

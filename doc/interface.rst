@@ -397,12 +397,11 @@ partition's ``core_rst_n`` low. After the release, ``fifo_space`` stays
 The partition's input register of ``ctl_flush`` holds 1 while its
 ``core_rst_n`` is low, so the write side's hold stays on through the
 release, and ``ctl_lane_ready`` stays 0 until the partition samples
-``ctl_flush`` low. Release 1.0 does not meet this: its partition reset
+``ctl_flush`` low. Release 1.0 did not meet this: its partition reset
 that register to 0, so that in the first cycle after the release the
 write side's hold dropped, and ``ctl_lane_ready`` was high for about 7
 cycles while the port was Off or flushing, which ``PSTAT`` could show
-(design review DF-21; the RTL is fixed after the release, and the
-partition must be hardened again).
+(design review DF-21). Release 1.1 meets it.
 
 6.2 Lane reset
 --------------

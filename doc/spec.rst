@@ -828,13 +828,13 @@ and core_clk must reach each partition together, since the partition's
 shift constraints clock all three with scan_clk: BUFx4f buffers on each
 PHY mux's scan_clk input, which only shift uses, bring the mean PHY pin
 arrival of its four partitions within half a buffer (9 ps) of their
-mean core_clk arrival on placement parasitics. That is release 1.0's
+mean core_clk arrival on placement parasitics. That was release 1.0's
 structure. There the two paths part 52 ps from the scan_clk pin, and
 with the 5% derates on the roughly 300 ps that each then runs alone,
 flat timing misses shift hold inside the partitions (DF-20). From
 commit 3c13926 on, the muxes' scan_clk input is taken from the
 partition trunk, at the input of the trunk buffer over the port's four
-partitions, beside which the muxes stand; a partition's three clock
+partitions, beside which the muxes stand, as in release 1.1; a partition's three clock
 pins then share about 223 ps of path at SS, and trial sh-1 met flat
 shift hold by 4.0 ps at SS and 2.0 ps at FF (release record, section 7).
 
@@ -849,14 +849,18 @@ at the top: for each partition, the spread of the early arrivals, and
 of the late ones, over the cells that its three clock pins drive,
 without derates.
 
-Measured on route-18's extracted layout, which release 1.0 (run rel-1)
-rebuilt byte for byte (``make clock-report``, flat,
-with every partition's SPEF, propagated arrival at the register clock
-pins without derates): core_clk insertion at most 472.5 ps at SS and
-284.6 ps at FF, against 595 ps; skew over every core_clk register, the
-partitions' FIFO write sides included, 58.0 ps at SS and 40.9 ps at FF
-(with the 5% derates on the unshared path, at most 102.4 and 67.3 ps),
-against 100 ps; the port registers within 22.3 ps of their mean at SS
-and 16.0 ps at FF, against 30 ps; lane clock insertion to the output
-registers 332.5 to 337.0 ps at SS. At global route the eight partition
-pins lay within 1.4 ps of each other.
+Measured on release 1.1's extracted layout (run rel-3, ``make
+clock-report``, flat, with every partition's SPEF, propagated arrival
+at the register clock pins without derates): core_clk insertion at
+most 496.3 ps at SS and 298.1 ps at FF, against 595 ps; skew over every
+core_clk register, the partitions' FIFO write sides included, 80.7 ps
+at SS and 47.7 ps at FF (with the 5% derates on the unshared path, at
+most 126.3 and 75.1 ps), against 100 ps; the port registers within
+26.6 ps of their mean at SS and 20.3 ps at FF, against 30 ps; lane
+clock insertion to the output registers 332.5 to 343.6 ps at SS. In
+shift each partition's three clock pins lie 26.0 to 31.8 ps apart at SS
+and 12.9 to 16.6 ps at FF, so lane 4 at SS is 1.8 ps over the budget
+above. Release 1.0 (run rel-1, route-18's layout) gave a skew of 58.0
+ps at SS. With the shift tap, trial sh-1's tree stage took a thirteenth
+trunk round, which put one more buffer ahead of the register tree
+(release record, section 7).

@@ -30,7 +30,9 @@ ck-8 give the global router's estimate before repair (overflow was not
 read in ck-4 to ck-8), and lane-16's slack is sign-off's (its hold miss
 is on input ports in scan_shift). Rel-1 is release 1.0, built by ``make
 signoff`` from a clean checkout at commit 11bc444; sh-1 ran at 4 threads
-from route-18's placement with commit 3c13926's flow.
+from route-18's placement with commit 3c13926's flow. Rel-2 is ``make
+signoff`` from a clean checkout at commit c973f08, and rel-3 is release
+1.1, at commit 52d4d34.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -83,6 +85,10 @@ route-18   frltx       GDS         +14.3   0        +7.0      0        18    3,4
 rel-1      frltx_lane  GDS         +61.0   0        +6.9      0        0     1,754
 rel-1      frltx       GDS         +14.3   0        +7.0      0        18    3,423
 sh-1       frltx       GDS         +27.0   0        +5.7      0        18    3,431
+rel-2      frltx_lane  GDS         +56.7   0        +3.3      0        0     1,759
+rel-2      frltx       GDS         +27.8   0        +4.2      0        18    3,434
+rel-3      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
+rel-3      frltx       GDS         +27.0   0        +3.7      0        18    3,434
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -104,3 +110,7 @@ The records below give the runs that decided something.
   from a clean checkout (run rel-1), the timed rate switch's bench
   fault, the PHY muxes' shift input from the partition trunk (trial
   sh-1), and the four-state reset run of the netlists.
+- ``release_1_1.rst``: release 1.1 (run rel-3), the partition's shift
+  repair between clock pins, the first clean run after release 1.0
+  (rel-2), whose flat shift hold miss led to it, and the mutants of the
+  partition's run.

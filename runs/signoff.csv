@@ -2,32 +2,32 @@ name,figure,value
 frltx,bench_ingress_words_per_kcycle,1000
 frltx,bench_release_latency_port0_lane_clocks,6
 frltx,bench_release_latency_port1_lane_clocks,6
-frltx,cell_area_um2,3423.28
+frltx,cell_area_um2,3433.52
 frltx,core_area_um2,37550.8
 frltx,die_area_um2,38029.3
 frltx,excepted_endpoints,1828
 frltx,exceptions,14
-frltx,hold_slack_ns,0.006964
+frltx,hold_slack_ns,0.003668
 frltx,max_delays_ns,0.943
 frltx,period_ns,0.943
-frltx,power_mw,124.56
-frltx,setup_slack_ns,0.014331
+frltx,power_mw,124.66
+frltx,setup_slack_ns,0.027044
 frltx,synth_cells,20803
 frltx,timed_endpoints,34017
-frltx,wire_length_um,184058
+frltx,wire_length_um,184207
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
-frltx_lane,cell_area_um2,1754.12
+frltx_lane,cell_area_um2,1772.93
 frltx_lane,core_area_um2,2501.93
 frltx_lane,die_area_um2,2658.53
 frltx_lane,excepted_endpoints,488
 frltx_lane,exceptions,19
-frltx_lane,hold_slack_ns,0.006857
+frltx_lane,hold_slack_ns,0.003213
 frltx_lane,max_delays_ns,0.943
 frltx_lane,period_ns,0.943
-frltx_lane,power_mw,1.67079
-frltx_lane,setup_slack_ns,0.060996
-frltx_lane,synth_cells,9189
+frltx_lane,power_mw,1.68042
+frltx_lane,setup_slack_ns,0.057136
+frltx_lane,synth_cells,9190
 frltx_lane,timed_endpoints,17317
-frltx_lane,wire_length_um,54440.6
+frltx_lane,wire_length_um,54714.4
