@@ -135,7 +135,8 @@ SRAMs' behavioural models. Its bad input
 test-xstate-netlist``) writes a partition netlist whose output register
 ``u_output/phy_data[0]`` takes its own QN, so that no reset reaches it,
 and passes only when the run fails on ``phy_data``. On release 1.0's
-netlists the run passed in 217 s and the bad input failed at 61.87 ns.
+netlists the run passed in 217 s and the bad input failed at 61.87 ns;
+in release 1.1's run rel-3 they gave 318 s and 61.87 ns.
 An X that does not reach an output is not seen.
 
 2.4 Not run

@@ -17,7 +17,7 @@ shift pin check, and the bench changes that answer two mutants of the
 partition's run (section 5). Run rel-3 cloned commit fe510b4 into a
 folder of its own under the project folder, with no ``build/`` folder,
 and ran ``make signoff THREADS=8`` there from 23:18:04 UTC on
-2026-12-26 to @END@ UTC on 2026-12-27. At 23:37:47, while the
+2026-12-26 to 02:44:30 UTC on 2026-12-27. At 23:37:47, while the
 partition's layout ran, the clone was moved forward to 52d4d34, which
 changes only the flat timing scripts (``scripts/sta/``), their make
 file (``mk/sta.mk``) and the specification. No layout stage reads
@@ -27,9 +27,39 @@ at 01:52:57. Sign-off's ``lock`` check ran at both levels and passed
 
 The summary of the run, each step with its verdict and time:
 
-@STEPS@
+=========================== ====== ======== ==================================================
+Step                        Result Time, s  Notes
+=========================== ====== ======== ==================================================
+lane_layout                 pass   2,935    ``make gds-lane abstract-lane``
+lane_scan_flush             pass   181      2 chains, 2,411 scan flops
+scan_flush_bad_input        pass   182      swapped and open links fail
+lane_signoff                pass   1,164    SIGNOFF PASS, 27 passed
+top_layout                  pass   6,347    ``make gds-top``
+top_utilization             fail   7        37.9% against 56%
+lane_utilization            pass   1        71.6%, SLVT 27.2%
+utilization_bad_input       pass   3        an all-SLVT lane fails
+flat_timing                 pass   498      FLAT PASS, shift hold +3.7 ps (SS), +6.6 ps (FF)
+lane_skew                   pass   1        at most 30.6 ps (sessions of flat_timing)
+clock_report                fail   2        lane 4 shift clock pins 31.8 ps at SS
+timing_bad_inputs           pass   652      every case fails on its own line
+top_scan_flush              pass   1,873    20 chains
+reset_xstate                pass   8        RTL, 3,227 core edges
+top_signoff                 pass   2,055    SIGNOFF OPEN, 28 passed, die-area goal open
+xstate_netlist              pass   318      routed netlists, 3,227 core edges
+handoff                     pass   276      both levels' views
+handoff_bad_input           pass   77       every writer fails on its bad input
+rate_switch_timed           fail   2,471    shortest pulse 1.4849 ns at SS
+xstate_netlist_bad_input    pass   297      fails at 61.87 ns
+rate_switch_timed_bad_input pass   633      both checks fail on the faulted lanes
+=========================== ====== ======== ==================================================
 
-@STEPLINE@
+The target ended with ``18 passed, 3 failed, of 21 steps`` and exit
+status 2. A step passes when its command exits 0, so the top's sign-off
+step, whose verdict SIGNOFF OPEN exits 0, passes as a step. The three
+failed steps are listed open items. The run took 3 h 26 min 26 s, of
+which the partition's layout took 49 min and the top's 106 min, the
+latter beside the partition's sign-off and scan flush; the checks after
+it took 52 min in four chains.
 
 2. Sign-off
 ===========

@@ -8,14 +8,14 @@ The picture shows the top level's floorplan as routed in run rel-3, the build of
 
 ## Release 1.1
 
-Release 1.1 is commit **52d4d34**. Run rel-3 built it from a clean checkout with an empty `build/` by `make signoff` at 8 threads, from 23:18 UTC on 2026-12-26 to @END@ on 2026-12-27 (@DURATION@): both levels to GDS, `signoff run` at each level, the project's checks and the hand-off views (`runs/release_1_1.rst`). The run started at commit fe510b4 and its clone was moved to 52d4d34 during the partition's layout; the commits between change only the flat timing scripts, their make file and the specification, which no layout stage reads. Every figure in this section and in the table below is rel-3's unless a row names another run. Release 1.0 (commit 11bc444, run rel-1) is recorded in `runs/release.rst`.
+Release 1.1 is commit **52d4d34**. Run rel-3 built it from a clean checkout with an empty `build/` by `make signoff` at 8 threads, from 23:18 UTC on 2026-12-26 to 02:44 UTC on 2026-12-27 (3 h 26 min): both levels to GDS, `signoff run` at each level, the project's checks and the hand-off views (`runs/release_1_1.rst`). The run started at commit fe510b4 and its clone was moved to 52d4d34 during the partition's layout; the commits between change only the flat timing scripts, their make file and the specification, which no layout stage reads. Every figure in this section and in the table below is rel-3's unless a row names another run. Release 1.0 (commit 11bc444, run rel-1) is recorded in `runs/release.rst`.
 
 Release 1.1 adds to release 1.0 the PHY clock muxes' shift input from the partition trunk (commit 3c13926), the partition's `ctl_flush` register that resets to 1 (design review DF-21), a second pass of the partition's shift repair that times the paths between its core_clk and PHY clock pins, FIFO entries included (commit fe510b4), the clock report's shift pin check, the four-state run of the routed netlists, and two bench checks that answer mutants of the partition's run.
 
 - **Partition `frltx_lane`: SIGNOFF PASS** (27 checks passed, the lock check among them; setup +57.1 ps, hold +3.2 ps, die 2,658.5 um2 against the goal of 2,710; `runs/signoff_frltx_lane.txt`).
 - **Top `frltx`: SIGNOFF OPEN, not signed off**: 28 checks passed, and the die-area goal is the one open item (38,029.3 um2 against 32,200). Setup +27.0 ps and hold +3.7 ps over every mode and corner (the hold path starts at an SRAM, whose view is typical only, so it is an estimate; +6.6 ps at FF), LVS, DRC (sampled windows), IR drop, clocks, gate-level simulation (22 of 22) and the partition's level check pass (`runs/signoff_frltx.txt`, `runs/signoff.csv`).
 - With `--record`, the `record` check writes `runs/signoff.csv` and gives N/A.
-- The project's own checks in rel-3 (`runs/release_1_1.rst`, section 1): @STEPSPASSED@ of the 21 steps of `make signoff` passed. Flat timing now passes in every mode (shift hold +3.7 ps at SS and +6.6 ps at FF), as do lane skew, scan flush of all 22 chains, the four-state reset runs of the RTL and of the routed netlists, the hand-off views and every bad input; the top's sign-off step passes as a step, since its verdict SIGNOFF OPEN exits 0. Three steps fail, each a listed open item: the clock report (one partition's shift clock pins), top utilization and the timed rate switch (shortest pulse).
+- The project's own checks in rel-3 (`runs/release_1_1.rst`, section 1): 18 of the 21 steps of `make signoff` passed. Flat timing now passes in every mode (shift hold +3.7 ps at SS and +6.6 ps at FF), as do lane skew, scan flush of all 22 chains, the four-state reset runs of the RTL and of the routed netlists, the hand-off views and every bad input; the top's sign-off step passes as a step, since its verdict SIGNOFF OPEN exits 0. Three steps fail, each a listed open item: the clock report (one partition's shift clock pins), top utilization and the timed rate switch (shortest pulse).
 
 Open, with figure and cause (details below the table and in `signoff/pending`):
 
