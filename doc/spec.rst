@@ -844,10 +844,18 @@ therefore times every path between the core_clk pin's tree and the PHY
 pins' trees with 40 ps of hold uncertainty, the SDC's 10 ps plus that
 budget, and paths within one pin's tree with 10 ps. For that pass the
 clock gates' test enable is held at 0, so that the FIFO entries behind
-the gates are timed as well. ``make clock-report`` measures the budget
-at the top: for each partition, the spread of the early arrivals, and
-of the late ones, over the cells that its three clock pins drive,
-without derates.
+the gates are timed as well. The repair, like the partition's sign-off,
+takes each pin with its SDC's driving cell and times the partition's
+own wiring from the pin to the cells behind it, so the budget holds at
+the pins. ``make clock-report`` measures it at the top, without
+derates: for each cell that a partition's clock pin drives, the flat
+arrival less the cell's arrival in a session of the partition alone
+(``scripts/sta/partition_session.tcl``: its scan_shift SDC, the same
+corner, its final SPEF), and for each partition the spread of those
+differences over its three pins, of the early values and of the late
+ones. The spread of the flat arrivals at the cells themselves, which
+also counts the partition's own wiring (about 8 ps at SS, the PHY
+pins' wires being the longer), is reported beside it.
 
 Measured on release 1.1's extracted layout (run rel-3, ``make
 clock-report``, flat, with every partition's SPEF, propagated arrival
@@ -858,9 +866,12 @@ at SS and 47.7 ps at FF (with the 5% derates on the unshared path, at
 most 126.3 and 75.1 ps), against 100 ps; the port registers within
 26.6 ps of their mean at SS and 20.3 ps at FF, against 30 ps; lane
 clock insertion to the output registers 332.5 to 343.6 ps at SS. In
-shift each partition's three clock pins lie 26.0 to 31.8 ps apart at SS
-and 12.9 to 16.6 ps at FF, so lane 4 at SS is 1.8 ps over the budget
-above. Release 1.0 (run rel-1, route-18's layout) gave a skew of 58.0
+shift each partition's three clock pins lie 17.4 to 23.2 ps apart at SS
+and 6.4 to 9.9 ps at FF against the 30 ps budget above (run cr-1,
+``make clock-report`` on rel-3's databases); at the cells behind them
+the spread is 26.0 to 31.8 ps at SS and 12.9 to 16.6 ps at FF, which
+rel-3's own clock report judged, from the cells, with lane 4 at SS
+1.8 ps over. Release 1.0 (run rel-1, route-18's layout) gave a skew of 58.0
 ps at SS. With the shift tap, trial sh-1's tree stage took a thirteenth
 trunk round, which put one more buffer ahead of the register tree
 (release record, section 7).

@@ -57,6 +57,37 @@ $(STA_DIR)/flat/%/summary.txt: $(FLAT_STAMP)
 	@$(call flat_session,$(@D),$(call session_mode,$*),$(call session_corner,$*),$(FLAT_SDC_DIR)/$(call session_mode,$*).sdc,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(lane_spefs)) \
 	  || { grep -v '^Warning' $(@D)/session.log | tail -20; exit 1; }
 
+# ----------------------------------------------------------------------
+# The partition alone in shift
+# ----------------------------------------------------------------------
+
+# The clock report takes the partition's own wiring from each clock pin
+# to the cells behind it off the flat arrivals, from these sessions.
+PARTITION_STAMP   = $(STA_DIR)/stamps/partition
+PARTITION_SDC     = constraints/frltx_lane/scan_shift.sdc
+PARTITION_SCRIPTS = scripts/sta/partition_session.tcl
+partition_options = $(foreach corner,$(FLAT_CORNERS),--partition $(STA_DIR)/partition/scan_shift_$(corner))
+
+# $(call partition_session,OUT,CORNER,LANE_SPEF)
+define partition_session
+mkdir -p $(1) && \
+STA_OUT=$(1) STA_CORNER=$(2) STA_SDC=$(PARTITION_SDC) STA_LANE_NETLIST=$(FLAT_LANE_NETLIST) STA_LANE_SPEF=$(3) \
+  STA_THREADS=$(STA_THREADS) timeout $(STA_TIMEOUT) sta -no_init -no_splash -exit $(PARTITION_SCRIPTS) > $(1)/session.log 2>&1
+endef
+
+$(PARTITION_STAMP): FORCE
+	@$(stamp) $@ $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(wildcard constraints/frltx_lane/*.sdc) constraints/derates.sdc \
+	  $(PARTITION_SCRIPTS)
+
+$(STA_DIR)/partition/scan_shift_%/summary.txt: $(PARTITION_STAMP)
+	@echo "[sta] partition alone in scan_shift at $*"
+	@$(call partition_session,$(@D),$*,$(FLAT_LANE_SPEF)) \
+	  || { grep -v '^Warning' $(@D)/session.log | tail -20; exit 1; }
+
+.PHONY: partition-sessions
+
+partition-sessions: $(foreach corner,$(FLAT_CORNERS),$(STA_DIR)/partition/scan_shift_$(corner)/summary.txt)
+
 # Sessions run in a make of their own, so that STA_JOBS holds whatever
 # -j the caller gave.
 .PHONY: flat-sessions-all flat-sessions-functional
@@ -79,8 +110,8 @@ flat-timing: flat-sessions-all
 lane-skew: flat-sessions-functional
 	@$(call flat_report,skew,$(STA_DIR)/lane_skew.txt,$@,$(call flat_sessions,func_12g func_8g))
 
-clock-report: flat-sessions-all
-	@$(call flat_report,clocks,$(STA_DIR)/clock_report.txt,$@,$(call flat_sessions,$(FLAT_MODES)))
+clock-report: flat-sessions-all partition-sessions
+	@$(call flat_report,clocks,$(STA_DIR)/clock_report.txt,$@,$(call flat_sessions,$(FLAT_MODES)),$(partition_options))
 
 # ======================================================================
 # Bad inputs
@@ -176,15 +207,36 @@ $(STA_BAD)/late_lane/$(BAD_SESSION)/summary.txt: $(BAD_INPUTS)
 .PHONY: test-clock-report-cases
 
 test-clock-report-cases: $(foreach case,late_lane late_core slew_limit,$(STA_BAD)/$(case)/$(BAD_SESSION)/summary.txt) \
-                         $(STA_BAD)/late_shift/$(SHIFT_SESSION)/summary.txt
+                         $(STA_BAD)/late_shift/$(SHIFT_SESSION)/summary.txt $(STA_DIR)/$(SHIFT_SESSION)/summary.txt \
+                         $(STA_DIR)/partition/scan_shift_slow/summary.txt $(STA_BAD)/own_spef/partition/scan_shift_slow/summary.txt
 	$(call expect_fail,clocks,late_lane,func_12g slow lane 3 clock insertion)
 	$(call expect_fail,clocks,late_core,func_12g slow core_clk skew)
 	$(call expect_fail,clocks,slew_limit,func_12g slow core_clk clock-path slew)
-	@! $(call flat_report,clocks,$(STA_BAD)/late_shift/clocks.txt,$@,$(STA_BAD)/late_shift/$(SHIFT_SESSION),--modes scan_shift --corners slow) > /dev/null \
+	@! $(call flat_report,clocks,$(STA_BAD)/late_shift/clocks.txt,$@,$(STA_BAD)/late_shift/$(SHIFT_SESSION),--modes scan_shift --corners slow --partition $(STA_DIR)/partition/scan_shift_slow) > /dev/null \
 	  || { echo "clocks passed the case late_shift"; exit 1; }
 	@grep -q '^FAIL  scan_shift slow lane 3 shift clock pins' $(STA_BAD)/late_shift/clocks.txt \
 	  || { echo "clocks failed the case late_shift, but not on lane 3's shift clock pins"; exit 1; }
 	@echo "clocks fails late_shift on 'scan_shift slow lane 3 shift clock pins', as it must"
+	@! $(call flat_report,clocks,$(STA_BAD)/own_spef/clocks.txt,$@,$(SHIFT_SESSION:%=$(STA_DIR)/%),--modes scan_shift --corners slow --partition $(STA_BAD)/own_spef/partition/scan_shift_slow) > /dev/null \
+	  || { echo "clocks passed the case own_spef"; exit 1; }
+	@grep -q '^FAIL  partition scan_shift slow parasitics annotated' $(STA_BAD)/own_spef/clocks.txt \
+	  || { echo "clocks failed the case own_spef, but not on the partition session's parasitics"; exit 1; }
+	@echo "clocks fails own_spef on 'partition scan_shift slow parasitics annotated', as it must"
+	@! $(call flat_report,clocks,$(STA_BAD)/no_partition/clocks.txt,$@,$(SHIFT_SESSION:%=$(STA_DIR)/%),--modes scan_shift --corners slow) > /dev/null \
+	  || { echo "clocks passed without the partition's session"; exit 1; }
+	@grep -q '^FAIL  sessions: no partition session at slow' $(STA_BAD)/no_partition/clocks.txt \
+	  || { echo "clocks failed without the partition's session, but not on its absence"; exit 1; }
+	@echo "clocks fails without the partition's session, as it must"
+
+# The partition's own session on a SPEF cut after its first net: its
+# arrivals would hold no wiring, so the report must not use them.
+$(STA_BAD)/own_spef/partition/scan_shift_slow/summary.txt: $(BAD_INPUTS) $(PARTITION_STAMP)
+	@mkdir -p $(STA_BAD)/own_spef
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_LANE_SPEF) > $(STA_BAD)/own_spef/frltx_lane.spef
+	@test "$$(grep -c '^\*D_NET' $(STA_BAD)/own_spef/frltx_lane.spef)" -eq 1 || { echo "the lane SPEF has no net"; exit 1; }
+	@echo "[sta] bad input: the partition alone on a SPEF with one net"
+	@$(call partition_session,$(@D),slow,$(STA_BAD)/own_spef/frltx_lane.spef) \
+	  || { grep -v '^Warning' $(@D)/session.log | tail -20; exit 1; }
 
 # Twenty-four buffers ahead of u_lane3's PHY clock pins in shift put
 # them behind its core_clk pin by more than the partition's budget.

@@ -19,6 +19,7 @@ PORT_WINDOW_PS    = 30.0
 LANE_INSERTION_PS = 595.0
 LANE_SKEW_PS      = 100.0
 SHIFT_PINS_PS     = 30.0
+SHIFT_PINS        = ["core_clk", "phy_a_clk", "phy_b_clk"]
 
 LANES      = range(8)
 PORT_LANES = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
@@ -198,6 +199,38 @@ def spread(values):
     return max(values) - min(values)
 
 
+def partition_sessions(folders, corners):
+    found = {}
+    for folder in folders:
+        session = Session(folder)
+        if session.mode != "scan_shift":
+            raise Unreadable(f"{folder}: the partition's session holds {session.mode}, not scan_shift")
+        if session.corner in found:
+            raise Unreadable(f"{folder} repeats the partition at {session.corner}")
+        found[session.corner] = session
+    return found
+
+
+# {(pin, load): row}: the partition's own arrival at each cell behind a
+# clock pin, from its session alone
+def own_loads(judge, session):
+    label = f"partition {session.mode} {session.corner}"
+    unannotated = session.number("unannotated") + session.number("partial")
+    judge.verdict(unannotated == 0, f"{label} parasitics annotated", f"{unannotated} drivers without full parasitics")
+    boxes = session.number("black_boxes")
+    judge.verdict(boxes == 0, f"{label} netlist linked", f"{boxes} black boxes")
+    rows = session.table("partition_clock_loads.csv", ["clock", "pin", "load", "early", "late"])
+    found = {}
+    for row in rows:
+        key = (row["pin"], row["load"])
+        if row["clock"] != "scan_clk" or row["pin"] not in SHIFT_PINS or key in found:
+            raise Unreadable(f"{session.folder}/partition_clock_loads.csv: unexpected row {row}")
+        found[key] = row
+    if {pin for pin, _ in found} != set(SHIFT_PINS):
+        raise Unreadable(f"{session.folder}/partition_clock_loads.csv: a clock pin has no cell")
+    return found
+
+
 # ----------------------------------------------------------------------
 # Flat setup and hold
 # ----------------------------------------------------------------------
@@ -311,7 +344,7 @@ def judge_skew(judge, sessions):
 # Clock insertion, skew and slew
 # ----------------------------------------------------------------------
 
-def judge_clocks(judge, sessions):
+def judge_clocks(judge, sessions, partition):
     judge.text("Propagated clock arrival at register clock pins after the clock's edge, in ps. It")
     judge.text("includes the delay of the driving cell that the SDC puts ahead of each clock pin.")
     judge.text("Insertion and skew are without derates. The derated column is the latest late")
@@ -340,19 +373,41 @@ def judge_clocks(judge, sessions):
                              f"{max(r['late'] for r in scan):>8.1f} {'':>8} "
                              f"{spread([r['early'] for r in scan] + [r['late'] for r in scan]):>7.1f} "
                              f"{spread([r['derated_early'] for r in scan] + [r['derated_late'] for r in scan]):>8.1f}  no target")
-            pins = session.table("partition_clock_pins.csv", ["clock", "lane", "pin", "early", "late"])
+            own_session = partition.get(session.corner)
+            if own_session is None:
+                raise Unreadable(f"no partition session at {session.corner} for the shift clock pins")
+            alone = own_loads(judge, own_session)
+            loads = session.table("partition_clock_loads.csv", ["clock", "lane", "pin", "load", "early", "late"])
             for lane in LANES:
-                own = {row["pin"]: row for row in pins if int(row["lane"]) == lane}
-                if set(own) != {"core_clk", "phy_a_clk", "phy_b_clk"} or any(
-                        row["clock"] != "scan_clk" for row in pins if int(row["lane"]) == lane):
-                    raise Unreadable(f"{session.folder}/partition_clock_pins.csv: lane {lane} lacks a clock pin "
-                                     f"or has another clock than scan_clk")
-                difference = max(spread([row[side] for row in own.values()]) for side in ("early", "late"))
+                rows = [row for row in loads if int(row["lane"]) == lane]
+                if any(row["clock"] != "scan_clk" for row in rows):
+                    raise Unreadable(f"{session.folder}/partition_clock_loads.csv: lane {lane} has another clock "
+                                     f"than scan_clk")
+                seen = {(row["pin"], row["load"]) for row in rows}
+                if seen != set(alone) or len(seen) != len(rows):
+                    raise Unreadable(f"{session.folder}/partition_clock_loads.csv: lane {lane}'s clock pin loads "
+                                     f"differ from those of the partition's session {own_session.folder}")
+                # Per pin: the top's part (flat less the partition's own
+                # wiring) and, for reference, the flat arrival itself
+                top = {}
+                flat = {}
+                for row in rows:
+                    own = alone[(row["pin"], row["load"])]
+                    early, late = row["early"] - own["early"], row["late"] - own["late"]
+                    first, last = top.get(row["pin"], (early, late))
+                    top[row["pin"]] = (min(first, early), max(last, late))
+                    first, last = flat.get(row["pin"], (row["early"], row["late"]))
+                    flat[row["pin"]] = (min(first, row["early"]), max(last, row["late"]))
+                difference = max(max(top[pin][side] for pin in SHIFT_PINS) - min(top[pin][side] for pin in SHIFT_PINS)
+                                 for side in (0, 1))
+                at_cells = max(max(flat[pin][side] for pin in SHIFT_PINS) - min(flat[pin][side] for pin in SHIFT_PINS)
+                               for side in (0, 1))
                 shift_pin_rows.append(f"{label} {lane:>4d} " + " ".join(
-                    f"{own[pin]['early']:>8.1f} {own[pin]['late']:>8.1f}" for pin in ("core_clk", "phy_a_clk", "phy_b_clk"))
-                    + f" {difference:>7.1f}")
+                    f"{top[pin][0]:>8.1f} {top[pin][1]:>8.1f}" for pin in SHIFT_PINS)
+                    + f" {difference:>7.1f} {at_cells:>8.1f}")
                 judge.verdict(difference <= SHIFT_PINS_PS, f"{session.mode} {session.corner} lane {lane} shift clock pins",
-                              f"within {difference:.1f} ps of each other (budget {SHIFT_PINS_PS:.0f})")
+                              f"within {difference:.1f} ps of each other at the pins (budget {SHIFT_PINS_PS:.0f}); "
+                              f"{at_cells:.1f} ps at the cells behind them")
         else:
             core = [row for row in arrivals if row["clock"] == "core_clk" and row["kind"] != "sram"]
             lanes_core = [row for row in core if row["site"] != "top"]
@@ -435,11 +490,15 @@ def judge_clocks(judge, sessions):
     for row in core_rows:
         judge.text(row)
     judge.text()
-    judge.text("scan_clk at each lane's three clock pins in shift, at the cells that each pin drives,")
-    judge.text("without derates: early and late arrival per pin, and the larger spread over the")
-    judge.text("three pins of the early or of the late arrivals.")
+    judge.text("scan_clk at each lane's three clock pins in shift, without derates: the arrival at")
+    judge.text("each cell that a pin drives less that cell's arrival in the partition's own session")
+    judge.text("of the corner (its SDC's driving cell and its own wiring from the pin), as earliest")
+    judge.text("early and latest late over the pin's cells; the spread, the larger over the three")
+    judge.text("pins of the early or of the late values, is judged against the partition's budget.")
+    judge.text("The last column is the same spread of the flat arrivals at the cells themselves.")
     judge.text()
-    judge.text(f"{'mode':<10} {'corner':<6} {'lane':>4} {'core_clk':>17} {'phy_a_clk':>17} {'phy_b_clk':>17} {'spread':>7}")
+    judge.text(f"{'mode':<10} {'corner':<6} {'lane':>4} {'core_clk':>17} {'phy_a_clk':>17} {'phy_b_clk':>17} "
+               f"{'spread':>7} {'at cells':>8}")
     for row in shift_pin_rows:
         judge.text(row)
     judge.text()
@@ -484,6 +543,8 @@ def main():
     parser.add_argument("--made-by", required=True)
     parser.add_argument("--modes", help="comma-separated, default every mode of the check")
     parser.add_argument("--corners", default=",".join(CORNERS), help="comma-separated")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="the partition's own shift session of a corner (clocks check)")
     parser.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
@@ -501,7 +562,10 @@ def main():
         for scope, path in first.fields["spef"]:
             judge.text(f"spef    {scope:<11} {path}")
         judge.text()
-        function(judge, sessions)
+        if function is judge_clocks:
+            function(judge, sessions, partition_sessions(arguments.partition, arguments.corners.split(",")))
+        else:
+            function(judge, sessions)
     except Unreadable as error:
         judge.verdict(False, "sessions", str(error))
     return judge.finish(arguments.out, title)

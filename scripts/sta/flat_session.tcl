@@ -386,35 +386,33 @@ puts $summary "unclocked_registers [llength $unclocked] [lrange $unclocked 0 9]"
 # Partition clock pins in shift
 # ----------------------------------------------------------------------
 
-# scan_clk arrival, without derates, at the cells that each partition's
-# three clock pins drive: the partition takes the three as arriving
-# within its shift budget.
+# scan_clk arrival, without derates, at each cell that a partition's
+# three clock pins drive. The partition takes the three pins as
+# arriving within its shift budget; the report takes off each cell's
+# arrival in the partition's own session, which holds the partition's
+# wiring from the pin to the cell, and judges what remains.
 if {$mode eq "scan_shift"} {
-  set table [open $out_dir/partition_clock_pins.csv w]
-  puts $table "clock,lane,pin,early,late"
+  set table [open $out_dir/partition_clock_loads.csv w]
+  puts $table "clock,lane,pin,load,early,late"
   foreach lane $lanes {
     foreach port {core_clk phy_a_clk phy_b_clk} {
       set loads [get_pins -of_objects [get_nets u_lane$lane/$port] -filter "direction == input"]
       if {![llength $loads]} {
         error "u_lane$lane/$port drives no cell"
       }
-      set arrivals {}
       foreach pin $loads {
-        dict for {clock pair} [latencies $pin rise] {
-          lassign $pair early late
-          if {[dict exists $arrivals $clock]} {
-            lassign [dict get $arrivals $clock] first last
-            set early [expr {min($early, $first)}]
-            set late  [expr {max($late, $last)}]
-          }
-          dict set arrivals $clock [list $early $late]
+        set name [get_full_name $pin]
+        if {![string match "u_lane$lane/*" $name]} {
+          error "$name on u_lane$lane/$port lies outside the partition"
         }
-      }
-      if {![dict size $arrivals]} {
-        error "no clock reaches u_lane$lane/$port"
-      }
-      dict for {clock pair} $arrivals {
-        puts $table [format "%s,%d,%s,%.2f,%.2f" $clock $lane $port {*}$pair]
+        set times [latencies $pin rise]
+        if {![dict size $times]} {
+          error "no clock reaches $name"
+        }
+        dict for {clock pair} $times {
+          puts $table [format "%s,%d,%s,%s,%.2f,%.2f" $clock $lane $port \
+            [string range $name [string length "u_lane$lane/"] end] {*}$pair]
+        }
       }
     }
   }
