@@ -201,7 +201,7 @@ $(LANE)/reports/targets.passed: $(LANE)/stamps/targets
 
 $(LANE)/stamps/abstract: $(LANE)/6_final.odb FORCE
 	@$(stamp) $@ "" $(LANE)/6_final.odb $(LANE)/6_final.spef $(FLOW_COMMON) constraints/frltx_lane/clocks.sdc constraints/frltx_lane/views.sdc \
-	  constraints/derates.sdc flow/frltx_lane/settings.tcl flow/frltx_lane/abstract.tcl
+	  constraints/derates.sdc flow/frltx_lane/settings.tcl flow/frltx_lane/abstract.tcl flow/slew_tables.tcl
 
 # Each timing view is written in a session with its corner alone; both
 # runs write the same LEF beside it.

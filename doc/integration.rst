@@ -126,11 +126,20 @@ its mode and the level's SPEF, in a session with its own corner alone,
 because with several corners loaded every model takes the slow corner's
 clock-to-output. The mode's case analysis is kept, so a functional model
 has its own PHY clock's arcs to ``phy_data``, and ``scan_en`` has arcs
-only in scan_shift. The models hold no derate, port delay or output
-load, since ``write_timing_model`` sets them aside. Each setup and hold
-arc is one value whatever the slews (route-12's func_12g model at SS
-holds 341 such arcs and no table), and each clock-to-output arc is a
-table over the output load alone. Three changes are made for the models alone:
+only in scan_shift. ``write_timing_model`` sets derates, port delays and
+output loads aside and takes each setup and hold arc as one value,
+whatever the slews. A second session of the same corner therefore
+measures every setup and hold arc of the model again over three clock
+slews (15, 40 and 80 ps) and six data slews (10, 30, 60, 120, 300 and
+700 ps), with the mode's derates loaded (late data against early clock
+for setup, the reverse for hold), and every clock-to-output arc over the
+clock slew, and writes them over the model's values as tables
+(``flow/slew_tables.tcl``, the same writer as the partition's views for
+the top). That session reads the hand-off SDC without its driving cells
+and input delays, so that each arc counts from its clock port's edge at
+the slew of the table, and it fails unless every arc that it measures is
+an arc of the model. The models hold no port delay or output load.
+Three changes are made for the models alone:
 
 - The clock ports take no driving cell, because ``write_timing_model``
   would count it into every arc. Data inputs keep ``BUFx4_ASAP7_75t_R``.
@@ -150,18 +159,11 @@ with the value of the pin that clocks the path. The model is therefore
 exact only where ``scan_clk`` reaches the three pins together.
 
 The lane's views that the top's flow and sign-off read are written
-differently, by ``flow/frltx_lane/abstract.tcl`` (``make
-abstract-lane``), one per corner in a session of its own. Their SDC
+by ``flow/frltx_lane/abstract.tcl`` (``make abstract-lane``), one per
+corner in a session of its own, with the same tables. Their SDC
 (``constraints/frltx_lane/views.sdc``) holds the three clocks alone,
 with no case analysis, no driving cell and ``scan_mode`` and
-``scan_en`` free, so one view serves every mode. After
-``write_timing_model``, the writer measures the setup and hold arcs
-again over three clock slews (15 to 80 ps) and six data slews (10 to
-700 ps) with the 5% derates loaded, and the clock-to-output arcs over
-the clock slew, and writes them over the model's values as tables. The
-hand-off models of the lane have no such tables, so where the chip
-drives a lane pin with a slow edge, or applies its own derates, they
-can be optimistic.
+``scan_en`` free, so one view serves every mode.
 
 2.4 Pin Order
 -------------

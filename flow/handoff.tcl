@@ -213,7 +213,28 @@ if {$first_driver && $last_clock && [lindex $clock 0] > [lindex $driver 0]} {
   error "handoff: $sdc creates a clock after its driving cells are set"
 }
 
-set view_sdc $report_dir/[file rootname [file tail $stage_out]]_view.sdc
+# The arcs over pin slew (below) are measured in a second session, with
+# set_input_transition on every input, which a driving cell overrides,
+# and with each arc counted from its clock port alone, so that session
+# reads the SDC without driving cells and without input delays.
+set tables [info exists ::env(HANDOFF_TABLES)]
+if {$tables} {
+  set lines {}
+  set previous ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(set_driving_cell|set_input_delay)\s} $line -> command]} {
+      if {[regexp {\\\s*$} $previous] || [regexp {\\\s*$} $line]} {
+        error "handoff: $sdc: '[string trim $line]' spans lines, which the arcs over slew can't leave out"
+      }
+      set line "# ($command left out for the arcs over slew)"
+    }
+    lappend lines $line
+    set previous $line
+  }
+  set text [join $lines \n]
+}
+
+set view_sdc $report_dir/[file rootname [file tail $stage_out]][expr {$tables ? "_tables" : "_view"}].sdc
 set channel [open $view_sdc w]
 puts -nonewline $channel $text
 close $channel
@@ -244,9 +265,22 @@ if {$mode eq "scan_shift"} {
   }
 }
 
-# With several corners loaded, every view would take the slow corner's
-# clock-to-output, so each corner has a session of its own.
-write_timing_model -library_name [file rootname [file tail $stage_out]] $stage_out
+if {!$tables} {
+  # With several corners loaded, every view would take the slow corner's
+  # clock-to-output, so each corner has a session of its own.
+  write_timing_model -library_name [file rootname [file tail $stage_out]] $stage_out
+} else {
+  # write_timing_model takes every arc at zero slew on the clock pins
+  # and sets the derates aside, so the setup, hold and clock-to-output
+  # arcs of the model that the first session wrote are measured again
+  # over the pin slews, with the derates, and written over the model's,
+  # as in the partition's views for the top (flow/slew_tables.tcl).
+  if {![file exists $stage_out]} {
+    error "handoff: no model $stage_out to write the arcs over slew into"
+  }
+  source flow/slew_tables.tcl
+  slew_tables::apply $stage_out
+}
 
 # ----------------------------------------------------------------------
 # Arcs of every clock

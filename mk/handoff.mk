@@ -4,8 +4,8 @@
 
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_TEST_DIR ?= build/handoff_test
-HANDOFF_JOBS     ?= 3
-HANDOFF_THREADS  ?= 4
+HANDOFF_JOBS     ?= 6
+HANDOFF_THREADS  ?= 2
 HANDOFF_TIMEOUT  ?= $(STAGE_TIMEOUT)
 HANDOFF_CORNERS   = slow typical fast
 
@@ -16,13 +16,15 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef .pins \
 # Targets
 # ----------------------------------------------------------------------
 
-# The views of a level are built in a make of their own, so that
-# HANDOFF_JOBS sessions run side by side whatever -j the caller gave.
+# The views are built in a make of their own, so that HANDOFF_JOBS
+# sessions run side by side whatever -j the caller gave. Both levels go
+# together: the top's sessions read the lane's views for the top, not
+# its hand-off views, and its models take the longest (about 25 min a
+# model at 2 threads, most of it in the arcs over slew).
 .PHONY: handoff handoff-lane handoff-top handoff-views-lane handoff-views-top
 
 handoff:
-	@$(MAKE) --no-print-directory handoff-lane
-	@$(MAKE) --no-print-directory handoff-top
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views-top handoff-views-lane
 
 handoff-lane handoff-top:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(subst handoff-,handoff-views-,$@)
@@ -34,18 +36,18 @@ handoff-views-top:  $(call handoff_views,frltx)
 # Sessions
 # ----------------------------------------------------------------------
 
-handoff_log = $(dir $(1))logs/$(notdir $(1)).log
+handoff_log = $(dir $(1))logs/$(notdir $(1))$(2).log
 
-# $(call handoff_session,LEVEL,FINAL_DIR,OUT,ENV) runs flow/handoff.tcl
-# on the level's final database. It fails on a Tcl error, a time-out or
-# a constraint that matches nothing.
+# $(call handoff_session,LEVEL,FINAL_DIR,OUT,ENV[,LOG_SUFFIX]) runs
+# flow/handoff.tcl on the level's final database. It fails on a Tcl
+# error, a time-out or a constraint that matches nothing.
 define handoff_session
 	@mkdir -p $(dir $(3))logs
-	@echo "[$(1)] handoff.tcl -> $(3)"
+	@echo "[$(1)] handoff.tcl -> $(3)$(if $(5), ($(5)))"
 	@$(4) LEVEL=$(1) STAGE_IN=$(2)/6_final.odb STAGE_OUT=$(3) REPORT_DIR=$(dir $(3))logs THREADS=$(HANDOFF_THREADS) \
-	  timeout $(HANDOFF_TIMEOUT) openroad -no_init -exit flow/handoff.tcl > $(call handoff_log,$(3)) 2>&1 \
-	  || { tail -20 $(call handoff_log,$(3)); exit 1; }
-	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(call handoff_log,$(3))
+	  timeout $(HANDOFF_TIMEOUT) openroad -no_init -exit flow/handoff.tcl > $(call handoff_log,$(3),$(5)) 2>&1 \
+	  || { tail -20 $(call handoff_log,$(3),$(5)); exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(call handoff_log,$(3),$(5))
 endef
 
 # ----------------------------------------------------------------------
@@ -60,7 +62,7 @@ $(HANDOFF_DIR)/$(1)/stamps/final: FORCE
 	@$$(stamp) $$@ "" $(addprefix $(2)/6_final,.odb .def .v .spef .gds) $(3)
 
 $(HANDOFF_DIR)/$(1)/stamps/scripts: FORCE
-	@$$(stamp) $$@ "" flow/handoff.tcl flow/common.tcl flow/$(1)/settings.tcl scripts/write_pin_order.tcl \
+	@$$(stamp) $$@ "" flow/handoff.tcl flow/slew_tables.tcl flow/common.tcl flow/$(1)/settings.tcl scripts/write_pin_order.tcl \
 	  $(sort $(wildcard constraints/$(1)/*.sdc)) constraints/derates.sdc /opt/signoff/sdc.tcl
 
 $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_DIR)/$(1)/%: $(HANDOFF_DIR)/$(1)/stamps/final
@@ -81,8 +83,11 @@ define handoff_mode
 $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_DIR)/$(1)/stamps/final $(HANDOFF_DIR)/$(1)/stamps/scripts
 	$$(call handoff_session,$(1),$(2),$$@,HANDOFF_MODE=$(3) HANDOFF_TARGET="make $(4)")
 
+# The second session writes the setup, hold and clock-to-output arcs
+# over pin slew into the model that the first wrote.
 $(HANDOFF_DIR)/$(1)/$(1)_$(3)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc $(HANDOFF_DIR)/$(1)/stamps/final $(HANDOFF_DIR)/$(1)/stamps/scripts
 	$$(call handoff_session,$(1),$(2),$$@,FLOW_CORNERS=$$* HANDOFF_MODE=$(3) HANDOFF_SDC=$$<)
+	$$(call handoff_session,$(1),$(2),$$@,FLOW_CORNERS=$$* HANDOFF_MODE=$(3) HANDOFF_SDC=$$< HANDOFF_TABLES=1,_tables)
 endef
 
 $(eval $(call handoff_level,frltx_lane,$(LANE),))
@@ -141,3 +146,13 @@ test-handoff:
 	$(call handoff_expect_failure,no_clocks,$(call handoff_test_session,no_clocks,$(HANDOFF_LIB),HANDOFF_SDC=$(HANDOFF_CASES)/no_clocks.sdc),has no timing arcs)
 	$(call handoff_expect_failure,clock_driver,$(call handoff_test_session,clock_driver,$(HANDOFF_LIB),HANDOFF_SDC=$(HANDOFF_CASES)/clock_driver.sdc),off the clock ports)
 	$(call handoff_expect_failure,mean_arrival,$(call handoff_test_session,mean_arrival,frltx_lane_func_12g.sdc,HANDOFF_SDC=$(HANDOFF_CASES)/mean_arrival.sdc HANDOFF_TARGET=test-handoff),which has no inline form)
+
+	@rm -f $(HANDOFF_TEST_DIR)/no_model/$(HANDOFF_LIB)
+	$(call handoff_expect_failure,no_model,$(call handoff_test_session,no_model,$(HANDOFF_LIB),HANDOFF_SDC=$(VIEW_SDC) HANDOFF_TABLES=1),to write the arcs over slew into)
+
+	@echo "[handoff] model without one setup arc, for the arcs over slew"
+	@mkdir -p $(HANDOFF_TEST_DIR)/short_model
+	@$(call handoff_test_session,short_model,$(HANDOFF_LIB),HANDOFF_SDC=$(VIEW_SDC)) > $(HANDOFF_TEST_DIR)/short_model/model.log 2>&1 \
+	  || { tail -5 $(HANDOFF_TEST_DIR)/short_model/model.log; exit 1; }
+	@$(PYTHON) scripts/drop_timing_group.py $(HANDOFF_TEST_DIR)/short_model/$(HANDOFF_LIB) setup_rising
+	$(call handoff_expect_failure,short_model,$(call handoff_test_session,short_model,$(HANDOFF_LIB),HANDOFF_SDC=$(VIEW_SDC) HANDOFF_TABLES=1),the model and the measured arcs differ)
