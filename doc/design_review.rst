@@ -181,11 +181,11 @@ DF-20  The partition's shift constraints take its serious  Closed in release 1.1
        entries' paths are never repaired in                was built (run lane-16) and taken back, since    ps at FF (18, all FIFO entry 26 to the
        shift; flat timing missed shift hold by             sign-off charged it to every input path. The PHY framer); rel-3 FLAT PASS, shift hold +3.7
        34.3 ps at FF (route-14), by 32.8 ps at SS          muxes take scan_clk from the partition trunk     ps at SS and +6.6 ps at FF. make clock-
-       and 31.7 ps at FF (route-18, rel-1) and by          over the port's partitions (trial sh-1), so a    report measures the budget: 26.0 to 31.8
-       3.7 ps at FF (rel-2)                                partition's three pins share about 223 ps of     ps at SS (lane 4 over, open) and 12.9 to
-                                                           path. The partition's shift repair has a second  16.6 ps at FF in rel-3 (release 1.1
-                                                           pass in which core_clk and the PHY pins are      record, section 3)
-                                                           clocks of their own, paths between them take 40
+       and 31.7 ps at FF (route-18, rel-1) and by          over the port's partitions (trial sh-1), so a    report measures the budget at the pins:
+       3.7 ps at FF (rel-2)                                partition's three pins share about 223 ps of     17.4 to 23.2 ps at SS and 6.4 to 9.9 ps at
+                                                           path. The partition's shift repair has a second  FF (run cr-1 on rel-3's databases); at the
+                                                           pass in which core_clk and the PHY pins are      cells behind them 26.0 to 31.8 and 12.9 to
+                                                           clocks of their own, paths between them take 40  16.6 ps (release 1.2 record, section 3)
                                                            ps of hold uncertainty (the SDC's 10 ps plus the
                                                            30 ps budget) and the clock gates' test enable
                                                            is held at 0, so that the entries are timed
@@ -239,4 +239,13 @@ DF-28  The timed rate switch counted a second     minor    The task watches the 
        change, and port 0's lane reset fell in             meets another state of the legs. The design is   restarts per lane at both levels and
        Run after its restart                               unchanged                                        corners, each on one edge (release record,
                                                                                                             section 6)
+DF-29  The hand-off timing models kept            serious  Closed in release 1.2. A second session of each  make handoff at commit 40c8b10 (run ho-1):
+       write_timing_model's single value for each          model measures every setup and hold arc over     every measured arc written in all 18
+       setup and hold arc, taken at zero clock             three clock and six data slews with the derates, models; make test-handoff: a missing model
+       slew, the data inputs' driving cell and no          and every clock-to-output arc over the clock     and a model without one setup arc fail on
+       derates: at SS the hold arcs were up to             slew, and writes them as tables, with the writer their own messages (release 1.2 record,
+       43.1 ps (top) and 25.8 ps (partition)               of the partition's views for the top             section 4)
+       short of what the layout needs at small             (flow/slew_tables.tcl). The arcs that only
+       slews, and the setup arcs up to 126 ps              set_max_delay bounds keep the single value
+       short at 700 ps of data slew
 ====== ========================================== ======== ================================================ ==========================================

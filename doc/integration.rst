@@ -47,9 +47,10 @@ File                      Content                                      Written b
                                                                        section 2.4
 ========================= ============================================ ===================================
 
-Each SDC and each Liberty file is written in an OpenROAD session of its
-own, ``HANDOFF_JOBS`` sessions (3 unless set) of ``HANDOFF_THREADS``
-threads (4) side by side. The lane's views in
+Each SDC is written in an OpenROAD session of its own, and each Liberty
+file in two (the model, then its arcs over slew, section 2.3),
+``HANDOFF_JOBS`` sessions (6 unless set) of ``HANDOFF_THREADS`` threads
+(2) side by side, both levels together. The lane's views in
 ``build/frltx_lane/abstract/``, one per corner for every mode, serve the
 top's own flow and sign-off and are not hand-off views (section 2.3).
 
@@ -102,7 +103,11 @@ Top models        scan_shift each    As the SDC                     As the SDC  
 Every SDC also carries the derates (0.95 early and 1.05 late, and 0.90
 and 1.10 on the SRAMs at the top), 5 fF on every output and the port
 budgets (section 7 for the top, section 5.2 for the lane). The models
-keep none of these (section 2.3). The top's models read the lane as its
+keep no port delay or output load. Their setup, hold and clock-to-output
+arcs are tables measured with the derates loaded and with the driving
+cells and input delays left out, over the slews of the tables (section
+2.3); the driver columns above give the conditions of the first
+session, which writes the rest of the model. The top's models read the lane as its
 per-corner view from ``build/frltx_lane/abstract/``.
 
 2.2 Constraints
@@ -179,36 +184,61 @@ without a shape, or a DEF without a signal pin.
 2.5 Runs
 --------
 
-The views of both levels were built by ``make handoff`` inside ``make
-signoff`` at commit 52d4d34 (release 1.1, run rel-3), from the final
-databases of that run, in 4 min 36 s, with ``HANDOFF_JOBS`` 3 sessions of
-4 threads side by side. The top's sessions read rel-3's per-corner lane
-views, the ones that the top was built and signed off with. Its arcs
-are listed below. Each clock-to-output figure is the larger of rise and
-fall at the smallest load of its table (1.44 fF), from ``phy_data[0]``
-of the lane and ``phy_data0[0]`` of the top. The counts and figures
-were read from the Liberty files after the run.
+The views of both levels were built by ``make handoff`` at commit
+40c8b10 (run ho-1), from release 1.1's final databases (run rel-3),
+which release 1.2's run rel-4 rebuilt byte for byte in netlist and DEF,
+its SPEF and GDS differing only in their date stamps. The run took
+94 min 15 s with 6 sessions of 1 thread side by side, beside rel-4's
+layout at 8 threads; each of the top's models took about 45 min, most
+of it in the arcs over slew. The top's sessions read rel-3's per-corner
+lane views, the ones that the top was built and signed off with. Its
+arcs are listed below. Each clock-to-output figure is the larger of
+rise and fall at the smallest clock slew (15 ps) and load (1.44 fF) of
+its table, from ``phy_data[0]`` of the lane and ``phy_data0[0]`` of the
+top. The counts and figures were read from the Liberty files after the
+run.
 
 ========== ========== ========================================== ======================= ==========================
 Level      Mode       Arcs by clock                              Ports without arcs      Clock-to-output, slow /
                                                                                          typical / fast
 ========== ========== ========================================== ======================= ==========================
-Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          458.4 / 317.7 / 244.0 ps
+Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          461.8 / 320.1 / 245.7 ps
                       ``phy_b_clk`` 3                            ``scan_en``             from ``phy_a_clk``
-Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          462.4 / 321.1 / 246.9 ps
+Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          465.7 / 323.4 / 248.4 ps
                       ``phy_b_clk`` 47                           ``scan_en``             from ``phy_b_clk``
-Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           458.4 / 317.7 / 244.0 ps
+Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           461.8 / 320.1 / 245.7 ps
                                                                                          from each clock pin
-Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           587.1 / 409.2 / 315.7 ps
+Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           591.3 / 412.9 / 318.7 ps
                       ``phy_a_clk1`` 147 each, ``phy_b_clk0``    ``scan_mode``,          from ``phy_a_clk0``
                       and ``phy_b_clk1`` 3 each                  ``scan_en``
-Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           596.4 / 417.6 / 323.5 ps
+Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           600.6 / 421.3 / 326.5 ps
                       ``phy_a_clk1`` 3 each, ``phy_b_clk0`` and  ``scan_mode``,          from ``phy_b_clk0``
                       ``phy_b_clk1`` 147 each                    ``scan_en``
-Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   838.7 / 596.0 / 465.4 ps
+Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   843.3 / 600.1 / 468.8 ps
                                                                  five functional clock   from ``scan_clk``
                                                                  pins
 ========== ========== ========================================== ======================= ==========================
+
+The arcs over slew, the same in each mode's three corners:
+
+========== ========== ====================== ========================= ===================================
+Level      Mode       Setup and hold arcs    Clock-to-output arcs      Setup arcs with the model's single
+                      written as tables      written as tables         value (under ``set_max_delay``)
+========== ========== ====================== ========================= ===================================
+Lane       func_12g   332                    94                        9: ``phy_rst_n`` (3 clocks),
+                                                                       ``ctl_lane_id[2:0]``
+Lane       func_8g    332                    94                        9, as func_12g
+Lane       scan_shift 1,050                  282                       none
+Top        func_12g   776                    688                       8: ``core_rst_n``, ``phy_rst0_n``
+                                                                       and ``phy_rst1_n``
+Top        func_8g    776                    688                       8, as func_12g
+Top        scan_shift 788                    688                       none
+========== ========== ====================== ========================= ===================================
+
+Release 1.1's models (run rel-3), written from the same layout without
+the tables, gave the same arcs by clock, and clock-to-output 1.7 to 4.6 ps
+lower (zero clock slew). The comparison of their single values with the
+tables is in the release 1.2 record, section 4.
 
 Every top session named the six open ``rel_start_out`` outputs of lanes
 1 to 3 and 5 to 7 as drivers without a load, which therefore have no
@@ -218,9 +248,11 @@ parasitics.
 (``tests/cases/handoff/``) and passes only when each fails with its own
 message: a pin off the edge, a pin without a shape, a DEF with supply
 pins alone, a missing SPEF, a SPEF cut after its first net, an SDC
-without clocks, a driving cell on a clock port, and a mean arrival used
-as a number. It passed in rel-3, on that run's lane database
-(``build/handoff_test/``), in 1 min 17 s.
+without clocks, a driving cell on a clock port, a mean arrival used as
+a number, the arcs over slew with no model to write into, and a model
+without one of its setup arcs (``scripts/drop_timing_group.py``), whose
+second session then measures an arc that the model lacks. It passed in
+ho-1, on rel-3's lane database, in 21 min 45 s at 1 thread.
 
 3. Modes
 ========
@@ -555,27 +587,27 @@ read path, the top's timing views and its IR drop.
 The following were not checked, and the chip's integration must take
 them into account:
 
-- The top is not signed off. Route-16 fails sign-off on slack (setup
-  -17.1 ps, hold -3.1 ps at FF), electrical and clocks, so its views
-  describe a block that misses its own targets.
+- The top is not signed off: sign-off gives SIGNOFF OPEN with the
+  die-area goal open (release 1.2, run rel-4), so its views describe a
+  block whose outline misses that goal while every other check passes.
 - There is one SPEF per level, from the kit's single extraction rules
   file, and no SPEF per extraction corner. Every corner's model reads it.
-- The hand-off models carry no derate and have single-valued check arcs
-  (section 2.3). No model was compared with flat timing of its level at
-  the pins.
-- The top's models of section 2.5 contain route-12's lane views
-  without the slew tables of the current view writer. ``make
-  handoff-top`` ran again on route-18, whose top was built and signed
-  off with the current lane views (exit status 0); its arcs were not
-  counted again here.
+- No hand-off model was compared with flat timing of its level at the
+  pins. The partition's views for the top, which have the same tables,
+  were: within 5 ps on route-14's boundary paths (closure record,
+  section 6).
+- The setup arcs of the reset ports, and of the partition's
+  ``ctl_lane_id``, which the SDC bounds by ``set_max_delay``, keep
+  ``write_timing_model``'s single value (section 2.3).
 - Every figure of the top's models rests on the typical-only SRAM views
   (section 10) and is an estimate.
 - The hand-off SDC holds the mean-arrival registers of the layout that
   it was written from, and holds for no other layout.
 - The lane's scan_shift model is exact only where ``scan_clk`` reaches
-  its three clock pins together. At the top they are not reached
-  together: flat timing of run route-11 found the lane clock about
-  100 ps ahead of ``core_clk`` at the partition in shift.
+  its three clock pins together. At the top they are 17.4 to 23.2 ps
+  apart at SS and 6.4 to 9.9 ps at FF (``make clock-report``, release
+  1.2), within the 30 ps that the partition's shift repair allows
+  (specification, section 14).
 - The LEF, GDS and netlist were copied or written and not read back by
   another tool. No DRC or LVS ran on the hand-off GDS as a view, and no
   model was read into a chip-level flow.

@@ -857,7 +857,8 @@ ones. The spread of the flat arrivals at the cells themselves, which
 also counts the partition's own wiring (about 8 ps at SS, the PHY
 pins' wires being the longer), is reported beside it.
 
-Measured on release 1.1's extracted layout (run rel-3, ``make
+Measured on release 1.1's extracted layout, which release 1.2's build
+(run rel-4) repeats byte for byte (run rel-3, ``make
 clock-report``, flat, with every partition's SPEF, propagated arrival
 at the register clock pins without derates): core_clk insertion at
 most 496.3 ps at SS and 298.1 ps at FF, against 595 ps; skew over every
@@ -868,7 +869,7 @@ most 126.3 and 75.1 ps), against 100 ps; the port registers within
 clock insertion to the output registers 332.5 to 343.6 ps at SS. In
 shift each partition's three clock pins lie 17.4 to 23.2 ps apart at SS
 and 6.4 to 9.9 ps at FF against the 30 ps budget above (run cr-1,
-``make clock-report`` on rel-3's databases); at the cells behind them
+``make clock-report`` on rel-3's databases, and rel-4); at the cells behind them
 the spread is 26.0 to 31.8 ps at SS and 12.9 to 16.6 ps at FF, which
 rel-3's own clock report judged, from the cells, with lane 4 at SS
 1.8 ps over. Release 1.0 (run rel-1, route-18's layout) gave a skew of 58.0

@@ -31,8 +31,9 @@ read in ck-4 to ck-8), and lane-16's slack is sign-off's (its hold miss
 is on input ports in scan_shift). Rel-1 is release 1.0, built by ``make
 signoff`` from a clean checkout at commit 11bc444; sh-1 ran at 4 threads
 from route-18's placement with commit 3c13926's flow. Rel-2 is ``make
-signoff`` from a clean checkout at commit c973f08, and rel-3 is release
-1.1, at commit 52d4d34.
+signoff`` from a clean checkout at commit c973f08, rel-3 is release
+1.1, at commit 52d4d34, and rel-4 is release 1.2's build, at commit
+1a7b7eb, whose layouts equal rel-3's.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -89,6 +90,8 @@ rel-2      frltx_lane  GDS         +56.7   0        +3.3      0        0     1,7
 rel-2      frltx       GDS         +27.8   0        +4.2      0        18    3,434
 rel-3      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
 rel-3      frltx       GDS         +27.0   0        +3.7      0        18    3,434
+rel-4      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
+rel-4      frltx       GDS         +27.0   0        +3.7      0        18    3,434
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -114,3 +117,7 @@ The records below give the runs that decided something.
   repair between clock pins, the first clean run after release 1.0
   (rel-2), whose flat shift hold miss led to it, and the mutants of the
   partition's run.
+- ``release_1_2.rst``: release 1.2 (run rel-4), its reproduction of
+  release 1.1's layouts, the clock report's shift budget at the
+  partition pins (run cr-1) and the hand-off models with arcs over slew
+  (run ho-1).
