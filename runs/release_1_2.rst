@@ -48,10 +48,12 @@ xstate_netlist_bad_input    pass   465      fails at 61.87 ns
 rate_switch_timed_bad_input pass   1,480    both checks fail on the faulted lanes
 =========================== ====== ======== ==================================================
 
-The target ended with ``19 passed, 2 failed, of 21 steps`` and exit status 2. A step passes
-when its command exits 0, so the top's sign-off step, whose verdict
-SIGNOFF OPEN exits 0, passes as a step. The two failed steps are listed
-open items (``signoff/pending``). The run took 4 h 27 min 55 s, of which the partition's layout took 61 min and the top's 124 min, and the checks after it 84 min in four chains. Its stages took
+The target ended with ``19 passed, 2 failed, of 21 steps`` and exit
+status 2. A step passes when its command exits 0, so the top's sign-off
+step, whose verdict SIGNOFF OPEN exits 0, passes as a step. The two
+failed steps are listed open items (``signoff/pending``). The run took
+4 h 27 min 55 s, of which the partition's layout took 61 min and the top's
+124 min, and the checks after it 84 min in four chains. Its stages took
 longer than rel-3's because runs cr-1 (section 3), ho-1 (section 4) and
 a CI run shared the machine with it.
 
