@@ -233,3 +233,18 @@ by clock as rel-3's, and their clock-to-output arcs at the smallest
 clock slew (15 ps) lie 1.7 to 4.6 ps above rel-3's zero-slew values
 (integration notes, section 2.5). The top's sign-off reads neither
 kind of hand-off model, so no sign-off figure changes.
+
+5. Sampled DRC: a Second Draw
+=============================
+
+Sign-off's deck runs on 80 of the top's 396 windows in each run. Run
+drc-2 ran ``signoff run signoff/frltx.toml --only drc --seed 2 -j 14``
+in rel-4's folder, on rel-4's GDS, with its own ``--out``, from 08:13
+to 08:30 UTC (16 min 53 s): ``PASS drc 3 of 3 items passed``, no
+violation, 80,597 markers in 21 rules that stock blocks break too (the
+first draw: 84,203 in 20), and the note that the deck ran on 80 of the
+die's 396 windows. How many of the second draw's windows the first draw
+had already run was not read, since the report names no window, so the
+two draws cover between 80 and 160 windows. The verdict is
+``SIGNOFF PARTIAL``, as for any ``--only`` run, and it is no sign-off.
+

@@ -119,5 +119,5 @@ The records below give the runs that decided something.
   partition's run.
 - ``release_1_2.rst``: release 1.2 (run rel-4), its reproduction of
   release 1.1's layouts, the clock report's shift budget at the
-  partition pins (run cr-1) and the hand-off models with arcs over slew
-  (run ho-1).
+  partition pins (run cr-1), the hand-off models with arcs over slew
+  (run ho-1) and a second draw of the top's sampled DRC (run drc-2).

@@ -21,7 +21,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 
 1. **Die area** 38,029.3 um2 against the goal of 32,200, and **top utilization** 37.9% against 56%: the 33.6 um SRAMs and the 24 rows under them set the north strip's height; no outline of about 3:1 falls below about 33,800 um2 (`doc/spec.rst`, section 13; floorplan attempts fl-1 to fl-5).
 2. **Timed rate switch**: shortest lane clock pulse 1.4849 ns at SS and 1.4942 ns at FF against 1.5 ns, the PHY clocks' exact 50% duty through cells whose rise and fall delays differ (DR-8). Every lane restarts 7 times, each on one edge for the four lanes of a port.
-3. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows.
+3. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows; a second draw (`--seed 2`, run drc-2 on rel-4's GDS) passed on 80 more, of which an unknown number repeat the first (`runs/release_1_2.rst`, section 5).
 4. **Two mutants of the partition's run** survive sign-off's bench (`u_control.start_seen_q` and `u_fifo.write_at_start_q` stuck at 0); neither can be seen at the top's pins, and the first is caught by the reset probe of `tb/run_bench.sh` (below).
 
 | Target | Specification | Measured | Run | Status |
@@ -61,7 +61,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 - **Top IR drop (closed).** Route-14 dropped 2.09% on VSS at two SRAM clock buffers 3.6 um along the thin M1 and M2 rails from the one M5 stripe crossing their logic column. Each logic column between SRAMs now gets two M5 pairs of its own, and route-18 drops 0.99% (6.94 mV) on VSS and 1.07% (7.46 mV) on VDD, with each partition at its own power (design review DF-16). Sign-off takes each SRAM at its Liberty power at the workload plus the locked 4 mW, so these figures are estimates.
 - **Top slack, electrical, clock slew and port skew (closed).** Route-16 missed setup by 17.1 ps on partition scan inputs and hold by 3.1 ps on partition inputs, had 3 pins over the slew limit, 6 clock pins at 145.5 ps of slew and port registers 54.8 ps from their mean. Route-18 meets them all at sign-off: setup +14.3 ps, hold +7.0 ps, clock-pin slew at most 18.3 ps at TT, port registers within 21.1 ps. Two packer INVx1 outputs at 346.5 and 323.8 ps of slew after detailed routing took their SLVT flavour in the ECO stage, which needs no new wire. The ECO stage's timing repairs, which route the nets they touch, stay off by default: on route-18 they ended at 284 router markers (`runs/closure.rst`, section 11).
 - **Timed rate switch.** The PHY clocks are driven at exactly 50% duty, and every cell between a PHY clock pin and the switch output rises and falls at slightly different speeds, so one phase of phy_a at `u_or/Y` comes out short of 1.5 ns: 1.4849 ns at SS and 1.4942 ns at FF in rel-3's and rel-4's top runs (rel-1: 1.4855 and 1.4947 ns). On route-16's netlists, the 13.7 ps at SS split into 7.5 ps in the top's test clock mux (AO22x2), about 1 ps in its PHY clock buffers and 5.2 ps in the partition's two clock buffers, `u_gate_a` and `u_or` (design review DR-8). No pulse at a handover is shorter than the steady pulses. Up to route-18 the run also counted a second restart of port 0; that was the bench, whose reset task Icarus woke on the wrong port's event, so that port 0's lane reset fell in Run after its restart (`runs/release.rst`, section 6). With the task fixed (commit a646e90), every lane restarts 7 times in rel-1, rel-3 and rel-4, each time on one edge for the four lanes of a port, and the run fails if a lane reset meets another state of the clock legs than the one it is meant to test. Icarus cannot take conditional delays, timing checks or wire delays through module ports as written; how each is handled is given in `doc/spec.rst`, section 7.3.
-- **Top DRC sampling.** Sign-off's deck runs on a sample of the die's windows in each top run; the other windows were not run.
+- **Top DRC sampling.** Sign-off's deck runs on a sample of 80 of the die's 396 windows in each top run. A second draw on rel-4's GDS (`signoff run --only drc --seed 2`, run drc-2) also passed; the report names no window, so the two draws cover between 80 and 160 windows, and the other windows were not run.
 - **Flat timing (closed in release 1.1).** Release 1.0 (rel-1) missed shift hold inside the partitions by 32.8 ps at SS and 31.7 ps at FF: the PHY muxes took scan_clk from its pin, so a partition's PHY and core_clk pins shared only 52 ps of clock path, and the FIFO entries, whose clock gates hold their test enable at 1 in shift, were never repaired in shift (design review DF-20). The muxes now take scan_clk from the partition trunk (commit 3c13926), and rel-2, the first clean run with it, missed by 3.7 ps at FF on 18 paths, every one from FIFO entry 26 to the framer. The partition's shift repair now has a second pass (commit fe510b4) that times the paths between its core_clk pin and its PHY pins, with the gates' test enable held at 0 and 40 ps of hold uncertainty, the SDC's 10 ps plus the 30 ps pin budget of section 14 of the specification; it adds 178 delay cells. Rel-3 passes flat timing in every mode: setup +36.5 ps, hold +3.7 ps at SS (an SRAM path, estimate) and +6.6 ps at FF, and no FIFO entry path is among the worst (`runs/release_1_1.rst`, section 3).
 - **Partition clock pins in shift (closed in release 1.2).** The partition's shift repair takes its three clock pins as arriving within 30 ps of each other, and times its own wiring from each pin to the cells behind it (section 14 of the specification). Release 1.1's clock report measured the spread at those cells, which counts that wiring (14.0 to 29.6 ps at SS from the edge at the SDC's driving cell, longer behind the PHY pins) a second time, and failed on lane 4 at SS (31.8 ps). Since commit 1a7b7eb the report takes each cell's arrival in a session of the partition alone off its flat arrival and judges what remains: 17.4 to 23.2 ps at SS and 6.4 to 9.9 ps at FF on rel-3's databases (run cr-1) and in rel-4. The PHY pins still come after `core_clk` at every partition, since their path leaves the trunk through the test mux and two BUFx12f stages against three trunk stages; a tap one trunk stage higher would save that stage (24.5 ps at SS) less the wire to the mux, and was not built (`runs/release_1_2.rst`, section 3).
 - **Timing views with arcs over slew (closed in release 1.2 for the hand-off models).** Route-18 is the first top built and signed off with the partition views from the slew-table writer (commit dd6737c): each setup and hold arc is measured over input and clock slew with the derates loaded, and each clock-to-output arc over clock slew and load. On route-14's databases this brought every boundary pin within 5 ps of flat timing (`runs/closure.rst`, section 6). Until release 1.1 the hand-off Liberty models kept `write_timing_model`'s single values, whose hold arcs were up to 43.1 ps (top) and 25.8 ps (partition) optimistic at SS at small slews. Since commit 40c8b10 the same writer (`flow/slew_tables.tcl`) gives them the tables too, in a second session of each model; the setup arcs of the reset ports and of the partition's `ctl_lane_id`, all under `set_max_delay`, keep the single value (`doc/integration.rst`, section 2.3; `runs/release_1_2.rst`, section 4).
