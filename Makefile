@@ -472,7 +472,8 @@ ci:
 	$(call ci_step,skewed_release,$(MAKE) --no-print-directory skewed-release THREADS=$(CI_JOBS))
 	$(call ci_step,bench_all,THREADS=$(CI_JOBS) tb/run_bench.sh)
 	$(call ci_step,reset_bad_input,THREADS=$(CI_JOBS) tb/run_reset_bad_input.sh)
-	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage -j $(CI_JOBS) --out build/signoff/ci_lane)
+	$(call ci_step,lane_bench,THREADS=$(CI_JOBS) tb/lane/run_lane_bench.sh)
+	$(call ci_step,lane_function,signoff run signoff/frltx_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_JOBS) --out build/signoff/ci_lane)
 	$(call ci_step,lane_flow,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)
 	$(call ci_step,lane_targets,$(MAKE) --no-print-directory check-lane)
@@ -590,10 +591,13 @@ signoff-rate_switch_timed_bad_input: signoff-rate_switch_timed
 # Simulation
 # ======================================================================
 
-.PHONY: bench probes skewed-release
+.PHONY: bench lane-bench probes skewed-release
 
 bench:
 	tb/run_bench.sh
+
+lane-bench:
+	tb/lane/run_lane_bench.sh
 
 # The skewed release run reaches inside the lanes, so it stays out of
 # the sign-off bench and runs here with its bad input.

@@ -516,39 +516,42 @@ of a core reset and a lane reset are stated from the RTL.
 7.2 Lane partition
 ------------------
 
-The cases below meet at the partition's ports. The partition has no
-bench of its own, so an outcome is tested only where the top's bench
-reaches it through the top's pins. X is the ``core_clk`` edge that
-samples ``fifo_wr_en`` at the partition.
+The cases below meet at the partition's ports. The partition bench
+(test plan, section 4) drives these ports directly, and its runs are
+marked partition below. The top's bench reaches them only through the
+top's pins. X is the ``core_clk`` edge that samples ``fifo_wr_en`` at the
+partition.
 
-=============================== ======================================================= =====================
+=============================== ======================================================= ===============================
 Case                            Outcome                                                 Checked by
-=============================== ======================================================= =====================
-Write with no free entry        The word is written when ``fifo_space``, as it stands   RTL
+=============================== ======================================================= ===============================
+Write with no free entry        The word is written when ``fifo_space``, as it stands   partition ``test=collisions``
                                 after edge X, is not 0. Otherwise it is dropped and
                                 ``ctl_overflow`` rises at edge X+1. The top never
                                 writes without a free entry
-Write during a write-side hold  Dropped without a flag. ``fifo_space`` is 0 from the    RTL
-                                edge after the one that first samples the hold (the
-                                first high ``ctl_flush``, for a flush), and a word
-                                sampled at that first edge is still written
-Write and read in one cycle     A write and a read pointer step seen in the same        RTL
+Write during a write-side hold  Dropped without a flag. ``fifo_space`` is 0 from the    partition ``test=collisions``
+                                edge after the one that first samples the hold (the     and ``test=holds``. RTL for
+                                first high ``ctl_flush``, for a flush), and a word      the word sampled at the first
+                                sampled at that first edge is still written             edge
+Write and read in one cycle     A write and a read pointer step seen in the same        partition ``test=collisions``
                                 ``core_clk`` cycle leave ``fifo_space`` as it was
-Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the write    RTL.
-                                side is held and ``ctl_underrun`` while the read side   ``test=release``
-                                is held                                                 clears underruns
-                                                                                        by a restart
-``rel_start_in`` meets a hold   A strobe sampled while the read side is held is         RTL
-                                ignored, and the lane stays unreleased until a later
-                                strobe. A hold that begins at the same lane clock edge
+Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the write    partition ``test=collisions``
+                                side is held and ``ctl_underrun`` while the read side   and ``test=release``. The
+                                is held. A write with no free entry sampled at the      top's ``test=release`` clears
+                                first edge of a flush counts as before the hold, so     underruns by a restart
+                                ``ctl_overflow`` is set at the next edge and falls at
+                                the edge after it
+``rel_start_in`` meets a hold   A strobe sampled while the read side is held is         partition ``test=collisions``.
+                                ignored, and the lane stays unreleased until a later    RTL for a hold that begins at
+                                strobe. A hold that begins at the same lane clock edge  the same edge
                                 wins
 ``ctl_rate_sel`` changes        The clock switch follows at any time, with no pulse     ``test=rate_switch``,
-                                shorter than the shorter half period of the two PHY     ``make probes``
-                                clocks. The lane clock stops during the hand-over, so   (pulse widths)
+                                shorter than the shorter half period of the two PHY     ``make probes`` (pulse widths),
+                                clocks. The lane clock stops during the hand-over, so   partition ``test=rates``
                                 the top changes ``ctl_rate_sel`` only in Flush, once
                                 every lane reports not ready
-``ctl_start_req`` during a hold The release strobe is sent, and the held lanes ignore   RTL
+``ctl_start_req`` during a hold The release strobe is sent, and the held lanes ignore   partition ``test=collisions``
                                 it
-``ctl_train_en`` in any state   The pattern replaces ``phy_data`` whether the lane is   ``test=training``
-                                released or not, and the data path runs on
-=============================== ======================================================= =====================
+``ctl_train_en`` in any state   The pattern replaces ``phy_data`` whether the lane is   ``test=training``, partition
+                                released or not, and the data path runs on              ``test=training``
+=============================== ======================================================= ===============================

@@ -175,3 +175,185 @@ of these checks.
 
 The collision bench has not been run on a netlist, and sign-off's bench
 check does not run it.
+
+4. Partition Bench
+==================
+
+The partition bench (``tb/lane/frltx_lane_tb.sv``) drives one
+``frltx_lane`` as the top drives each of its eight copies and sees its
+ports alone. It runs ``core_clk`` at 0.943 ns, ``phy_a_clk`` at 3.000 ns
+and ``phy_b_clk`` at 4.500 ns, applies both resets at their minimum
+lengths, writes the FIFO only where ``fifo_space`` leaves a free entry,
+as the packer does, and drives the lane controls in the order of port
+control (specification, section 8), with ``rel_start_out`` looped back to
+``rel_start_in``. It decodes every ``phy_data`` word with the block
+layout, scrambler, Reed-Solomon parity and line code of the
+specification, sections 6.4 to 6.7, and compares each payload word with
+the words that the FIFO accepted. The depth D is taken as 27, the default
+of the specification, section 1.1.
+
+Sign-off's coverage and mutant checks of the partition run it as an extra
+bench of ``signoff/frltx_lane.toml``. Sign-off's bench check runs the
+top-level bench alone. ``tb/lane/run_lane_bench.sh`` builds the bench with
+Verilator and runs the same runs, in under one second together.
+
+The checks below hold in every run. A failure message begins with the
+name of its check.
+
+========= ========================================================================= ================
+Check     Requirement                                                               Document
+========= ========================================================================= ================
+release   ``rel_start_out`` is high for exactly one lane clock, once for each rise  Spec 6.3
+          of ``ctl_start_req`` and within 6 lane clocks of it. After the edge
+          that samples ``rel_start_in``, ``phy_data`` is 36'h0 for two lane
+          clocks and then shows the block start (L_REL = 2). A strobe sampled
+          while the read side is held releases nothing
+block     Block start every 255 lane clocks, then 125 FIFO words in the order       Spec 6.4 to 6.7
+          written, each character scrambled and line coded, then the eight parity
+          characters of the four codewords. 36'h0 while the lane is not
+          released. A gap word only while the FIFO can be empty, that is when
+          no word is waiting or the oldest was written less than one
+          ``core_clk`` cycle and 7 lane clocks before
+status    ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow`` and                  Interface 6.1,
+          ``ctl_underrun`` at 0 from the first edge that samples ``core_rst_n``     6.2; spec 6.1,
+          low, and ``fifo_space`` and ``ctl_lane_ready`` from the first edge after  6.2, 6.4, 6.9
+          ``phy_rst_n`` falls. ``phy_data`` at 36'h0 from the first lane clock
+          edge after ``phy_rst_n`` falls and from the seventh after a core reset
+          (12 Gb/s). ``fifo_space`` returns to D at the end of each hold, and to
+          D once the FIFO has drained. ``ctl_lane_ready`` stays 0 until the write
+          side restarts. ``ctl_underrun`` rises only with a gap word sent while
+          ``ctl_start_req`` is high, and does rise then. Both flags stay set
+          outside holds
+collision The outcomes of the interface document, section 7.2, listed below         Interface 7.2
+rate      ``phy_data`` and ``rel_start_out`` change only at a rising edge of the    Spec 6.8, 7.1
+          PHY clock that ``ctl_rate_sel`` selects, once the lane reports ready
+training  The pattern, from its seed, within 6 lane clocks of ``ctl_train_en``      Spec 6.8
+          rising and every lane clock after, and gone within 6 lane clocks of it
+          falling. After a lane reset in the PRBS-15 pattern, the pattern starts
+          again from its seed within 10 lane clocks. The block data that the
+          pattern hid runs on, and the first characters after it are checked
+========= ========================================================================= ================
+
+The collision check covers the interface document's section 7.2, in the
+order in which ``test=collisions`` meets the cases:
+
+- a write with no free entry, from a FIFO filled from empty: D words
+  written, the next three dropped, and ``ctl_overflow`` high from edge
+  X+1;
+- writes in a write-side hold, each dropped without a flag, with
+  ``fifo_space`` at 0 from the edge after the first that samples the hold,
+  and no word of the hold seen on ``phy_data`` after it. A write with no
+  free entry at the first edge of a flush still sets ``ctl_overflow`` at
+  the next edge, and the flag is 0 from the edge after that;
+- writes in the same cycle as a read pointer step, in a start with writes
+  in one cycle of five on average, which must leave ``fifo_space`` as it
+  was at least 10 times in each run;
+- ``ctl_start_req`` raised in a flush, whose strobe is sent and ignored,
+  so the lane stays idle until the request falls and rises again;
+- ``rel_start_in`` driven by the bench in a flush, which releases nothing,
+  and a later strobe, which releases with L_REL = 2.
+
+``ctl_underrun`` meeting a hold is checked in ``test=release``, whose
+second start sets it.
+
+The runs are listed below. The runs with seed 1 start at 12 Gb/s and
+those with seed 2 at 8 Gb/s, except ``collisions`` and ``training``,
+which run at 12 Gb/s. The lane number is 3 times the seed plus 2, modulo 8.
+
+=========================== ================================================================
+Run                         Sequence
+=========================== ================================================================
+``test=release``            Three starts. The first sends three blocks with the FIFO fed and
+seeds 1 and 2               stops, draining the FIFO with gap words and no flag. The second
+                            writes 4 to 12 words only, so its gap words set
+                            ``ctl_underrun``, which the next flush clears. The third sends
+                            two blocks
+``test=holds``              Three rounds of a core reset, a lane reset and both resets
+seeds 1 and 2               together in traffic, at a random block position and lane clock
+                            phase, the middle round at the other rate. Each reset is at its
+                            minimum length in the first round, and up to 24 core cycles or
+                            20 ns longer in the others. A lane reset ends at the first
+                            falling ``core_clk`` edge after its length. A word is written in
+                            the first cycle after each reset ends. Then two lane resets in
+                            one hold
+``test=collisions``         The collision cases above
+seeds 1 and 2
+``test=rates``              Starts at one rate, the other and the first again, each with
+seeds 1 and 2               blocks. Then four rate changes, each restarting the flush while
+                            the clock switch still hands over, and a start at the last rate
+``test=training``           Each pattern while the lane is held, PRBS-15 across a block
+seeds 1 and 2               boundary and the other three patterns while released, a release
+                            hidden by the lane marker pattern, and a lane reset in the
+                            PRBS-15 pattern
+=========================== ================================================================
+
+``tb/lane/run_lane_bench.sh`` also runs two bad inputs when it is given
+no run list, and counts each as passed only when it fails on its own
+check: ``test=release`` expecting the block start one lane clock late
+(``shift=1``), which fails on the release check, and ``test=collisions``
+expecting ``ctl_overflow`` one edge late (``shift=1``), which fails on the
+status check.
+
+4.1 Faults
+----------
+
+Each check was seen to fail on a copy of the RTL with one fault written
+in by hand. The copies are not kept. The table below lists each fault,
+the runs of the ten that fail on it, and the first failure.
+
+============================================ =========== ===========================================
+Fault                                        Runs failed First failure
+============================================ =========== ===========================================
+``u_control.start_seen_q`` stuck at 0        10          release: ``rel_start_out`` high for more
+                                                         than one lane clock
+Lane released one lane clock after the edge  10          release: no block start 2 lane clocks
+that samples ``rel_start_in``                            after that edge
+Halves of each FIFO word sent in swapped     10          block: payload clock 1
+order
+Reed-Solomon generator coefficient 15 made   10          block: parity clock 251
+14
+``ctl_overflow`` not cleared by a hold       2           collision: ``ctl_overflow`` high while the
+                                                         write side is held
+Underrun flagged without the request         10          status: ``ctl_underrun`` rose with no gap
+                                                         word while requested
+``fifo_space`` cleared one edge late in a    10          collision: ``fifo_space`` not 0 in a
+hold                                                     write-side hold
+``ctl_lane_ready`` not waiting for the write 2           status: ``ctl_lane_ready`` high while the
+side's restart                                           write side is held
+A write and a read step in one cycle count   8           status: ``fifo_space`` not back at D after
+as a write alone                                         the FIFO drained
+A strobe in a hold releases the lane         2           collision: ``phy_data`` after a strobe
+                                                         sampled in a hold
+Leg b of the clock switch gated from         5           rate: lane outputs changed off a rising
+``phy_a_clk``                                            edge of ``phy_b_clk``
+PRBS-15 state not loaded by a lane reset     2           training: pattern not from its seed after
+                                                         the lane reset
+``ctl_overflow`` cleared at the edge after  2           status: ``ctl_overflow`` fell outside a
+the first of a flush, where a write with no              write-side hold
+free entry sampled at that first edge sets
+it
+``u_fifo.write_at_start_q`` kept at 0        0           None, see section 4.2
+between restarts
+============================================ =========== ===========================================
+
+4.2 Not checked
+---------------
+
+The partition bench does not check the following:
+
+- the word that the first edge of a write-side hold still writes, because
+  the hold returns both FIFO pointers to the start before the lane can
+  read it;
+- a hold that begins at the lane clock edge that samples ``rel_start_in``;
+- ``ctl_overflow`` at edge F+1 after a write with no free entry sampled at
+  the first edge F of a hold that a core reset or a lane reset begins.
+  The bench infers F for these holds, so it accepts either value at F+1
+  and requires 0 from edge F+2. For a flush it checks the outcome of the
+  interface document, section 7.2;
+- the cycle at which a hold ends, which the documents leave free. With
+  ``u_fifo.write_at_start_q`` stuck at 0, the write side's hold ends one
+  core cycle later after a lane reset that ends before the hold handshake,
+  and every run still passes;
+- ``ctl_rate_sel`` changed outside a flush, which the top never does.
+
+The partition bench has not been run on a netlist.

@@ -41,6 +41,17 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "frltx_lane_tb"
+files    = ["tb/lane/frltx_lane_tb_pkg.sv", "tb/lane/frltx_lane_tb.sv"]
+plusargs = ["+test=release +seed=1", "+test=release +seed=2", "+test=holds +seed=1", "+test=holds +seed=2",
+            "+test=collisions +seed=1", "+test=collisions +seed=2", "+test=rates +seed=1", "+test=rates +seed=2",
+            "+test=training +seed=1", "+test=training +seed=2"]
+
+# ----------------------------------------------------------------------
 # Port budgets of the partition
 # ----------------------------------------------------------------------
 
