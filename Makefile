@@ -522,7 +522,7 @@ signoff_step = @mkdir -p $(SIGNOFF_DIR); \
 
 SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
-	top_scan_flush scan_flush_bad_input reset_xstate xstate_netlist xstate_netlist_bad_input \
+	top_scan_flush scan_flush_bad_input lane_bench_netlist reset_xstate xstate_netlist xstate_netlist_bad_input \
 	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -545,6 +545,8 @@ signoff-lane_scan_flush: signoff-lane_layout
 	$(call signoff_step,lane_scan_flush,$(MAKE) --no-print-directory scan-sim-lane)
 signoff-scan_flush_bad_input: signoff-lane_scan_flush
 	$(call signoff_step,scan_flush_bad_input,$(MAKE) --no-print-directory test-scan-sim)
+signoff-lane_bench_netlist: signoff-scan_flush_bad_input
+	$(call signoff_step,lane_bench_netlist,$(MAKE) --no-print-directory lane-bench-netlist)
 
 # Chain 1: the top's sign-off, then the hand-off views.
 signoff-top_signoff: signoff-top_layout signoff-lane_signoff
@@ -591,13 +593,20 @@ signoff-rate_switch_timed_bad_input: signoff-rate_switch_timed
 # Simulation
 # ======================================================================
 
-.PHONY: bench lane-bench probes skewed-release
+.PHONY: bench lane-bench lane-bench-netlist probes skewed-release
 
 bench:
 	tb/run_bench.sh
 
 lane-bench:
 	tb/lane/run_lane_bench.sh
+
+# The partition bench on the routed partition, in zero delay but for
+# 20 ps from clock to output in every flop
+LANE_BENCH_NETLIST ?= $(LANE)/6_final.v
+
+lane-bench-netlist:
+	NETLIST=$(LANE_BENCH_NETLIST) BUILD=build/lane_bench_netlist THREADS=4 RUN_TIMEOUT=600 tb/lane/run_lane_bench.sh
 
 # The skewed release run reaches inside the lanes, so it stays out of
 # the sign-off bench and runs here with its bad input.

@@ -422,7 +422,10 @@ words while its buffers have room. The register port, the written
 registers, the counters and the other port are not affected.
 
 At the partition, ``ctl_lane_ready`` and ``fifo_space`` are 0 from the
-first ``core_clk`` edge after ``phy_rst_n`` falls.
+first ``core_clk`` edge after ``phy_rst_n`` falls. A fall that leads
+that edge by less than the clear time of the lane reset synchronizer
+(its flops' clear-to-output delay) takes effect at the next edge, and
+the same holds for ``phy_data`` at the lane clock.
 
 6.3 Minimum reset length
 ------------------------

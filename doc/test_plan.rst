@@ -328,10 +328,10 @@ Leg b of the clock switch gated from         5           rate: lane outputs chan
 ``phy_a_clk``                                            edge of ``phy_b_clk``
 PRBS-15 state not loaded by a lane reset     2           training: pattern not from its seed after
                                                          the lane reset
-``ctl_overflow`` cleared at the edge after  2           status: ``ctl_overflow`` fell outside a
-the first of a flush, where a write with no              write-side hold
-free entry sampled at that first edge sets
-it
+``ctl_overflow`` cleared at the edge after   2           status: ``ctl_overflow`` fell outside a
+the first of a flush, where a write with                 write-side hold
+no free entry sampled at that first edge
+sets it
 ``u_fifo.write_at_start_q`` kept at 0        0           None, see section 4.2
 between restarts
 ============================================ =========== ===========================================
@@ -356,4 +356,16 @@ The partition bench does not check the following:
   and every run still passes;
 - ``ctl_rate_sel`` changed outside a flush, which the top never does.
 
-The partition bench has not been run on a netlist.
+4.3 Gate Netlist
+----------------
+
+``make lane-bench-netlist`` runs the same runs and bad inputs on the
+routed partition netlist (``NETLIST`` of ``tb/lane/run_lane_bench.sh``),
+with the cell models of the scan flush, in which every flop switches
+20 ps after its clock and every gate has no delay. The bench then takes
+the lane outputs 20 ps after the selected lane clock edge. It is a step
+of ``make signoff``.
+
+A lane reset whose fall leads a clock edge by less than a flop's clear
+time takes effect one edge later (interface document, section 6.2). In
+the netlist the bench allows the later edge in that case alone.

@@ -162,11 +162,22 @@ module frltx_lane_tb;
     return lane_sel ? PHY_B_PERIOD : PHY_A_PERIOD;
   endfunction
 
+  // A gate netlist's flops switch output_delay after their clock
+  real     output_delay = 0.0;
+
+  initial
+    void'($value$plusargs("output_delay_ns=%f", output_delay));
+
+  function automatic bit on_edge(realtime since_edge);
+    realtime error = since_edge - output_delay;
+    return error < 0.0005 && error > -0.0005;
+  endfunction
+
   always @(phy_data or rel_start_out) begin
     bit on_a;
     bit on_b;
-    on_a = $realtime == edge_a_time;
-    on_b = $realtime == edge_b_time;
+    on_a = edge_a_time >= 0.0 && on_edge($realtime - edge_a_time);
+    on_b = edge_b_time >= 0.0 && on_edge($realtime - edge_b_time);
     if (checks_on) begin
       if (lane_known && !(lane_sel ? on_b : on_a))
         fail($sformatf("rate: lane outputs changed off a rising edge of %s, the selected lane clock",
@@ -249,7 +260,7 @@ module frltx_lane_tb;
     sampled_flush  = ctl_flush;
     sampled_write  = fifo_wr_en;
     sampled_data   = fifo_wr_data;
-    sampled_lane_reset = !phy_rst_n;
+    sampled_lane_reset = !phy_rst_n && (output_delay == 0.0 || $realtime - lane_reset_fall >= output_delay);
     if (ctl_start_req != sampled_start) begin
       start_change_time = $realtime;
       if (ctl_start_req)
@@ -665,8 +676,10 @@ module frltx_lane_tb;
 
     if (checks_on) begin
 
-      // Lane reset: 36'h0 from the first lane clock edge after the fall
-      if (!phy_rst_n && edge_time > lane_reset_fall) begin
+      // Lane reset: 36'h0 from the first lane clock edge after the fall,
+      // or the next one in a netlist, when the fall comes within the
+      // reset synchronizer's clear time before it
+      if (!phy_rst_n && edge_time > lane_reset_fall && (output_delay == 0.0 || edge_time - lane_reset_fall >= output_delay)) begin
         in_reset = 1;
         if (data != '0 || strobe)
           fail($sformatf("status: phy_data %09h and rel_start_out %0d in a lane reset, expected 0", data, strobe));

@@ -9,6 +9,7 @@ cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/lane_bench}
 THREADS=${THREADS:-3}
 PERIOD_NS=0.943
+OUTPUT_DELAY_NS=0.0
 RUN_TIMEOUT=${RUN_TIMEOUT:-60}
 RTL_DIR=${RTL_DIR:-rtl}
 STDCELL=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -69,6 +70,21 @@ CELLS=(
 )
 
 # ----------------------------------------------------------------------
+# Gate netlist in place of the RTL
+# ----------------------------------------------------------------------
+
+# NETLIST names a netlist of the partition, such as the routed one.
+# Its flops then switch 20 ps after their clock, as in the scan flush.
+if [ -n "${NETLIST:-}" ]; then
+  [ -f "$NETLIST" ] || { echo "netlist $NETLIST does not exist"; exit 1; }
+  python3 scripts/scan/cell_models.py --kit "$STDCELL" --out "$BUILD/cells" "$NETLIST" > "$BUILD/cells.log" 2>&1 \
+    || { tail -20 "$BUILD/cells.log"; exit 1; }
+  CELLS=("$BUILD/cells/asap7_kit.v" "$BUILD/cells/asap7_cells.v")
+  RTL=("$NETLIST")
+  OUTPUT_DELAY_NS=0.020
+fi
+
+# ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 
@@ -90,7 +106,7 @@ for run in "${RUNS[@]}"; do
   log="$BUILD/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout "$RUN_TIMEOUT" "$BUILD/obj/Vfrltx_lane_tb" $run "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  timeout "$RUN_TIMEOUT" "$BUILD/obj/Vfrltx_lane_tb" $run "+period_ns=$PERIOD_NS" "+output_delay_ns=$OUTPUT_DELAY_NS" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   # Verilator's own closing report follows the bench's last line
@@ -122,7 +138,7 @@ if [ $# -eq 0 ]; then
     name=$(echo "$run" | sed 's/+//g; s/ /,/g')
     log="$BUILD/logs/$name.log"
     # shellcheck disable=SC2086
-    timeout "$RUN_TIMEOUT" "$BUILD/obj/Vfrltx_lane_tb" $run "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+    timeout "$RUN_TIMEOUT" "$BUILD/obj/Vfrltx_lane_tb" $run "+period_ns=$PERIOD_NS" "+output_delay_ns=$OUTPUT_DELAY_NS" > "$log" 2>&1 || true
     result=FAIL
     if grep -q "BENCH FAIL at .* $expected" "$log" && ! grep -q "^BENCH PASS" "$log"; then
       result="PASS (fails as it must)"
