@@ -17,6 +17,7 @@ MODES         := func_12g func_8g scan_shift
 LANE          ?= build/frltx_lane
 TOP           ?= build/frltx
 LANE_VIEWS     = $(foreach corner,slow typical fast,$(LANE)/abstract/frltx_lane_$(corner).lib) $(LANE)/abstract/frltx_lane.lef
+LANE_EARLY     = $(foreach corner,slow typical fast,$(LANE)/abstract/frltx_lane_$(corner)_early.lib)
 
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -71,7 +72,7 @@ synth-lane:    $(LANE)/1_synth.v
 place-lane:    $(LANE)/4_2_detail.odb
 timing-lane:   $(foreach mode,$(MODES),$(LANE)/reports/timing_$(mode).txt)
 check-lane:    $(LANE)/reports/targets.passed
-abstract-lane: $(LANE_VIEWS)
+abstract-lane: $(LANE_VIEWS) $(LANE_EARLY)
 
 # ----------------------------------------------------------------------
 # Lane synthesis
@@ -209,6 +210,10 @@ $(LANE)/abstract/frltx_lane_%.lib: $(LANE)/stamps/abstract
 	$(call openroad_stage,frltx_lane,flow/frltx_lane/abstract.tcl,$(LANE)/6_final.odb,$@,FLOW_CORNERS=$*)
 
 $(LANE)/abstract/frltx_lane.lef: $(LANE)/abstract/frltx_lane_slow.lib
+
+# The early view comes from the session of its corner's view
+$(LANE)/abstract/frltx_lane_%_early.lib: $(LANE)/abstract/frltx_lane_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # ======================================================================
 # Top level
@@ -523,7 +528,8 @@ signoff_step = @mkdir -p $(SIGNOFF_DIR); \
 SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
 	top_scan_flush scan_flush_bad_input lane_bench_netlist reset_xstate xstate_netlist xstate_netlist_bad_input \
-	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input
+	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input handoff_compare \
+	handoff_compare_bad_input
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -548,13 +554,18 @@ signoff-scan_flush_bad_input: signoff-lane_scan_flush
 signoff-lane_bench_netlist: signoff-scan_flush_bad_input
 	$(call signoff_step,lane_bench_netlist,$(MAKE) --no-print-directory lane-bench-netlist)
 
-# Chain 1: the top's sign-off, then the hand-off views.
+# Chain 1: the top's sign-off, then the hand-off views and their
+# comparison with the levels in full.
 signoff-top_signoff: signoff-top_layout signoff-lane_signoff
 	$(call signoff_step,top_signoff,signoff run signoff/frltx.toml -j $(TOP_SIGNOFF_JOBS) --record)
 signoff-handoff: signoff-top_signoff
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 signoff-handoff_bad_input: signoff-handoff
 	$(call signoff_step,handoff_bad_input,$(MAKE) --no-print-directory test-handoff)
+signoff-handoff_compare: signoff-handoff_bad_input
+	$(call signoff_step,handoff_compare,$(MAKE) --no-print-directory handoff-compare)
+signoff-handoff_compare_bad_input: signoff-handoff_compare
+	$(call signoff_step,handoff_compare_bad_input,$(MAKE) --no-print-directory test-handoff-compare)
 
 # Chain 2: utilization, then the flat sessions and their reports.
 signoff-top_utilization: signoff-top_layout

@@ -217,7 +217,8 @@ if {$first_driver && $last_clock && [lindex $clock 0] > [lindex $driver 0]} {
 # set_input_transition on every input, which a driving cell overrides,
 # and with each arc counted from its clock port alone, so that session
 # reads the SDC without driving cells and without input delays.
-set tables [info exists ::env(HANDOFF_TABLES)]
+set early  [info exists ::env(HANDOFF_EARLY)]
+set tables [expr {[info exists ::env(HANDOFF_TABLES)] || $early}]
 if {$tables} {
   set lines {}
   set previous ""
@@ -269,6 +270,25 @@ if {!$tables} {
   # With several corners loaded, every view would take the slow corner's
   # clock-to-output, so each corner has a session of its own.
   write_timing_model -library_name [file rootname [file tail $stage_out]] $stage_out
+} elseif {$early} {
+  # The early model is the late one with its clock-to-output arcs taken
+  # from the earliest paths, for the early analysis of an integrator.
+  set late [regsub {_early\.lib$} $stage_out .lib]
+  if {$late eq $stage_out || ![file exists $late]} {
+    error "handoff: no late model $late for the early model $stage_out"
+  }
+
+  # At the top the lanes' early views time the early paths
+  if {$level eq "frltx"} {
+    set corner [lindex $corners 0]
+    set lane_early $lane_views/frltx_lane_${corner}_early.lib
+    if {[llength $corners] != 1 || ![file exists $lane_early]} {
+      error "handoff: no lane early view $lane_early for corners $corners"
+    }
+    read_liberty -corner $corner -min $lane_early
+  }
+  source flow/slew_tables.tcl
+  slew_tables::write_early $late $stage_out
 } else {
   # write_timing_model takes every arc at zero slew on the clock pins
   # and sets the derates aside, so the setup, hold and clock-to-output

@@ -28,15 +28,15 @@ namespace eval slew_tables {
   variable data_slews  {10 30 60 120 300 700}
 }
 
-# {port clock_port timing_type transition}: latest arrival after the
-# clock edge, in ps
-proc slew_tables::output_arrivals {} {
-  sta::worst_slack_cmd max
+# {port clock_port timing_type transition}: latest (or, for side min,
+# earliest) arrival after the clock edge, in ps
+proc slew_tables::output_arrivals {{side max}} {
+  sta::worst_slack_cmd $side
   set arrivals {}
   foreach port [all_outputs] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach transition {rise fall} {
-      set paths [$vertex path_iterator $transition max]
+      set paths [$vertex path_iterator $transition $side]
       while {[$paths has_next]} {
         set path [$paths next]
         if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])( \(clock)?} [$path tag] -> clock mark clock_path]
@@ -48,7 +48,9 @@ proc slew_tables::output_arrivals {} {
         set delay [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e12}]
         foreach source [get_property [get_clocks $clock] sources] {
           set key [list [get_full_name $port] [get_full_name $source] $type $transition]
-          if {![dict exists $arrivals $key] || $delay > [dict get $arrivals $key]} {
+          if {![dict exists $arrivals $key]
+              || ($side eq "max" && $delay > [dict get $arrivals $key])
+              || ($side eq "min" && $delay < [dict get $arrivals $key])} {
             dict set arrivals $key $delay
           }
         }
@@ -246,4 +248,115 @@ proc slew_tables::apply {path} {
   if {$checks_written != [dict size $checks] || $outputs_written != [dict size $shifts]} {
     error "slew_tables: the model and the measured arcs differ"
   }
+}
+
+# ----------------------------------------------------------------------
+# Early model
+# ----------------------------------------------------------------------
+
+# {port clock_port timing_type transition}: for each clock slew, the
+# earliest less the latest arrival at the output, without derates. The
+# caller measures them before apply where apply would change the paths.
+proc slew_tables::early_spreads {} {
+  variable clock_slews
+
+  set clock_names {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend clock_names [get_full_name $pin]
+    }
+  }
+  set clock_ports [get_ports $clock_names]
+  unset_timing_derate
+
+  set spreads {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set latest [slew_tables::output_arrivals max]
+    dict for {key arrival} [slew_tables::output_arrivals min] {
+      if {[dict exists $latest $key]} {
+        dict lappend spreads $key [expr {$arrival - [dict get $latest $key]}]
+      }
+    }
+  }
+  return $spreads
+}
+
+# A Liberty arc has one delay for both analyses, and the model's
+# clock-to-output arcs follow the latest path, which makes hold at the
+# outputs optimistic by the spread between the latest and the earliest
+# path (up to 25 ps at the lane's outputs at SS).
+# slew_tables::write_early LATE EARLY ?SPREADS? copies the model at
+# LATE, which apply has written, to EARLY with each clock-to-output
+# table moved, for each clock slew, by the earliest less the latest
+# arrival. An integrator reads EARLY for the early analysis
+# (read_liberty -min). Without SPREADS it measures them on the design as
+# loaded, which must then have no input delays on the data ports.
+proc slew_tables::write_early {late early {spreads ""}} {
+  variable clock_slews
+
+  if {$spreads eq ""} {
+    set spreads [slew_tables::early_spreads]
+  }
+
+  set file [open $late]
+  set model [split [read $file] \n]
+  close $file
+
+  set name [file rootname [file tail $early]]
+  set lines {}
+  set written 0
+  for {set index 0} {$index < [llength $model]} {incr index} {
+    set line [lindex $model $index]
+    if {[regexp {^(\s*)library \(} $line -> indent]} {
+      set line "${indent}library ($name) \{"
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {related_pin : "([^"]+)"} $line -> related_pin
+    regexp {timing_type : (\w+);} $line -> timing_type
+
+    # Clock to output: one row of the table for each clock slew
+    if {[regexp {^(\s*)cell_(rise|fall)\(output_by_slew\) \{} $line -> indent transition]} {
+      set key [list $pin $related_pin $timing_type $transition]
+      if {![dict exists $spreads $key]} {
+        error "slew_tables: no earliest arrival for $key"
+      }
+      if {![regexp {index_2\("([^"]+)"\)} [lindex $model [expr {$index + 2}]] -> axis]} {
+        error "slew_tables: no load axis after line [expr {$index + 1}] of $late"
+      }
+      set width [llength [split $axis ,]]
+      set values {}
+      set last [expr {$index + 3}]
+      while {![regexp {\);\s*$} [lindex $model $last]]} {
+        incr last
+      }
+      set text [join [lrange $model [expr {$index + 3}] $last] " "]
+      regsub -all {values\(|\);|\\|"} $text " " text
+      set old [lmap value [split $text ,] {string trim $value}]
+      if {[llength $old] != $width * [llength $clock_slews]} {
+        error "slew_tables: the table after line [expr {$index + 1}] of $late has [llength $old] values"
+      }
+      set row 0
+      foreach spread [dict get $spreads $key] {
+        foreach value [lrange $old [expr {$row * $width}] [expr {($row + 1) * $width - 1}]] {
+          lappend values [expr {$value + $spread}]
+        }
+        incr row
+      }
+      lappend lines $line [lindex $model [expr {$index + 1}]] [lindex $model [expr {$index + 2}]]
+      lappend lines [table_rows $values $width "$indent  "]
+      set index $last
+      incr written
+      continue
+    }
+    lappend lines $line
+  }
+
+  if {$written != [dict size $spreads]} {
+    error "slew_tables: $written clock-to-output tables written for [dict size $spreads] measured arcs"
+  }
+  set file [open $early w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "slew_tables: $written clock-to-output arcs moved to the earliest path in $early"
 }

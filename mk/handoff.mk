@@ -10,7 +10,7 @@ HANDOFF_TIMEOUT  ?= $(STAGE_TIMEOUT)
 HANDOFF_CORNERS   = slow typical fast
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef .pins \
-  $(foreach mode,$(MODES),_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
+  $(foreach mode,$(MODES),_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib _$(mode)_$(corner)_early.lib)))
 
 # ----------------------------------------------------------------------
 # Targets
@@ -84,14 +84,19 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc: $(HANDOFF_DIR)/$(1)/stamps/final $(HANDOFF_DI
 	$$(call handoff_session,$(1),$(2),$$@,HANDOFF_MODE=$(3) HANDOFF_TARGET="make $(4)")
 
 # The second session writes the setup, hold and clock-to-output arcs
-# over pin slew into the model that the first wrote.
+# over pin slew into the model that the first wrote. A third copies the
+# model to the early model, whose clock-to-output arcs follow the
+# earliest paths.
+$(HANDOFF_DIR)/$(1)/$(1)_$(3)_%_early.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(3)_%.lib
+	$$(call handoff_session,$(1),$(2),$$@,FLOW_CORNERS=$$* HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc HANDOFF_EARLY=1)
+
 $(HANDOFF_DIR)/$(1)/$(1)_$(3)_%.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc $(HANDOFF_DIR)/$(1)/stamps/final $(HANDOFF_DIR)/$(1)/stamps/scripts
 	$$(call handoff_session,$(1),$(2),$$@,FLOW_CORNERS=$$* HANDOFF_MODE=$(3) HANDOFF_SDC=$$<)
 	$$(call handoff_session,$(1),$(2),$$@,FLOW_CORNERS=$$* HANDOFF_MODE=$(3) HANDOFF_SDC=$$< HANDOFF_TABLES=1,_tables)
 endef
 
 $(eval $(call handoff_level,frltx_lane,$(LANE),))
-$(eval $(call handoff_level,frltx,$(TOP),$(LANE_VIEWS)))
+$(eval $(call handoff_level,frltx,$(TOP),$(LANE_VIEWS) $(LANE_EARLY)))
 $(foreach mode,$(MODES),$(eval $(call handoff_mode,frltx_lane,$(LANE),$(mode),handoff-lane)))
 $(foreach mode,$(MODES),$(eval $(call handoff_mode,frltx,$(TOP),$(mode),handoff-top)))
 
@@ -156,3 +161,6 @@ test-handoff:
 	  || { tail -5 $(HANDOFF_TEST_DIR)/short_model/model.log; exit 1; }
 	@$(PYTHON) scripts/drop_timing_group.py $(HANDOFF_TEST_DIR)/short_model/$(HANDOFF_LIB) setup_rising
 	$(call handoff_expect_failure,short_model,$(call handoff_test_session,short_model,$(HANDOFF_LIB),HANDOFF_SDC=$(VIEW_SDC) HANDOFF_TABLES=1),the model and the measured arcs differ)
+
+	@rm -f $(HANDOFF_TEST_DIR)/no_late_model/$(HANDOFF_LIB)
+	$(call handoff_expect_failure,no_late_model,$(call handoff_test_session,no_late_model,$(HANDOFF_LIB:.lib=_early.lib),HANDOFF_SDC=$(VIEW_SDC) HANDOFF_EARLY=1),no late model)

@@ -32,6 +32,10 @@ write_timing_model -library_name [file rootname [file tail $stage_out]] $stage_o
 
 # The setup, hold and clock-to-output arcs are measured again over the
 # clock and data slews, with the derates, and written over the model's
-# (flow/slew_tables.tcl).
+# (flow/slew_tables.tcl). The early view beside it takes each
+# clock-to-output arc from the earliest path, for the top's hand-off
+# models.
 source flow/slew_tables.tcl
+set spreads [slew_tables::early_spreads]
 slew_tables::apply $stage_out
+slew_tables::write_early $stage_out [file rootname $stage_out]_early.lib $spreads
