@@ -248,4 +248,23 @@ DF-29  The hand-off timing models kept            serious  Closed in release 1.2
        short of what the layout needs at small             (flow/slew_tables.tcl). The arcs that only
        slews, and the setup arcs up to 126 ps              set_max_delay bounds keep the single value
        short at 700 ps of data slew
+DF-30  The interface document put the partition's minor    The document gives that case one edge later      make lane-bench-netlist on rel-4's routed
+       status flags at 0 from the first core_clk           (interface 6.2). The design is unchanged, and    partition (run lb-2): 10 of 10 runs; its
+       edge after phy_rst_n falls, which a fall a          the partition bench allows the later edge in a   first attempt failed where phy_rst_n fell
+       few ps before the edge cannot meet in a             netlist alone                                    14 ps before an edge (checks record,
+       netlist, whose reset synchronizer clears                                                             section 2)
+       after its clock-to-output time
+DF-31  A Liberty arc has one delay, and the       serious  Open in part. Each hand-off model and each       make handoff-compare (runs hc-1 to hc-3):
+       models' clock-to-output arcs follow the             partition view for the top has an early twin,    every pin within 4.8 ps but the lane's
+       latest path: at SS the hand-off models              whose clock-to-output arcs follow the earliest   func_8g model at SS, 5.1 ps (pending);
+       were up to 25.4 ps (partition) and 52.0 ps          path, for read_liberty -min (commit 2f599dd).    rel-4's flat timing: hold at least +3.7 ps
+       (top) optimistic in hold at their outputs,          Sign-off reads one view a corner, so its hold at (checks record, section 3)
+       and the top's sign-off reads the                    the partition's outputs stays up to 25.4 ps
+       partition's view the same way                       optimistic, and flat timing covers those paths
+DF-32  The partition had no bench of its own, so  minor    The partition bench drives frltx_lane at its     Sign-off's function checks of the
+       the outcomes at its pins were checked only          ports and decodes phy_data with the              partition (run lb-1): 19 of 20 control
+       by RTL assertions, and a release strobe             specification's code, and is sign-off's extra    mutants caught, 18 before; make lane-bench
+       held for the whole request survived                 bench of the partition. It found the interface   in CI (checks record, section 2)
+       sign-off's mutants                                  document silent on ctl_overflow after a full
+                                                           write at a flush's first edge, now stated
 ====== ========================================== ======== ================================================ ==========================================

@@ -42,13 +42,16 @@ File                      Content                                      Written b
                           taps, decaps and fill
 ``LEVEL.spef``            Extracted parasitics of the level's own nets The flow (``6_final.spef``)
 ``LEVEL_MODE.sdc``        Constraints of one mode in one file          ``flow/handoff.tcl``, section 2.2
-``LEVEL_MODE_CORNER.lib`` Timing model of one mode at one corner       ``flow/handoff.tcl``, section 2.3
+``LEVEL_MODE_CORNER.lib`` Timing model of one mode at one corner, and  ``flow/handoff.tcl``, section 2.3
+                          beside it its early twin for the early
+                          analysis, ``LEVEL_MODE_CORNER_early.lib``
 ``LEVEL.pins``            Signal pins of each edge, in order           ``scripts/write_pin_order.tcl``,
                                                                        section 2.4
 ========================= ============================================ ===================================
 
-Each SDC is written in an OpenROAD session of its own, and each Liberty
-file in two (the model, then its arcs over slew, section 2.3),
+Each SDC is written in an OpenROAD session of its own, each model in
+two (the model, then its arcs over slew, section 2.3) and each early
+model in a third,
 ``HANDOFF_JOBS`` sessions (6 unless set) of ``HANDOFF_THREADS`` threads
 (2) side by side, both levels together. The lane's views in
 ``build/frltx_lane/abstract/``, one per corner for every mode, serve the
@@ -158,6 +161,17 @@ Three changes are made for the models alone:
   both PHY clocks. The top's SDC makes those paths false, which
   ``write_timing_model`` does not follow.
 
+A Liberty arc has one delay for both analyses, and the clock-to-output
+arcs above follow the latest path, so the model alone is optimistic in
+hold at its outputs, by up to 25.4 ps at the lane and 52.0 ps at the top
+at SS (section 2.6). Each model therefore has an early twin,
+``LEVEL_MODE_CORNER_early.lib``, which is the same model with each
+clock-to-output table moved, at each clock slew, by the earliest less
+the latest arrival at the output without derates. An integrator reads
+the model for the late analysis and its early twin for the early one
+(``read_liberty -max`` and ``-min`` in OpenSTA). The top's early models
+read the lane's early views for the top in the same way.
+
 Note that in scan_shift the lane receives ``scan_clk`` on its three
 clock pins, and its model gives every scan arc against all three pins
 with the value of the pin that clocks the path. The model is therefore
@@ -168,7 +182,9 @@ by ``flow/frltx_lane/abstract.tcl`` (``make abstract-lane``), one per
 corner in a session of its own, with the same tables. Their SDC
 (``constraints/frltx_lane/views.sdc``) holds the three clocks alone,
 with no case analysis, no driving cell and ``scan_mode`` and
-``scan_en`` free, so one view serves every mode.
+``scan_en`` free, so one view serves every mode. Each has an early
+twin (``frltx_lane_CORNER_early.lib``), which the top's flow and
+sign-off do not read.
 
 2.4 Pin Order
 -------------
@@ -253,6 +269,31 @@ a number, the arcs over slew with no model to write into, and a model
 without one of its setup arcs (``scripts/drop_timing_group.py``), whose
 second session then measures an arc that the model lacks. It passed in
 ho-1, on rel-3's lane database, in 21 min 45 s at 1 thread.
+
+2.6 Models against the Levels in Full
+-------------------------------------
+
+``make handoff-compare`` times each level in each mode at SS and FF
+twice: its hand-off models in a wrapper under the hand-off SDC, and the
+level in full with its SPEF (the top flat, with every lane's netlist
+and SPEF). It compares the worst setup and hold slack at every boundary
+pin and fails where the models are more than 5 ps optimistic. The
+hand-off SDC counts its port budgets from registers inside the level,
+so the model session takes their clock arrivals from the session in
+full, and an integrator who reads the SDC against the models must do
+the same. Pins under ``set_max_delay`` are listed and not judged,
+because the SDC bounds them from the port and the model's arc is a check
+against its clock pin.
+
+On release 1.2's layouts, with the models of run ho-1 and the early
+models of run ho-2, the check (run hc-3) found every pin within 4.8 ps,
+except that the lane's func_8g models at SS are 5.0 to 5.1 ps optimistic
+in hold at ``phy_data`` and ``rel_start_out``, whose cause was not
+found. The largest pessimism was 12.4 ps (setup at the top's
+``phy_data1[2]`` in scan_shift). Without the early models (run hc-1),
+every output was optimistic in hold, by up to 25.4 ps at the lane and
+52.0 ps at the top at SS. The runs are recorded in the checks record of
+release 1.2's layouts, section 3.
 
 3. Modes
 ========
@@ -592,10 +633,18 @@ them into account:
   block whose outline misses that goal while every other check passes.
 - There is one SPEF per level, from the kit's single extraction rules
   file, and no SPEF per extraction corner. Every corner's model reads it.
-- No hand-off model was compared with flat timing of its level at the
-  pins. The partition's views for the top, which have the same tables,
-  were: within 5 ps on route-14's boundary paths (closure record,
-  section 6).
+- The hand-off models were compared with their levels in full at SS and
+  FF, not at the typical corner (section 2.6). The lane's func_8g
+  models at SS are up to 5.1 ps optimistic in hold at ``phy_data`` and
+  ``rel_start_out``, and the cause was not found.
+- The early models and the partition's early views come from run ho-2,
+  written from run ho-1's models, and ``make handoff`` has not yet run
+  in full with the early models' writer.
+- The top's flow and sign-off read one view of the partition for each
+  corner, with the latest clock-to-output, so their hold at the
+  partition's outputs is up to 25.4 ps optimistic at SS. Flat timing
+  with every lane's netlist and SPEF covers those paths, and it passed
+  on release 1.2's layouts (hold at least +3.7 ps).
 - The setup arcs of the reset ports, and of the partition's
   ``ctl_lane_id``, which the SDC bounds by ``set_max_delay``, keep
   ``write_timing_model``'s single value (section 2.3).

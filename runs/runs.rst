@@ -121,3 +121,9 @@ The records below give the runs that decided something.
   release 1.1's layouts, the clock report's shift budget at the
   partition pins (run cr-1), the hand-off models with arcs over slew
   (run ho-1) and a second draw of the top's sampled DRC (run drc-2).
+- ``checks_1_2.rst``: checks on release 1.2's layouts that the release
+  did not have: two more draws of the top's sampled DRC (runs drc-3
+  and drc-4), the partition bench in sign-off and on the routed
+  netlist (runs lb-1 and lb-2), and the hand-off models against their
+  levels in full, with their early models (runs hc-1 to hc-3 and
+  ho-2).
