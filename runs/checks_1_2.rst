@@ -155,10 +155,24 @@ Top        scan_shift FF     2.4              1.7                    9.5        
 Hc-3 passed 131 checks and failed 37, all in the lane's func_8g model at
 SS: its hold at the 36 ``phy_data`` pins and ``rel_start_out`` is 5.0 to
 5.1 ps optimistic. The offset is the same at every pin of that clock,
-and its cause was not found. The ``phy_b_clk`` pin's slew is 7.7 ps
-faster in the model session than in full, because the model lumps the
-pin's wiring into one capacitance, but that would make the model
-pessimistic. The item stands in ``signoff/pending``.
+and its cause was not found. The worst hold paths to ``phy_data[22]``
+read as follows (ps, derated):
+
+======================================= ============= ==============
+Part                                    Model session Level in full
+======================================= ============= ==============
+Driving cell to the ``phy_b_clk`` pin   19.2          22.8
+Slew at the pin                         46.8          48.8
+Clock pin to ``phy_data[22]``           348.5         339.8
+Arrival                                 367.7         362.6
+======================================= ============= ==============
+
+The early model's arc reads 8.7 ps above the level's own path, and in
+setup the late model reads about 7.5 ps above it as well, which the
+3.6 ps shorter driving cell delay of the lumped pin only partly hides
+(3.9 ps of pessimism there). The error is thus in the model's table at
+that slew, in both twins, and not in the early shift. The item stands
+in ``signoff/pending``.
 
 The pins under ``set_max_delay`` (``ctl_lane_id``, the reset ports) are
 listed and not judged. The SDC bounds them from the port, while the
