@@ -288,8 +288,8 @@ against its clock pin.
 On release 1.2's layouts, with the models of run ho-1 and the early
 models of run ho-2, the check (run hc-3) found every pin within 4.8 ps,
 except that the lane's func_8g models at SS are 5.0 to 5.1 ps optimistic
-in hold at ``phy_data`` and ``rel_start_out``, whose cause was not
-found. The largest pessimism was 12.4 ps (setup at the top's
+in hold at ``phy_data`` and ``rel_start_out``, because the models are
+measured with an ideal ramp at the clock pin. The largest pessimism was 12.4 ps (setup at the top's
 ``phy_data1[2]`` in scan_shift). Without the early models (run hc-1),
 every output was optimistic in hold, by up to 25.4 ps at the lane and
 52.0 ps at the top at SS. The runs are recorded in the checks record of
@@ -636,7 +636,10 @@ them into account:
 - The hand-off models were compared with their levels in full at SS and
   FF, not at the typical corner (section 2.6). The lane's func_8g
   models at SS are up to 5.1 ps optimistic in hold at ``phy_data`` and
-  ``rel_start_out``, and the cause was not found.
+  ``rel_start_out``. The models are measured with an ideal ramp at the
+  clock pin, and with a driving cell on the pin's wiring the lane's own
+  path from ``phy_b_clk`` is 9 ps shorter, which a model with one pin
+  capacitance cannot follow.
 - The early models and the partition's early views come from run ho-2,
   written from run ho-1's models, and ``make handoff`` has not yet run
   in full with the early models' writer.

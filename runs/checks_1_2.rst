@@ -154,8 +154,8 @@ Top        scan_shift FF     2.4              1.7                    9.5        
 
 Hc-3 passed 131 checks and failed 37, all in the lane's func_8g model at
 SS: its hold at the 36 ``phy_data`` pins and ``rel_start_out`` is 5.0 to
-5.1 ps optimistic. The offset is the same at every pin of that clock,
-and its cause was not found. The worst hold paths to ``phy_data[22]``
+5.1 ps optimistic. The offset is the same at every pin of that clock.
+The worst hold paths to ``phy_data[22]``
 read as follows (ps, derated):
 
 ======================================= ============= ==============
@@ -170,9 +170,15 @@ Arrival                                 367.7         362.6
 The early model's arc reads 8.7 ps above the level's own path, and in
 setup the late model reads about 7.5 ps above it as well, which the
 3.6 ps shorter driving cell delay of the lumped pin only partly hides
-(3.9 ps of pessimism there). The error is thus in the model's table at
-that slew, in both twins, and not in the early shift. The item stands
-in ``signoff/pending``.
+(3.9 ps of pessimism there). A session of the level alone with the
+early session's SDC, no derates and an ideal ramp of 46.8 ps at
+``phy_b_clk`` gives 366.9 ps to ``phy_data[22]`` on the earliest path,
+which is what the early table holds (348.5 / 0.95). With the SDC's
+``BUFx4_ASAP7_75t_R`` driving the pin's wiring, the path from the pin is
+357.7 ps without derates. The tables are thus measured as intended, and
+the difference lies in how the driving cell and the wire into the level
+share the delay, which a model with one capacitance at the pin cannot
+follow. The item stands in ``signoff/pending``.
 
 The pins under ``set_max_delay`` (``ctl_lane_id``, the reset ports) are
 listed and not judged. The SDC bounds them from the port, while the

@@ -25,7 +25,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 2. **Timed rate switch**: shortest lane clock pulse 1.4849 ns at SS and 1.4942 ns at FF against 1.5 ns, the PHY clocks' exact 50% duty through cells whose rise and fall delays differ (DR-8). Every lane restarts 7 times, each on one edge for the four lanes of a port.
 3. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows in each run, favouring those with more wires. Four draws on rel-4's GDS (rel-4's own, drc-2, drc-3 and drc-4) passed, and cover about 135 windows, an estimate from the shapes of each window's file (`runs/checks_1_2.rst`, section 1).
 4. **One mutant of the partition's run** survives sign-off's bench: `u_fifo.write_at_start_q` stuck at 0, which only moves the end of a hold that the documents leave free. The partition bench, sign-off's extra bench of the partition since commit 885d8c4, now catches `u_control.start_seen_q` stuck at 0 (run lb-1: 19 of 20 control mutants; 90% by the top bench alone, as a release counts it).
-5. **Hand-off models against their levels in full** (`make handoff-compare`, run hc-3): every pin within 4.8 ps except the lane's func_8g models at SS, 5.0 to 5.1 ps optimistic in hold at `phy_data` and `rel_start_out` against 5 ps; the cause was not found. The top's own flow and sign-off read one partition view per corner with the latest clock-to-output, so their hold at the partition outputs is up to 25.4 ps optimistic at SS; flat timing covers those paths and passes (`runs/checks_1_2.rst`, section 3).
+5. **Hand-off models against their levels in full** (`make handoff-compare`, run hc-3): every pin within 4.8 ps except the lane's func_8g models at SS, 5.0 to 5.1 ps optimistic in hold at `phy_data` and `rel_start_out` against 5 ps, since the models are measured with an ideal ramp at the clock pin, and a driving cell on the pin's wiring shortens the level's own path from `phy_b_clk` by 9 ps, which one pin capacitance cannot follow. The top's own flow and sign-off read one partition view per corner with the latest clock-to-output, so their hold at the partition outputs is up to 25.4 ps optimistic at SS; flat timing covers those paths and passes (`runs/checks_1_2.rst`, section 3).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
