@@ -110,8 +110,11 @@ keep no port delay or output load. Their setup, hold and clock-to-output
 arcs are tables measured with the derates loaded and with the driving
 cells and input delays left out, over the slews of the tables (section
 2.3); the driver columns above give the conditions of the first
-session, which writes the rest of the model. The top's models read the lane as its
-per-corner view from ``build/frltx_lane/abstract/``.
+session, which writes the rest of the model. Each early model is
+written in a third session, from the same SDC as the second and
+without derates, since the top applies its own. The top's models read
+the lane as its per-corner view from ``build/frltx_lane/abstract/``,
+and its early models the lane's early view as well.
 
 2.2 Constraints
 ---------------
@@ -280,8 +283,10 @@ and SPEF). It compares the worst setup and hold slack at every boundary
 pin and fails where the models are more than 5 ps optimistic. The
 hand-off SDC counts its port budgets from registers inside the level,
 so the model session takes their clock arrivals from the session in
-full, and an integrator who reads the SDC against the models must do
-the same. Pins under ``set_max_delay`` are listed and not judged,
+full and leaves out the case analysis on pins inside the level (the
+lane's clock switch). An integrator who reads the SDC against the
+models must do the same, since OpenSTA stops at the first pin that the
+model does not hold. Pins under ``set_max_delay`` are listed and not judged,
 because the SDC bounds them from the port and the model's arc is a check
 against its clock pin.
 
