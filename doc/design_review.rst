@@ -254,7 +254,7 @@ DF-30  The interface document put the partition's minor    The document gives th
        few ps before the edge cannot meet in a             netlist alone                                    14 ps before an edge (checks record,
        netlist, whose reset synchronizer clears                                                             section 2)
        after its clock-to-output time
-DF-31  A Liberty arc has one delay, and the       serious  Open in part. Each hand-off model and each       make handoff-compare (runs hc-1 to hc-3):
+DF-31  A Liberty arc has one delay, and the       serious  Open in part. Each hand-off model and each       make handoff-compare (runs hc-1 to hc-4):
        models' clock-to-output arcs follow the             partition view for the top has an early twin,    every pin within 4.8 ps but the lane's
        latest path: at SS the hand-off models              whose clock-to-output arcs follow the earliest   func_8g model at SS, 5.1 ps (pending);
        were up to 25.4 ps (partition) and 52.0 ps          path, for read_liberty -min (commit 2f599dd).    rel-4's flat timing: hold at least +3.7 ps

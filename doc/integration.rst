@@ -203,6 +203,13 @@ without a shape, or a DEF without a signal pin.
 2.5 Runs
 --------
 
+Run ho-3 built the views of both levels by ``make abstract-lane`` and
+``make handoff`` at commit 2da976e, on release 1.2's final databases (run
+rel-4), in 72 min 23 s with 6 sessions of 2 threads, early models
+included. Its models have the same arcs and values as run ho-1's
+(within 0.0001 ps), and its SDC files are the same, so the figures below,
+read from ho-1's files, hold for them.
+
 The views of both levels were built by ``make handoff`` at commit
 40c8b10 (run ho-1), from release 1.1's final databases (run rel-3),
 which release 1.2's run rel-4 rebuilt byte for byte in netlist and DEF,
@@ -290,8 +297,8 @@ model does not hold. Pins under ``set_max_delay`` are listed and not judged,
 because the SDC bounds them from the port and the model's arc is a check
 against its clock pin.
 
-On release 1.2's layouts, with the models of run ho-1 and the early
-models of run ho-2, the check (run hc-3) found every pin within 4.8 ps,
+On release 1.2's layouts, with the views of run ho-3, the check (run
+hc-4, with the same figures as run hc-3) found every pin within 4.8 ps,
 except that the lane's func_8g models at SS are 5.0 to 5.1 ps optimistic
 in hold at ``phy_data`` and ``rel_start_out``, because the models are
 measured with an ideal ramp at the clock pin. The largest pessimism was 12.4 ps (setup at the top's
@@ -645,9 +652,6 @@ them into account:
   clock pin, and with a driving cell on the pin's wiring the lane's own
   path from ``phy_b_clk`` is 9 ps shorter, which a model with one pin
   capacitance cannot follow.
-- The early models and the partition's early views come from run ho-2,
-  written from run ho-1's models, and ``make handoff`` has not yet run
-  in full with the early models' writer.
 - The top's flow and sign-off read one view of the partition for each
   corner, with the latest clock-to-output, so their hold at the
   partition's outputs is up to 25.4 ps optimistic at SS. Flat timing

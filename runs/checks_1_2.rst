@@ -188,9 +188,19 @@ inputs of ``make test-handoff-compare`` failed on their own lines: a
 setup arc shifted 20 ps, a model without ``ctl_flush``, the late model
 read as the early one, and a missing session.
 
-Not run: the typical corner, ``make handoff`` in full at commit 2f599dd
-(the late models are ho-1's and the early ones ho-2's), and the top's
-own flow and sign-off with the lanes' early views. The top's sign-off
+Run ho-3 then built the views as ``make signoff`` does, in a clean
+checkout of commit 2da976e (whose scripts are 2f599dd's) with rel-4's
+layouts copied into its ``build/``: ``make abstract-lane`` (the three
+partition views and their early twins, 21 min at 4 threads, one corner
+after another) and ``make handoff`` (72 min 23 s, 6 sessions of 2
+threads, beside a CI run for its first 8 min). Its models have the same
+arcs and values as ho-1's and its early models as ho-2's (within 0.0001
+ps), and its SDC files equal ho-1's. Run hc-4, ``make handoff-compare``
+on them (4 min 17 s), gave hc-3's figures line for line, 131 checks
+passed and 37 failed, and ``make test-handoff-compare`` passed (37 s).
+
+Not run: the typical corner, and the top's own flow and sign-off with
+the lanes' early views. The top's sign-off
 reads one view of the partition for each corner, so its hold at the
 partition's outputs is up to 25.4 ps optimistic at SS (hc-1, lane).
 Flat timing with every lane's netlist and SPEF covers those paths, and

@@ -125,5 +125,5 @@ The records below give the runs that decided something.
   did not have: two more draws of the top's sampled DRC (runs drc-3
   and drc-4), the partition bench in sign-off and on the routed
   netlist (runs lb-1 and lb-2), and the hand-off models against their
-  levels in full, with their early models (runs hc-1 to hc-3 and
-  ho-2).
+  levels in full, with their early models (runs hc-1 to hc-4, ho-2
+  and ho-3).

@@ -12,7 +12,7 @@ Release 1.2 is commit **40c8b10**. Its layouts and checks come from run rel-4, w
 
 Release 1.2 adds to release 1.1 the clock report's shift budget judged at the partition pins, as the partition's shift repair takes it (commit 1a7b7eb), and hand-off Liberty models whose setup and hold arcs are tables over clock and data slew with the derates, and whose clock-to-output arcs follow the clock slew (commit 40c8b10). Release 1.1's single-valued hold arcs were up to 43.1 ps optimistic at SS at the top.
 
-Checks added after release 1.2 (commits 885d8c4, 8f0e9af and 2f599dd; `runs/checks_1_2.rst`) judged rel-4's layouts again and change no layout stage: two more draws of the top's sampled DRC, a partition bench in sign-off and on the routed partition netlist, and the hand-off models against their levels in full, with early models for the early analysis. `make signoff` at the current commit has three more steps (`lane_bench_netlist`, `handoff_compare` and its bad input) and writes the early models; it has not run in full since, so those steps' figures come from the separate runs named below.
+Checks added after release 1.2 (commits 885d8c4, 8f0e9af and 2f599dd; `runs/checks_1_2.rst`) judged rel-4's layouts again and change no layout stage: two more draws of the top's sampled DRC, a partition bench in sign-off and on the routed partition netlist, and the hand-off models against their levels in full, with early models for the early analysis. `make signoff` at the current commit has three more steps (`lane_bench_netlist`, `handoff_compare` and its bad input) and writes the early models; it has not run in full since, so those steps' figures come from the separate runs named below, which ran the same make targets on rel-4's layouts (lb-2, and ho-3 with hc-4).
 
 - **Partition `frltx_lane`: SIGNOFF PASS** (27 checks passed, the lock check among them; setup +57.1 ps, hold +3.2 ps, die 2,658.5 um2 against the goal of 2,710; `runs/signoff_frltx_lane.txt`).
 - **Top `frltx`: SIGNOFF OPEN, not signed off**: 28 checks passed, and the die-area goal is the one open item (38,029.3 um2 against 32,200). Setup +27.0 ps and hold +3.7 ps over every mode and corner (the hold path starts at an SRAM, whose view is typical only, so it is an estimate; +6.6 ps at FF), LVS, DRC (sampled windows), IR drop, clocks, gate-level simulation (22 of 22) and the partition's level check pass (`runs/signoff_frltx.txt`, `runs/signoff.csv`).
@@ -25,7 +25,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 2. **Timed rate switch**: shortest lane clock pulse 1.4849 ns at SS and 1.4942 ns at FF against 1.5 ns, the PHY clocks' exact 50% duty through cells whose rise and fall delays differ (DR-8). Every lane restarts 7 times, each on one edge for the four lanes of a port.
 3. **Sampled DRC**: the top's DRC runs on 80 of the die's 396 windows in each run, favouring those with more wires. Four draws on rel-4's GDS (rel-4's own, drc-2, drc-3 and drc-4) passed, and cover about 135 windows, an estimate from the shapes of each window's file (`runs/checks_1_2.rst`, section 1).
 4. **One mutant of the partition's run** survives sign-off's bench: `u_fifo.write_at_start_q` stuck at 0, which only moves the end of a hold that the documents leave free. The partition bench, sign-off's extra bench of the partition since commit 885d8c4, now catches `u_control.start_seen_q` stuck at 0 (run lb-1: 19 of 20 control mutants; 90% by the top bench alone, as a release counts it).
-5. **Hand-off models against their levels in full** (`make handoff-compare`, run hc-3): every pin within 4.8 ps except the lane's func_8g models at SS, 5.0 to 5.1 ps optimistic in hold at `phy_data` and `rel_start_out` against 5 ps, since the models are measured with an ideal ramp at the clock pin, and a driving cell on the pin's wiring shortens the level's own path from `phy_b_clk` by 9 ps, which one pin capacitance cannot follow. The top's own flow and sign-off read one partition view per corner with the latest clock-to-output, so their hold at the partition outputs is up to 25.4 ps optimistic at SS; flat timing covers those paths and passes (`runs/checks_1_2.rst`, section 3).
+5. **Hand-off models against their levels in full** (`make handoff-compare`, runs hc-3 and hc-4): every pin within 4.8 ps except the lane's func_8g models at SS, 5.0 to 5.1 ps optimistic in hold at `phy_data` and `rel_start_out` against 5 ps, since the models are measured with an ideal ramp at the clock pin, and a driving cell on the pin's wiring shortens the level's own path from `phy_b_clk` by 9 ps, which one pin capacitance cannot follow. The top's own flow and sign-off read one partition view per corner with the latest clock-to-output, so their hold at the partition outputs is up to 25.4 ps optimistic at SS; flat timing covers those paths and passes (`runs/checks_1_2.rst`, section 3).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -53,7 +53,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 | Top to GDS | routed database and GDS | no global-route overflow; 18 router markers between supply stripes and signal wires, cleared in the ECO stage by taking out 16 stripe pieces and cutting one strap gap; routing and LVS pass | rel-4 | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, the die-area goal open | rel-4 | open |
 | Hand-off views of both levels | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode, pin order | built; the Liberty models' setup, hold and clock-to-output arcs are tables over pin slew with the derates (ho-1), each with an early model for the early analysis (ho-2); the writers' bad inputs fail as they must | rel-4, ho-1 and ho-2, `make handoff`, `make test-handoff` | met; the top's are from a top whose sign-off is OPEN |
-| Hand-off models against the levels in full, SS and FF | at most 5 ps optimistic at any pin | within 4.8 ps, but the lane's func_8g models at SS 5.1 ps in hold | run hc-3, `make handoff-compare` | open |
+| Hand-off models against the levels in full, SS and FF | at most 5 ps optimistic at any pin | within 4.8 ps, but the lane's func_8g models at SS 5.1 ps in hold | runs hc-3 and hc-4, `make handoff-compare` | open |
 
 ## Open Items and Their Causes
 
@@ -81,7 +81,7 @@ Open, with figure and cause (details below the table and in `signoff/pending`):
 `make signoff` builds everything from a clean checkout (about 3 h 30 min at 8 threads in rel-4, and about 45 min more since the hand-off models got their arcs over slew; set `THREADS` to change the layout stages' threads, which changes their results). For the views alone, after both levels are built:
 
     make gds-lane abstract-lane gds-top   # both levels to GDS (about 2 h 20 min at 8 threads)
-    make handoff                          # the views below, under build/handoff/LEVEL/ (94 min in ho-1, 6 sessions of 1 thread)
+    make handoff                          # the views below, under build/handoff/LEVEL/ (72 min in ho-3, 6 sessions of 2 threads)
     make test-handoff                     # the writers' bad inputs
     make handoff-compare                  # the models against their levels in full (about 5 min)
 
