@@ -277,7 +277,8 @@ pins alone, a missing SPEF, a SPEF cut after its first net, an SDC
 without clocks, a driving cell on a clock port, a mean arrival used as
 a number, the arcs over slew with no model to write into, and a model
 without one of its setup arcs (``scripts/drop_timing_group.py``), whose
-second session then measures an arc that the model lacks. It passed in
+second session then measures an arc that the model lacks, and an early
+model with no model beside it (passed in run ho-3). It passed in
 ho-1, on rel-3's lane database, in 21 min 45 s at 1 thread.
 
 2.6 Models against the Levels in Full

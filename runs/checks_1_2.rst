@@ -198,6 +198,8 @@ arcs and values as ho-1's and its early models as ho-2's (within 0.0001
 ps), and its SDC files equal ho-1's. Run hc-4, ``make handoff-compare``
 on them (4 min 17 s), gave hc-3's figures line for line, 131 checks
 passed and 37 failed, and ``make test-handoff-compare`` passed (37 s).
+``make test-handoff`` passed as well (12 min 30 s), its new bad input,
+an early model with no model beside it, failing on ``no late model``.
 
 Not run: the typical corner, and the top's own flow and sign-off with
 the lanes' early views. The top's sign-off
