@@ -252,7 +252,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 # Top floorplan, grid and placement
 # ----------------------------------------------------------------------
 
-TOP_VIEWS = $(LANE_VIEWS)
+TOP_VIEWS = $(LANE_VIEWS) $(LANE_EARLY)
 
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
 	@$(stamp) $@ "" $(TOP)/1_synth.v $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_SDC) \
@@ -338,7 +338,7 @@ $(TOP)/5_5_parasitics.spef: $(TOP)/stamps/parasitics_route_detail
 # Repairs in the ECO stages: off by default (flow/eco.tcl)
 ECO_CHANGES ?= 0
 
-ECO_INPUTS = $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/eco.tcl flow/trim_stripes.tcl
+ECO_INPUTS = $(FLOW_COMMON) $(TOP_SDC) flow/frltx/settings.tcl flow/eco.tcl
 
 $(TOP)/stamps/eco_shift: $(TOP)/5_5_route_detail.odb $(TOP)/5_5_parasitics.spef FORCE
 	@$(stamp) $@ "ECO_CHANGES=$(ECO_CHANGES)" $(TOP)/5_5_route_detail.odb $(TOP)/5_5_parasitics.spef $(TOP)/reports/route_drc.rpt $(ECO_INPUTS)

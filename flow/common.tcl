@@ -55,6 +55,13 @@ foreach corner $corners {
   foreach lib [dict get $macro_libs $corner] {
     read_liberty -corner $corner $lib
   }
+
+  # Early views time hold from a partition's earliest clock-to-output
+  if {[info exists macro_early_libs] && ![info exists late_views_only]} {
+    foreach lib [dict get $macro_early_libs $corner] {
+      read_liberty -corner $corner -min $lib
+    }
+  }
 }
 
 if {[file extension $stage_in] ne ".odb"} {

@@ -4,7 +4,6 @@
 
 source flow/common.tcl
 source flow/reports.tcl
-source flow/trim_stripes.tcl
 
 set mode $::env(MODE)
 
@@ -13,13 +12,48 @@ set mode $::env(MODE)
 set eco_setup_buffers 10
 
 # ----------------------------------------------------------------------
-# Supply stripes at the router's last markers
+# Router markers
 # ----------------------------------------------------------------------
 
-# Markers between signal nets are left to the router below.
-trim_stripes_at_markers $::env(DRC_REPORT)
-check_power_grid -net VDD
-check_power_grid -net VSS
+# The routed input must be clean: a marker is traced to its pin, cell or
+# supply shape and fixed in the stage that placed it.
+proc read_drc_markers {report} {
+  set markers {}
+  set type ""
+  set sources {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {[regexp {^\s*srcs: (.*)$} $line -> list]} {
+      set sources [regexp -all -inline {net:(\S+)} $list]
+      continue
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      set nets {}
+      foreach {match name} $sources { lappend nets $name }
+      lappend markers [list $type $nets $x0 $y0 $x1 $y1 $layer]
+      continue
+    }
+    if {[string trim $line] ne ""} {
+      close $channel
+      error "unread line in $report: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+proc require_no_markers {report} {
+  set markers [read_drc_markers $report]
+  foreach marker [lrange $markers 0 19] {
+    lassign $marker type nets x0 y0 x1 y1 layer
+    puts [format "Marker: %s on %s at %.3f %.3f (%s)" $type $layer $x0 $y0 [join $nets {, }]]
+  }
+  if {[llength $markers]} {
+    error "[llength $markers] router markers in $report"
+  }
+}
+require_no_markers $::env(DRC_REPORT)
 
 # ----------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -127,10 +161,8 @@ set_global_routing_layer_adjustment M6 $m6_adjustment
 global_route -start_incremental
 
 # The repairs run only with ECO_CHANGES=1. On route-18 they routed the
-# touched nets into 284 router markers, and the stripe trim that
-# followed cut the supply rails of a channel (closure record, section
-# 11), so by default the stage takes out only the stripes at the
-# detailed router's markers and changes no cell.
+# touched nets into 284 router markers (closure record, section 11), so
+# by default the stage changes no cell.
 set eco_changes [expr {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES)}]
 puts "ECO repairs: [expr {$eco_changes ? {on} : {off}}]"
 if {$eco_changes} {
@@ -279,11 +311,7 @@ if {[dict size $touched]} {
     puts "Wires taken out after DRT-1231: [destroy_wires $stuck] ([join [lmap net $stuck {$net getName}] {, }])"
   }
 }
-set markers [llength [read_drc_markers $drc_report]]
-puts "Router markers after the ECO: $markers"
-set signal_markers [trim_stripes_at_markers $drc_report]
-check_power_grid -net VDD
-check_power_grid -net VSS
+puts "Router markers after the ECO: [llength [read_drc_markers $drc_report]]"
 
 set unrouted {}
 foreach net [dict values $touched] {
@@ -309,6 +337,4 @@ foreach corner $corners {
 report_mode_slacks "after the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-if {$signal_markers} {
-  error "$signal_markers router markers left that no stripe trim clears ($drc_report)"
-}
+require_no_markers $drc_report

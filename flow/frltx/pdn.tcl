@@ -160,6 +160,208 @@ foreach net_name {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------
+# Rows below the partitions
+# ----------------------------------------------------------------------
+
+# Each partition pin on its south edge, and each die pin below it, is
+# reached on its own M5 track from the port buffers in these rows. The
+# core M5 stubs here fall at the grid's pitch, and in runs route-11 to
+# rel-4 those beside a pin left the router shorts and spacing errors
+# against the pin's net. Each stub pair therefore moves, with its vias,
+# to the nearest step that keeps it clear of every pin.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "frltx_lane"} {
+    lappend lanes $inst
+  }
+}
+set band_top [tcl::mathfunc::min {*}[lmap lane $lanes {[$lane getBBox] yMin}]]
+set band_bottom [[$block getCoreArea] yMin]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+
+# South pins on M5, as x intervals
+set pin_spans {}
+foreach lane $lanes {
+  set edge [[$lane getBBox] yMin]
+  foreach iterm [$lane getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [$shape getTechLayer]
+      }
+    }
+    set box [$iterm getBBox]
+    if {$m5 in $layers && [$box yMin] == $edge} {
+      lappend pin_spans [list [$box xMin] [$box xMax] [$lane getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] == [[$block getDieArea] yMin]} {
+        lappend pin_spans [list [$box xMin] [$box xMax] [$bterm getName]]
+      }
+    }
+  }
+}
+
+# Supply shapes on M5 in the band: stubs end inside it, stripes cross it
+set stubs {}
+set stripes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} continue
+      if {[$box yMax] <= $band_top} {
+        lappend stubs [list [$box xMin] [$box xMax] $swire $box]
+      } else {
+        lappend stripes [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Stubs less than a pair's spacing apart move together
+set pair_gap [expr {round(2 * $strap_spacing(M5) * $dbu)}]
+set groups {}
+set group {}
+foreach stub [lsort -integer -index 0 $stubs] {
+  if {[llength $group] && [lindex $stub 0] - [lindex $group end 1] > $pair_gap} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $stub
+}
+if {[llength $group]} {
+  lappend groups $group
+}
+
+proc span_is_clear {x0 x1 spans clearance} {
+  foreach span $spans {
+    if {$x0 - $clearance < [lindex $span 1] && $x1 + $clearance > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set clearance [expr {round($band_pin_clearance * $dbu)}]
+set step      [expr {round($band_stub_step * $dbu)}]
+set spacing   [expr {round($strap_spacing(M5) * $dbu)}]
+set core_x0   [[$block getCoreArea] xMin]
+set core_x1   [[$block getCoreArea] xMax]
+set moved     0
+set placed    {}
+foreach group $groups {
+  set x0 [tcl::mathfunc::min {*}[lmap stub $group {lindex $stub 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap stub $group {lindex $stub 1}]]
+  set shift ""
+  for {set k 0} {$k <= 20 && $shift eq ""} {incr k} {
+    foreach candidate [lsort -unique [list [expr {$k * $step}] [expr {-$k * $step}]]] {
+      set a [expr {$x0 + $candidate}]
+      set b [expr {$x1 + $candidate}]
+      if {$a < $core_x0 || $b > $core_x1} continue
+      if {![span_is_clear $a $b $pin_spans $clearance]} continue
+      if {![span_is_clear $a $b [concat $stripes $placed] [expr {4 * $spacing}]]} continue
+      set shift $candidate
+      break
+    }
+  }
+  if {$shift eq ""} {
+    error [format "pdn: no place clear of the south pins for the stubs at %.3f um" [expr {double($x0) / $dbu}]]
+  }
+  lappend placed [list [expr {$x0 + $shift}] [expr {$x1 + $shift}]]
+  if {$shift == 0} continue
+
+  # The stub and every via and pad within its outline move as one
+  foreach stub $group {
+    lassign $stub sx0 sx1 stub_wire stripe
+    set shapes {}
+    foreach swire [[$stub_wire getNet] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= $sx0 && [$box xMax] <= $sx1 &&
+            [$box yMin] >= [$stripe yMin] && [$box yMax] <= [$stripe yMax]} {
+          lappend shapes [list $swire $box]
+        }
+      }
+    }
+    foreach item $shapes {
+      lassign $item swire box
+      set type [$box getWireShapeType]
+      if {![$box isVia]} {
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+          [expr {[$box xMax] + $shift}] [$box yMax] $type
+      } else {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] vx vy
+        odb::dbSBox_create $swire $via [expr {$vx + $shift}] $vy $type
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+  incr moved
+}
+puts [format "Band below the partitions: %d south pins, %d stub groups, %d moved" \
+  [llength $pin_spans] [llength $groups] $moved]
+
+# Feed of the band's rows along each net
+foreach net_name {VDD VSS} {
+  set feeds {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      if {[$box yMin] < $band_top && [$box yMax] > $band_bottom} {
+        lappend feeds [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set feeds [lsort -integer [concat $core_x0 $feeds $core_x1]]
+  set widest 0
+  foreach a [lrange $feeds 0 end-1] b [lrange $feeds 1 end] {
+    set widest [expr {max($widest, $b - $a)}]
+  }
+  puts [format "Band feed on %s: M5 at most %.3f um apart" $net_name [expr {double($widest) / $dbu}]]
+  if {$widest > round($band_feed_gap * $dbu)} {
+    error [format "pdn: band rows fed %.3f um apart on %s, over %.3f" [expr {double($widest) / $dbu}] $net_name $band_feed_gap]
+  }
+}
+
+# No M6 strap near the partitions' south edge, and no stub beside a pin
+set edge_clearance [expr {round($band_edge_clearance * $dbu)}]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[$box getTechLayer] eq $m6 && [$box yMax] > $band_top - $edge_clearance && [$box yMin] < $band_top} {
+        error [format "pdn: %s M6 at y %.3f..%.3f um, within %.3f um of the partitions' south edge" $net_name \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $band_edge_clearance]
+      }
+      if {[$box getTechLayer] ne $m5 || [$box yMin] >= $band_top || [$box yMax] <= $band_bottom} continue
+      set near {}
+      foreach span $pin_spans {
+        if {![span_is_clear [$box xMin] [$box xMax] [list $span] $clearance]} {
+          lappend near [lindex $span 2]
+        }
+      }
+      if {![llength $near]} continue
+      # The stripes in the channels stand beside the PHY clock and reset
+      # pins, whose nets run north along the channel and not through the rows.
+      set message [format "%s M5 at x %.3f um beside %s" $net_name [expr {double([$box xMin]) / $dbu}] [join $near {, }]]
+      if {[$box yMax] <= $band_top || [llength [lsearch -all -inline -glob $near u_lane*]]} {
+        error "pdn: $message"
+      }
+      puts "Channel stripe: $message"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 

@@ -16,6 +16,14 @@ set macro_libs           [dict create \
   slow [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_slow.lib] \
   typical [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_typical.lib] \
   fast [list $sram_views/lib/NLDM/fakeregfile_128x64.lib $sram_views/lib/NLDM/fakeregfile_64x64.lib $lane_views/frltx_lane_fast.lib]]
+
+# A partition view's clock-to-output follows its latest path, up to
+# 25.4 ps later at SS than its earliest, so hold is timed on the early
+# views (common.tcl).
+set macro_early_libs     [dict create \
+  slow    [list $lane_views/frltx_lane_slow_early.lib] \
+  typical [list $lane_views/frltx_lane_typical_early.lib] \
+  fast    [list $lane_views/frltx_lane_fast_early.lib]]
 set flow_sdc             constraints/frltx/func_12g.sdc
 
 # Bounded by set_max_delay alone, without an input delay
@@ -65,7 +73,19 @@ set ir_drop_share        2.0
 array set strap_width    {M5 0.120 M6 0.288 M7  0.544 M8 1.600 M9  1.600}
 array set strap_spacing  {M5 0.072 M6 0.096 M7  0.192 M8 0.400 M9  0.400}
 array set strap_pitch    {M5 5.400 M6 5.400 M7 10.800 M8 5.400 M9 10.800}
-array set strap_offset   {M5 1.200 M6 1.500 M7  2.000 M8 1.000 M9  4.000}
+array set strap_offset   {M5 1.200 M6 0.400 M7  2.000 M8 1.000 M9  4.000}
+
+# The M6 offset puts the first pair inside the rows below the partitions,
+# at least band_edge_clearance (um) below their south edge, where the
+# nets from their pins turn towards the port buffers. At 1.5 um the VSS
+# strap crossed that edge and the router shorted a pin's net to it (run
+# route-18). The M5 stubs in those rows stand band_pin_clearance (um)
+# clear of every south pin, in steps of band_stub_step (um), and feed
+# each row at most band_feed_gap (um) apart (pdn.tcl).
+set band_edge_clearance  0.500
+set band_pin_clearance   0.144
+set band_stub_step       0.144
+set band_feed_gap        6.480
 
 # Over each SRAM, five M5 pairs keep off its pin edge, and the M7 pairs
 # fall between the core's.
@@ -180,8 +200,8 @@ set physical_only_masters {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
 # ----------------------------------------------------------------------
 
 # The ECO stage changes cells only with ECO_CHANGES=1 (flow/eco.tcl);
-# by default it takes out the stripes at the detailed router's markers
-# and routes again. With the changes on, it adds the port buffers and
+# by default it swaps slew violators to SLVT alone. With the changes on,
+# it adds the port buffers and
 # clock driver sizes below, repairs slew and capacitance with
 # eco_slew_margin percent of margin, and then setup and hold. Run
 # route-11e, which routed the whole database anew after such changes,
