@@ -529,7 +529,7 @@ SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
 	top_scan_flush scan_flush_bad_input lane_bench_netlist reset_xstate xstate_netlist xstate_netlist_bad_input \
 	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input handoff_compare \
-	handoff_compare_bad_input
+	handoff_compare_bad_input band_grid_bad_input
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -594,8 +594,11 @@ signoff-xstate_netlist: signoff-reset_xstate
 signoff-xstate_netlist_bad_input: signoff-xstate_netlist
 	$(call signoff_step,xstate_netlist_bad_input,$(MAKE) --no-print-directory test-xstate-netlist)
 
-# Chain 4: the timed rate switch and its bad input.
-signoff-rate_switch_timed: signoff-top_layout
+# Chain 4: the grid's bad inputs, then the timed rate switch and its
+# bad input.
+signoff-band_grid_bad_input: signoff-top_layout
+	$(call signoff_step,band_grid_bad_input,$(MAKE) --no-print-directory test-band-grid)
+signoff-rate_switch_timed: signoff-band_grid_bad_input
 	$(call signoff_step,rate_switch_timed,$(MAKE) --no-print-directory rate-switch-timed)
 signoff-rate_switch_timed_bad_input: signoff-rate_switch_timed
 	$(call signoff_step,rate_switch_timed_bad_input,$(MAKE) --no-print-directory test-rate-switch-timed)

@@ -71,21 +71,21 @@ views are listed below, the SDC first and its three models after it.
 ================= ========== ======= ============================== ================================ ===============================
 View              Mode       Corner  Clocks live                    Case analysis                    Driver on the clock ports
 ================= ========== ======= ============================== ================================ ===============================
-Lane SDC          func_12g   (none)  ``core_clk`` 0.943 ns,         ``scan_mode`` 0, ``scan_en`` 0,  ``BUFx4_ASAP7_75t_R``, as on
-                                     ``phy_a_clk`` 3.000 ns,        ``u_clock_switch/u_gate_b/B`` 0, every input
-                                     ``phy_b_clk`` 4.500 ns         so only phy_a reaches the lane
+Lane SDC          func_12g   (none)  ``core_clk`` 0.943 ns,         ``scan_mode`` 0, ``scan_en`` 0,  Ideal ramp of 40 ps. Data
+                                     ``phy_a_clk`` 3.000 ns,        ``u_clock_switch/u_gate_b/B`` 0, inputs take
+                                     ``phy_b_clk`` 4.500 ns         so only phy_a reaches the lane   ``BUFx4_ASAP7_75t_R``
                                                                     registers
 Lane models       func_12g   each    As the SDC                     As the SDC                       None. Data inputs keep
                                                                                                      ``BUFx4_ASAP7_75t_R``
-Lane SDC          func_8g    (none)  As func_12g                    ``scan_mode`` 0, ``scan_en`` 0,  ``BUFx4_ASAP7_75t_R``
+Lane SDC          func_8g    (none)  As func_12g                    ``scan_mode`` 0, ``scan_en`` 0,  Ideal ramp of 40 ps
                                                                     ``u_clock_switch/u_gate_a/B`` 0
 Lane models       func_8g    each    As the SDC                     As the SDC                       None
-Lane SDC          scan_shift (none)  ``scan_clk`` 10.0 ns on        ``scan_mode`` 1. ``scan_en``     ``BUFx4_ASAP7_75t_R``
+Lane SDC          scan_shift (none)  ``scan_clk`` 10.0 ns on        ``scan_mode`` 1. ``scan_en``     Ideal ramp of 40 ps
                                      ``core_clk``, ``phy_a_clk``    free
                                      and ``phy_b_clk``
 Lane models       scan_shift each    As the SDC                     As the SDC, and the test enable  None
                                                                     of every clock gate 0
-Top SDC           func_12g   (none)  ``core_clk`` 0.943 ns,         ``scan_mode`` 0, ``scan_en`` 0,  ``BUFx4_ASAP7_75t_R``
+Top SDC           func_12g   (none)  ``core_clk`` 0.943 ns,         ``scan_mode`` 0, ``scan_en`` 0,  Ideal ramp of 40 ps
                                      ``phy_a_clk0`` and             ``scan_clk`` 0
                                      ``phy_a_clk1`` 3.000 ns,
                                      ``phy_b_clk0`` and
@@ -93,13 +93,14 @@ Top SDC           func_12g   (none)  ``core_clk`` 0.943 ns,         ``scan_mode`
 Top models        func_12g   each    As the SDC. The lanes' arcs    As the SDC                       None
                                      from ``phy_b_clk`` to
                                      ``phy_data`` are disabled
-Top SDC           func_8g    (none)  As func_12g                    As func_12g                      ``BUFx4_ASAP7_75t_R``
+Top SDC           func_8g    (none)  As func_12g                    As func_12g                      Ideal ramp of 40 ps
 Top models        func_8g    each    As the SDC. The lanes' arcs    As the SDC                       None
                                      from ``phy_a_clk`` to
                                      ``phy_data`` are disabled
-Top SDC           scan_shift (none)  ``scan_clk`` 10.0 ns. The      ``scan_mode`` 1. ``scan_en``     ``BUFx4_ASAP7_75t_R``, as on
-                                     functional clock pins are      free                             every input
-                                     data inputs
+Top SDC           scan_shift (none)  ``scan_clk`` 10.0 ns. The      ``scan_mode`` 1. ``scan_en``     Ideal ramp of 40 ps on
+                                     functional clock pins are      free                             ``scan_clk``. The functional
+                                     data inputs                                                     clock pins take
+                                                                                                     ``BUFx4_ASAP7_75t_R``
 Top models        scan_shift each    As the SDC                     As the SDC                       None on ``scan_clk``
 ================= ========== ======= ============================== ================================ ===============================
 
@@ -129,6 +130,26 @@ and fast corners loaded as the flow reads them, and it ends with
 propagated clocks. It is therefore read without the sign-off tool, and
 it holds only for the layout that it was written from.
 
+Every data input takes the mode's driving cell (``BUFx4_ASAP7_75t_R``),
+and every clock port takes an ideal ramp of 40 ps
+(``set_input_transition``) instead. The models' clock arcs are tables
+over an ideal ramp at the clock pin (section 2.3), and a model has one
+capacitance at each pin, so it cannot follow how a driving cell shares
+its delay with the wiring behind the pin. The 40 ps lies on the
+tables' clock slew axis. The mode's SDC under ``constraints/`` keeps the
+driving cell on every input, since it serves the flow and sign-off.
+
+Where the chip drives a clock pin through a cell and wiring, the models
+read the pin's slew, but not that split of the delay. At the lane's
+``phy_b_clk`` at SS, behind ``BUFx4_ASAP7_75t_R``, the level's own path
+to ``phy_data[22]`` is 357.7 ps, against 366.9 ps with an ideal ramp of
+46.8 ps at the pin, which the early model holds (run hc-3, without
+derates). The lane's outputs can therefore come up to about 9 ps
+earlier in hold at SS than its model gives. The integrator keeps that
+margin in hold at the lane's outputs, or times the lane in full with its
+netlist and SPEF. At the top, with the same driving cell on its clock
+ports, run hc-3 found the models within 3.8 ps of the level in full.
+
 2.3 Timing Models
 -----------------
 
@@ -152,8 +173,10 @@ the slew of the table, and it fails unless every arc that it measures is
 an arc of the model. The models hold no port delay or output load.
 Three changes are made for the models alone:
 
-- The clock ports take no driving cell, because ``write_timing_model``
-  would count it into every arc. Data inputs keep ``BUFx4_ASAP7_75t_R``.
+- The clock ports take neither a driving cell nor the SDC's ramp, so
+  the model is written at zero clock slew and the tables add the slew
+  of each row. ``write_timing_model`` would otherwise count either into
+  every arc. Data inputs keep ``BUFx4_ASAP7_75t_R``.
 - In scan_shift the test enable of every clock gate is held at 0,
   because OpenSTA passes no clock edge through a gate whose test enable
   is held at 1. The lane FIFO entries, which end both chains of a lane,
@@ -274,12 +297,14 @@ parasitics.
 (``tests/cases/handoff/``) and passes only when each fails with its own
 message: a pin off the edge, a pin without a shape, a DEF with supply
 pins alone, a missing SPEF, a SPEF cut after its first net, an SDC
-without clocks, a driving cell on a clock port, a mean arrival used as
+without clocks, a driving cell on a clock port (for the model, and for
+the hand-off SDC since run hc-6), a mean arrival used as
 a number, the arcs over slew with no model to write into, and a model
 without one of its setup arcs (``scripts/drop_timing_group.py``), whose
 second session then measures an arc that the model lacks, and an early
 model with no model beside it (passed in run ho-3). It passed in
-ho-1, on rel-3's lane database, in 21 min 45 s at 1 thread.
+ho-1, on rel-3's lane database, in 21 min 45 s at 1 thread, and in
+hc-6, on rel-4's, in 8 min 56 s at 2 threads.
 
 2.6 Models against the Levels in Full
 -------------------------------------
@@ -296,17 +321,41 @@ lane's clock switch). An integrator who reads the SDC against the
 models must do the same, since OpenSTA stops at the first pin that the
 model does not hold. Pins under ``set_max_delay`` are listed and not judged,
 because the SDC bounds them from the port and the model's arc is a check
-against its clock pin.
+against its clock pin. The check also fails where the slew at a clock
+pin differs by more than 0.5 ps between the two sessions, since the
+models take the clock slew as given.
 
-On release 1.2's layouts, with the views of run ho-3, the check (run
-hc-4, with the same figures as run hc-3) found every pin within 4.8 ps,
-except that the lane's func_8g models at SS are 5.0 to 5.1 ps optimistic
-in hold at ``phy_data`` and ``rel_start_out``, because the models are
-measured with an ideal ramp at the clock pin. The largest pessimism was 12.4 ps (setup at the top's
-``phy_data1[2]`` in scan_shift). Without the early models (run hc-1),
-every output was optimistic in hold, by up to 25.4 ps at the lane and
-52.0 ps at the top at SS. The runs are recorded in the checks record of
-release 1.2's layouts, section 3.
+On release 1.2's layouts, with the views of run ho-3, whose SDC still
+drove the clock ports with ``BUFx4_ASAP7_75t_R``, the check (run hc-4,
+with the same figures as run hc-3) found every pin within 4.8 ps, except
+that the lane's func_8g models at SS were 5.0 to 5.1 ps optimistic in
+hold at ``phy_data`` and ``rel_start_out`` (section 2.2). With the ramp
+at the clock ports, run hc-5 passed every check. It read a copy of
+ho-3's views with each hand-off SDC written again by the SDC step, on
+the same layouts, and ho-3's models, which do not read the ramp
+(section 2.3). The lane's func_8g model at SS and its early twin,
+written again from the new SDC, have the same arcs and values as
+ho-3's. The results of hc-5 are given below, in ps.
+
+========== ============ ================= =================== ==========================
+Level      Worst        Worst optimism    Largest pessimism   Clock slew difference
+           optimism     (hc-5)            (hc-5)              (hc-5)
+           (hc-4)
+========== ============ ================= =================== ==========================
+Lane       5.1          0.8 (hold)        0.5 (setup)         0.0 at every clock pin
+Top        4.3          3.9 (setup)       12.7 (setup at      0.0 at every clock pin
+                                          ``phy_data1[2]``,
+                                          scan_shift, SS)
+========== ============ ================= =================== ==========================
+
+Without the early models (run hc-1), every output was optimistic in
+hold, by up to 25.4 ps at the lane and 52.0 ps at the top at SS.
+``make test-handoff-compare`` passes only when each of its bad inputs
+fails on its own line: a setup arc shifted 20 ps, a model without
+``ctl_flush``, the late model read as the early one, the hand-off SDC
+with the driving cell on the clock ports again (clock slew at
+``phy_a_clk``) and a missing session. It passed in run hc-6. The runs
+are recorded in the checks record of release 1.2's layouts, section 3.
 
 3. Modes
 ========

@@ -2,6 +2,9 @@
 # handoff.tcl              Hand-off LEF, SDC and timing model of a level
 # ======================================================================
 
+# The models are written from the partitions' late views, and the early
+# session reads the early view below.
+set late_views_only 1
 source flow/common.tcl
 
 file mkdir [file dirname $stage_out]
@@ -148,6 +151,40 @@ if {[file extension $stage_out] eq ".sdc"} {
     error "handoff: $mode_sdc calls $word, which has no inline form"
   }
 
+  # Driving cells on data inputs only
+  regsub -all -line {^(\s*set_driving_cell\s.*)\[all_inputs\]\s*$} $text {\1[all_inputs -no_clocks]} text
+  foreach line [regexp -all -inline -line {^\s*set_driving_cell\s.*$} $text] {
+    if {![string match {*\[all_inputs -no_clocks\]} $line]} {
+      error "handoff: $mode_sdc: can't keep '[string trim $line]' off the clock ports"
+    }
+  }
+  set first_driver [regexp -indices -line {^\s*set_driving_cell\s} $text driver]
+  set last_clock [regexp -all -indices -line {^\s*create_(generated_)?clock\s} $text clock]
+  if {$first_driver && $last_clock && [lindex $clock 0] > [lindex $driver 0]} {
+    error "handoff: $mode_sdc creates a clock after its driving cells are set"
+  }
+
+  # The models' clock arcs are tables over an ideal ramp at the clock pin
+  # (15 to 80 ps), and one pin capacitance can't follow how a driving
+  # cell shares its delay with the wiring behind the pin. The clock ports
+  # therefore take a ramp and no driving cell. 40 ps lies on the tables'
+  # axis, near what BUFx4_ASAP7_75t_R gives at the lane's PHY clock pins
+  # at SS.
+  set clock_ramp 40.0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] eq ""} {
+        error "handoff: clock [get_name $clock] has its source [get_full_name $source] inside the level"
+      }
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set clock_ports [lsort -unique -dictionary $clock_ports]
+  if {![llength $clock_ports]} {
+    error "handoff: $mode_sdc has no clock port"
+  }
+
   set name [file tail $stage_out]
   set channel [open $stage_out w]
   puts $channel "# [string repeat = 70]"
@@ -173,6 +210,15 @@ if {[file extension $stage_out] eq ".sdc"} {
     puts $channel ""
   }
   puts $channel [string trim $text \n]
+  puts $channel ""
+  puts $channel "# [string repeat - 70]"
+  puts $channel "# Clock ports"
+  puts $channel "# [string repeat - 70]"
+  puts $channel ""
+  puts $channel "# The timing models hold for an ideal ramp at each clock pin, so the"
+  puts $channel "# clock ports take one instead of a driving cell (integration notes,"
+  puts $channel "# section 2.2)."
+  puts $channel "set_input_transition $clock_ramp \[get_ports {$clock_ports}\]"
   puts $channel ""
   puts $channel "# [string repeat - 70]"
   puts $channel "# Built clock trees"
@@ -212,6 +258,11 @@ set last_clock [regexp -all -indices -line {^\s*create_(generated_)?clock\s} $te
 if {$first_driver && $last_clock && [lindex $clock 0] > [lindex $driver 0]} {
   error "handoff: $sdc creates a clock after its driving cells are set"
 }
+
+# The hand-off SDC's ramp at the clock ports is left out as well, since
+# the model is written at zero clock slew and the arcs over slew add the
+# slew of each table row to it.
+regsub -all -line {^\s*set_input_transition\s.*$} $text {# (set_input_transition left out for the model)} text
 
 # The arcs over pin slew (below) are measured in a second session, with
 # set_input_transition on every input, which a driving cell overrides,

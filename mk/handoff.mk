@@ -150,6 +150,7 @@ test-handoff:
 
 	$(call handoff_expect_failure,no_clocks,$(call handoff_test_session,no_clocks,$(HANDOFF_LIB),HANDOFF_SDC=$(HANDOFF_CASES)/no_clocks.sdc),has no timing arcs)
 	$(call handoff_expect_failure,clock_driver,$(call handoff_test_session,clock_driver,$(HANDOFF_LIB),HANDOFF_SDC=$(HANDOFF_CASES)/clock_driver.sdc),off the clock ports)
+	$(call handoff_expect_failure,clock_driver_sdc,$(call handoff_test_session,clock_driver_sdc,frltx_lane_func_12g.sdc,HANDOFF_SDC=$(HANDOFF_CASES)/clock_driver.sdc HANDOFF_TARGET=test-handoff),off the clock ports)
 	$(call handoff_expect_failure,mean_arrival,$(call handoff_test_session,mean_arrival,frltx_lane_func_12g.sdc,HANDOFF_SDC=$(HANDOFF_CASES)/mean_arrival.sdc HANDOFF_TARGET=test-handoff),which has no inline form)
 
 	@rm -f $(HANDOFF_TEST_DIR)/no_model/$(HANDOFF_LIB)

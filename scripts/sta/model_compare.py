@@ -13,10 +13,11 @@ from pathlib import Path
 # Limits and structure
 # ----------------------------------------------------------------------
 
-OPTIMISM_LIMIT_PS = 5.0
-LOAD_LIMIT_FF     = 0.001
-PATH_COUNT        = 100
-FAILURES_SHOWN    = 40
+OPTIMISM_LIMIT_PS   = 5.0
+CLOCK_SLEW_LIMIT_PS = 0.5
+LOAD_LIMIT_FF       = 0.001
+PATH_COUNT          = 100
+FAILURES_SHOWN      = 40
 
 LEVELS  = ["frltx_lane", "frltx"]
 MODES   = ["func_12g", "func_8g", "scan_shift"]
@@ -320,10 +321,22 @@ def compare(judge, level, mode, corner, model, reference, summary):
         row["judged_slew"] = ours["direction"] == "input" and (timed or ours["kind"] == "clock")
         if abs(ours["load"] - theirs["load"]) > LOAD_LIMIT_FF:
             judge.verdict(False, f"{label} load at {name}", f"{ours['load']:.3f} fF in the model session, {theirs['load']:.3f} fF in the reference")
+        # The models' clock arcs are tables over the slew at the clock pin,
+        # which the hand-off SDC sets as a ramp. A driving cell there gives
+        # each session its own slew.
+        if ours["kind"] == "clock" and row["slew"] > CLOCK_SLEW_LIMIT_PS:
+            judge.verdict(False, f"{label} clock slew at {name}",
+                          f"{ours['slew_rise']:.1f} / {ours['slew_fall']:.1f} ps (rise / fall) in the model session,"
+                          f" {theirs['slew_rise']:.1f} / {theirs['slew_fall']:.1f} ps in the reference")
         rows.append(row)
 
     compared = sum(1 for row in rows if any(row[check][2] is not None for check in CHECKS))
     judge.verdict(compared > 0, f"{label} pins compared", f"{compared} of {len(names)} pins with a slack in both sessions")
+    clocks = [row for row in rows if row["kind"] == "clock"]
+    if not clocks:
+        judge.verdict(False, f"{label} clock slews", "no clock pin in both sessions")
+    elif all(row["slew"] <= CLOCK_SLEW_LIMIT_PS for row in clocks):
+        judge.verdict(True, f"{label} clock slews", f"{len(clocks)} clock pins within {CLOCK_SLEW_LIMIT_PS} ps of the reference")
     for check in CHECKS:
         optimism = worst.get((check, "optimism"))
         if optimism is None or optimism[0] <= OPTIMISM_LIMIT_PS:
@@ -402,7 +415,8 @@ def main():
         "with the level in full under the same SDC. Figures are in ps; optimism is the model's slack",
         "less the reference's, and pessimism the reverse, over the pins that are not under set_max_delay.",
         "The slew column gives the largest difference of the slew at a timed input or clock pin between",
-        "the two sessions; it is reported and not judged, since the slacks carry its effect.",
+        "the two sessions. At a data input it is reported and not judged, since the slacks carry its",
+        f"effect, and at a clock pin it must be within {CLOCK_SLEW_LIMIT_PS} ps, since the models take the clock slew as given.",
         "",
         f"  {'Level':<11} {'Mode':<11} {'Corner':<7} {'Pins':>5} {'Timed':>6}   {'Setup optimism':<32}"
         f" {'Hold optimism':<32} {'Setup pessimism':<32} {'Hold pessimism':<32} {'Slew':>5}",
