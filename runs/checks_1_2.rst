@@ -11,6 +11,13 @@ checks that the release did not have. None of them changes a layout
 stage, so rel-4's layouts and sign-off figures stand. They ran on
 2026-12-27 in rel-4's folder or in folders of their own.
 
+The commits that added these checks (885d8c4, 8f0e9af and 2f599dd)
+give ``make signoff`` three more steps (``lane_bench_netlist``,
+``handoff_compare`` and its bad input), and it now writes the early
+models as well. ``make signoff`` has not run in full with them, so the
+figures of those steps come from the runs below, which ran the same
+make targets on rel-4's layouts (lb-2, and ho-3 with hc-4).
+
 1. Sampled DRC: Draws 3 and 4
 =============================
 

@@ -598,7 +598,8 @@ corner with setup +54.1 ps and hold +2.4 ps. The four failing checks
 fail as on route-11 (section 11): electrical on ``scan_mode``,
 ``scan_clk`` and the packers' select nets, clocks on two clock pins at
 65.7 ps at TT, ir at 21.1% and 19.6%, and gatesim 0 of 22. Four
-mutants survive, as listed in the README. The figures are in
+mutants survive (the history record, section 3, lists the four that
+survive in rel-1, rel-3 and rel-4). The figures are in
 ``runs/signoff.csv``, and an excerpt of the verdict is in
 ``runs/signoff_frltx.txt``.
 

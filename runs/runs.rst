@@ -127,3 +127,8 @@ The records below give the runs that decided something.
   netlist (runs lb-1 and lb-2), and the hand-off models against their
   levels in full, with their early models (runs hc-1 to hc-4, ho-2
   and ho-3).
+- ``history.rst``: the items closed up to release 1.2, with the record
+  that holds each, the RTL freeze, the mutants that survive the top's
+  sign-off, the lane ready fix of release 1.1, the partition's size,
+  the timed rate switch's pulse, and notes on what some checks do not
+  see.
