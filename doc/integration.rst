@@ -672,6 +672,13 @@ Over each SRAM the top adds five M5 strap pairs of 0.312 um at a
 runs at a 5.4 um pitch and M9 at 10.8 um, since neither carries
 signals.
 
+In the rows below the partitions, each partition pin on the south edge
+and the die pin below it are joined on one M5 track through a port
+buffer. The M5 pairs there are placed from the pins' positions, each at
+least 0.144 um clear of every such pin, and the M6 pair stands at least
+0.5 um below the partitions' edge, so that no signal wire reaches a
+supply shape. No stage edits the grid after routing.
+
 10. SRAM Views
 ==============
 

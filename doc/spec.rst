@@ -781,6 +781,12 @@ Supply grid                      M1 and M2 rails; M5 pairs at 5.4 um, and two
                                  10.8 um; each SRAM its own M5 and M7 pairs; M8
                                  at 5.4 um and M9, the block's supply pins, at
                                  10.8 um
+Grid below the partitions        each M5 pair in the rows below the partitions
+                                 moved in 0.144 um steps to stand 0.144 um
+                                 clear of every partition and die pin on the
+                                 south edge, and at most 6.48 um apart; the M6
+                                 pair there at least 0.5 um below the
+                                 partitions' edge
 ================================ =============================================
 
 14. Clocks at the Top
