@@ -529,7 +529,7 @@ SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
 	top_scan_flush scan_flush_bad_input lane_bench_netlist reset_xstate xstate_netlist xstate_netlist_bad_input \
 	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input handoff_compare \
-	handoff_compare_bad_input band_grid_bad_input
+	handoff_compare_bad_input band_grid_bad_input boundary_hold boundary_hold_bad_input
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -567,7 +567,8 @@ signoff-handoff_compare: signoff-handoff_bad_input
 signoff-handoff_compare_bad_input: signoff-handoff_compare
 	$(call signoff_step,handoff_compare_bad_input,$(MAKE) --no-print-directory test-handoff-compare)
 
-# Chain 2: utilization, then the flat sessions and their reports.
+# Chain 2: utilization, then the flat sessions and their reports, and
+# the flow's hold at the partition outputs against flat timing.
 signoff-top_utilization: signoff-top_layout
 	$(call signoff_step,top_utilization,$(MAKE) --no-print-directory utilization-top)
 signoff-lane_utilization: signoff-top_utilization
@@ -582,6 +583,10 @@ signoff-clock_report: signoff-lane_skew
 	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock-report)
 signoff-timing_bad_inputs: signoff-clock_report
 	$(call signoff_step,timing_bad_inputs,$(MAKE) --no-print-directory test-flat-timing test-lane-skew test-clock-report)
+signoff-boundary_hold: signoff-timing_bad_inputs
+	$(call signoff_step,boundary_hold,$(MAKE) --no-print-directory boundary-hold)
+signoff-boundary_hold_bad_input: signoff-boundary_hold
+	$(call signoff_step,boundary_hold_bad_input,$(MAKE) --no-print-directory test-boundary-hold)
 
 # Chain 3: the top's flush, then the four-state reset runs of the RTL
 # and of the routed netlists.
