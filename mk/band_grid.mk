@@ -37,7 +37,11 @@ define band_case
 	@echo "band grid case $(1): failed on '$(4)', as it must"
 endef
 
-test-band-grid: $(TOP)/2_floorplan.odb
+# The floorplan belongs to the flow, so it is only checked here: in run
+# rel-5 a prerequisite on it ran the flow's content stamps beside the
+# other steps of make signoff, and two of them raced on one stamp.
+test-band-grid:
+	@test -f $(TOP)/2_floorplan.odb || { echo "no floorplan $(TOP)/2_floorplan.odb"; exit 1; }
 	$(call band_case,m6_at_edge,strap_offset_M6,1.500,within 0.500 um of the partitions' south edge)
 	$(call band_case,no_clear_place,band_pin_clearance,5.000,no place clear of the south pins)
 	$(call band_case,feed_gap,band_feed_gap,1.000,band rows fed)

@@ -214,3 +214,69 @@ reads one view of the partition for each corner, so its hold at the
 partition's outputs is up to 25.4 ps optimistic at SS (hc-1, lane).
 Flat timing with every lane's netlist and SPEF covers those paths, and
 it passed in rel-4 (hold at least +3.7 ps).
+
+Runs hc-5 and hc-6 followed on the same layouts with the hand-off SDC
+changed (commit 74307e6).
+
+Run hc-5 judged the fix. The hand-off SDC now keeps
+``BUFx4_ASAP7_75t_R`` on the data inputs only (``[all_inputs
+-no_clocks]``) and gives every clock port an ideal ramp of 40 ps
+(``set_input_transition``), which is how the models' clock tables are
+measured. The model sessions leave the ramp out, so each model is still
+written at zero clock slew and the tables add the slew of each row. The
+changed SDC step wrote the six hand-off SDC files again on rel-4's
+layouts, into a copy of ho-3's views (61 s, 4 sessions of 1 thread).
+They differ from ho-3's only in ``-no_clocks`` and the new ramp, and
+their registers at the mean clock arrival are the same. The lane's
+func_8g model at SS and its early twin, written again from the new SDC
+(4 min 35 s at 2 threads), have the same arcs and values as ho-3's, with
+two scalar arcs of ``phy_rst_n`` in another order. Hc-5 therefore read
+ho-3's models. ``make handoff-compare`` took 4 min 55 s with 4 sessions
+of 1 thread and passed every check. The count is 12 above hc-4's,
+because each case now also checks the clock slews::
+
+  PASS  frltx_lane func_8g slow hold optimism: 0.8 ps at fifo_wr_data[24], within 5 ps
+  PASS  frltx_lane func_8g slow clock slews: 3 clock pins within 0.5 ps of the reference
+  144 checks passed, 0 failed
+  HANDOFF COMPARE PASS
+
+At ``phy_data[22]`` in func_8g at SS, the model now gives 237.7 ps of
+hold slack against 237.6 ps in full (hc-4: 257.7 against 252.6 ps). The
+worst optimism of each level and mode at SS, in ps:
+
+========== ========== ============== ============== ============== ==============
+Level      Mode       Setup, hc-4    Setup, hc-5    Hold, hc-4     Hold, hc-5
+========== ========== ============== ============== ============== ==============
+Lane       func_12g   3.9            0.0            4.1            0.8
+Lane       func_8g    4.8            0.0            5.1            0.8
+Lane       scan_shift 3.0            0.0            3.3            0.8
+Top        func_12g   2.4            2.0            3.5            3.6
+Top        func_8g    2.4            2.0            3.6            3.7
+Top        scan_shift 4.3            3.9            3.8            3.6
+========== ========== ============== ============== ============== ==============
+
+At FF, hc-5 gives at most 0.5 ps at the lane and 2.0 ps at the top. The
+largest pessimism is now 12.7 ps (setup at the top's ``phy_data1[2]``
+in scan_shift at SS, hc-4 12.4 ps), and 0.5 ps at the lane (hc-4 10.7
+ps in scan_shift). The check now also fails where a clock pin's slew
+differs by more than 0.5 ps between the two sessions. Every clock pin
+in hc-5 differs by 0.0 ps.
+
+Run hc-6 gave both hand-off checks their bad inputs. Its first try of
+``make test-handoff-compare`` stopped at the shifted setup arc. That arc
+still failed, but at 19.9 ps, because the unchanged model now reads
+0.1 ps pessimistic at ``fifo_wr_en`` and the expected line began at
+20 ps. The line now takes 10 to 29.9 ps. Run again, it passed in 56 s.
+Every bad input failed on its own line, including the new one, the
+hand-off SDC with the driving cell on the clock ports again. That case
+gave hc-4's func_12g figures at SS line for line (hold optimism 4.1 ps)
+and failed on the clock slews, for example::
+
+  FAIL  frltx_lane func_12g slow clock slew at phy_a_clk: 52.4 / 43.0 ps (rise / fall) in the model session, 56.9 / 47.6 ps in the reference
+
+``make test-handoff`` passed in 8 min 56 s at 2 threads on rel-4's lane
+database, with its new case, a driving cell on a clock port in the SDC
+step, failing on ``off the clock ports``. Not run: a full ``make
+handoff`` with the change (only the SDC step and one lane model were
+written again), the typical corner, and the top's own models written
+again.
