@@ -267,4 +267,31 @@ DF-32  The partition had no bench of its own, so  minor    The partition bench d
        held for the whole request survived                 bench of the partition. It found the interface   in CI (checks record, section 2)
        sign-off's mutants                                  document silent on ctl_overflow after a full
                                                            write at a flush's first edge, now stated
+DF-33  The top's M5 supply stubs in the rows      serious  The grid stage finds the partitions' south pins  Rel-5's detailed routing: 0 markers after
+       below the partitions fell at the grid's             and the die pins below them and moves each stub  5 iterations, where rel-4 kept 18 after
+       pitch beside partition pins, and an M6 VSS          pair, with its vias, by 0.144 um steps to stand  64; IR drop 1.06% on VDD and 0.83% on VSS,
+       strap crossed the partitions' south edge.           0.144 um clear of every pin, at most 6.48 um     estimates; make test-band-grid (three bad
+       Detailed routing of rel-4 left 18 markers           apart. The M6 pair lies at least 0.5 um below    inputs) as a make signoff step (release
+       there, which the ECO stage cleared by               the partitions. The trim is gone, and the ECO    1.3 record, section 2)
+       taking out the stripe pieces that the               stage stops on any router marker
+       markers named, so the grid followed the
+       router's failures
+DF-34  The top's flow read one partition view a   serious  Open in part. Every stage of the top's flow      make boundary-hold on rel-5's layout (run
+       corner, whose clock-to-output follows the           reads the partitions' early views with           bh-3): the flow at most 3.8 ps optimistic
+       latest path, so its hold repair and                 read_liberty -min (flow/common.tcl). Sign-off    on the worst 100 boundary paths of each
+       reports saw the partition outputs up to             reads the partition's Liberty as given, and flat mode at SS and FF, against 23.7 ps with
+       25.4 ps later than they are at SS                   timing stays the check of those paths            the late views alone (bh-2). It fails on
+                                                                                                            two pessimistic classes, the scan_out port
+                                                                                                            budgets and a partition's own rel_start
+                                                                                                            loop (pending, release 1.3 record, section
+                                                                                                            3)
+DF-35  The lane's func_8g hand-off models at SS   minor    The hand-off SDC drives each clock port with a   make handoff-compare: 144 of 144 on ho-3's
+       were 5.0 to 5.1 ps optimistic in hold,              40 ps ramp and keeps driving cells on data       models (hc-5) and @HC@ in rel-5; its bad
+       since their clock tables assume an ideal            inputs. The integration notes state the ramp and inputs, among them the SDC with the
+       ramp at the clock pin and the hand-off SDC          the margin of about 9 ps that a driven clock pin driving cell back on the clock ports, fail
+       drove it through a BUFx4                            needs (integration 2.2)                          on their own lines (hc-6)
+DF-36  The README carried the history of closed   minor    The README holds the design, the picture, the    README at this release; history record
+       items in long paragraphs, against the               release, the targets table, the open items in a  (runs/history.rst)
+       requirements' short README                          line or two, the tools and the use. The history
+                                                           moved to a record of its own
 ====== ========================================== ======== ================================================ ==========================================

@@ -703,17 +703,16 @@ them into account:
 - There is one SPEF per level, from the kit's single extraction rules
   file, and no SPEF per extraction corner. Every corner's model reads it.
 - The hand-off models were compared with their levels in full at SS and
-  FF, not at the typical corner (section 2.6). The lane's func_8g
-  models at SS are up to 5.1 ps optimistic in hold at ``phy_data`` and
-  ``rel_start_out``. The models are measured with an ideal ramp at the
-  clock pin, and with a driving cell on the pin's wiring the lane's own
-  path from ``phy_b_clk`` is 9 ps shorter, which a model with one pin
-  capacitance cannot follow.
-- The top's flow and sign-off read one view of the partition for each
-  corner, with the latest clock-to-output, so their hold at the
-  partition's outputs is up to 25.4 ps optimistic at SS. Flat timing
-  with every lane's netlist and SPEF covers those paths, and it passed
-  on release 1.2's layouts (hold at least +3.7 ps).
+  FF, not at the typical corner (section 2.6). They hold for the ideal
+  ramp that the hand-off SDC puts on the clock ports. With a driving
+  cell on a clock pin's wiring, the lane's own path from ``phy_b_clk``
+  is up to 9 ps shorter than the model gives at SS (section 2.2).
+- The top's flow reads each partition's early view beside its view, so
+  its hold at the partition's outputs is within 3.8 ps of flat timing
+  on the optimistic side (release 1.3 record, section 3). Sign-off reads
+  one view of the partition for each corner, with the latest
+  clock-to-output, so its hold there is up to 25.4 ps optimistic at SS.
+  Flat timing with every lane's netlist and SPEF covers those paths.
 - The setup arcs of the reset ports, and of the partition's
   ``ctl_lane_id``, which the SDC bounds by ``set_max_delay``, keep
   ``write_timing_model``'s single value (section 2.3).

@@ -33,7 +33,10 @@ signoff`` from a clean checkout at commit 11bc444; sh-1 ran at 4 threads
 from route-18's placement with commit 3c13926's flow. Rel-2 is ``make
 signoff`` from a clean checkout at commit c973f08, rel-3 is release
 1.1, at commit 52d4d34, and rel-4 is release 1.2's build, at commit
-1a7b7eb, whose layouts equal rel-3's.
+1a7b7eb, whose layouts equal rel-3's. Route-19 is the top's flow at
+commit f8946dc on rel-4's partition, with the ECO stage's own figures,
+and rel-5 is release 1.3's build, at commit 74307e6, whose partition
+equals rel-4's and whose top equals route-19's.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -92,6 +95,9 @@ rel-3      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,7
 rel-3      frltx       GDS         +27.0   0        +3.7      0        18    3,434
 rel-4      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
 rel-4      frltx       GDS         +27.0   0        +3.7      0        18    3,434
+route-19   frltx       GDS         +19.9   0        +5.9      0        0     n/a
+rel-5      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
+rel-5      frltx       GDS         +19.1   0        +5.9      0        0     3,430
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -132,3 +138,8 @@ The records below give the runs that decided something.
   sign-off, the lane ready fix of release 1.1, the partition's size,
   the timed rate switch's pulse, and notes on what some checks do not
   see.
+- ``release_1_3.rst``: release 1.3 (run rel-5), the grid below the
+  partitions placed from their pins (run route-19), the top's hold
+  from the partitions' early views against flat timing (runs bh-1 to
+  bh-3), the grid's bad inputs (bg-1) and the hand-off SDC's clock
+  ramp.

@@ -2,19 +2,19 @@ name,figure,value
 frltx,bench_ingress_words_per_kcycle,1000
 frltx,bench_release_latency_port0_lane_clocks,6
 frltx,bench_release_latency_port1_lane_clocks,6
-frltx,cell_area_um2,3433.52
+frltx,cell_area_um2,3430
 frltx,core_area_um2,37550.8
 frltx,die_area_um2,38029.3
 frltx,excepted_endpoints,1828
 frltx,exceptions,14
-frltx,hold_slack_ns,0.003668
+frltx,hold_slack_ns,0.005932
 frltx,max_delays_ns,0.943
 frltx,period_ns,0.943
-frltx,power_mw,124.66
-frltx,setup_slack_ns,0.027044
+frltx,power_mw,124.672
+frltx,setup_slack_ns,0.019135
 frltx,synth_cells,20803
 frltx,timed_endpoints,34017
-frltx,wire_length_um,184207
+frltx,wire_length_um,184549
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
