@@ -277,7 +277,7 @@ DF-33  The top's M5 supply stubs in the rows      serious  The grid stage finds 
        markers named, so the grid followed the
        router's failures
 DF-34  The top's flow read one partition view a   serious  Open in part. Every stage of the top's flow      make boundary-hold on rel-5's layout (run
-       corner, whose clock-to-output follows the           reads the partitions' early views with           bh-3): the flow at most 3.8 ps optimistic
+       corner, whose clock-to-output follows the           reads the partitions' early views with           bh-4): the flow at most 3.8 ps optimistic
        latest path, so its hold repair and                 read_liberty -min (flow/common.tcl). Sign-off    on the worst 100 boundary paths of each
        reports saw the partition outputs up to             reads the partition's Liberty as given, and flat mode at SS and FF, against 23.7 ps with
        25.4 ps later than they are at SS                   timing stays the check of those paths            the late views alone (bh-2). It fails on
@@ -285,11 +285,15 @@ DF-34  The top's flow read one partition view a   serious  Open in part. Every s
                                                                                                             budgets and a partition's own rel_start
                                                                                                             loop (pending, release 1.3 record, section
                                                                                                             3)
-DF-35  The lane's func_8g hand-off models at SS   minor    The hand-off SDC drives each clock port with a   make handoff-compare: 144 of 144 on ho-3's
-       were 5.0 to 5.1 ps optimistic in hold,              40 ps ramp and keeps driving cells on data       models (hc-5) and @HC@ in rel-5; its bad
-       since their clock tables assume an ideal            inputs. The integration notes state the ramp and inputs, among them the SDC with the
-       ramp at the clock pin and the hand-off SDC          the margin of about 9 ps that a driven clock pin driving cell back on the clock ports, fail
-       drove it through a BUFx4                            needs (integration 2.2)                          on their own lines (hc-6)
+DF-35  The lane's func_8g hand-off models at SS   minor    Open in part. The hand-off SDC drives each clock make handoff-compare: 144 of 144 on ho-3's
+       were 5.0 to 5.1 ps optimistic in hold,              port with a 40 ps ramp and keeps driving cells   models (hc-5), and 143 of 144 in rel-5,
+       since their clock tables assume an ideal            on data inputs. The integration notes state the  where the top's scan_shift model at SS
+       ramp at the clock pin and the hand-off SDC          ramp and the margin of about 9 ps that a driven  reads 5.3 ps optimistic in setup at
+       drove it through a BUFx4                            clock pin needs (integration 2.2)                phy_rst0_n with 5.2 ns of slack, cause not
+                                                                                                            found (pending); its bad inputs, among
+                                                                                                            them the SDC with the driving cell back on
+                                                                                                            the clock ports, fail on their own lines
+                                                                                                            (hc-6)
 DF-36  The README carried the history of closed   minor    The README holds the design, the picture, the    README at this release; history record
        items in long paragraphs, against the               release, the targets table, the open items in a  (runs/history.rst)
        requirements' short README                          line or two, the tools and the use. The history
