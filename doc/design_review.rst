@@ -289,11 +289,12 @@ DF-35  The lane's func_8g hand-off models at SS   minor    Open in part. The han
        were 5.0 to 5.1 ps optimistic in hold,              port with a 40 ps ramp and keeps driving cells   models (hc-5), and 143 of 144 in rel-5,
        since their clock tables assume an ideal            on data inputs. The integration notes state the  where the top's scan_shift model at SS
        ramp at the clock pin and the hand-off SDC          ramp and the margin of about 9 ps that a driven  reads 5.3 ps optimistic in setup at
-       drove it through a BUFx4                            clock pin needs (integration 2.2)                phy_rst0_n with 5.2 ns of slack, cause not
-                                                                                                            found (pending); its bad inputs, among
-                                                                                                            them the SDC with the driving cell back on
-                                                                                                            the clock ports, fail on their own lines
-                                                                                                            (hc-6)
+       drove it through a BUFx4                            clock pin needs (integration 2.2)                phy_rst0_n with 5.2 ns of slack, an error
+                                                                                                            of the partition view's arc at phy_b_clk
+                                                                                                            inside the top (hc-8, pending); its bad
+                                                                                                            inputs, among them the SDC with the
+                                                                                                            driving cell back on the clock ports, fail
+                                                                                                            on their own lines (hc-6)
 DF-36  The README carried the history of closed   minor    The README holds the design, the picture, the    README at this release; history record
        items in long paragraphs, against the               release, the targets table, the open items in a  (runs/history.rst)
        requirements' short README                          line or two, the tools and the use. The history

@@ -361,8 +361,10 @@ On release 1.3's views (run rel-5), 143 of 144 checks pass. Every
 partition model is within 0.8 ps and every top model within 4.2 ps,
 except the top's scan_shift model at SS, which is 5.3 ps optimistic in
 setup at ``phy_rst0_n``. That check is the recovery of a partition's
-reset synchronizer in shift, with over 5.2 ns of slack, and its cause
-was not found (release 1.3 record, section 4).
+reset synchronizer in shift, with over 5.2 ns of slack. The top's models
+are written from the partitions' views, whose arcs assume an ideal ramp
+at the partition's clock pin, while a clock buffer and its wire drive
+that pin inside the top (release 1.3 record, section 4).
 
 3. Modes
 ========

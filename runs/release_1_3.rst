@@ -267,9 +267,26 @@ same pin read 3.9 ps (hc-5), so the residual grew with the top's new
 wiring of ``phy_rst0_n``. Run hc-7 timed that case again with a 40 ps
 ramp on both reset ports instead of the driving cell, and the pin read
 5.9 ps (model 5224.9 ps, reference 5219.0 ps), so the driving cell is
-not the cause. The cause in the top model's arc, which rests on the
-partitions' views, was not found, and the item stays in
-``signoff/pending``. The bad inputs of ``make test-handoff`` and ``make
+not the cause. Run hc-8 then timed the same path in the top's flow
+session, with the partitions' views in place of their netlists, and
+found 5233.1 ps, the model's figure to the tenth. The top's model thus
+holds what the top gives with the partitions' views, and the error
+lies in the partition view's recovery arc at ``phy_rst_n`` against
+``phy_b_clk`` (79.2 ps of library setup time)::
+
+  36.3 10252.2 ^ u_phy_b_clock_mux0/u_mux/Y (AO22x2_ASAP7_75t_R)
+  22.5 10274.7 ^ phy_b_clk0_tree_1_0/Y (BUFx12f_ASAP7_75t_L)
+  33.1 10307.8 ^ phy_b_clk0_tree_0_1/Y (BUFx12f_ASAP7_75t_L)
+   6.0 10313.8 ^ u_lane3/phy_b_clk (frltx_lane)
+ -79.2 9934.7   library setup time
+       5233.1   slack (MET)
+
+The view's arcs are measured with an ideal ramp at the partition's
+clock pin, while inside the top a clock buffer and its wire drive it,
+and the partition's own path from ``phy_b_clk`` is then shorter, as in
+section 2.2 of the integration notes. The top's models would need the
+partitions in full, which their writer does not read, so the item
+stays in ``signoff/pending``. The bad inputs of ``make test-handoff`` and ``make
 test-handoff-compare`` failed on their own lines in rel-5.
 
 5. README

@@ -141,5 +141,5 @@ The records below give the runs that decided something.
 - ``release_1_3.rst``: release 1.3 (run rel-5), the grid below the
   partitions placed from their pins (run route-19), the top's hold
   from the partitions' early views against flat timing (runs bh-1 to
-  bh-4), the grid's bad inputs (bg-1) and the hand-off SDC's clock
-  ramp.
+  bh-4), the grid's bad inputs (bg-1), the hand-off SDC's clock ramp
+  and the top model's residual at ``phy_rst0_n`` (hc-7 and hc-8).

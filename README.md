@@ -52,7 +52,7 @@ Four items stand in `signoff/pending` with their figures and causes:
 1. **Die area and top utilization.** The die is 38,029.3 um2 against the goal of 32,200 um2, and the top is 37.8% utilized outside the partitions against 56%. The 33.6 um SRAMs and the 24 rows under them set the north strip's height, and no outline of about 3:1 falls below about 33,800 um2 (`doc/spec.rst`, section 13, and attempts fl-1 to fl-5 in `runs/closure.rst`, sections 1 and 9).
 2. **Timed rate switch.** The shortest lane clock pulse is 1.4854 ns at SS and 1.4950 ns at FF against 1.5 ns, because the cells after the PHY clock pins rise and fall at slightly different speeds (design review DR-8, and `runs/history.rst`, section 5). Every lane restarts 7 times, each on one edge for the four lanes of a port.
 3. **The top flow's hold at the partition outputs against flat timing.** The flow reads the partitions' early views and is at most 3.8 ps optimistic, but `make boundary-hold` fails on two pessimistic classes: the `scan_out` port budgets, whose reference register differs between the two (16.7 ps at SS), and `rel_start_out` back into the same partition (30.7 ps at SS), whose common clock path the views cannot show. Every such path has at least 64.5 ps of hold slack (run bh-4, `runs/release_1_3.rst`, section 3).
-4. **Hand-off models against their levels in full.** 143 of 144 checks pass. The top's scan_shift model at SS is 5.3 ps optimistic in setup at `phy_rst0_n`, a recovery check with 5.2 ns of slack, and its cause was not found (runs rel-5 and hc-7, `runs/release_1_3.rst`, section 4).
+4. **Hand-off models against their levels in full.** 143 of 144 checks pass. The top's scan_shift model at SS is 5.3 ps optimistic in setup at `phy_rst0_n`, a recovery check with 5.2 ns of slack. The top's model is written from the partitions' views, and the error lies in the view's arc at `phy_b_clk`, measured with an ideal ramp where a clock buffer drives the pin inside the top (runs rel-5, hc-7 and hc-8, `runs/release_1_3.rst`, section 4).
 
 Three limits of the checks are also open:
 
