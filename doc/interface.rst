@@ -275,7 +275,7 @@ PCTRL        [2]     train_en          RW   0            Register write
 PCTRL        [4:3]   train_sel         RW   0            Register write
 PSTAT        [2:0]   state             RO   0 (Off)      Port controller
 PSTAT        [3]     rate in use       RO   0            Port controller, in Flush once every lane
-                                                         reports not ready
+                                                         has taken the hold
 PSTAT        [7:4]   lane ready        RO   0            ``ctl_lane_ready`` of each lane
 PSTAT        [11:8]  lane overflow     RO   0            ``ctl_overflow`` of each lane. Set when a
                                                          lane FIFO write finds no free entry, 0 while
@@ -392,12 +392,14 @@ resolve, until its port is released again.
 
 At the partition, ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow``
 and ``ctl_underrun`` are 0 from the first edge that samples the
-partition's ``core_rst_n`` low. After the release, ``fifo_space`` stays
-0 until the write side leaves its hold (specification, section 6.2).
-The partition's input register of ``ctl_flush`` holds 1 while its
-``core_rst_n`` is low, so the write side's hold stays on through the
-release, and ``ctl_lane_ready`` stays 0 until the partition samples
-``ctl_flush`` low. Release 1.0 did not meet this: its partition reset
+partition's ``core_rst_n`` low. The partition's input register of
+``ctl_flush`` holds 1 while its ``core_rst_n`` is low, so the write
+side's hold stays on through the release. After the release,
+``fifo_space`` stays 0 until both sides of the FIFO have taken the
+hold and then shows D while ``ctl_flush`` is sampled high
+(specification, section 6.2). ``ctl_lane_ready`` stays 0 until the
+partition samples ``ctl_flush`` low and the write side has restarted
+after that hold (specification, section 6.9). Release 1.0 did not meet this: its partition reset
 that register to 0, so that in the first cycle after the release the
 write side's hold dropped, and ``ctl_lane_ready`` was high for about 7
 cycles while the port was Off or flushing, which ``PSTAT`` could show
@@ -422,7 +424,10 @@ words while its buffers have room. The register port, the written
 registers, the counters and the other port are not affected.
 
 At the partition, ``ctl_lane_ready`` and ``fifo_space`` are 0 from the
-first ``core_clk`` edge after ``phy_rst_n`` falls. A fall that leads
+first ``core_clk`` edge after ``phy_rst_n`` falls. ``fifo_space`` shows D
+again once both sides of the FIFO have taken the hold (specification,
+section 6.2), and ``ctl_lane_ready`` stays 0 until the lane reset is
+released and the write side has restarted. A fall that leads
 that edge by less than the clear time of the lane reset synchronizer
 (its flops' clear-to-output delay) takes effect at the next edge, and
 the same holds for ``phy_data`` at the lane clock.
@@ -532,10 +537,11 @@ Write with no free entry        The word is written when ``fifo_space``, as it s
                                 after edge X, is not 0. Otherwise it is dropped and
                                 ``ctl_overflow`` rises at edge X+1. The top never
                                 writes without a free entry
-Write during a write-side hold  Dropped without a flag. ``fifo_space`` is 0 from the    partition ``test=collisions``
-                                edge after the one that first samples the hold (the     and ``test=holds``. RTL for
-                                first high ``ctl_flush``, for a flush), and a word      the word sampled at the first
-                                sampled at that first edge is still written             edge
+Write during a write-side hold  Dropped without a flag, whatever ``fifo_space`` shows.  partition ``test=collisions``
+                                ``fifo_space`` is 0 from the edge after the one that    and ``test=holds``. RTL for
+                                first samples the hold (the first high ``ctl_flush``,   the word sampled at the first
+                                for a flush) until both sides have taken it, and a      edge
+                                word sampled at that first edge is still written
 Write and read in one cycle     A write and a read pointer step seen in the same        partition ``test=collisions``
                                 ``core_clk`` cycle leave ``fifo_space`` as it was
 Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the write    partition ``test=collisions``
@@ -552,7 +558,7 @@ Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the w
                                 shorter than the shorter half period of the two PHY     ``make probes`` (pulse widths),
                                 clocks. The lane clock stops during the hand-over, so   partition ``test=rates``
                                 the top changes ``ctl_rate_sel`` only in Flush, once
-                                every lane reports not ready
+                                every lane has taken the hold
 ``ctl_start_req`` during a hold The release strobe is sent, and the held lanes ignore   partition ``test=collisions``
                                 it
 ``ctl_train_en`` in any state   The pattern replaces ``phy_data`` whether the lane is   ``test=training``, partition

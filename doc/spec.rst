@@ -235,8 +235,10 @@ P = 64 and the indices run from 8 to 55. Each pointer crosses to the
 other side through a two-stage synchronizer.
 
 ``fifo_space`` is D minus the fill seen by the write side, registered.
-It is 0 while the write side is held. A write with no free entry is
-dropped and sets the sticky ``ctl_overflow``.
+While the write side is held it is 0, except that in a flush or a lane
+reset it shows D once both sides have taken the hold (section 6.2). A
+write with no free entry is dropped and sets the sticky
+``ctl_overflow``.
 
 6.2 Holds and resets across the FIFO
 ------------------------------------
@@ -251,7 +253,15 @@ side: the write pointer returns to S only once the read side is held,
 and the write side stays stopped, with ``fifo_space`` at 0, until the
 read side has left its hold. After a lane reset alone, the read side
 stays held until it sees the write pointer back at S. No hold is ever
-too short to cross.
+too short to cross. A request for a hold is kept until the read side
+has taken it, so a request that ends while the write side still waits
+for the read side to leave an earlier hold gets a full hold too.
+
+The hold is taken once the write side's hold, its echo and the read
+side's hold, the last two through synchronizers, are all seen high. In
+a flush or a lane reset, ``fifo_space`` then shows D, and it returns to
+0 at the edge after the one that samples the end of the request.
+Port control reads this as the lane having taken the hold.
 Outside these holds each pointer changes by at most one bit per clock
 of its own side, the read pointer as seen on the core side changes by
 at most one bit per core clock, and the write pointer as seen on the
@@ -372,12 +382,14 @@ can start or end a pattern up to one lane clock apart.
 ---------------
 
 ``ctl_lane_ready`` is high when the clock switch has settled on the
-clock that ``ctl_rate_sel`` selects, the lane reset is released, and the
-read side is not held. Once ``ctl_flush`` has fallen, it also waits
-until the write side has restarted, so a read side that sees a flush
-late, behind a stopped lane clock, is never reported ready early. It is
-computed from synchronized copies of these conditions in the core
-domain, so it is valid while the lane clock is stopped during a switch.
+clock that ``ctl_rate_sel`` selects, the lane reset is released, the
+partition samples ``ctl_flush`` low, and the write side has restarted
+after the read side took the latest hold (section 6.2). It is 0 while
+``ctl_flush`` is sampled high. A read side that is still leaving an
+earlier hold, or that sees a hold late behind a stopped lane clock, is
+therefore never reported ready. Ready is computed from synchronized
+copies of these conditions in the core domain, so it is valid while the
+lane clock is stopped during a switch.
 
 7. Clocks
 =========
@@ -564,13 +576,16 @@ Code   State        Action
 ====== ============ ========================================================
 0      Off          Lane FIFOs flushed, buffers and decapsulator cleared,
                     ``tunN_ready`` low
-1      Flush        ``ctl_flush`` high. Waits until every lane reports not
-                    ready, then drives the new ``ctl_rate_sel``, waits 16
-                    cycles and releases the flush
+1      Flush        ``ctl_flush`` high. Waits until every lane has taken
+                    the hold (``fifo_space`` above 0, read from the
+                    fourth cycle of Flush on), then drives the new
+                    ``ctl_rate_sel``, waits 16 cycles and releases the
+                    flush
 2      Wait ready   Waits until all four lanes report ready
 3      Fill         Packer writes gap stripes only. Waits until every
-                    lane FIFO holds at least 4 words (``fifo_space`` at
-                    most D - 4)
+                    lane FIFO holds at least 4 words (``fifo_space``
+                    from 1 to D - 4, since a stopped write side shows
+                    0)
 4      Run          ``ctl_start_req`` high, packer writes every kind.
                     Lasts at least 32 cycles
 5      Stop         ``ctl_start_req`` low, packer stopped. Waits until
@@ -578,7 +593,13 @@ Code   State        Action
                     that the last stripe has left the lanes
 ====== ============ ========================================================
 
-Setting ``PCTRL.enable`` moves Off to Flush. In Run, a change of
+Setting ``PCTRL.enable`` moves Off to Flush. Flush reads
+``fifo_space`` only from its fourth cycle, when the flush has passed
+the partition's input register, its ``fifo_space`` register and the
+packer's copy, so neither the clock switch nor the release of the flush
+comes before every lane has taken the hold of this flush. A lane that
+is not ready for an earlier reason, such as the end of an earlier hold,
+a lane reset or a clock hand-over, does not count. In Run, a change of
 ``PCTRL.rate`` moves to Stop and then Flush, and clearing
 ``PCTRL.enable`` moves to Stop and then Off. Run keeps
 ``ctl_start_req`` high for at least 32 cycles, so that the request

@@ -107,10 +107,10 @@ module frltx_lane_control (
     .q   (underrun_core)
   );
 
-  // Ready waits for the write side to restart once a flush ends, so a
-  // read side that saw the flush late is never reported ready early.
-  // During the flush it shows only the read side's hold, which port
-  // control waits for before it moves the clock switch.
+  // Ready waits for the write side to restart after the read side has
+  // taken the latest hold, so a read side that leaves an earlier hold,
+  // or sees a hold late behind a stopped lane clock, is never reported
+  // ready. It is 0 while the flush is sampled high.
   assign switch_settled = rate_select_q ? (switch_b_core && !switch_a_core)
                                         : (switch_a_core && !switch_b_core);
 
@@ -120,7 +120,7 @@ module frltx_lane_control (
       overflow_q      <= 1'b0;
       underrun_core_q <= 1'b0;
     end else begin
-      lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled && (flush_q || !write_stopped);
+      lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled && !flush_q && !write_stopped;
       overflow_q      <= !write_stopped && (overflow_q || overflow_event);
       underrun_core_q <= underrun_core;
     end

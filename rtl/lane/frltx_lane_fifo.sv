@@ -82,6 +82,8 @@ module frltx_lane_fifo #(
   logic                    write_enable_q;
   logic [71:0]             write_data_q;
   logic                    hold_request;
+  logic                    hold_due_q;
+  logic                    hold_taken;
   logic                    write_hold_q;
   logic                    write_hold_next;
   logic                    write_hold_echo;
@@ -139,20 +141,32 @@ module frltx_lane_fifo #(
   // side stays stopped until the read side has left its hold.
   assign hold_request = !core_rst_n || flush || !lane_reset_core_n;
 
+  // A request is kept until the read side has taken its hold. A request
+  // that ends while the write side still waits for the echo of its last
+  // hold to fall is therefore never lost.
+  assign hold_taken = write_hold_q && write_hold_echo && read_held_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      hold_due_q <= 1'b1;
+    else
+      hold_due_q <= (hold_due_q || hold_request) && !hold_taken;
+  end
+
   // A core reset raises the hold at once, which also gives the handshake
   // a known start.
   always_comb begin
     write_hold_next = write_hold_q;
     if (!core_rst_n)
       write_hold_next = 1'b1;
-    else if (hold_request && !write_hold_echo)
+    else if ((hold_request || hold_due_q) && !write_hold_echo)
       write_hold_next = 1'b1;
-    else if (!hold_request && write_hold_echo && read_held_core && write_at_start_q)
+    else if (!hold_request && !hold_due_q && hold_taken && write_at_start_q)
       write_hold_next = 1'b0;
   end
 
-  assign stopped_next    = hold_request || write_hold_next || write_hold_echo || read_held_core;
-  assign pointer_restart = write_hold_q && write_hold_echo && read_held_core;
+  assign stopped_next    = hold_request || hold_due_q || write_hold_next || write_hold_echo || read_held_core;
+  assign pointer_restart = hold_taken;
 
   always_ff @(posedge core_clk) begin
     write_hold_q <= write_hold_next;
@@ -218,8 +232,13 @@ module frltx_lane_fifo #(
     read_gray_seen_q <= read_gray_core;
   end
 
+  // In a flush or a lane reset the FIFO shows its depth once both sides
+  // are held, which is how port control sees that the lane has taken the
+  // hold.
   always_ff @(posedge core_clk) begin
-    if (stopped_next)
+    if (core_rst_n && hold_request && hold_taken)
+      space_q <= SPACE_FULL;
+    else if (stopped_next)
       space_q <= 5'd0;
     else if (stopped_q)
       space_q <= SPACE_FULL;

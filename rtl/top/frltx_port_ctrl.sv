@@ -51,6 +51,11 @@ module frltx_port_ctrl (
   localparam logic [6:0] FLUSH_CYCLES = 7'd16;
   localparam logic [6:0] STOP_CYCLES  = 7'd64;
 
+  // A flush reaches lane_space three cycles after ctl_flush rises, through
+  // the partition's input register, its fifo_space register and the
+  // packer's lane_space register. Flush reads lane_space from then on.
+  localparam logic [6:0] FLUSH_SEEN_CYCLES = 7'd3;
+
   // Run lasts at least 32 cycles (30.2 ns) so that the release request
   // reaches every lane at 4.500 ns. It needs about 25: the lane's input
   // register, two synchronizer stages plus one lane clock of sampling
@@ -67,8 +72,9 @@ module frltx_port_ctrl (
   logic [3:0][4:0] lane_depth;
 
   logic            all_ready;
-  logic            none_ready;
+  logic            all_held;
   logic            rate_change;
+  logic [3:0]      lane_held;
   logic [3:0]      lane_filled;
   logic [3:0]      lane_empty;
   logic            lost;
@@ -105,13 +111,17 @@ module frltx_port_ctrl (
     end
   end
 
+  // In a flush, a lane shows fifo_space above 0 once both sides of its
+  // FIFO have taken the hold. Outside a flush, 0 is also what a stopped
+  // write side shows, so Fill never counts it as filled.
   for (genvar lane = 0; lane < 4; lane++) begin : g_level
-    assign lane_filled[lane] = {1'b0, lane_space[lane]} + 6'd4 <= {1'b0, lane_depth[lane]};
+    assign lane_held[lane]   = lane_space[lane] != 5'd0;
+    assign lane_filled[lane] = lane_held[lane] && ({1'b0, lane_space[lane]} + 6'd4 <= {1'b0, lane_depth[lane]});
     assign lane_empty[lane]  = lane_space[lane] == lane_depth[lane];
   end
 
   assign all_ready   = &lane_ready;
-  assign none_ready  = ~|lane_ready;
+  assign all_held    = &lane_held;
   assign rate_change = rate != ctl_rate_sel;
   assign lost        = ~all_ready & ((state == STATE_FILL) | (state == STATE_RUN) | (state == STATE_STOP));
   assign dwelt       = wait_count == RUN_DWELL_CYCLES - 7'd1;
@@ -168,9 +178,9 @@ module frltx_port_ctrl (
     endcase
   end
 
-  // Flush waits for every lane to go down, Stop for every FIFO to drain.
-  // In Flush a new rate restarts the 16 cycles. In Run the count stops at
-  // the end of the dwell.
+  // Flush waits for every lane to take the hold, Stop for every FIFO to
+  // drain. In Flush a new rate restarts the 16 cycles. In Run the count
+  // stops at the end of the dwell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= STATE_OFF;
@@ -186,11 +196,12 @@ module frltx_port_ctrl (
         if (settled && rate_change) begin
           ctl_rate_sel <= rate;
           wait_count   <= 7'd0;
-        end else if (settled) begin
+        end else if (settled || wait_count != FLUSH_SEEN_CYCLES) begin
           wait_count <= wait_count + 7'd1;
-        end else if (none_ready) begin
+        end else if (all_held) begin
           settled      <= 1'b1;
           ctl_rate_sel <= rate;
+          wait_count   <= 7'd0;
         end
       end else if (state == STATE_STOP) begin
         if (settled) begin

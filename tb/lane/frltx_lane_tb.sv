@@ -290,6 +290,7 @@ module frltx_lane_tb;
   bit      held = 1;
   cause_t  hold_cause = CAUSE_CORE;
   int      hold_first_edge = -10;
+  int      release_edge = -10;
   realtime hold_time = 0.0;
   bit      hold_active = 1;
   bit      hold_requested = 1;
@@ -385,7 +386,12 @@ module frltx_lane_tb;
         hold_first_edge = hold_cause == CAUSE_FLUSH ? core_edge : core_edge - 1;
         hold_time       = core_edge_time;
         ready_fell      = !ready;
+        release_edge    = -10;
       end
+      if (held && !hold_active && release_edge < 0)
+        release_edge = core_edge;
+      else if (hold_active)
+        release_edge = -10;
       if (!sampled_rst_n && core_reset_time < 0.0)
         core_reset_time = core_edge_time;
 
@@ -393,11 +399,14 @@ module frltx_lane_tb;
       if (!sampled_rst_n && (space != 0 || ready || overflow || underrun))
         fail($sformatf("status: in a core reset fifo_space %0d, ctl_lane_ready %0d, ctl_overflow %0d, ctl_underrun %0d, expected all 0",
                        space, ready, overflow, underrun));
-      if (sampled_lane_reset && (space != 0 || ready))
-        fail($sformatf("status: in a lane reset fifo_space %0d and ctl_lane_ready %0d, expected 0", space, ready));
+      if (sampled_lane_reset && ready)
+        fail("status: ctl_lane_ready high in a lane reset");
 
-      // Write side hold and its end
-      if (held && !hold_active && core_edge >= hold_first_edge + 2 && space != 0) begin
+      // Write side hold and its end. In a flush alone fifo_space shows the
+      // depth once both sides are held, and 0 again from the edge after
+      // the one that samples the flush low, until the write side restarts.
+      if (held && !hold_active && release_edge >= 0 && core_edge >= release_edge + 1 &&
+          core_edge >= hold_first_edge + 2 && space != 0) begin
         if (space != DEPTH)
           fail($sformatf("status: fifo_space is %0d when the write side leaves its hold, expected the depth %0d", space, DEPTH));
         if (overflow || underrun)
@@ -413,13 +422,16 @@ module frltx_lane_tb;
         expected.delete();
         holds_ended++;
       end else if (held && core_edge >= hold_first_edge + 1 && space != 0) begin
-        fail($sformatf("collision: fifo_space is %0d in a write-side hold, expected 0 from the edge after the first that samples it",
-                       space));
+        if (space != DEPTH || !sampled_rst_n || (!hold_active && core_edge > release_edge))
+          fail($sformatf("collision: fifo_space is %0d in a write-side hold, expected 0 from the edge after the first that samples it, or the depth once both sides are held",
+                         space));
+        else if ($realtime - hold_time < lane_period() + 2 * core_period)
+          fail("status: fifo_space shows the depth before the read side can have taken the hold");
       end
 
       // Lane ready
       if (held) begin
-        if (ready && !(hold_cause == CAUSE_FLUSH && !ready_fell && sampled_flush && sampled_rst_n && !sampled_lane_reset))
+        if (ready && core_edge >= hold_first_edge + 1)
           fail("status: ctl_lane_ready high while the write side is held");
         if (!ready)
           ready_fell = 1;
@@ -431,12 +443,12 @@ module frltx_lane_tb;
 
       // Accepted and dropped writes
       if (sampled_write) begin
-        if (space != 0) begin
+        if (held && core_edge > hold_first_edge) begin
+          words_dropped_held++;
+        end else if (space != 0) begin
           expected.push_back('{word: sampled_data, time_written: core_edge_time});
           accepted_now = 1;
           words_accepted++;
-        end else if (held && core_edge > hold_first_edge) begin
-          words_dropped_held++;
         end else begin
           flagged_now = 1;
           words_dropped_full++;
@@ -818,6 +830,17 @@ module frltx_lane_tb;
     end
   endtask
 
+  // A strobe counts as one in a hold once the read side is surely held
+  // and the lane has stopped sending blocks
+  task automatic wait_lane_held(int limit);
+    int count = 0;
+    while (read_state() != READ_HELD || rx_state != RX_IDLE) begin
+      core_step();
+      if (++count > limit)
+        fail("bench: the lane is not surely held in the hold");
+    end
+  endtask
+
   task automatic wait_space(int level, int limit, string message);
     int count = 0;
     while (fifo_space > level) begin
@@ -1072,7 +1095,7 @@ module frltx_lane_tb;
     // ctl_start_req during a hold: a strobe that the held lane ignores
     port_stop();
     wait_ready(0, 200, "status: ctl_lane_ready did not fall in the flush");
-    core_step(10);
+    wait_lane_held(200);
     count_before        = strobes_in_hold;
     ctl_start_req = 1;
     core_step(40);
@@ -1091,7 +1114,7 @@ module frltx_lane_tb;
     // rel_start_in in a hold is ignored; a later strobe releases
     port_stop();
     wait_ready(0, 200, "status: ctl_lane_ready did not fall in the flush");
-    core_step(10);
+    wait_lane_held(200);
     rel_loopback = 0;
     count_before       = strobes_in_hold;
     rel_force_request = 1;
