@@ -179,7 +179,10 @@ section 8), and so are all held words at a core reset.
 Let A be the edge that raises the acknowledge of a ``PCTRL`` write.
 When the write sets ``enable``, ``tunN_ready`` rises at edge A+2 if the
 buffers have room. When it clears ``enable``, ``tunN_ready`` falls at
-edge A+2, so words can still be accepted at edges A+1 and A+2.
+edge A+2, so words can still be accepted at edges A+1 and A+2. When
+the disable finds the port in Flush, Wait ready or Fill, which move to
+Off at edge A+1, these words are counted in ``WORDS`` and discarded
+undecoded, so they change neither ``RATE`` nor ``HDRERR``.
 
 4. Register Port
 ================
@@ -409,7 +412,10 @@ cycles while the port was Off or flushing, which ``PSTAT`` could show
 --------------
 
 The four lanes of port N send 36'h0 from the first lane clock edge
-after ``phy_rstN_n`` falls, until the port is released again. The port
+after ``phy_rstN_n`` falls until the lane reset is released in the
+lane. Then they send the training pattern, from its seed, while
+``PCTRL.train_en`` is 1, and otherwise 36'h0 until the port is released
+again. The port
 controller sees the lanes stop reporting ready and restarts the port as
 the specification gives in section 8, which ``PSTAT`` shows. In Fill,
 Run or Stop this sets the port's lane-lost bit of ``IRQ_STATUS``.
@@ -560,7 +566,8 @@ Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the w
                                 the top changes ``ctl_rate_sel`` only in Flush, once
                                 every lane has taken the hold
 ``ctl_start_req`` during a hold The release strobe is sent, and the held lanes ignore   partition ``test=collisions``
-                                it
+                                it. A new release strobe needs ``ctl_start_req`` low
+                                for at least 10 core cycles while the lane clock runs
 ``ctl_train_en`` in any state   The pattern replaces ``phy_data`` whether the lane is   ``test=training``, partition
                                 released or not, and the data path runs on              ``test=training``
 =============================== ======================================================= ===============================

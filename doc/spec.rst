@@ -192,7 +192,8 @@ The timestamp value is the pixel rate P as video words per core cycle
 in units of 2^-24. The rate loop keeps a phase accumulator in the same
 units, 27 bits wide, and the video fill F, the words that are written
 and not yet sent in a stripe, staged words included. The pixel rate
-is kept across Off and is cleared only by a core reset.
+is kept across Off and is cleared only by a core reset. The phase is
+cleared in Off and by a core reset, and gains P in every other state.
 
 Each cycle the rate loop registers one decision for the next stripe
 slot. A slot exists when the port is in Run, the packer has write
@@ -212,7 +213,11 @@ takes 2^26 from the gained value, or clears it when that value is below
 2^26. A secondary or gap
 stripe leaves it alone. Both candidate next values of the phase and of
 F are computed every cycle, and the registered decision selects one,
-so the decision reaches both within two core cycles.
+so the decision reaches both within two core cycles. The phase
+saturates while no slot comes, and the longest wait is the five lane
+clocks of each block that read no FIFO word. Once P is high enough to
+reach the cap in that wait, video leaves below P, and the fill rule
+then holds F near 384, so video leaves as fast as it arrives.
 
 The secondary rule lets the auxiliary buffer drain even mid-line and
 while the rate loop chooses gaps, so a full auxiliary buffer never
