@@ -364,9 +364,32 @@ The bit of step i (i = 0 to 35) goes to ``phy_data[i]``. The state is
 loaded with ``{1'b1, ctl_lane_id, 11'h5A5}`` on every lane clock on which
 training is off, so a pattern starts from the seed. A lane reset loads
 the seed too, so after it the pattern starts again from the seed while
-training stays on. Each lane
-synchronizes ``ctl_train_en`` by itself, so the four lanes of a port
-can start or end a pattern up to one lane clock apart.
+training stays on.
+
+The partition's input registers of ``ctl_train_en`` and ``ctl_train_sel``
+load a held copy of both, which crosses into the lane clock domain with a
+toggle handshake. A new copy is loaded only when the lane has taken the
+previous one, so the copy is stable whenever the lane registers it, and
+the lane changes enable and select together at one lane clock edge. Each
+lane clock therefore sends a word of the old setting or of the new one.
+After a lane reset the lane keeps training off until it has taken the
+copy that the core side sends again once the reset has ended.
+
+A setting that the input registers sample at ``core_clk`` edge K is
+loaded at edge K+1 when the handshake is idle, and reaches ``phy_data``
+at the fourth or fifth rising lane clock edge after edge K+1. The
+handshake time, from a load until the handshake is idle again, is at most
+four lane clocks and five ``core_clk`` cycles (16.7 ns at 12 Gb/s,
+22.7 ns at 8 Gb/s). A setting sampled before then waits, and the lane is
+then sent the setting that the input registers hold when its handshake
+becomes idle, so a setting that stands for a shorter time can be skipped.
+
+Each lane of a port has its own handshake. Settings sampled at least one
+handshake time apart reach the four lanes of a port at most one lane
+clock apart. Settings that follow each other faster can reach the lanes
+at different times, and a lane can skip one that another lane sends, but
+every lane sends the last setting at most nine lane clocks and five
+``core_clk`` cycles after the edge that samples it.
 
 6.9 Lane status
 ---------------

@@ -49,7 +49,7 @@ top      = "frltx_lane_tb"
 files    = ["tb/lane/frltx_lane_tb_pkg.sv", "tb/lane/frltx_lane_tb.sv"]
 plusargs = ["+test=release +seed=1", "+test=release +seed=2", "+test=holds +seed=1", "+test=holds +seed=2",
             "+test=collisions +seed=1", "+test=collisions +seed=2", "+test=rates +seed=1", "+test=rates +seed=2",
-            "+test=training +seed=1", "+test=training +seed=2"]
+            "+test=training +seed=1", "+test=training +seed=2", "+test=train_skew +seed=1", "+test=train_skew +seed=2"]
 
 # ----------------------------------------------------------------------
 # Port budgets of the partition
@@ -117,8 +117,19 @@ reason = "FIFO side holds, each seen by the other side through a synchronizer (s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.rate_select", "u_control.start_request_q", "u_control.train_enable", "u_control.train_select", "u_control.underrun_q"]
-reason = "lane control levels, held stable across the crossing and synchronized on the far side (specification 6.3, 6.8 and 6.9)"
+from   = ["u_control.rate_select", "u_control.start_request_q", "u_control.underrun_q"]
+reason = "lane control levels, held stable across the crossing and synchronized on the far side (specification 6.3 and 6.9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.train_offer_q", "u_training.taken_q"]
+reason = "training setting handshake, an offer toggle and its acknowledge, each through a two-stage synchronizer (specification 6.8)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.train_held_q"]
+to     = ["u_training.setting_q"]
+reason = "training setting, loaded only when the handshake is idle and held until the lane registers it on a change of the synchronized offer (specification 6.8)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -51,6 +51,8 @@ module frltx_lane #(
   logic        flush;
   logic        train_enable;
   logic [1:0]  train_select;
+  logic        train_offer;
+  logic        train_taken;
 
   logic        overflow_event;
   logic        write_stopped;
@@ -125,6 +127,8 @@ module frltx_lane #(
     .flush             (flush),
     .train_enable      (train_enable),
     .train_select      (train_select),
+    .train_offer       (train_offer),
+    .train_taken       (train_taken),
     .enable_a          (enable_a),
     .enable_b          (enable_b),
     .read_held_core    (read_held_core),
@@ -234,6 +238,8 @@ module frltx_lane #(
     .lane_id      (ctl_lane_id),
     .train_enable (train_enable),
     .train_select (train_select),
+    .train_offer  (train_offer),
+    .train_taken  (train_taken),
     .active       (training_active),
     .pattern      (pattern)
   );

@@ -15,6 +15,8 @@ module frltx_lane_control (
   output logic       flush,
   output logic       train_enable,
   output logic [1:0] train_select,
+  output logic       train_offer,
+  input  logic       train_taken,
   input  logic       enable_a,
   input  logic       enable_b,
   input  logic       read_held_core,
@@ -42,6 +44,11 @@ module frltx_lane_control (
   logic       flush_q;
   logic       train_enable_q;
   logic [1:0] train_select_q;
+  logic [2:0] train_held_q;
+  logic       train_offer_q;
+  logic       train_resend_q;
+  logic       train_taken_core;
+  logic       train_load;
   logic       start_request_q;
   logic       switch_a_core;
   logic       switch_b_core;
@@ -82,8 +89,46 @@ module frltx_lane_control (
 
   assign rate_select  = rate_select_q;
   assign flush        = flush_q;
-  assign train_enable = train_enable_q;
-  assign train_select = train_select_q;
+
+  // ----------------------------------------------------------------------
+  // Training setting handshake
+  // ----------------------------------------------------------------------
+
+  // Enable and select cross as one held word, loaded only once the lane
+  // has taken the last one. A core reset must not change the word while a
+  // lane registers it, so only the lane reset restarts the handshake, and
+  // after either reset the setting is sent once more.
+  frltx_sync_bit u_sync_train_taken (
+    .clk (core_clk),
+    .d   (train_taken),
+    .q   (train_taken_core)
+  );
+
+  assign train_load = lane_reset_core_n && (train_taken_core == train_offer_q) &&
+                      (({train_enable_q, train_select_q} != train_held_q) || (train_resend_q && core_rst_n));
+
+  always_ff @(posedge core_clk) begin
+    if (!lane_reset_core_n)
+      train_offer_q <= 1'b0;
+    else if (train_load)
+      train_offer_q <= !train_offer_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (train_load)
+      train_held_q <= {train_enable_q, train_select_q};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !lane_reset_core_n)
+      train_resend_q <= 1'b1;
+    else if (train_load)
+      train_resend_q <= 1'b0;
+  end
+
+  assign train_enable = train_held_q[2];
+  assign train_select = train_held_q[1:0];
+  assign train_offer  = train_offer_q;
 
   // ----------------------------------------------------------------------
   // Lane status

@@ -8,6 +8,8 @@ module frltx_lane_training (
   input  logic [2:0]  lane_id,
   input  logic        train_enable,
   input  logic [1:0]  train_select,
+  input  logic        train_offer,
+  output logic        train_taken,
   output logic        active,
   output logic [35:0] pattern
 );
@@ -15,6 +17,9 @@ module frltx_lane_training (
   localparam logic [35:0] PATTERN_LOW   = 36'h00003FFFF;
   localparam logic [35:0] PATTERN_CLOCK = 36'hAAAAAAAAA;
 
+  logic        offer_seen;
+  logic        taken_q;
+  logic [2:0]  setting_q;
   logic        enable_seen;
   logic [1:0]  select_seen;
   logic [14:0] prbs_q;
@@ -24,25 +29,30 @@ module frltx_lane_training (
   logic [17:0] marker;
 
   // ----------------------------------------------------------------------
-  // Synchronizers
+  // Setting capture
   // ----------------------------------------------------------------------
 
-  frltx_sync_bit u_sync_train_enable (
+  // The held setting stays unchanged while the synchronized offer differs
+  // from the one taken, so enable and select are registered together.
+  frltx_sync_bit u_sync_train_offer (
     .clk (lane_clk),
-    .d   (train_enable),
-    .q   (enable_seen)
+    .d   (train_offer),
+    .q   (offer_seen)
   );
 
-  genvar bit_index;
-  generate
-    for (bit_index = 0; bit_index < 2; bit_index++) begin : g_select
-      frltx_sync_bit u_sync_train_select (
-        .clk (lane_clk),
-        .d   (train_select[bit_index]),
-        .q   (select_seen[bit_index])
-      );
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      taken_q   <= 1'b0;
+      setting_q <= 3'd0;
+    end else if (offer_seen != taken_q) begin
+      taken_q   <= offer_seen;
+      setting_q <= {train_enable, train_select};
     end
-  endgenerate
+  end
+
+  assign train_taken = taken_q;
+  assign enable_seen = setting_q[2];
+  assign select_seen = setting_q[1:0];
 
   // ----------------------------------------------------------------------
   // PRBS-15, 36 steps per lane clock

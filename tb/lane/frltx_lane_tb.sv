@@ -723,6 +723,10 @@ module frltx_lane_tb;
       if (!in_reset) begin
         logic [14:0] state;
         logic [35:0] word;
+        if (skew_on) begin
+          setting_sample(data, edge_time);
+          visible = 0;
+        end
         case (train_state)
           TRAIN_STARTING, TRAIN_RESTARTING: begin
             state = prbs_seed(ctl_lane_id);
@@ -795,6 +799,168 @@ module frltx_lane_tb;
       end
     end
     rel_before = strobe;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Training bus skew
+  // ----------------------------------------------------------------------
+
+  // The crossing constraints bound each bit of the training bus only to
+  // one core period, so the bench delays the change of every bit at the
+  // training module's inputs by itself: it forces the old value at the
+  // core edge and releases it, which returns the net to its driver. When
+  // a lane clock edge lies within reach, the changed bits arrive on both
+  // sides of it, 100 ps before and 50 ps after. Only the RTL has these
+  // nets, so the runner defines TRAINING_BUS_SKEW for RTL builds alone,
+  // and other builds check the same changes in zero delay.
+  localparam int BUS_STEPS = 11;
+
+  bit         skew_on = 0;
+  logic [2:0] bus_before = '0;
+  int         bus_step = -1;
+  bit         bus_rate = 0;
+  int         bus_changes = 0;
+  int         bus_splits [2][BUS_STEPS];
+
+  function automatic realtime next_lane_edge(realtime after);
+    realtime edge_time = lane_sel ? edge_b_time : edge_a_time;
+    while (edge_time <= after)
+      edge_time += lane_period();
+    return edge_time;
+  endfunction
+
+`ifdef TRAINING_BUS_SKEW
+
+  task automatic bus_bit_late(int index, logic value, realtime delay);
+    case (index)
+      0:       force dut.train_select[0] = value;
+      1:       force dut.train_select[1] = value;
+      default: force dut.train_enable = value;
+    endcase
+    #(delay);
+    case (index)
+      0:       release dut.train_select[0];
+      1:       release dut.train_select[1];
+      default: release dut.train_enable;
+    endcase
+  endtask
+
+  task automatic skew_bus(logic [2:0] bus_old, logic [2:0] bus_new, realtime edge_time);
+    realtime    lane_edge = next_lane_edge(edge_time);
+    realtime    gap       = lane_edge - edge_time;
+    logic [2:0] changed   = bus_old ^ bus_new;
+    logic [2:0] early     = '0;
+    bit         split     = lane_known && gap > 0.110 && gap < core_period - 0.060 && $countones(changed) >= 2;
+    while (split && (early == '0 || early == changed))
+      early = 3'(random_next()) & changed;
+    bus_changes++;
+    if (split && bus_step >= 0)
+      bus_splits[bus_rate][bus_step]++;
+    for (int index = 0; index < 3; index++) begin
+      realtime arrival;
+      if (!changed[index])
+        continue;
+      if (split)
+        arrival = early[index] ? lane_edge - 0.100 : lane_edge + 0.050;
+      else
+        arrival = edge_time + random_range(2, int'((core_period - 0.060) * 1000.0)) / 1000.0;
+      fork
+        bus_bit_late(index, bus_old[index], arrival - $realtime);
+      join_none
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    realtime    edge_time;
+    logic [2:0] bus;
+    edge_time = $realtime;
+    #(0.001);
+    bus = {dut.train_enable, dut.train_select};
+    if (skew_on && bus != bus_before)
+      skew_bus(bus_before, bus, edge_time);
+    bus_before = bus;
+  end
+
+`endif
+
+  // ----------------------------------------------------------------------
+  // Training setting changes
+  // ----------------------------------------------------------------------
+
+  // A setting is {ctl_train_en, ctl_train_sel}. During a change each lane
+  // clock sends a word of the old setting or of the new one, and once the
+  // new one has appeared the old one never returns. The new one must be
+  // on phy_data by the fifth lane clock edge after the core edge that
+  // follows the input register's sample.
+  typedef enum {CHANGE_SETTLED, CHANGE_PENDING} change_t;
+
+  change_t     change_state = CHANGE_SETTLED;
+  logic [2:0]  setting_old = '0;
+  logic [2:0]  setting_new = '0;
+  realtime     change_time = 0.0;
+  int          change_edges = 0;
+  int          setting_changes = 0;
+  bit          prbs_running = 0;
+  logic [35:0] prbs_last = '0;
+
+  // The 36 bits of a PRBS-15 word obey b[n] = b[n-15] ^ b[n-14]
+  function automatic bit prbs_window(logic [35:0] word);
+    for (int n = 15; n < 36; n++)
+      if (word[n] != (word[n - 15] ^ word[n - 14]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [35:0] prbs_after(logic [35:0] word);
+    logic [14:0] state;
+    for (int k = 0; k < 15; k++)
+      state[k] = word[35 - k];
+    return prbs_word(state);
+  endfunction
+
+  // 36'h0 with training off, else the select's pattern. A PRBS word
+  // continues the last one, or starts from the seed when training was off.
+  function automatic bit setting_word(logic [2:0] setting, logic [35:0] data, bit from_off);
+    logic [14:0] state = prbs_seed(ctl_lane_id);
+    if (!setting[2])
+      return data == '0;
+    case (setting[1:0])
+      2'd0:    return data == PATTERN_LOW;
+      2'd1:    return data == PATTERN_CLOCK;
+      2'd3:    return data == lane_marker(ctl_lane_id);
+      default: begin
+        if (from_off)
+          return data == prbs_word(state);
+        return prbs_running ? data == prbs_after(prbs_last) : prbs_window(data);
+      end
+    endcase
+  endfunction
+
+  function automatic string setting_name(logic [2:0] setting);
+    return setting[2] ? $sformatf("select %0d", setting[1:0]) : $sformatf("off (select %0d)", setting[1:0]);
+  endfunction
+
+  function automatic void setting_sample(logic [35:0] data, realtime edge_time);
+    logic [2:0] sent = setting_new;
+    if (change_state == CHANGE_PENDING) begin
+      if (edge_time > change_time + 0.0005)
+        change_edges++;
+      if (setting_word(setting_new, data, !setting_old[2])) begin
+        change_state = CHANGE_SETTLED;
+      end else if (setting_word(setting_old, data, 0)) begin
+        sent = setting_old;
+        if (change_edges >= 5)
+          fail($sformatf("training: phy_data still sends %s at lane clock edge %0d of the change to %s",
+                         setting_name(setting_old), change_edges, setting_name(setting_new)));
+      end else begin
+        fail($sformatf("training: phy_data is %09h at lane clock edge %0d of the change from %s to %s, a word of neither",
+                       data, change_edges, setting_name(setting_old), setting_name(setting_new)));
+      end
+    end else if (!setting_word(setting_new, data, 0)) begin
+      fail($sformatf("training: phy_data is %09h while %s stands", data, setting_name(setting_new)));
+    end
+    prbs_running = sent == 3'b110;
+    prbs_last    = data;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -1190,6 +1356,65 @@ module frltx_lane_tb;
     core_step(64);
   endtask
 
+  // Training bus changes in an idle lane at both rates. Each round visits
+  // every step of the cycle, from the last setting to the next, with the
+  // lane clock phase of the sampling edge swept over the rounds.
+  localparam logic [2:0] SETTING_CYCLE [BUS_STEPS] = '{3'b101, 3'b110, 3'b101, 3'b100, 3'b111, 3'b100,
+                                                      3'b001, 3'b110, 3'b011, 3'b100, 3'b010};
+  localparam int         PHASES = 16;
+
+  task automatic change_setting(logic [2:0] setting, realtime gap_wanted);
+    int count = 0;
+    core_step();
+    while (count < 200) begin
+      realtime sample_time = core_edge_time + core_period;
+      realtime gap         = next_lane_edge(sample_time) - sample_time;
+      if (gap > gap_wanted - 0.100 && gap < gap_wanted + 0.100)
+        break;
+      core_step();
+      count++;
+    end
+    setting_old  = setting_new;
+    setting_new  = setting;
+    setting_changes++;
+    change_time  = core_edge_time + 2 * core_period;
+    change_edges = 0;
+    change_state = CHANGE_PENDING;
+    {ctl_train_en, ctl_train_sel} = setting;
+    while (change_state == CHANGE_PENDING)
+      lane_step();
+    lane_step(random_range(2, 6));
+  endtask
+
+  task automatic run_train_skew(int seed);
+    bit first_rate = seed % 2 == 0;
+    power_up();
+    skew_on = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      bus_rate = pass == 0 ? first_rate : !first_rate;
+      port_open(bus_rate);
+      bus_step = -1;
+      change_setting(SETTING_CYCLE[BUS_STEPS - 1], 0.0);
+      for (int round = 0; round < PHASES; round++) begin
+        for (int step = 0; step < BUS_STEPS; step++) begin
+          bus_step = step;
+          change_setting(SETTING_CYCLE[step], ((round * 7 + step * 5) % PHASES + 0.5) / PHASES * lane_period());
+        end
+      end
+    end
+    core_step(64);
+    $display("lane bench: %0d training setting changes", setting_changes);
+`ifdef TRAINING_BUS_SKEW
+    $display("lane bench: %0d changes of the training bus, %0d split by a lane clock edge",
+             bus_changes, bus_splits.sum() with (item.sum()));
+    for (int rate = 0; rate < 2; rate++)
+      for (int step = 0; step < BUS_STEPS; step++)
+        if ($countones(SETTING_CYCLE[step] ^ SETTING_CYCLE[(step + BUS_STEPS - 1) % BUS_STEPS]) >= 2 &&
+            bus_splits[rate][step] == 0)
+          fail($sformatf("bench: no change of step %0d at rate %0d was split by a lane clock edge", step, rate));
+`endif
+  endtask
+
   // ----------------------------------------------------------------------
   // Run control
   // ----------------------------------------------------------------------
@@ -1209,6 +1434,7 @@ module frltx_lane_tb;
       "collisions": run_collisions(seed);
       "rates":      run_rates(seed);
       "training":   run_training(seed);
+      "train_skew": run_train_skew(seed);
       default:      fail($sformatf("bench: unknown test %s", test));
     endcase
     if (strobes_due != 0 || underrun_rise_time >= 0.0 || underrun_due_time >= 0.0)

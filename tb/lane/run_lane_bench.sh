@@ -26,6 +26,8 @@ RUNS=(
   "+test=rates +seed=2"
   "+test=training +seed=1"
   "+test=training +seed=2"
+  "+test=train_skew +seed=1"
+  "+test=train_skew +seed=2"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -75,6 +77,9 @@ CELLS=(
 
 # NETLIST names a netlist of the partition, such as the routed one.
 # Its flops then switch 20 ps after their clock, as in the scan flush.
+# The training bus skew forces nets inside the partition, which only the
+# RTL has, so a netlist build leaves it out and skips its runs.
+DEFINES=(+define+TRAINING_BUS_SKEW)
 if [ -n "${NETLIST:-}" ]; then
   [ -f "$NETLIST" ] || { echo "netlist $NETLIST does not exist"; exit 1; }
   python3 scripts/scan/cell_models.py --kit "$STDCELL" --out "$BUILD/cells" "$NETLIST" > "$BUILD/cells.log" 2>&1 \
@@ -82,6 +87,15 @@ if [ -n "${NETLIST:-}" ]; then
   CELLS=("$BUILD/cells/asap7_kit.v" "$BUILD/cells/asap7_cells.v")
   RTL=("$NETLIST")
   OUTPUT_DELAY_NS=0.020
+  DEFINES=()
+  kept=()
+  for run in "${RUNS[@]}"; do
+    case "$run" in
+      *test=train_skew*) ;;
+      *) kept+=("$run") ;;
+    esac
+  done
+  RUNS=("${kept[@]}")
 fi
 
 # ----------------------------------------------------------------------
@@ -90,7 +104,7 @@ fi
 
 echo "building $BUILD/obj/Vfrltx_lane_tb"
 verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --top-module frltx_lane_tb -Mdir "$BUILD/obj" \
+  --timescale 1ns/1ps --top-module frltx_lane_tb -Mdir "$BUILD/obj" "${DEFINES[@]}" \
   "${CELLS[@]}" "${RTL[@]}" "${BENCH[@]}" > "$BUILD/build.log" 2>&1 \
   || { tail -30 "$BUILD/build.log"; exit 1; }
 
