@@ -47,9 +47,10 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[extra_bench]]
 top      = "frltx_lane_tb"
 files    = ["tb/lane/frltx_lane_tb_pkg.sv", "tb/lane/frltx_lane_tb.sv"]
+inc      = ["tb/lane"]
 plusargs = ["+test=release +seed=1", "+test=release +seed=2", "+test=holds +seed=1", "+test=holds +seed=2",
             "+test=collisions +seed=1", "+test=collisions +seed=2", "+test=rates +seed=1", "+test=rates +seed=2",
-            "+test=training +seed=1", "+test=training +seed=2"]
+            "+test=training +seed=1", "+test=training +seed=2", "+test=restart +seed=1"]
 
 # ----------------------------------------------------------------------
 # Port budgets of the partition

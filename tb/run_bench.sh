@@ -32,6 +32,9 @@ RUNS=(
   "+test=core_reset_sweep +seed=2"
   "+test=lane_reset_sweep +seed=1"
   "+test=lane_reset_sweep +seed=2"
+  "+test=flush_restart"
+  "+test=flush_sweep"
+  "+test=lane_restart"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -46,6 +49,7 @@ BENCH=(
   tb/frltx_tb_port_monitor.sv
   tb/frltx_tb_lane_skew.sv
   tb/frltx_tb_reset_probe.sv
+  tb/frltx_tb_state_probe.sv
   tb/frltx_tb.sv
 )
 

@@ -1190,6 +1190,8 @@ module frltx_lane_tb;
     core_step(64);
   endtask
 
+  `include "frltx_lane_tb_restart.svh"
+
   // ----------------------------------------------------------------------
   // Run control
   // ----------------------------------------------------------------------
@@ -1209,6 +1211,7 @@ module frltx_lane_tb;
       "collisions": run_collisions(seed);
       "rates":      run_rates(seed);
       "training":   run_training(seed);
+      "restart":    run_restart(seed);
       default:      fail($sformatf("bench: unknown test %s", test));
     endcase
     if (strobes_due != 0 || underrun_rise_time >= 0.0 || underrun_due_time >= 0.0)

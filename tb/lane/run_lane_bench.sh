@@ -26,6 +26,7 @@ RUNS=(
   "+test=rates +seed=2"
   "+test=training +seed=1"
   "+test=training +seed=2"
+  "+test=restart +seed=1"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
@@ -90,7 +91,7 @@ fi
 
 echo "building $BUILD/obj/Vfrltx_lane_tb"
 verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --top-module frltx_lane_tb -Mdir "$BUILD/obj" \
+  --timescale 1ns/1ps -Itb/lane --top-module frltx_lane_tb -Mdir "$BUILD/obj" \
   "${CELLS[@]}" "${RTL[@]}" "${BENCH[@]}" > "$BUILD/build.log" 2>&1 \
   || { tail -30 "$BUILD/build.log"; exit 1; }
 
