@@ -1438,6 +1438,8 @@ module frltx_lane_tb;
 `endif
   endtask
 
+  `include "frltx_lane_tb_restart.svh"
+
   // ----------------------------------------------------------------------
   // Run control
   // ----------------------------------------------------------------------
@@ -1458,6 +1460,7 @@ module frltx_lane_tb;
       "rates":      run_rates(seed);
       "training":   run_training(seed);
       "train_skew": run_train_skew(seed);
+      "restart":    run_restart(seed);
       default:      fail($sformatf("bench: unknown test %s", test));
     endcase
     if (strobes_due != 0 || underrun_rise_time >= 0.0 || underrun_due_time >= 0.0)
