@@ -387,8 +387,24 @@
     return $sformatf("%s+%0d", reference, offset);
   endfunction
 
+  task count_lost_stripes(int port, string what);
+    logic [31:0] value;
+    int          lost;
+    for (int k = 0; k < 2; k++) begin
+      reg_read(port_address(port, k == 0 ? VSTRIPES : ASTRIPES), value);
+      lost = int'(value) - scoreboards[port].stripes[k];
+      if (lost < 0 || lost > LOST_STRIPES_MOST)
+        restart_fail(port, $sformatf("%s reads %0d, %0d stripes more than the lanes delivered, expected 0 to %0d (%s)",
+                                     k == 0 ? "VSTRIPES" : "ASTRIPES", value, lost, LOST_STRIPES_MOST, what));
+      scoreboards[port].stripes[k] += lost;
+      for (int lane = 0; lane < 4; lane++)
+        scoreboards[port].consumed[k][lane] += lost;
+    end
+  endtask
+
   task lane_reset_restart(int port, int kind, int offset, string what);
     bit rate = pctrl[port][1];
+    bit off_reached;
     int reset_edge;
     int release_edge;
     int write_edge;
@@ -417,8 +433,12 @@
         write_at(port, {3'b000, rate, 1'b1}, write_edge + WRITE_GAP_LEAST);
     join
 
-    // A disable that reached Off discarded what the port held
-    if (kind == LANE_REENABLE && restart_off_edge[port] > write_edge)
+    // A disable that reached Off discarded what the port held. The stripes
+    // that the lane reset lost in the lane FIFOs had been written, so
+    // VSTRIPES and ASTRIPES may count up to a FIFO of stripes more than
+    // the lanes delivered
+    off_reached = kind == LANE_REENABLE && restart_off_edge[port] > write_edge;
+    if (off_reached)
       scoreboards[port].disable_port();
 
     traffic[port].idle_percent = 20;
@@ -430,6 +450,8 @@
     check_lane_events(port, 1);
     wait_drained(port, 6000, what);
     scoreboards[port].end_loss(LOST_STRIPES_MOST);
+    if (off_reached)
+      count_lost_stripes(port, what);
     check_rate_in_use(port);
     lane_restarts++;
   endtask
