@@ -173,8 +173,10 @@ words in all, and the SRAMs never hold more than 506 and 58. A port
 accepts one word per core cycle until a reserve is reached.
 
 No accepted word is dropped for want of room. Words that a port still
-holds when it reaches Off after a disable are discarded (specification,
-section 8), and so are all held words at a core reset.
+holds when it reaches Off after a disable are discarded, and so are the
+words that it still holds when an enable applies before it has reached
+Off, with the tail of any packet that the disable cut (specification,
+section 8). A core reset discards all held words.
 
 Let A be the edge that raises the acknowledge of a ``PCTRL`` write.
 When the write sets ``enable``, ``tunN_ready`` rises at edge A+2 if the

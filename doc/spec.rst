@@ -585,7 +585,7 @@ Setting ``PCTRL.enable`` moves Off to Flush. In Run, a change of
 reaches the slowest lane clock and the lanes are released (about 25
 cycles at 4.500 ns). A rate change or disable that arrives earlier takes
 effect when those cycles end, as ``PCTRL`` then stands, so a change
-that is undone within them has no effect. In Flush, Wait ready and
+that is undone within them leaves the port in Run. In Flush, Wait ready and
 Fill, which hold no data stripes, a rate change restarts Flush and a
 disable moves to Off. A lane that stops reporting
 ready in Fill, Run or Stop (a lane reset) moves the port to Flush at
@@ -595,6 +595,25 @@ directly. The stripes in the lane FIFOs are then
 lost, and the stripes that follow the restart are the packer's next
 ones, in order and the same on all four lanes. A rate change or a
 disable loses no stripe.
+
+Stop ends as ``PCTRL`` then stands, in Flush when ``PCTRL.enable`` is 1
+and in Off when it is 0. A Stop that a rate change began therefore ends
+in Flush also when the rate has been set back, and a Stop that a
+disable began ends in Flush when the port has been enabled again.
+
+A disable closes the tunnel port at once (interface document, section
+3.2), so it can cut a packet. The words that the port holds when it
+reaches Off are discarded. An enable that applies before the port has
+reached Off, in Run's first 32 cycles or in Stop, discards the words
+that the port still holds in the same way. At edge A+2 of the enabling
+write (interface document, section 3.2) the decapsulator, both buffers,
+the packer's staged words and the rate loop's fill and phase are
+cleared as in Off, and the first word accepted after that edge is a
+header. The tail of the cut packet is discarded with them, so a
+secondary packet cut 1 to 3 words into a stripe shifts no later
+secondary stripe and waits for no further secondary data. The stripes
+that the packer has written into the lane FIFOs by edge A+2 are sent.
+Run goes on, and Stop ends in Flush. The pixel rate is kept.
 
 The top does not see D. Port control takes D as the largest
 ``fifo_space`` that a lane has reported since the core reset, which is

@@ -644,6 +644,7 @@ class frltx_tb_test;
       "reset_power_up":   return 60000.0;
       "core_reset_sweep": return 1000000.0;
       "lane_reset_sweep": return 1000000.0;
+      "enable_restart":   return 200000.0;
       default:            return 0.0;
     endcase
   endfunction
@@ -665,6 +666,7 @@ class frltx_tb_test;
       "reset_power_up":   test_reset_power_up();
       "core_reset_sweep": test_reset_sweep(0);
       "lane_reset_sweep": test_reset_sweep(1);
+      "enable_restart":   test_enable_restart();
       default:            fail({"unknown test ", name});
     endcase
   endtask
@@ -2788,5 +2790,7 @@ class frltx_tb_test;
       traffic[index].send_traffic(300, RATE_FULL);
     finish_ports("after the reset sweep");
   endtask
+
+  `include "frltx_tb_test_restart.svh"
 
 endclass

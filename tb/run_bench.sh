@@ -32,6 +32,7 @@ RUNS=(
   "+test=core_reset_sweep +seed=2"
   "+test=lane_reset_sweep +seed=1"
   "+test=lane_reset_sweep +seed=2"
+  "+test=enable_restart"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")

@@ -278,6 +278,9 @@ module frltx (
       .read_data   (video_read_data)
     );
 
+    // Secondary words leave the count at the stripe's write edge, as video
+    // words leave the fill, so that no stripe written before a clear in
+    // Run is taken off after it
     frltx_aux_buffer u_aux_buffer (
       .clk         (core_clock),
       .rst_n       (logic_rst_n),
@@ -289,7 +292,7 @@ module frltx (
       .read_issued (aux_read_issued),
       .read_valid  (aux_read_valid),
       .read_data   (aux_read_data),
-      .stripe_sent (secondary_stripe[port]),
+      .stripe_sent (decision_secondary),
       .words       (aux_words[port])
     );
 

@@ -35,6 +35,7 @@ module frltx_ingress (
   logic [6:0]  aux_used;
   logic [1:0]  video_release;
   logic [1:0]  aux_release;
+  logic        room;
 
   // Input registers
   always_ff @(posedge clk) begin
@@ -72,12 +73,14 @@ module frltx_ingress (
     end
   end
 
-  // Ready register
+  // Ready register. The counts that a clear empties give room at once.
+  assign room = ((video_used < VIDEO_LIMIT) & (aux_used < AUX_LIMIT)) | clear;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tun_ready <= 1'b0;
     end else begin
-      tun_ready <= handshake_enable & accepting & (video_used < VIDEO_LIMIT) & (aux_used < AUX_LIMIT);
+      tun_ready <= handshake_enable & accepting & room;
     end
   end
 

@@ -204,7 +204,9 @@ module frltx_port_ctrl (
     end
   end
 
-  // Lane control and port state registers
+  // Lane control and port state registers. An enable that finds the
+  // tunnel port closed clears the port as Off does, for a disable undone
+  // before Off may have cut a packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_flush     <= 1'b1;
@@ -223,7 +225,7 @@ module frltx_port_ctrl (
       ctl_start_req <= next_state == STATE_RUN;
       ctl_train_en  <= train_en;
       ctl_train_sel <= train_sel;
-      clear         <= next_state == STATE_OFF;
+      clear         <= (next_state == STATE_OFF) | (enable & ~accepting);
       accepting     <= enable & (next_state != STATE_OFF);
       run           <= next_state == STATE_RUN;
       fill          <= next_state == STATE_FILL;
