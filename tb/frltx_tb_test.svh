@@ -647,6 +647,7 @@ class frltx_tb_test;
       "flush_restart":    return 200000.0;
       "flush_sweep":      return 2000000.0;
       "lane_restart":     return 1000000.0;
+      "enable_restart":   return 200000.0;
       default:            return 0.0;
     endcase
   endfunction
@@ -671,6 +672,7 @@ class frltx_tb_test;
       "flush_restart":    test_flush_restart();
       "flush_sweep":      test_flush_sweep();
       "lane_restart":     test_lane_restart();
+      "enable_restart":   test_enable_restart();
       default:            fail({"unknown test ", name});
     endcase
   endtask
@@ -2796,5 +2798,6 @@ class frltx_tb_test;
   endtask
 
   `include "frltx_tb_test_flush.svh"
+  `include "frltx_tb_test_restart.svh"
 
 endclass

@@ -35,6 +35,7 @@ RUNS=(
   "+test=flush_restart"
   "+test=flush_sweep"
   "+test=lane_restart"
+  "+test=enable_restart"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
