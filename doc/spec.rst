@@ -193,7 +193,8 @@ in units of 2^-24. The rate loop keeps a phase accumulator in the same
 units, 27 bits wide, and the video fill F, the words that are written
 and not yet sent in a stripe, staged words included. The pixel rate
 is kept across Off and is cleared only by a core reset. The phase is
-cleared in Off and by a core reset, and gains P in every other state.
+cleared in Off, by an enable that applies before Off (section 8) and by
+a core reset, and gains P in every other state.
 
 Each cycle the rate loop registers one decision for the next stripe
 slot. A slot exists when the port is in Run, the packer has write
