@@ -139,7 +139,44 @@ netlists the run passed in 217 s and the bad input failed at 61.87 ns;
 in release 1.1's run rel-3 they gave 318 s and 61.87 ns.
 An X that does not reach an output is not seen.
 
-2.4 Not run
+2.4 Port restarts
+-----------------
+
+The runs below restart a port while its lanes are still leaving an
+earlier hold (specification, sections 6.2, 6.9 and 8). A state probe,
+bound into the top, samples ``PSTAT.state`` and each lane's
+``fifo_space`` at every core edge, since a register read misses states
+of one cycle. It reaches inside the design, so these runs stay out of
+sign-off's bench.
+
+=========================== ================================================================
+Run                         Sequence and checks
+=========================== ================================================================
+``test=flush_restart``      An enable at 8 Gb/s, a disable as Wait ready begins and an
+                            enable 5 cycles later, and a rate change undone 12 to 26 cycles
+                            after the enable, in both directions (33 starts)
+``test=flush_sweep``        A disable and an enable at every start from the fifth cycle of
+                            the first Flush to the third of Wait ready, with every gap from
+                            5 to 20 cycles, at 8 and 12 Gb/s (546 starts)
+``test=lane_restart``       A lane reset of 18 ns in Run with traffic, then the other rate
+                            written at every edge from 8 before the end of the reset to 16
+                            after, in both directions, and a disable with an enable at 8
+                            Gb/s over the same edges (75 lane resets)
+``test=enable_restart``     A disable that cuts a video and a secondary packet, undone by an
+                            enable at edges 12 to 33 of Run, 5 to 185 edges into Stop, and
+                            over the end of Stop (51 rounds)
+=========================== ================================================================
+
+Each start must pass Off, Flush, Wait ready, Fill and Run once, with no
+lane-lost bit, every FIFO holding 1 to D - 4 free entries at the move
+into Run, Run at least 32 cycles long, and every stripe delivered in
+order. Each lane reset must lose the lanes once, restart once, stay in
+Run for 3,000 cycles and deliver its traffic, with at most a FIFO of
+stripes plus five lost. After an enable that finds the port outside Off,
+the first word accepted is a header, later packets arrive in order and
+correctly framed, ``RATE`` follows a new timestamp and ``FILL`` drains.
+
+2.5 Not run
 -----------
 
 The reset test matrix's runs have not been run on a netlist, and
@@ -216,8 +253,10 @@ block     Block start every 255 lane clocks, then 125 FIFO words in the order   
           ``core_clk`` cycle and 7 lane clocks before
 status    ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow`` and                  Interface 6.1,
           ``ctl_underrun`` at 0 from the first edge that samples ``core_rst_n``     6.2; spec 6.1,
-          low, and ``fifo_space`` and ``ctl_lane_ready`` from the first edge after  6.2, 6.4, 6.9
-          ``phy_rst_n`` falls. ``phy_data`` at 36'h0 from the first lane clock
+          low, and ``ctl_lane_ready`` from the first edge after ``phy_rst_n``       6.2, 6.4, 6.9
+          falls or after the one that first samples a flush. In a hold
+          ``fifo_space`` is 0 or, once the hold can have crossed and while no
+          core reset is sampled, D. ``phy_data`` at 36'h0 from the first lane clock
           edge after ``phy_rst_n`` falls and from the seventh after a core reset
           (12 Gb/s). ``fifo_space`` returns to D at the end of each hold, and to
           D once the FIFO has drained. ``ctl_lane_ready`` stays 0 until the write
@@ -285,7 +324,27 @@ seeds 1 and 2               blocks. Then four rate changes, each restarting the 
 seeds 1 and 2               boundary and the other three patterns while released, a release
                             hidden by the lane marker pattern, and a lane reset in the
                             PRBS-15 pattern
+``test=train_skew``         Training settings changed 176 times at each rate (select 1 to 2,
+seeds 1 and 2               2 to 1, 1 to 0, 0 to 3, 3 to 0, and an enable with a new select
+                            both ways), the lane clock phase swept over 16 rounds. Each
+                            changed bit reaches the training module after its own delay of
+                            under one core period, placed 100 ps before and 50 ps after a
+                            lane clock edge. Every lane clock must send a word of the old
+                            or the new setting, never the old once the new has appeared,
+                            and the new by the fifth lane clock edge
+``test=restart``            Case of a rate change followed 5 to 13 core cycles later by a
+seed 1                      core reset of 16 cycles, with ``ctl_flush`` high from the
+                            reset on, both directions of the change. ``ctl_lane_ready``
+                            must stay 0 from the first edge that samples the reset until the
+                            partition samples ``ctl_flush`` low
 =========================== ================================================================
+
+``test=train_skew`` models the skew of the crossing by forcing the net
+between the partition's control and training modules, so its runs
+through ``tb/lane/run_lane_bench.sh`` alone carry the skew. Sign-off's
+coverage and mutant runs build the bench without it and check the same
+changes at zero delay, and the gate netlist run leaves ``train_skew``
+out.
 
 ``tb/lane/run_lane_bench.sh`` also runs two bad inputs when it is given
 no run list, and counts each as passed only when it fails on its own
@@ -354,7 +413,11 @@ The partition bench does not check the following:
   ``u_fifo.write_at_start_q`` stuck at 0, the write side's hold ends one
   core cycle later after a lane reset that ends before the hold handshake,
   and every run still passes;
-- ``ctl_rate_sel`` changed outside a flush, which the top never does.
+- ``ctl_rate_sel`` changed outside a flush, which the top never does;
+- the earliest lane clock edge at which a new training setting appears,
+  settings changed faster than the handshake takes them, and how far
+  apart the lanes of a port take a setting, since the bench holds one
+  lane.
 
 4.3 Gate Netlist
 ----------------
