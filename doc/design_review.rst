@@ -299,4 +299,34 @@ DF-36  The README carried the history of closed   minor    The README holds the 
        items in long paragraphs, against the               release, the targets table, the open items in a  (runs/history.rst)
        requirements' short README                          line or two, the tools and the use. The history
                                                            moved to a record of its own
+DF-37  A Flush that began while the lanes were    serious  A hold request is kept until the read side has   Bench test=flush_restart, test=flush_sweep
+       still leaving an earlier hold saw them              taken it, and in a flush or a lane reset         and test=lane_restart, and partition
+       ready during the flush, moved the clock             fifo_space shows D once both sides are held.     test=restart, each failing on the RTL
+       switch and released the flush before they           ctl_lane_ready is 0 while ctl_flush is sampled   before the fix (test plan, sections 2.4
+       had taken its hold. Fill then read the 0            high and rises only after the write side has     and 4)
+       of stopped write sides as filled, so the            restarted. Flush reads fifo_space from its
+       port lost its lanes in Run, and a lane              fourth cycle and settles once every lane has
+       reset followed by a rate change livelocked          taken the hold. Fill needs 1 to D - 4 free
+                                                           entries
+DF-38  An enable that applied before the port     serious  Such an enable clears the decapsulator, both     Bench test=enable_restart, failing on the
+       reached Off, in Run's first 32 cycles or            buffers, the packer's staging and the rate       RTL before the fix (test plan, section
+       in Stop, left the decapsulator in a packet          loop's fill and phase at edge A+2, as Off does,  2.4)
+       that the disable had cut, so the next               and the held words with the cut tail are
+       header was taken as payload and every               discarded (specification, section 8)
+       later packet was misframed
+DF-39  ctl_train_en and the two bits of           serious  The setting crosses as one held word under a     Partition test=train_skew with the
+       ctl_train_sel crossed into the lane clock           toggle handshake, so enable and select change at crossing's skew modelled, failing on the
+       through separate synchronizers, so a lane           one lane clock edge. The crossing rows name the  RTL before the fix; sign-off's crossing
+       clock edge between their arrivals sent one          handshake's synchronized bits and the held word  check on the new layout
+       word of a pattern that no select named.             as qualified (specification, section 6.8)
+       The sign-off configuration called them
+       levels held stable across the crossing
+DF-40  The documents left open the video rate     minor    Specification, section 5.2, and the interface    The documents
+       below P, the phase after Off, the words             document, sections 3.2, 6.2 and 7.2, state them
+       accepted at a disable from Flush, Wait
+       ready or Fill, the lanes' output after a
+       lane reset with training on, and the
+       shortest ctl_start_req low time, and the
+       interface document's lane reset sentence
+       was false while training was on
 ====== ========================================== ======== ================================================ ==========================================
