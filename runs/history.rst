@@ -55,8 +55,8 @@ message: a report, a review finding or a failing test.
 ==========================================
 
 Four mutants survive the bench in the top's sign-off, the same four in
-rel-1, rel-3 and rel-4 (29 of 30 caught, and 17 of 20 in control
-logic, in rel-3 and rel-4). Each was studied on a hand-made copy of the
+rel-1, rel-3, rel-4 and, on release 1.4's RTL, in the function run f-2
+(29 of 30 caught, and 17 of 20 in control logic, from rel-3 on). Each was studied on a hand-made copy of the
 RTL, and none can be seen at the pins, so they stay listed as
 weaknesses of the bench and are not removed. The four are listed
 below.
@@ -66,8 +66,11 @@ Mutant                                                        Why no pin shows i
 ============================================================= ==================================================
 First stage of lane 4's clock-switch reset synchronizer stuck The leg leaves reset one clock early, within what
                                                               the specification allows
-Write-stopped flag stuck low in lane 2's FIFO                 Equivalent, since the space register is 0
-                                                              whenever the flag is set
+Write-stopped flag stuck low in lane 2's FIFO                 The packer writes only in Fill and Run, where a
+                                                              held write side shows 0 free entries. The
+                                                              space register shows D in a hold only once
+                                                              the read side has taken it, when the port
+                                                              has already left Run
 Stuck reset in port 0's packer video count                    The port's clear clears it one edge later
 Stuck reset in lane 2's block position counter                The read hold clears it one lane clock later
 ============================================================= ==================================================

@@ -18,16 +18,16 @@ frltx,wire_length_um,184549
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
-frltx_lane,cell_area_um2,1772.93
+frltx_lane,cell_area_um2,1780.71
 frltx_lane,core_area_um2,2501.93
 frltx_lane,die_area_um2,2658.53
-frltx_lane,excepted_endpoints,488
+frltx_lane,excepted_endpoints,496
 frltx_lane,exceptions,19
-frltx_lane,hold_slack_ns,0.003213
+frltx_lane,hold_slack_ns,-0.002428
 frltx_lane,max_delays_ns,0.943
 frltx_lane,period_ns,0.943
-frltx_lane,power_mw,1.68042
-frltx_lane,setup_slack_ns,0.057136
-frltx_lane,synth_cells,9190
-frltx_lane,timed_endpoints,17317
-frltx_lane,wire_length_um,54714.4
+frltx_lane,power_mw,1.8027
+frltx_lane,setup_slack_ns,0.010611
+frltx_lane,synth_cells,9330
+frltx_lane,timed_endpoints,17381
+frltx_lane,wire_length_um,60599.8

@@ -109,8 +109,8 @@ load_ff = 5.0
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.write_gray_q", "u_fifo.read_gray_q", "u_fifo.write_index_q[5]"]
-reason = "FIFO pointers in Gray code through two-stage synchronizers (specification 6.1); synthesis merges the binary index's top bit with the Gray pointer's"
+from   = ["u_fifo.write_gray_q", "u_fifo.read_gray_q", "u_fifo.write_index_q[5]", "u_fifo.read_index_q[5]"]
+reason = "FIFO pointers in Gray code through two-stage synchronizers (specification 6.1); synthesis merges each binary index's top bit with its Gray pointer's"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +124,7 @@ reason = "lane control levels, held stable across the crossing and synchronized 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.train_offer_q", "u_training.taken_q"]
+from   = ["u_control.train_offer", "u_training.train_taken"]
 reason = "training setting handshake, an offer toggle and its acknowledge, each through a two-stage synchronizer (specification 6.8)"
 
 [[crossing]]

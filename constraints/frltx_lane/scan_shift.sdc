@@ -47,3 +47,7 @@ set_input_delay  {*}$scan -max $scan_outside $data_inputs
 set_input_delay  {*}$scan -min 0.0           $data_inputs
 set_output_delay {*}$scan -max $scan_outside [all_outputs]
 set_output_delay {*}$scan -min 0.0           [all_outputs]
+
+# ctl_lane_id is tied at the top in shift as in the functional modes, so
+# it never changes and has no hold to meet.
+set_false_path -hold -from [get_ports {ctl_lane_id[*]}]
