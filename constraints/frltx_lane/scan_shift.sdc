@@ -41,7 +41,13 @@ set scan [at_mean_arrival scan_clk]
 # between a die pin or top register and this partition's pin.
 set scan_outside 5000.0
 
-set data_inputs [all_inputs -no_clocks]
+# ctl_lane_id is static and bounded below, so it has no budget.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match {ctl_lane_id*} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
 
 set_input_delay  {*}$scan -max $scan_outside $data_inputs
 set_input_delay  {*}$scan -min 0.0           $data_inputs
@@ -49,5 +55,7 @@ set_output_delay {*}$scan -max $scan_outside [all_outputs]
 set_output_delay {*}$scan -min 0.0           [all_outputs]
 
 # ctl_lane_id is tied at the top in shift as in the functional modes, so
-# it never changes and has no hold to meet.
+# it never changes and has no hold to meet. Its delay is bounded by the
+# core period, as in the functional modes.
+set_max_delay 943.0 -ignore_clock_latency -from [get_ports {ctl_lane_id[*]}]
 set_false_path -hold -from [get_ports {ctl_lane_id[*]}]
