@@ -165,11 +165,32 @@ $(LANE)/stamps/route_detail: $(LANE)/5_4_repair_functional.odb FORCE
 $(LANE)/5_5_route_detail.odb: $(LANE)/stamps/route_detail
 	$(call openroad_stage,frltx_lane,flow/route_detail.tcl,$(LANE)/5_4_repair_functional.odb,$@)
 
-$(LANE)/stamps/finish: $(LANE)/5_5_route_detail.odb FORCE
-	@$(stamp) $@ "" $(LANE)/5_5_route_detail.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/finish.tcl
+# Hold ECO on the routed database in scan_shift, where the extracted
+# layout reads hold and removal up to a few ps below the global route's
+# estimate (flow/eco.tcl, ECO_CHANGES=hold). It reads the parasitics of
+# its input from a SPEF written in a session of its own, and loads the
+# fast corner alone, as sign-off does: with both corners loaded, the
+# ports' reference register, nearest the mean clock arrival over both,
+# is another one, and the session read removal at phy_rst_n 22 ps
+# better than sign-off's -0.7 ps.
+$(LANE)/stamps/parasitics_route_detail: $(LANE)/5_5_route_detail.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_5_route_detail.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/extract.tcl
+
+$(LANE)/5_5_parasitics.spef: $(LANE)/stamps/parasitics_route_detail
+	$(call openroad_stage,frltx_lane,flow/extract.tcl,$(LANE)/5_5_route_detail.odb,$@)
+
+$(LANE)/stamps/eco_shift: $(LANE)/5_5_route_detail.odb $(LANE)/5_5_parasitics.spef FORCE
+	@$(stamp) $@ "ECO_CHANGES=hold" $(LANE)/5_5_route_detail.odb $(LANE)/5_5_parasitics.spef $(LANE)/reports/route_drc.rpt \
+	  $(FLOW_COMMON) $(LANE_SDC) flow/frltx_lane/settings.tcl flow/frltx_lane/eco_settings.tcl flow/eco.tcl
+
+$(LANE)/5_6_eco_shift.odb: $(LANE)/stamps/eco_shift
+	$(call openroad_stage,frltx_lane,flow/eco.tcl,$(LANE)/5_5_route_detail.odb,$@,MODE=scan_shift ECO_CHANGES=hold FLOW_CORNERS=fast SPEF=$(LANE)/5_5_parasitics.spef DRC_REPORT=$(LANE)/reports/route_drc.rpt)
+
+$(LANE)/stamps/finish: $(LANE)/5_6_eco_shift.odb FORCE
+	@$(stamp) $@ "" $(LANE)/5_6_eco_shift.odb $(FLOW_COMMON) flow/frltx_lane/settings.tcl flow/finish.tcl
 
 $(LANE)/6_final.odb: $(LANE)/stamps/finish
-	$(call openroad_stage,frltx_lane,flow/finish.tcl,$(LANE)/5_5_route_detail.odb,$@)
+	$(call openroad_stage,frltx_lane,flow/finish.tcl,$(LANE)/5_6_eco_shift.odb,$@)
 
 $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb
 

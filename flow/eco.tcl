@@ -4,8 +4,18 @@
 
 source flow/common.tcl
 source flow/reports.tcl
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 
 set mode $::env(MODE)
+
+# ECO_CHANGES: 0 changes no cell, 1 runs every repair, hold the hold
+# repair alone (section Repairs below).
+set eco_changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : 0}]
+if {$eco_changes ni {0 1 hold}} {
+  error "ECO_CHANGES must be 0, 1 or hold, not $eco_changes"
+}
 
 # Setup buffers allowed in each pass of the setup repair, once resizing
 # is not enough
@@ -75,13 +85,30 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The input ports' hold budget counts from the register nearest the mean
+# clock arrival, and sign-off, which times the registers behind the clock
+# gates in shift, picks another one. On the partition in release 1.4's
+# first build that put the reference 22 ps earlier in sign-off than here
+# (a core_clk register at 104.4 ps at FF against a lane clock register at
+# 126.6 ps), so the hold ECO gives the listed ports that much more margin
+# through their minimum delay, as the top's shift repair does.
+if {$eco_changes eq "hold" && [info exists eco_input_hold_extra] && $mode eq "scan_shift"} {
+  source /opt/signoff/sdc.tcl
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -$eco_input_hold_extra [get_ports $eco_input_hold_ports]
+  puts "Input hold margin: $eco_input_hold_extra ps more on [llength [get_ports $eco_input_hold_ports]] ports"
+}
+
 proc worst_path {side scene} {
   return [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
 }
 
 proc report_mode_slacks {label} {
   puts "Slack $label ($::env(MODE)):"
-  foreach {scene side} {slow max fast max slow min fast min} {
+  set scenes {}
+  foreach side {max min} {
+    foreach scene $::corners { lappend scenes $scene $side }
+  }
+  foreach {scene side} $scenes {
     set path [worst_path $side $scene]
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     puts [format "  %-5s %-4s %8.1f ps  %s" $check $scene [get_property $path slack] \
@@ -157,15 +184,18 @@ set antennas_before [check_antennas]
 # pins lie in different grid cells (GRT-0703). The repairs below
 # therefore take no buffer out.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_global_routing_layer_adjustment M6 $m6_adjustment
+if {[info exists m6_adjustment]} {
+  set_global_routing_layer_adjustment M6 $m6_adjustment
+}
 global_route -start_incremental
 
 # The repairs run only with ECO_CHANGES=1. On route-18 they routed the
 # touched nets into 284 router markers (closure record, section 11), so
-# by default the stage changes no cell.
-set eco_changes [expr {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES)}]
-puts "ECO repairs: [expr {$eco_changes ? {on} : {off}}]"
-if {$eco_changes} {
+# by default the stage changes no cell. ECO_CHANGES=hold runs the hold
+# repair alone, at the level's hold margin, for the last hold and removal
+# misses that the extracted layout shows.
+puts "ECO repairs: [dict get {0 off 1 on hold {hold only}} $eco_changes]"
+if {$eco_changes eq "1"} {
   # Port buffers and leaf clock drivers
   foreach {port cell} $eco_port_buffers {
     set pin [$block findBTerm $port]
@@ -196,10 +226,12 @@ if {$eco_changes} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal \
       -max_repairs_per_pass $eco_setup_buffers -max_utilization $repair_max_utilization
   }
-
-  # Hold at the fast corner
+}
+if {$eco_changes ne "0"} {
+  # Hold at both corners
+  set hold_max_utilization [expr {[info exists eco_max_utilization] ? $eco_max_utilization : $repair_max_utilization}]
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal \
-    -max_utilization $repair_max_utilization -max_buffer_percent $hold_buffer_percent
+    -max_utilization $hold_max_utilization -max_buffer_percent $hold_buffer_percent
 }
 report_mode_slacks "after the repairs, before routing"
 
@@ -336,5 +368,15 @@ foreach corner $corners {
 }
 report_mode_slacks "after the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# A hold ECO that leaves a miss stops here rather than at sign-off.
+if {$eco_changes eq "hold"} {
+  foreach scene $corners {
+    set slack [get_property [worst_path min $scene] slack]
+    if {$slack < 0.0} {
+      error [format "hold misses remain after the ECO: %.1f ps at %s" $slack $scene]
+    }
+  }
+}
 
 require_no_markers $drc_report
