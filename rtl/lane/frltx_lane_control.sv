@@ -96,8 +96,8 @@ module frltx_lane_control (
 
   // Enable and select cross as one held word, loaded only once the lane
   // has taken the last one. A core reset must not change the word while a
-  // lane registers it, so only the lane reset restarts the handshake, and
-  // after either reset the setting is sent once more.
+  // lane registers it, so only the lane reset restarts the handshake and
+  // clears the word, and after either reset the setting is sent once more.
   frltx_sync_bit u_sync_train_taken (
     .clk (core_clk),
     .d   (train_taken),
@@ -115,7 +115,9 @@ module frltx_lane_control (
   end
 
   always_ff @(posedge core_clk) begin
-    if (train_load)
+    if (!lane_reset_core_n)
+      train_held_q <= 3'd0;
+    else if (train_load)
       train_held_q <= {train_enable_q, train_select_q};
   end
 
@@ -227,5 +229,25 @@ module frltx_lane_control (
     else if (word_fetch && read_empty && start_seen)
       underrun_q <= 1'b1;
   end
+
+`ifndef SYNTHESIS
+
+  // Checks begin once the lane reset has acted, since a simulation may
+  // start from any register state.
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (!lane_reset_core_n)
+      checks_enabled <= 1'b1;
+
+  // The handshake loads a known word: an unknown load would leave the
+  // offer and the lane's taken copy unknown from then on. An immediate
+  // check, so that the four-state run in Icarus makes it too.
+  always_ff @(posedge core_clk)
+    if (checks_enabled && lane_reset_core_n)
+      assert (!$isunknown(train_load))
+        else $error("training handshake load is unknown");
+
+`endif
 
 endmodule
