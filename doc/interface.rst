@@ -415,11 +415,13 @@ cycles while the port was Off or flushing, which ``PSTAT`` could show
 
 The four lanes of port N send 36'h0 from the first lane clock edge
 after ``phy_rstN_n`` falls until the lane reset is released in the
-lane. Then they send the training pattern, from its seed, while
+lane. Then, once each lane has taken the training setting that the
+core side sends again after the reset (specification, section 6.8),
+they send the training pattern, from its seed, while
 ``PCTRL.train_en`` is 1, and otherwise 36'h0 until the port is released
-again. The port
-controller sees the lanes stop reporting ready and restarts the port as
-the specification gives in section 8, which ``PSTAT`` shows. In Fill,
+again. The port controller sees the lanes stop reporting ready and
+restarts the port as the specification gives in section 8, which
+``PSTAT`` shows. In Fill,
 Run or Stop this sets the port's lane-lost bit of ``IRQ_STATUS``.
 
 At power-up the registers can hold any value, and the lane clock
@@ -431,12 +433,12 @@ for its minimum length (section 6.3).
 words while its buffers have room. The register port, the written
 registers, the counters and the other port are not affected.
 
-At the partition, ``ctl_lane_ready`` and ``fifo_space`` are 0 from the
-first ``core_clk`` edge after ``phy_rst_n`` falls. ``fifo_space`` shows D
-again once both sides of the FIFO have taken the hold (specification,
-section 6.2), and ``ctl_lane_ready`` stays 0 until the lane reset is
-released and the write side has restarted. A fall that leads
-that edge by less than the clear time of the lane reset synchronizer
+At the partition, ``ctl_lane_ready`` is 0 from the first ``core_clk``
+edge after ``phy_rst_n`` falls, and so is ``fifo_space`` until both
+sides of the FIFO have taken the hold (specification, section 6.2); a
+fall that finds the hold of a flush already taken leaves ``fifo_space``
+at D. ``ctl_lane_ready`` stays 0 until the lane reset is released and
+the write side has restarted. A fall that leads that edge by less than the clear time of the lane reset synchronizer
 (its flops' clear-to-output delay) takes effect at the next edge, and
 the same holds for ``phy_data`` at the lane clock.
 
