@@ -317,10 +317,10 @@ DF-38  An enable that applied before the port     serious  Such an enable clears
 DF-39  ctl_train_en and the two bits of           serious  The setting crosses as one held word under a     Partition test=train_skew with the
        ctl_train_sel crossed into the lane clock           toggle handshake, so enable and select change at crossing's skew modelled, failing on the
        through separate synchronizers, so a lane           one lane clock edge. The crossing rows name the  RTL before the fix; sign-off's crossing
-       clock edge between their arrivals sent one          handshake's synchronized bits and the held word  check on the new layout
-       word of a pattern that no select named.             as qualified (specification, section 6.8)
-       The sign-off configuration called them
-       levels held stable across the crossing
+       clock edge between their arrivals sent one          handshake's synchronized bits and the held word  check (rel-6 and rel-7); the RTL
+       word of a pattern that no select named.             as qualified (specification, section 6.8). The   four-state run's load check, failing on
+       The sign-off configuration called them              lane reset clears the held word with the offer   the RTL before the held word's reset, and
+       levels held stable across the crossing                                                               the netlist four-state run (rel-7)
 DF-40  The documents left open the video rate     minor    Specification, section 5.2, and the interface    The documents
        below P, the phase after Off, the words             document, sections 3.2, 6.2 and 7.2, state them
        accepted at a disable from Flush, Wait

@@ -137,7 +137,11 @@ test-xstate-netlist``) writes a partition netlist whose output register
 and passes only when the run fails on ``phy_data``. On release 1.0's
 netlists the run passed in 217 s and the bad input failed at 61.87 ns;
 in release 1.1's run rel-3 they gave 318 s and 61.87 ns.
-An X that does not reach an output is not seen.
+An X that does not reach an output is not seen, with one exception: the
+partition's lane control holds an immediate check, outside synthesis,
+that stops the RTL run on an unknown load of the training handshake
+once the lane reset has acted, since Icarus takes an unknown ``if`` as
+false and the RTL then hides an unknown that the netlist keeps.
 
 2.4 Port restarts
 -----------------

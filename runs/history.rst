@@ -49,7 +49,10 @@ The top's routing runs after route-4 called for no RTL change, since
 their fixes lay in the floorplan, clock tree and repair scripts. The
 RTL was therefore frozen at commit 3c19d4c (specification, section
 1.2). From then on an RTL change names its reason in its commit
-message: a report, a review finding or a failing test.
+message: a report, a review finding or a failing test. Release 1.4
+changed the RTL after the freeze for three faults, each shown by a
+bench run that fails on the RTL before the change (release 1.4 record,
+section 2).
 
 3. Mutants That Survive the Top's Sign-off
 ==========================================
