@@ -120,6 +120,29 @@ proc report_mode_slacks {label} {
 report_mode_slacks "before the ECO"
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
+# A hold ECO changes the layout only for a miss. Its routing runs the
+# router's passes over the whole level, and in release 1.4's second build
+# it stopped twice on pins without access point (DRT-1231) and ended with
+# 82 markers around the FIFO's entry clocks, for 4 buffers where no
+# endpoint missed. With no hold below 0 in this view, which holds the
+# ports' extra margin, the stage passes its input on unchanged.
+if {$eco_changes eq "hold"} {
+  set hold_misses 0
+  foreach scene $corners {
+    if {[get_property [worst_path min $scene] slack] < 0.0} {
+      incr hold_misses
+    }
+  }
+  if {!$hold_misses} {
+    puts "No hold miss in this view: the layout passes on unchanged"
+    close [open $report_dir/route_drc_eco_$mode.rpt w]
+    write_db $stage_out
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef [file rootname $stage_out].spef
+    exit
+  }
+}
+
 # ----------------------------------------------------------------------
 # Slew by threshold flavour
 # ----------------------------------------------------------------------
