@@ -284,17 +284,22 @@ DF-34  The top's flow read one partition view a   serious  Open in part. Every s
                                                                                                             two pessimistic classes, the scan_out port
                                                                                                             budgets and a partition's own rel_start
                                                                                                             loop (pending, release 1.3 record, section
-                                                                                                            3)
+                                                                                                            3); in rel-8 at most 4.2 ps optimistic,
+                                                                                                            with a third pessimistic class of 15
+                                                                                                            phy_data paths in shift (release 1.4
+                                                                                                            record, section 6)
 DF-35  The lane's func_8g hand-off models at SS   minor    Open in part. The hand-off SDC drives each clock make handoff-compare: 144 of 144 on ho-3's
-       were 5.0 to 5.1 ps optimistic in hold,              port with a 40 ps ramp and keeps driving cells   models (hc-5), and 143 of 144 in rel-5,
-       since their clock tables assume an ideal            on data inputs. The integration notes state the  where the top's scan_shift model at SS
-       ramp at the clock pin and the hand-off SDC          ramp and the margin of about 9 ps that a driven  reads 5.3 ps optimistic in setup at
-       drove it through a BUFx4                            clock pin needs (integration 2.2)                phy_rst0_n with 5.2 ns of slack, an error
-                                                                                                            of the partition view's arc at phy_b_clk
-                                                                                                            inside the top (hc-8, pending); its bad
-                                                                                                            inputs, among them the SDC with the
-                                                                                                            driving cell back on the clock ports, fail
-                                                                                                            on their own lines (hc-6)
+       were 5.0 to 5.1 ps optimistic in hold,              port with a 40 ps ramp and keeps driving cells   models (hc-5), and 143 of 144 in rel-5 and
+       since their clock tables assume an ideal            on data inputs. The integration notes state the  144 of 144 in rel-8 (2.5 ps at
+       ramp at the clock pin and the hand-off SDC          ramp and the margin of about 9 ps that a driven  phy_rst1_n); in rel-5 the top's scan_shift
+       drove it through a BUFx4                            clock pin needs (integration 2.2)                model at SS reads 5.3 ps optimistic in
+                                                                                                            setup at phy_rst0_n with 5.2 ns of slack,
+                                                                                                            an error of the partition view's arc at
+                                                                                                            phy_b_clk inside the top (hc-8), whose
+                                                                                                            cause stands; its bad inputs, among them
+                                                                                                            the SDC with the driving cell back on the
+                                                                                                            clock ports, fail on their own lines
+                                                                                                            (hc-6)
 DF-36  The README carried the history of closed   minor    The README holds the design, the picture, the    README at this release; history record
        items in long paragraphs, against the               release, the targets table, the open items in a  (runs/history.rst)
        requirements' short README                          line or two, the tools and the use. The history

@@ -226,44 +226,43 @@ without a shape, or a DEF without a signal pin.
 2.5 Runs
 --------
 
+Release 1.4's views were built by ``make handoff`` within run rel-8
+(33 min 12 s), from rel-8's final databases, with the partition views
+that the top was built and signed off with. Their arcs by clock and the
+clock-to-output figures below were read from rel-8's Liberty files
+after the run. Each clock-to-output figure is the larger of rise and
+fall at the smallest clock slew and load of its table, from
+``phy_data[0]`` of the lane and ``phy_data0[0]`` of the top; an arc
+count includes the clock pin's own clock tree path entries. The table of
+arcs over slew after it is run ho-1's (release 1.1's layouts) and was
+not read again.
+
 Run ho-3 built the views of both levels by ``make abstract-lane`` and
 ``make handoff`` at commit 2da976e, on release 1.2's final databases (run
 rel-4), in 72 min 23 s with 6 sessions of 2 threads, early models
 included. Its models have the same arcs and values as run ho-1's
-(within 0.0001 ps), and its SDC files are the same, so the figures below,
-read from ho-1's files, hold for them.
-
-The views of both levels were built by ``make handoff`` at commit
-40c8b10 (run ho-1), from release 1.1's final databases (run rel-3),
-which release 1.2's run rel-4 rebuilt byte for byte in netlist and DEF,
-its SPEF and GDS differing only in their date stamps. The run took
-94 min 15 s with 6 sessions of 1 thread side by side, beside rel-4's
-layout at 8 threads; each of the top's models took about 45 min, most
-of it in the arcs over slew. The top's sessions read rel-3's per-corner
-lane views, the ones that the top was built and signed off with. Its
-arcs are listed below. Each clock-to-output figure is the larger of
-rise and fall at the smallest clock slew (15 ps) and load (1.44 fF) of
-its table, from ``phy_data[0]`` of the lane and ``phy_data0[0]`` of the
-top. The counts and figures were read from the Liberty files after the
-run.
+(within 0.0001 ps). Run ho-1 built them at commit 40c8b10 from release
+1.1's final databases (run rel-3) in 94 min 15 s with 6 sessions of 1
+thread side by side; each of the top's models took about 45 min, most
+of it in the arcs over slew.
 
 ========== ========== ========================================== ======================= ==========================
 Level      Mode       Arcs by clock                              Ports without arcs      Clock-to-output, slow /
                                                                                          typical / fast
 ========== ========== ========================================== ======================= ==========================
-Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          461.8 / 320.1 / 245.7 ps
+Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          449.5 / 311.2 / 236.8 ps
                       ``phy_b_clk`` 3                            ``scan_en``             from ``phy_a_clk``
-Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          465.7 / 323.4 / 248.4 ps
+Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          446.8 / 310.3 / 237.2 ps
                       ``phy_b_clk`` 47                           ``scan_en``             from ``phy_b_clk``
-Lane       scan_shift ``scan_clk`` 675 (225 on each clock pin)   ``scan_mode``           461.8 / 320.1 / 245.7 ps
+Lane       scan_shift ``scan_clk`` 666 (222 on each clock pin)   ``scan_mode``           449.5 / 311.2 / 236.8 ps
                                                                                          from each clock pin
-Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           591.3 / 412.9 / 318.7 ps
+Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           578.0 / 403.4 / 309.3 ps
                       ``phy_a_clk1`` 147 each, ``phy_b_clk0``    ``scan_mode``,          from ``phy_a_clk0``
                       and ``phy_b_clk1`` 3 each                  ``scan_en``
-Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           600.6 / 421.3 / 326.5 ps
+Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           580.6 / 406.1 / 312.3 ps
                       ``phy_a_clk1`` 3 each, ``phy_b_clk0`` and  ``scan_mode``,          from ``phy_b_clk0``
                       ``phy_b_clk1`` 147 each                    ``scan_en``
-Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   843.3 / 600.1 / 468.8 ps
+Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   827.4 / 587.5 / 456.3 ps
                                                                  five functional clock   from ``scan_clk``
                                                                  pins
 ========== ========== ========================================== ======================= ==========================
@@ -284,9 +283,9 @@ Top        func_8g    776                    688                       8, as fun
 Top        scan_shift 788                    688                       none
 ========== ========== ====================== ========================= ===================================
 
-Release 1.1's models (run rel-3), written from the same layout without
-the tables, gave the same arcs by clock, and clock-to-output 1.7 to 4.6 ps
-lower (zero clock slew). The comparison of their single values with the
+Release 1.1's models (run rel-3), written from ho-1's layout without
+the tables, gave ho-1's arcs by clock, and clock-to-output 1.7 to 4.6 ps
+lower than ho-1's (zero clock slew). The comparison of their single values with the
 tables is in the release 1.2 record, section 4.
 
 Every top session named the six open ``rel_start_out`` outputs of lanes
@@ -364,7 +363,13 @@ setup at ``phy_rst0_n``. That check is the recovery of a partition's
 reset synchronizer in shift, with over 5.2 ns of slack. The top's models
 are written from the partitions' views, whose arcs assume an ideal ramp
 at the partition's clock pin, while a clock buffer and its wire drive
-that pin inside the top (release 1.3 record, section 4).
+that pin inside the top (release 1.3 record, section 4). On release
+1.4's views (run rel-8), all 144 checks pass: every partition model is
+within 0.4 ps in setup and 0.6 ps in hold, and every top model within
+2.5 ps in setup and 4.5 ps in hold, the top's scan_shift model at SS
+reading 2.5 ps at ``phy_rst1_n``. The cause above did not change, so a
+chip that drives the clock pins otherwise keeps the margin of section
+2.2.
 
 3. Modes
 ========
@@ -707,8 +712,15 @@ The following were not checked, and the chip's integration must take
 them into account:
 
 - The top is not signed off: sign-off gives SIGNOFF OPEN with the
-  die-area goal open (release 1.2, run rel-4), so its views describe a
+  die-area goal open (release 1.4, run rel-8), so its views describe a
   block whose outline misses that goal while every other check passes.
+- A four-state simulation of the routed netlists from an unknown
+  power-up state sees unknown parity bits in the first block that port
+  0 sends after its release (68 bits in ``make xstate-netlist``, release
+  1.4 record, section 6): the Reed-Solomon remainders have no reset, and
+  this synthesis carries their unknown through the block's restart. The
+  RTL and the equivalence check give a known parity; a chip's gate
+  simulation from an all-X start should expect the unknowns.
 - There is one SPEF per level, from the kit's single extraction rules
   file, and no SPEF per extraction corner. Every corner's model reads it.
 - The hand-off models were compared with their levels in full at SS and
@@ -717,8 +729,8 @@ them into account:
   cell on a clock pin's wiring, the lane's own path from ``phy_b_clk``
   is up to 9 ps shorter than the model gives at SS (section 2.2).
 - The top's flow reads each partition's early view beside its view, so
-  its hold at the partition's outputs is within 3.8 ps of flat timing
-  on the optimistic side (release 1.3 record, section 3). Sign-off reads
+  its hold at the partition's outputs is within 4.2 ps of flat timing
+  on the optimistic side (release 1.4 record, section 6). Sign-off reads
   one view of the partition for each corner, with the latest
   clock-to-output, so its hold there is up to 25.4 ps optimistic at SS.
   Flat timing with every lane's netlist and SPEF covers those paths.

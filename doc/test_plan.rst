@@ -136,7 +136,10 @@ test-xstate-netlist``) writes a partition netlist whose output register
 ``u_output/phy_data[0]`` takes its own QN, so that no reset reaches it,
 and passes only when the run fails on ``phy_data``. On release 1.0's
 netlists the run passed in 217 s and the bad input failed at 61.87 ns;
-in release 1.1's run rel-3 they gave 318 s and 61.87 ns.
+in release 1.1's run rel-3 they gave 318 s and 61.87 ns. In release
+1.4's run rel-8 the run failed with 68 unknown ``phy_data`` bits of port
+0 at the first block's parity (release 1.4 record, section 6), and the
+bad input failed as it must.
 An X that does not reach an output is not seen, with one exception: the
 partition's lane control holds an immediate check, outside synthesis,
 that stops the RTL run on an unknown load of the training handshake

@@ -57,12 +57,14 @@ section 2).
 3. Mutants That Survive the Top's Sign-off
 ==========================================
 
-Four mutants survive the bench in the top's sign-off, the same four in
+Four mutants survived the bench in the top's sign-off, the same four in
 rel-1, rel-3, rel-4 and, on release 1.4's RTL, in the function run f-2
 (29 of 30 caught, and 17 of 20 in control logic, from rel-3 on). Each was studied on a hand-made copy of the
 RTL, and none can be seen at the pins, so they stay listed as
 weaknesses of the bench and are not removed. The four are listed
-below.
+below. In release 1.4's run rel-8, sign-off proved the packer's video
+count reset equivalent, so three survive there (29 of 30, and 18 of 20
+in control with 2 others proved equivalent).
 
 ============================================================= ==================================================
 Mutant                                                        Why no pin shows it

@@ -36,7 +36,13 @@ signoff`` from a clean checkout at commit c973f08, rel-3 is release
 1a7b7eb, whose layouts equal rel-3's. Route-19 is the top's flow at
 commit f8946dc on rel-4's partition, with the ECO stage's own figures,
 and rel-5 is release 1.3's build, at commit 74307e6, whose partition
-equals rel-4's and whose top equals route-19's.
+equals rel-4's and whose top equals route-19's. Rel-6 is ``make
+signoff`` at commit 5e4b8d9, the first clean build of release 1.4's RTL
+repairs; eco-1 is the partition's hold ECO stage on rel-6's partition,
+with the stage's own figures; rel-7, at commit 9897b0d, stopped in that
+stage with 82 router markers; and rel-8 is release 1.4's build, at
+commit 24bdf8c, which reused rel-7's partition stages up to detailed
+routing.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -98,6 +104,12 @@ rel-4      frltx       GDS         +27.0   0        +3.7      0        18    3,4
 route-19   frltx       GDS         +19.9   0        +5.9      0        0     n/a
 rel-5      frltx_lane  GDS         +57.1   0        +3.2      0        0     1,773
 rel-5      frltx       GDS         +19.1   0        +5.9      0        0     3,430
+rel-6      frltx_lane  GDS         +8.1    0        -0.7      0        0     1,780
+rel-6      frltx       GDS         +28.1   0        +8.1      0        0     3,433
+eco-1      frltx_lane  ECO         n/a     n/a      +5.6      n/a      0     n/a
+rel-7      frltx_lane  ECO         n/a     n/a      n/a       n/a      82    n/a
+rel-8      frltx_lane  GDS         +16.0   0        +4.1      0        0     1,763
+rel-8      frltx       GDS         +26.1   0        +7.8      0        0     3,448
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -143,3 +155,7 @@ The records below give the runs that decided something.
   from the partitions' early views against flat timing (runs bh-1 to
   bh-4), the grid's bad inputs (bg-1), the hand-off SDC's clock ramp
   and the top model's residual at ``phy_rst0_n`` (hc-7 and hc-8).
+- ``release_1_4.rst``: release 1.4 (run rel-8), the RTL repairs of the
+  port restart, the enable before Off and the training setting, the
+  held word's reset after rel-6's netlist runs, the runs rel-6a and
+  rel-6, and the partition's hold ECO stage (eco-1 and rel-7).

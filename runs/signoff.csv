@@ -2,32 +2,32 @@ name,figure,value
 frltx,bench_ingress_words_per_kcycle,1000
 frltx,bench_release_latency_port0_lane_clocks,6
 frltx,bench_release_latency_port1_lane_clocks,6
-frltx,cell_area_um2,3430
+frltx,cell_area_um2,3447.94
 frltx,core_area_um2,37550.8
 frltx,die_area_um2,38029.3
 frltx,excepted_endpoints,1828
 frltx,exceptions,14
-frltx,hold_slack_ns,0.005932
+frltx,hold_slack_ns,0.007814
 frltx,max_delays_ns,0.943
 frltx,period_ns,0.943
-frltx,power_mw,124.672
-frltx,setup_slack_ns,0.019135
-frltx,synth_cells,20803
+frltx,power_mw,125.775
+frltx,setup_slack_ns,0.026085
+frltx,synth_cells,20724
 frltx,timed_endpoints,34017
-frltx,wire_length_um,184549
+frltx,wire_length_um,185208
 frltx_lane,bench_ingress_words_per_kcycle,1000
 frltx_lane,bench_release_latency_port0_lane_clocks,6
 frltx_lane,bench_release_latency_port1_lane_clocks,6
-frltx_lane,cell_area_um2,1780.71
+frltx_lane,cell_area_um2,1762.9
 frltx_lane,core_area_um2,2501.93
 frltx_lane,die_area_um2,2658.53
-frltx_lane,excepted_endpoints,496
-frltx_lane,exceptions,19
-frltx_lane,hold_slack_ns,-0.002428
+frltx_lane,excepted_endpoints,520
+frltx_lane,exceptions,21
+frltx_lane,hold_slack_ns,0.004096
 frltx_lane,max_delays_ns,0.943
 frltx_lane,period_ns,0.943
-frltx_lane,power_mw,1.8027
-frltx_lane,setup_slack_ns,0.010611
-frltx_lane,synth_cells,9330
+frltx_lane,power_mw,1.81255
+frltx_lane,setup_slack_ns,0.015953
+frltx_lane,synth_cells,9327
 frltx_lane,timed_endpoints,17381
-frltx_lane,wire_length_um,60599.8
+frltx_lane,wire_length_um,60250.2
