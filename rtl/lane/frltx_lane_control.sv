@@ -157,7 +157,12 @@ module frltx_lane_control (
   // Ready waits for the write side to restart after the read side has
   // taken the latest hold, so a read side that leaves an earlier hold,
   // or sees a hold late behind a stopped lane clock, is never reported
-  // ready. It is 0 while the flush is sampled high.
+  // ready. It is 0 while the flush is sampled high. Both lane flags are
+  // reported only while the write side runs. The read side clears its
+  // underrun flag while it is held, and the write side restarts only
+  // after the read side has left the latest hold, so a flag that the lane
+  // raised before that hold, such as its power-up value behind a lane
+  // clock that has not yet run, never reaches the port's status.
   assign switch_settled = rate_select_q ? (switch_b_core && !switch_a_core)
                                         : (switch_a_core && !switch_b_core);
 
@@ -169,7 +174,7 @@ module frltx_lane_control (
     end else begin
       lane_ready_q    <= lane_reset_core_n && !read_held_core && switch_settled && !flush_q && !write_stopped;
       overflow_q      <= !write_stopped && (overflow_q || overflow_event);
-      underrun_core_q <= underrun_core;
+      underrun_core_q <= !write_stopped && underrun_core;
     end
   end
 
