@@ -188,6 +188,61 @@ module frltx_tb;
   );
 
   // ----------------------------------------------------------------------
+  // Power-up state of test=reset_core_first
+  // ----------------------------------------------------------------------
+
+  // Every lane starts with its underrun flag set and its read side not
+  // held, and with its clock switch between legs: both legs off, leg a
+  // not yet requested and the select still seen as phy_b. Its lane clock
+  // then first runs once the switch hands over to phy_a, about 9 ns in,
+  // and the hold of the core reset reaches the read side only after the
+  // core reset has ended. The lane reset's synchronizer and the hold's
+  // synchronizer start released, as phy_rstN_n is high from power-up
+  // (frltx_tb_bus.sv). The values are written into the design's registers
+  // before the first clock edge, as a power-up state, and the design
+  // changes them from there. The count of flags still set when the core
+  // reset ends tells the test whether the run tests anything.
+`define FRLTX_TB_POWER_UP_LANE(LANE) \
+    dut.LANE.u_clock_switch.enable_a_q                   = 1'b0; \
+    dut.LANE.u_clock_switch.enable_b_q                   = 1'b0; \
+    dut.LANE.u_clock_switch.request_a_q                  = 1'b0; \
+    dut.LANE.u_clock_switch.u_sync_select_a.first_stage  = 1'b1; \
+    dut.LANE.u_clock_switch.u_sync_select_a.second_stage = 1'b1; \
+    dut.LANE.u_clock_switch.u_sync_enable_b.first_stage  = 1'b0; \
+    dut.LANE.u_clock_switch.u_sync_enable_b.second_stage = 1'b0; \
+    dut.LANE.u_reset_sync_lane.first_stage               = 1'b1; \
+    dut.LANE.u_reset_sync_lane.second_stage              = 1'b1; \
+    dut.LANE.u_fifo.u_sync_write_hold.first_stage        = 1'b0; \
+    dut.LANE.u_fifo.u_sync_write_hold.second_stage       = 1'b0; \
+    dut.LANE.u_fifo.read_held_q                          = 1'b0; \
+    dut.LANE.u_control.underrun_q                        = 1'b1;
+`define FRLTX_TB_FLAG(LANE) int'(dut.LANE.u_control.underrun_q === 1'b1)
+
+  initial begin
+    string test_name = "";
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "reset_core_first") begin
+      #(0.05);
+      `FRLTX_TB_POWER_UP_LANE(u_lane0)
+      `FRLTX_TB_POWER_UP_LANE(u_lane1)
+      `FRLTX_TB_POWER_UP_LANE(u_lane2)
+      `FRLTX_TB_POWER_UP_LANE(u_lane3)
+      `FRLTX_TB_POWER_UP_LANE(u_lane4)
+      `FRLTX_TB_POWER_UP_LANE(u_lane5)
+      `FRLTX_TB_POWER_UP_LANE(u_lane6)
+      `FRLTX_TB_POWER_UP_LANE(u_lane7)
+      @(posedge bus.core_rst_n);
+      frltx_tb_test::power_up_flags_at_release =
+        `FRLTX_TB_FLAG(u_lane0) + `FRLTX_TB_FLAG(u_lane1) + `FRLTX_TB_FLAG(u_lane2) +
+        `FRLTX_TB_FLAG(u_lane3) + `FRLTX_TB_FLAG(u_lane4) + `FRLTX_TB_FLAG(u_lane5) +
+        `FRLTX_TB_FLAG(u_lane6) + `FRLTX_TB_FLAG(u_lane7);
+    end
+  end
+
+`undef FRLTX_TB_POWER_UP_LANE
+`undef FRLTX_TB_FLAG
+
+  // ----------------------------------------------------------------------
   // Run control
   // ----------------------------------------------------------------------
 

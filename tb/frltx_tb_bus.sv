@@ -14,8 +14,9 @@ interface frltx_tb_bus (
 
   // Driven by the test
   logic        core_rst_n = 0;
-  logic        phy_rst0_n = 0;
-  logic        phy_rst1_n = 0;
+  // The lane resets are low from power-up, except in test=reset_core_first
+  logic        phy_rst0_n = $test$plusargs("test=reset_core_first") ? 1'b1 : 1'b0;
+  logic        phy_rst1_n = $test$plusargs("test=reset_core_first") ? 1'b1 : 1'b0;
   logic        checking   = 0;
   logic        lane_checking = 0;
   real         core_period  = 0.943;

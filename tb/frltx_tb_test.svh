@@ -86,6 +86,10 @@ class frltx_tb_test;
   static bit      probe_random_start = 0;
   static realtime probe_time [2][PROBE_EVENTS];
 
+  // Lanes whose underrun flag is still set when the core reset ends, in a
+  // run that powers up with the flags set (frltx_tb.sv); -1 until counted
+  static int      power_up_flags_at_release = -1;
+
   // ----------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------
@@ -132,6 +136,8 @@ class frltx_tb_test;
     self_check();
     if (name == "reset_power_up")
       initial_reset_minimum();
+    else if (name == "reset_core_first")
+      initial_reset_core_first();
     else
       initial_reset();
     run_test(name);
@@ -627,6 +633,65 @@ class frltx_tb_test;
       fail($sformatf("ID read at the first live edge after reset returns %08h", value));
   endtask
 
+  // Power-up with the core reset first. core_rst_n is low from power-up
+  // for its minimum length, and the lane resets are high at power-up and
+  // then low for their minimum length from CORE_FIRST_PHY_RESET_START,
+  // after the core reset has ended. The bench starts every lane with its
+  // underrun flag set and its clock switch with both legs off
+  // (frltx_tb.sv), so a lane clock first runs once its switch hands over
+  // to phy_a, and the read side takes the hold of the core reset late.
+  // Interface, section 4.3: no lane has been released since the core
+  // reset, so IRQ_STATUS and the lane flags of PSTAT must read 0. A run
+  // in which no flag is still set when the core reset ends tests nothing,
+  // so it fails.
+  localparam realtime CORE_FIRST_PHY_RESET_START = 21.1;
+
+  task initial_reset_core_first();
+    logic [31:0] value;
+    int          release_edge;
+    realtime     core_offset = 0.1 + 0.1 * (seed % 7);
+
+    #(2 * PROBE_START_TIME);
+    if (probe_agents != 8)
+      fail($sformatf("%0d reset probes are bound, 8 are needed (tb/frltx_tb_reset_probe.sv)",
+                     probe_agents));
+
+    #(10.0 - $realtime);
+    bus.checking   = 1;
+    probe_checking = 1;
+    wait (bus.core_edges == CORE_RESET_CYCLES);
+    #(core_offset);
+    bus.core_rst_n = 1;
+    release_edge   = bus.core_edges + 1;
+    #(0.001);
+    $display("power-up: core_rst_n low for %0d edges, released at %0.3f ns, %0d lane underrun flags still set",
+             CORE_RESET_CYCLES, $realtime, power_up_flags_at_release);
+    if (power_up_flags_at_release <= 0)
+      fail("no lane's underrun flag was still set when the core reset ended, so the run tests nothing");
+    fork
+      begin
+        #(CORE_FIRST_PHY_RESET_START - $realtime);
+        bus.phy_rst0_n = 0;
+        bus.phy_rst1_n = 0;
+        #(PHY_RESET_TIME);
+        bus.lane_checking = 1;
+        bus.phy_rst0_n    = 1;
+        bus.phy_rst1_n    = 1;
+        $display("power-up: phy_rst0_n and phy_rst1_n low from %0.3f to %0.3f ns",
+                 CORE_FIRST_PHY_RESET_START, $realtime);
+      end
+    join_none
+    wait (bus.core_edges == release_edge + 1);
+    reg_read(ADDRESS_ID, value);
+    if (register_port.first_edge_of_last != release_edge + 3)
+      fail($sformatf("the first request was sampled at edge M+%0d",
+                     register_port.first_edge_of_last - release_edge));
+    if (value !== ID_VALUE)
+      fail($sformatf("ID read at the first live edge after reset returns %08h", value));
+    wait (bus.phy_rst0_n && bus.phy_rst1_n && bus.lane_checking);
+    repeat (20) @(posedge bus.core_clk);
+  endtask
+
   function realtime test_limit_ns(string name);
     case (name)
       "workload":         return 40000.0;
@@ -642,6 +707,7 @@ class frltx_tb_test;
       "skewed_release":   return 80000.0;
       "reset_access":     return 40000.0;
       "reset_power_up":   return 60000.0;
+      "reset_core_first": return 60000.0;
       "core_reset_sweep": return 1000000.0;
       "lane_reset_sweep": return 1000000.0;
       "flush_restart":    return 200000.0;
@@ -667,6 +733,7 @@ class frltx_tb_test;
       "skewed_release":   test_skewed_release();
       "reset_access":     test_reset_access();
       "reset_power_up":   test_reset_power_up();
+      "reset_core_first": test_reset_power_up();
       "core_reset_sweep": test_reset_sweep(0);
       "lane_reset_sweep": test_reset_sweep(1);
       "flush_restart":    test_flush_restart();

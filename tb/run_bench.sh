@@ -28,6 +28,8 @@ RUNS=(
   "+test=reset_access"
   "+test=reset_power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
   "+test=reset_power_up +seed=2 +verilator+rand+reset+1"
+  "+test=reset_core_first +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
+  "+test=reset_core_first +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
   "+test=core_reset_sweep +seed=1"
   "+test=core_reset_sweep +seed=2"
   "+test=lane_reset_sweep +seed=1"
