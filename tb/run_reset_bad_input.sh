@@ -7,17 +7,21 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Each run must fail, and on its own check: the access run expecting
-# every edge one later, the power-up run started from zeros, and a core
-# reset sweep cut off before the later crossings. All share one build.
+# every edge one later, the power-up run started from zeros, the
+# power-up run with the core reset first started with no lane underrun
+# flag set, and a core reset sweep cut off before the later crossings.
+# All share one build.
 export BUILD=${BUILD:-build/tb/reset_bad_input}
 runs=(
   "+test=reset_access +access_shift=1"
   "+test=reset_power_up +seed=1"
+  "+test=reset_core_first +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +power_up_flag=0"
   "+test=core_reset_sweep +seed=1 +sweep_offsets=40"
 )
 messages=(
   "BENCH FAIL.*tunnel word at the first edge after a lane reset"
   "BENCH FAIL.*did not start from a random state"
+  "BENCH FAIL.*no lane's underrun flag was still set when the core reset ended"
   "BENCH FAIL.*no core reset met the write pointer crossing"
 )
 
