@@ -334,4 +334,11 @@ DF-40  The documents left open the video rate     minor    Specification, sectio
        shortest ctl_start_req low time, and the
        interface document's lane reset sentence
        was false while training was on
+DF-41  A lane's underrun flag from before the     serious  The core side reports the underrun flag only     Bench test=reset_core_first seeds 1 and
+       read side's first hold, such as its                 while the write side runs, as it reports the     2, failing on the RTL before the fix (test
+       power-up value behind a lane clock that             overflow flag, so only a flag that the lane      plan, section 2)
+       had not yet run, reached PSTAT after a              raised after it took the latest hold is shown
+       core reset of minimum length and set the            (interface, sections 4.3 and 6.1). The other
+       sticky lane-fault bit of IRQ_STATUS                 lane-to-core crossings are handshakes or are
+                                                           read only while the write side runs
 ====== ========================================== ======== ================================================ ==========================================

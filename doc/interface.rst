@@ -288,7 +288,7 @@ PSTAT        [11:8]  lane overflow     RO   0            ``ctl_overflow`` of eac
 PSTAT        [15:12] lane underrun     RO   0            ``ctl_underrun`` of each lane. Set when a
                                                          released lane finds its FIFO empty while it
                                                          sees the start request, 0 while the lane's
-                                                         read side is held
+                                                         write side is held
 FILL         [9:0]   video fill F      RO   0            Up by one for each video word written, down
                                                          by 4 for each video stripe. 0 while the
                                                          port is Off
@@ -304,9 +304,14 @@ ASTRIPES     [31:0]  secondary stripes RO   0            Each secondary stripe w
 ============ ======= ================= ==== ============ ===========================================
 
 A lane's write side is held in Off and Flush, during a core reset and
-during its lane reset. Its read side is held during its lane reset and
+during its lane reset, and stays held until its read side has taken
+that hold and left it. Its read side is held during its lane reset and
 while it sees the write side held (specification, section 6.2). The
-lane flags are therefore cleared by the port's next start or restart.
+lane flags are therefore cleared by the port's next start or restart,
+and show only what a lane raised after it took the latest hold: a flag
+from before the hold of a core reset or lane reset, such as a lane's
+power-up value behind a lane clock that has not yet run, is never
+shown in ``PSTAT`` and never sets a lane-fault bit.
 
 4.4 Register updates
 --------------------
@@ -393,7 +398,11 @@ one first sampled there, with ``reg_ack`` raised at edge M+5.
 
 Every lane sends 36'h0 from the sixth lane clock edge after edge K+3
 at the latest, or the seventh if a synchronizer takes one more clock to
-resolve, until its port is released again.
+resolve, until its port is released again. A training setting that the
+partitions loaded at edge K+3 or before and that a lane has not yet
+taken is sent first, and that lane then sends 36'h0 at most nine lane
+clocks and five ``core_clk`` cycles after edge K+3 (specification,
+section 6.8).
 
 At the partition, ``fifo_space``, ``ctl_lane_ready``, ``ctl_overflow``
 and ``ctl_underrun`` are 0 from the first edge that samples the
@@ -404,11 +413,11 @@ side's hold stays on through the release. After the release,
 hold and then shows D while ``ctl_flush`` is sampled high
 (specification, section 6.2). ``ctl_lane_ready`` stays 0 until the
 partition samples ``ctl_flush`` low and the write side has restarted
-after that hold (specification, section 6.9). Release 1.0 did not meet this: its partition reset
-that register to 0, so that in the first cycle after the release the
-write side's hold dropped, and ``ctl_lane_ready`` was high for about 7
-cycles while the port was Off or flushing, which ``PSTAT`` could show
-(design review DF-21). Release 1.1 meets it.
+after that hold (specification, section 6.9). ``ctl_overflow`` and
+``ctl_underrun`` stay 0 until the write side has restarted after that
+hold, so neither shows a flag that the lane raised before its read side
+took the hold, whatever the lane's state at power-up and however late
+its lane clock first runs.
 
 6.2 Lane reset
 --------------
@@ -554,12 +563,12 @@ Write during a write-side hold  Dropped without a flag, whatever ``fifo_space`` 
                                 word sampled at that first edge is still written
 Write and read in one cycle     A write and a read pointer step seen in the same        partition ``test=collisions``
                                 ``core_clk`` cycle leave ``fifo_space`` as it was
-Flag meets a hold               The hold wins. ``ctl_overflow`` is 0 while the write    partition ``test=collisions``
-                                side is held and ``ctl_underrun`` while the read side   and ``test=release``. The
-                                is held. A write with no free entry sampled at the      top's ``test=release`` clears
-                                first edge of a flush counts as before the hold, so     underruns by a restart
-                                ``ctl_overflow`` is set at the next edge and falls at
-                                the edge after it
+Flag meets a hold               The hold wins. ``ctl_overflow`` and ``ctl_underrun``    partition ``test=collisions``
+                                are 0 while the write side is held, which lasts until   and ``test=release``. The
+                                the read side has left the hold. A write with no free   top's ``test=release`` clears
+                                entry sampled at the first edge of a flush counts as    underruns by a restart, and
+                                before the hold, so ``ctl_overflow`` is set at the next ``test=reset_core_first``
+                                edge and falls at the edge after it                     checks a power-up flag
 ``rel_start_in`` meets a hold   A strobe sampled while the read side is held is         partition ``test=collisions``.
                                 ignored, and the lane stays unreleased until a later    RTL for a hold that begins at
                                 strobe. A hold that begins at the same lane clock edge  the same edge

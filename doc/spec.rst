@@ -274,8 +274,12 @@ at most one bit per core clock, and the write pointer as seen on the
 lane side moves forward by at most D and stays in the window. The RTL
 asserts all three.
 
-A hold clears the release, the block counter and the sticky
-``ctl_underrun``. A write side hold also clears ``ctl_overflow``.
+A read side hold clears the release, the block counter and the lane's
+underrun flag. ``ctl_overflow`` and ``ctl_underrun`` are 0 while the
+write side is held, and the write side stays held until the read side
+has left the hold, so both show only what the lane raised after it took
+the latest hold. A lane's power-up flag behind a lane clock that has
+not yet run is therefore never shown.
 
 6.3 Release
 -----------

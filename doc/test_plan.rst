@@ -63,12 +63,23 @@ No. Requirement                                  Runs                           
                                                                                   write's acknowledge
 3   Every reset at its minimum length, alone and ``test=reset_power_up`` seed 1   Power-up from random registers (seed 1) and
     together, from a random start state          (random) and seed 2 (all ones);  from all ones (seed 2), both resets at their
-                                                 ``test=reset_min`` seeds 1 and 2 minimum length together, then every register
-                                                                                  value. Then eight resets at minimum length
-                                                                                  (core, each lane reset, all together) from
+                                                 ``test=reset_core_first`` seeds  minimum length together, then every register
+                                                 1 and 2;                         value. Then eight resets at minimum length
+                                                 ``test=reset_min`` seeds 1 and 2 (core, each lane reset, all together) from
                                                                                   random rates and traffic, and the traffic
-                                                                                  after each. The sweeps below also use the
-                                                                                  minimum lengths
+                                                                                  after each. ``test=reset_core_first`` powers
+                                                                                  up every lane with its underrun flag set,
+                                                                                  its read side not held and its clock switch
+                                                                                  between legs, so that its lane clock first
+                                                                                  runs once the switch hands over to phy_a
+                                                                                  (4.2 to 6.4 ns in with seed 1), and port 0's
+                                                                                  flags clear at 21.4 ns. The core reset is low
+                                                                                  from power-up for 16 cycles, and the lane
+                                                                                  resets are low for 18 ns from 21.1 ns, after
+                                                                                  it. ``IRQ_STATUS`` and ``PSTAT`` must then
+                                                                                  read 0, and the run fails if no lane's flag
+                                                                                  is still set when the core reset ends. The
+                                                                                  sweeps below also use the minimum lengths
 4   A reset in each cycle of a transfer between  ``test=core_reset_sweep`` seeds  One reset in each core cycle from before the
     clocks: both FIFO pointer crossings, the     1 and 2;                         first crossing of a port start to after the
     release strobe, lane ready and the rate      ``test=lane_reset_sweep`` seeds  last (section 2.1). After each, the port
@@ -81,7 +92,9 @@ No. Requirement                                  Runs                           
 
 The power-up runs also set the simulator's start fill:
 ``+verilator+rand+reset+2 +verilator+seed+1`` for seed 1 and
-``+verilator+rand+reset+1`` for seed 2. A power-up run that starts from
+``+verilator+rand+reset+1`` for seed 2 of ``test=reset_power_up``, and
+``+verilator+rand+reset+2`` with ``+verilator+seed`` equal to the seed
+for ``test=reset_core_first``. A power-up run that starts from
 zeros fails, because every lane output is then 0 before its first edge.
 
 2.1 Reset sweeps
@@ -116,8 +129,10 @@ Read pointer    Two lane clocks after         Four lane clocks and four core cyc
 
 ``tb/run_reset_bad_input.sh`` passes only when each of these runs fails
 on its own check: ``test=reset_access`` expecting every edge one later
-(``access_shift=1``), ``test=reset_power_up`` started from zeros, and
-``test=core_reset_sweep`` cut off after 40 offsets (``sweep_offsets=40``).
+(``access_shift=1``), ``test=reset_power_up`` started from zeros,
+``test=reset_core_first`` with no lane underrun flag set at power-up
+(``power_up_flag=0``), and ``test=core_reset_sweep`` cut off after 40
+offsets (``sweep_offsets=40``).
 
 2.3 Four-state runs
 -------------------
