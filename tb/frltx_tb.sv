@@ -188,69 +188,6 @@ module frltx_tb;
   );
 
   // ----------------------------------------------------------------------
-  // Power-up state of test=reset_core_first
-  // ----------------------------------------------------------------------
-
-  // Every lane starts with its underrun flag set and its read side not
-  // held, and with its clock switch between legs: both legs off, leg a
-  // not yet requested and the select still seen as phy_b. Its lane clock
-  // then first runs once the switch hands over to phy_a, and the read
-  // side takes the hold of the core reset and clears the flag about when
-  // the partition's core reset ends or later (seed 1: the lane clocks of
-  // ports 0 and 1 first rise at 6.4 and 4.2 ns, and the flags clear at
-  // 21.4 and 16.2 ns). The lane reset's synchronizer and the hold's
-  // synchronizer start released, as phy_rstN_n is high from power-up
-  // (frltx_tb_bus.sv). The values are written into the design's registers
-  // before the first clock edge, as a power-up state, and the design
-  // changes them from there. The count of flags still set when the core
-  // reset ends tells the test whether the run tests anything, and the
-  // reset runs' bad input clears the flags (+power_up_flag=0) to see the
-  // test fail on that count.
-`define FRLTX_TB_POWER_UP_LANE(LANE) \
-    dut.LANE.u_clock_switch.enable_a_q                   = 1'b0; \
-    dut.LANE.u_clock_switch.enable_b_q                   = 1'b0; \
-    dut.LANE.u_clock_switch.request_a_q                  = 1'b0; \
-    dut.LANE.u_clock_switch.u_sync_select_a.first_stage  = 1'b1; \
-    dut.LANE.u_clock_switch.u_sync_select_a.second_stage = 1'b1; \
-    dut.LANE.u_clock_switch.u_sync_enable_b.first_stage  = 1'b0; \
-    dut.LANE.u_clock_switch.u_sync_enable_b.second_stage = 1'b0; \
-    dut.LANE.u_reset_sync_lane.first_stage               = 1'b1; \
-    dut.LANE.u_reset_sync_lane.second_stage              = 1'b1; \
-    dut.LANE.u_fifo.u_sync_write_hold.first_stage        = 1'b0; \
-    dut.LANE.u_fifo.u_sync_write_hold.second_stage       = 1'b0; \
-    dut.LANE.u_fifo.read_held_q                          = 1'b0; \
-    dut.LANE.u_control.underrun_q                        = power_up_flag;
-`define FRLTX_TB_FLAG(LANE) int'(dut.LANE.u_control.underrun_q === 1'b1)
-
-  initial begin
-    string test_name = "";
-    int    power_up_flag_value = 1;
-    logic  power_up_flag;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("power_up_flag=%d", power_up_flag_value));
-    power_up_flag = power_up_flag_value != 0;
-    if (test_name == "reset_core_first") begin
-      #(0.05);
-      `FRLTX_TB_POWER_UP_LANE(u_lane0)
-      `FRLTX_TB_POWER_UP_LANE(u_lane1)
-      `FRLTX_TB_POWER_UP_LANE(u_lane2)
-      `FRLTX_TB_POWER_UP_LANE(u_lane3)
-      `FRLTX_TB_POWER_UP_LANE(u_lane4)
-      `FRLTX_TB_POWER_UP_LANE(u_lane5)
-      `FRLTX_TB_POWER_UP_LANE(u_lane6)
-      `FRLTX_TB_POWER_UP_LANE(u_lane7)
-      @(posedge bus.core_rst_n);
-      frltx_tb_test::power_up_flags_at_release =
-        `FRLTX_TB_FLAG(u_lane0) + `FRLTX_TB_FLAG(u_lane1) + `FRLTX_TB_FLAG(u_lane2) +
-        `FRLTX_TB_FLAG(u_lane3) + `FRLTX_TB_FLAG(u_lane4) + `FRLTX_TB_FLAG(u_lane5) +
-        `FRLTX_TB_FLAG(u_lane6) + `FRLTX_TB_FLAG(u_lane7);
-    end
-  end
-
-`undef FRLTX_TB_POWER_UP_LANE
-`undef FRLTX_TB_FLAG
-
-  // ----------------------------------------------------------------------
   // Run control
   // ----------------------------------------------------------------------
 

@@ -53,6 +53,7 @@ BENCH=(
   tb/frltx_tb_lane_skew.sv
   tb/frltx_tb_reset_probe.sv
   tb/frltx_tb_state_probe.sv
+  tb/frltx_tb_power_up.sv
   tb/frltx_tb.sv
 )
 

@@ -25,6 +25,8 @@ messages=(
   "BENCH FAIL.*no core reset met the write pointer crossing"
 )
 
+# Logs of an earlier build must not stand in for this one
+rm -rf "$BUILD/logs"
 tb/run_bench.sh "${runs[@]}" || true
 
 failed=0
