@@ -183,6 +183,92 @@ if {$swapped} {
 }
 
 # ----------------------------------------------------------------------
+# Hold by threshold flavour
+# ----------------------------------------------------------------------
+
+# A hold ECO first slows the missing paths from input ports by giving
+# their data cells the next slower flavour of the same footprint (SLVT to
+# LVT, LVT to RVT), which changes no wire, as for slew above. Only a miss
+# that is left after that takes buffers from the hold repair below, whose
+# routing runs the router over the whole level: in release 1.5's first
+# build the repair put 5 buffers on a 1.6 ps removal miss at phy_rst_n in
+# shift, and the router then stopped on two pins without access point
+# (DRT-1231) and ended its next routing with 160 markers. Paths from
+# registers are left to the repair, since a slower cell there can cost
+# setup in a mode that this session does not load; an input port's paths
+# have their budgets in every mode.
+proc slower_flavour {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+proc port_hold_misses {} {
+  set misses {}
+  foreach scene $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property $path slack] >= 0.0} continue
+      set start [get_property $path startpoint]
+      if {[string first / [get_full_name $start]] < 0} {
+        lappend misses $path
+      }
+    }
+  }
+  return $misses
+}
+
+# Data cells of a path that a slower flavour exists for, after its
+# startpoint, with no register among them
+proc slower_cells {path} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set name [get_full_name [get_property $point pin]]
+    if {![regexp {^(.+)/[^/]+$} $name -> inst_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+    if {[slower_flavour [[$inst getMaster] getName]] ne ""} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+set hold_swapped 0
+if {$eco_changes eq "hold"} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set misses [port_hold_misses]
+    if {![llength $misses]} break
+    set swaps {}
+    foreach path $misses {
+      foreach inst [slower_cells $path] {
+        dict set swaps [$inst getName] $inst
+      }
+    }
+    if {![dict size $swaps]} break
+    dict for {name inst} $swaps {
+      set master [[$inst getMaster] getName]
+      set slower [slower_flavour $master]
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      puts "Hold: $name from $master to $slower"
+      incr hold_swapped
+    }
+  }
+  puts "Cells given a slower flavour for hold: $hold_swapped"
+  if {$hold_swapped} {
+    report_mode_slacks "after the flavour swaps"
+  }
+}
+
+# ----------------------------------------------------------------------
 # Netlist before the changes
 # ----------------------------------------------------------------------
 
@@ -250,7 +336,14 @@ if {$eco_changes eq "1"} {
       -max_repairs_per_pass $eco_setup_buffers -max_utilization $repair_max_utilization
   }
 }
-if {$eco_changes ne "0"} {
+# A hold ECO whose flavour swaps left no miss adds no buffer
+set hold_left 0
+foreach scene $corners {
+  if {[get_property [worst_path min $scene] slack] < 0.0} {
+    incr hold_left
+  }
+}
+if {$eco_changes eq "1" || ($eco_changes eq "hold" && $hold_left)} {
   # Hold at both corners
   set hold_max_utilization [expr {[info exists eco_max_utilization] ? $eco_max_utilization : $repair_max_utilization}]
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal \
