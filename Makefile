@@ -504,6 +504,8 @@ ci:
 	$(call ci_step,lane_early,signoff run signoff/frltx_lane.toml --early $(LANE)/4_1_global.odb -j $(CI_JOBS) --out build/signoff/ci_lane_early)
 	$(call ci_step,lane_targets,$(MAKE) --no-print-directory check-lane)
 	$(call ci_step,lane_targets_bad_input,$(MAKE) --no-print-directory test-check-targets)
+	$(call ci_step,rs_restart_proof,$(MAKE) --no-print-directory rs-restart-proof RS_PROOF_NETLIST=$(LANE)/1_synth.v)
+	$(call ci_step,rs_restart_proof_bad_input,$(MAKE) --no-print-directory test-rs-restart-proof RS_PROOF_NETLIST=$(LANE)/1_synth.v)
 	$(call ci_step,top_synthesis,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,top_early,signoff run signoff/frltx.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out build/signoff/ci_top_early)
 	$(call ci_step,documents,python3 scripts/check_documents.py doc/*.rst runs/*.rst)
@@ -549,6 +551,7 @@ signoff_step = @mkdir -p $(SIGNOFF_DIR); \
 SIGNOFF_STEPS = lane_layout top_layout lane_signoff top_signoff lane_utilization top_utilization \
 	utilization_bad_input flat_timing lane_skew clock_report timing_bad_inputs lane_scan_flush \
 	top_scan_flush scan_flush_bad_input lane_bench_netlist reset_xstate xstate_netlist xstate_netlist_bad_input \
+	rs_restart_proof rs_restart_proof_bad_input \
 	rate_switch_timed rate_switch_timed_bad_input handoff handoff_bad_input handoff_compare \
 	handoff_compare_bad_input band_grid_bad_input boundary_hold boundary_hold_bad_input
 
@@ -610,7 +613,8 @@ signoff-boundary_hold_bad_input: signoff-boundary_hold
 	$(call signoff_step,boundary_hold_bad_input,$(MAKE) --no-print-directory test-boundary-hold)
 
 # Chain 3: the top's flush, then the four-state reset runs of the RTL
-# and of the routed netlists.
+# and of the routed netlists, and the proof of the Reed-Solomon restart
+# in the partition's routed netlist.
 signoff-top_scan_flush: signoff-top_layout signoff-scan_flush_bad_input
 	$(call signoff_step,top_scan_flush,$(MAKE) --no-print-directory scan-sim-top)
 signoff-reset_xstate: signoff-top_scan_flush
@@ -619,6 +623,10 @@ signoff-xstate_netlist: signoff-reset_xstate
 	$(call signoff_step,xstate_netlist,$(MAKE) --no-print-directory xstate-netlist)
 signoff-xstate_netlist_bad_input: signoff-xstate_netlist
 	$(call signoff_step,xstate_netlist_bad_input,$(MAKE) --no-print-directory test-xstate-netlist)
+signoff-rs_restart_proof: signoff-xstate_netlist_bad_input
+	$(call signoff_step,rs_restart_proof,$(MAKE) --no-print-directory rs-restart-proof)
+signoff-rs_restart_proof_bad_input: signoff-rs_restart_proof
+	$(call signoff_step,rs_restart_proof_bad_input,$(MAKE) --no-print-directory test-rs-restart-proof)
 
 # Chain 4: the grid's bad inputs, then the timed rate switch and its
 # bad input.
