@@ -226,10 +226,10 @@ without a shape, or a DEF without a signal pin.
 2.5 Runs
 --------
 
-Release 1.4's views were built by ``make handoff`` within run rel-8
-(33 min 12 s), from rel-8's final databases, with the partition views
+Release 1.5's views were built by ``make handoff`` within run rel-9
+(29 min 27 s), from rel-9's final databases, with the partition views
 that the top was built and signed off with. Their arcs by clock and the
-clock-to-output figures below were read from rel-8's Liberty files
+clock-to-output figures below were read from rel-9's Liberty files
 after the run. Each clock-to-output figure is the larger of rise and
 fall at the smallest clock slew and load of its table, from
 ``phy_data[0]`` of the lane and ``phy_data0[0]`` of the top; an arc
@@ -250,19 +250,19 @@ of it in the arcs over slew.
 Level      Mode       Arcs by clock                              Ports without arcs      Clock-to-output, slow /
                                                                                          typical / fast
 ========== ========== ========================================== ======================= ==========================
-Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          449.5 / 311.2 / 236.8 ps
+Lane       func_12g   ``core_clk`` 177, ``phy_a_clk`` 47,        ``scan_mode``,          439.4 / 304.7 / 231.4 ps
                       ``phy_b_clk`` 3                            ``scan_en``             from ``phy_a_clk``
-Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          446.8 / 310.3 / 237.2 ps
+Lane       func_8g    ``core_clk`` 177, ``phy_a_clk`` 3,         ``scan_mode``,          438.3 / 304.1 / 231.1 ps
                       ``phy_b_clk`` 47                           ``scan_en``             from ``phy_b_clk``
-Lane       scan_shift ``scan_clk`` 666 (222 on each clock pin)   ``scan_mode``           449.5 / 311.2 / 236.8 ps
+Lane       scan_shift ``scan_clk`` 666 (222 on each clock pin)   ``scan_mode``           439.4 / 304.7 / 231.4 ps
                                                                                          from each clock pin
-Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           578.0 / 403.4 / 309.3 ps
+Top        func_12g   ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           572.5 / 399.3 / 305.4 ps
                       ``phy_a_clk1`` 147 each, ``phy_b_clk0``    ``scan_mode``,          from ``phy_a_clk0``
                       and ``phy_b_clk1`` 3 each                  ``scan_en``
-Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           580.6 / 406.1 / 312.3 ps
+Top        func_8g    ``core_clk`` 449, ``phy_a_clk0`` and       ``scan_clk``,           571.1 / 399.0 / 305.4 ps
                       ``phy_a_clk1`` 3 each, ``phy_b_clk0`` and  ``scan_mode``,          from ``phy_b_clk0``
                       ``phy_b_clk1`` 147 each                    ``scan_en``
-Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   827.4 / 587.5 / 456.3 ps
+Top        scan_shift ``scan_clk`` 742                           ``scan_mode`` and the   784.7 / 553.7 / 426.6 ps
                                                                  five functional clock   from ``scan_clk``
                                                                  pins
 ========== ========== ========================================== ======================= ==========================
@@ -712,15 +712,17 @@ The following were not checked, and the chip's integration must take
 them into account:
 
 - The top is not signed off: sign-off gives SIGNOFF OPEN with the
-  die-area goal open (release 1.4, run rel-8), so its views describe a
+  die-area goal open (release 1.5, run rel-9), so its views describe a
   block whose outline misses that goal while every other check passes.
 - A four-state simulation of the routed netlists from an unknown
   power-up state sees unknown parity bits in the first block that port
   0 sends after its release (68 bits in ``make xstate-netlist``, release
-  1.4 record, section 6): the Reed-Solomon remainders have no reset, and
-  this synthesis carries their unknown through the block's restart. The
-  RTL and the equivalence check give a known parity; a chip's gate
-  simulation from an all-X start should expect the unknowns.
+  1.5 record, section 4): the Reed-Solomon remainders have no reset, and
+  the gates carry their unknown through the block's restart. ``make
+  rs-restart-proof`` proves that at a feed with the restart the next
+  remainders do not depend on the present ones, so the parity is known
+  in the gates' function; a chip's gate simulation from an all-X start
+  should still expect the unknowns.
 - There is one SPEF per level, from the kit's single extraction rules
   file, and no SPEF per extraction corner. Every corner's model reads it.
 - The hand-off models were compared with their levels in full at SS and
@@ -729,8 +731,8 @@ them into account:
   cell on a clock pin's wiring, the lane's own path from ``phy_b_clk``
   is up to 9 ps shorter than the model gives at SS (section 2.2).
 - The top's flow reads each partition's early view beside its view, so
-  its hold at the partition's outputs is within 4.2 ps of flat timing
-  on the optimistic side (release 1.4 record, section 6). Sign-off reads
+  its hold at the partition's outputs is within 3.9 ps of flat timing
+  on the optimistic side (release 1.5 record, section 4). Sign-off reads
   one view of the partition for each corner, with the latest
   clock-to-output, so its hold there is up to 25.4 ps optimistic at SS.
   Flat timing with every lane's netlist and SPEF covers those paths.

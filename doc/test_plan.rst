@@ -152,9 +152,18 @@ test-xstate-netlist``) writes a partition netlist whose output register
 and passes only when the run fails on ``phy_data``. On release 1.0's
 netlists the run passed in 217 s and the bad input failed at 61.87 ns;
 in release 1.1's run rel-3 they gave 318 s and 61.87 ns. In release
-1.4's run rel-8 the run failed with 68 unknown ``phy_data`` bits of port
-0 at the first block's parity (release 1.4 record, section 6), and the
-bad input failed as it must.
+1.4's run rel-8 and release 1.5's run rel-9 the run failed with 68
+unknown ``phy_data`` bits of port 0 at the first block's parity
+(release 1.5 record, section 4), and the bad input failed as it must.
+``scripts/rs_restart_proof.py`` (``make rs-restart-proof``) proves on
+the partition netlist, with Yosys's SAT solver, that at a feed with the
+restart the next Reed-Solomon remainders do not depend on the present
+ones, which shows those unknown bits to be the simulation's pessimism.
+It also solves its constraints alone, which must find a model, and its
+bad input (``make test-rs-restart-proof``) leaves the restart free and
+passes only when the proof fails on a counterexample. CI runs both on
+the synthesized partition netlist, and ``make signoff`` on the routed
+one; run rp-1 ran them on rel-9's routed netlist.
 An X that does not reach an output is not seen, with one exception: the
 partition's lane control holds an immediate check, outside synthesis,
 that stops the RTL run on an unknown load of the training handshake

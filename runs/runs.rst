@@ -42,7 +42,11 @@ repairs; eco-1 is the partition's hold ECO stage on rel-6's partition,
 with the stage's own figures; rel-7, at commit 9897b0d, stopped in that
 stage with 82 router markers; and rel-8 is release 1.4's build, at
 commit 24bdf8c, which reused rel-7's partition stages up to detailed
-routing.
+routing. Rel-9a built the partition at commit 55aa430 and stopped in its
+ECO stage with 160 router markers; eco-2 is the stage of commit
+f9e8916, run by hand on rel-9a's routed partition, with the stage's own
+figures; and rel-9 is release 1.5's build, at commit f9e8916, which
+reused rel-9a's partition stages up to detailed routing.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -110,6 +114,10 @@ eco-1      frltx_lane  ECO         n/a     n/a      +5.6      n/a      0     n/a
 rel-7      frltx_lane  ECO         n/a     n/a      n/a       n/a      82    n/a
 rel-8      frltx_lane  GDS         +16.0   0        +4.1      0        0     1,763
 rel-8      frltx       GDS         +26.1   0        +7.8      0        0     3,448
+rel-9a     frltx_lane  ECO         n/a     n/a      n/a       n/a      160   n/a
+eco-2      frltx_lane  ECO         n/a     n/a      +0.9      n/a      0     n/a
+rel-9      frltx_lane  GDS         +22.2   0        +8.5      0        0     1,759
+rel-9      frltx       GDS         +14.1   0        +0.2      0        0     3,400
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -159,3 +167,6 @@ The records below give the runs that decided something.
   port restart, the enable before Off and the training setting, the
   held word's reset after rel-6's netlist runs, the runs rel-6a and
   rel-6, and the partition's hold ECO stage (eco-1 and rel-7).
+- ``release_1_5.rst``: release 1.5 (run rel-9), the RTL repair of the
+  lane flags after a core reset, the ECO stage's flavour swap for hold
+  (rel-9a and eco-2), and the proof of the Reed-Solomon restart (rp-1).
