@@ -459,7 +459,8 @@ $(LANE)/reports/global_checks_%.txt: $(LANE)/stamps/global_checks
 # ----------------------------------------------------------------------
 
 # The placed lane with phy_data[0] moved to the north edge must fail the
-# target check, on that pin.
+# target check, on that pin; so must the placed lane on an outline of
+# 37.584 x 70.240 um, on the outline.
 .PHONY: test-check-targets
 
 test-check-targets: $(LANE)/4_2_detail.odb
@@ -472,6 +473,15 @@ test-check-targets: $(LANE)/4_2_detail.odb
 	@grep -q 'FAIL  pins on their edges phy_data\[0\] (north, not south)' $(LANE)/bad/targets.txt \
 	  || { echo "check_targets failed, but not on the misplaced pin"; tail -20 $(LANE)/bad/targets.log; exit 1; }
 	@echo "check_targets failed on the misplaced pin, as it must"
+	$(call openroad_stage,frltx_lane,scripts/resize_outline.tcl,$(LANE)/4_2_detail.odb,$(LANE)/bad/resized_outline.odb)
+	@if LEVEL=frltx_lane STAGE_IN=$(LANE)/bad/resized_outline.odb STAGE_OUT=$(LANE)/bad/outline_targets.passed \
+	    REPORT_DIR=$(LANE)/bad/outline THREADS=$(THREADS) timeout $(STAGE_TIMEOUT) \
+	    openroad -no_init -exit scripts/check_targets.tcl > $(LANE)/bad/outline_targets.log 2>&1; then \
+	  echo "check_targets passed a partition on another outline"; exit 1; \
+	fi
+	@grep -q 'FAIL  outline 37.584 x 70.240 um, target 36.720 x 72.400 um' $(LANE)/bad/outline/targets.txt \
+	  || { echo "check_targets failed, but not on the outline"; tail -20 $(LANE)/bad/outline_targets.log; exit 1; }
+	@echo "check_targets failed on the outline, as it must"
 
 # ----------------------------------------------------------------------
 # CI entry

@@ -80,6 +80,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The floorplan of the specification, section 13.3: the partition is a
+# hard block of 36.720 x 72.400 um, and the top's die of 328.32 x
+# 115.83 um is built around eight of them.
+set outline_width  [um [$die dx]]
+set outline_height [um [$die dy]]
+if {$level eq "frltx_lane"} {
+  result [expr {abs($outline_width - 36.720) < 0.0005 && abs($outline_height - 72.400) < 0.0005}] \
+    [format "outline %.3f x %.3f um, target 36.720 x 72.400 um" $outline_width $outline_height]
+} else {
+  result [expr {abs($outline_width - 328.32) < 0.005 && abs($outline_height - 115.83) < 0.005}] \
+    [format "die %.2f x %.2f um, %.1f um2, target 328.32 x 115.83 um, 38,029.3 um2" \
+      $outline_width $outline_height [expr {$outline_width * $outline_height}]]
+}
+
 # Placement adds port buffers and repair to the 62% that sized the core,
 # up to five points.
 if {$level eq "frltx_lane"} {

@@ -18,87 +18,48 @@ swap_scan_flops $scan_enable_port $scan_keep_out
 report_cells_by_unit $report_dir/cells_scan.txt
 
 # ----------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline of the plan, filled to the target utilization
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc logic_area {block} {
+proc instance_area {block {type ""}} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {$type ne "" && [$master getType] ne $type} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   set dbu [$block getDbUnitsPerMicron]
   return [expr {$area / $dbu / $dbu}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
+set width  $partition_width
+set height $partition_height
+set cell_area [instance_area $block]
 
-# The die is die_aspect wide per unit of height, with all partitions in
-# one row under the strip. The partition height that comes nearest to it
-# is taken, each candidate sized for the utilization.
-proc partition_outline {core_area} {
-  global core_margin_x core_margin_y outline_step_x outline_step_y
-  global partition_count channel_width edge_margin_x edge_margin_south strip_height die_aspect
-  set best {}
-  for {set height 40.0} {$height < 200.0} {set height [expr {$height + $outline_step_y}]} {
-    set core_height [expr {$height - 2 * $core_margin_y}]
-    set width [snap [expr {$core_area / $core_height + 2 * $core_margin_x}] $outline_step_x]
-    set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $edge_margin_x}]
-    set die_height [expr {$edge_margin_south + $height + $strip_height}]
-    set miss [expr {abs($die_width / $die_height - $die_aspect)}]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $width $height]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
-proc build_floorplan {width height} {
-  global core_margin_x core_margin_y platform
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 $width $height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
-  source $platform/openRoad/make_tracks.tcl
-  tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master  TAPCELL_ASAP7_75t_L
-}
-
-proc tap_area {block} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      set master [$inst getMaster]
-      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  return [expr {$area / $dbu / $dbu}]
-}
-
-# Taps depend on the outline, so the first pass only measures them.
-set cell_area [logic_area $block]
-lassign [partition_outline [expr {$cell_area / $core_utilization}]] width height
-build_floorplan $width $height
-set taps [tap_area $block]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
-}
-foreach row [$block getRows] { odb::dbRow_destroy $row }
-
-lassign [partition_outline [expr {($cell_area + $taps) / $core_utilization}]] width height
-build_floorplan $width $height
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set utilization [expr {([logic_area $block]) / $core_area}]
+set taps [instance_area $block CORE_WELLTAP]
+set utilization [expr {($cell_area + $taps) / $core_area}]
 puts [format "Floorplan: outline %.3f x %.3f um, core %.1f um2, cells %.1f um2, taps %.1f um2, utilization %.1f%%" \
-  $width $height $core_area $cell_area [tap_area $block] [expr {100 * $utilization}]]
+  $width $height $core_area $cell_area $taps [expr {100 * $utilization}]]
+
+# A netlist that no longer fits the planned outline at the target is a
+# change of plan, not something for this stage to absorb.
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+  error [format "utilization %.1f%% in the planned outline, target %.0f%% within %.0f point" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # ----------------------------------------------------------------------
 # Pins

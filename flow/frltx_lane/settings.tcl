@@ -18,30 +18,19 @@ set asynchronous_inputs  {phy_rst_n ctl_lane_id*}
 # ----------------------------------------------------------------------
 
 # The core is inset by four rows at north and south for the pins, and
-# by ten sites at west and east for the endcaps. Outline steps keep the
-# edges on the site and M5 track grids, and on whole rows.
+# by ten sites at west and east for the endcaps.
 set core_utilization     0.62
 set core_margin_x        0.540
 set core_margin_y        1.080
-set outline_step_x       0.432
-set outline_step_y       2.160
 
-# The outline is sized for the die that the plan gave at RTL freeze: a
-# row of eight partitions, 4.32 um channels, 2.16 um edge margins, and a
-# strip 12 rows taller than the SRAMs, at 3:1. These figures stay here,
-# so that the top's own die settings (flow/die.tcl) leave the partition
-# as it was built and signed off.
-set die_aspect           3.0
-set partition_count      8
-set channel_width        4.320
-set edge_margin_x        2.160
-set edge_margin_south    2.160
-set strip_rows           12
-set row_height           0.270
-set sram_lef [open $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef]
-regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [read $sram_lef] -> sram_width sram_height
-close $sram_lef
-set strip_height [expr {$sram_height + $strip_rows * $row_height}]
+# The outline is the plan's hard block (specification, section 13.3;
+# integration notes, section 5.1), fixed here rather than solved from
+# the synthesized area, so that a smaller or larger netlist never moves
+# the top's die. The floorplan stage stops if the netlist and its taps
+# do not fill the core to the 62% target within one point.
+set partition_width      36.720
+set partition_height     72.400
+set utilization_tolerance 0.010
 
 # ----------------------------------------------------------------------
 # Pins and routing
