@@ -114,6 +114,10 @@ set switch_or [$block findInst u_clock_switch/u_or]
 if {$switch_or eq "NULL" || [$switch_or getGroup] eq "NULL"} {
   error "clock switch region holds $members cells, without u_or"
 }
+# The kit OR gate's fall is 5 to 9 ps slower than its rise in the
+# regular flavor at SS for the edges it sees here, and 1.5 to 3 ps in the
+# super-low one, so u_or takes the super-low flavor of the same gate.
+$switch_or swapMaster [[ord::get_db] findMaster $switch_or_master]
 puts "Clock switch region: $members cells, [format %.2f $switch_region_width] um x $switch_region_rows rows at the south edge's middle"
 
 write_db $stage_out

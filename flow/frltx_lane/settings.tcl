@@ -36,6 +36,7 @@ set utilization_tolerance 0.010
 # its 40 cells (7.1 um2).
 set switch_region_width  8.640
 set switch_region_rows   8
+set switch_or_master     OR2x2_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------
 # Pins and routing
