@@ -88,36 +88,4 @@ place_pin_row south [bus_bits phy_data 18 35] [expr {$middle + $gap}] [expr {$wi
 
 check_pins_placed
 
-# ----------------------------------------------------------------------
-# Clock switch at the PHY clock pins
-# ----------------------------------------------------------------------
-
-# The switch's registers and kit gates stand in a region of their own
-# above the PHY clock pins, so that each PHY clock reaches its gate and
-# u_or over a few microns. Long wires on that path slow the edges, and
-# the gates then rise and fall at more different speeds, which shortens
-# one phase of the lane clock at u_or's output.
-set region [odb::dbRegion_create $block clock_switch]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region \
-  [expr {round(($middle - $switch_region_width / 2) * $dbu)}] [expr {round($core_margin_y * $dbu)}] \
-  [expr {round(($middle + $switch_region_width / 2) * $dbu)}] [expr {round(($core_margin_y + $switch_region_rows * 0.270) * $dbu)}]
-set group [odb::dbGroup_create $region clock_switch]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_clock_switch/* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-set switch_or [$block findInst u_clock_switch/u_or]
-if {$switch_or eq "NULL" || [$switch_or getGroup] eq "NULL"} {
-  error "clock switch region holds $members cells, without u_or"
-}
-# The kit OR gate's fall is 5 to 9 ps slower than its rise in the
-# regular flavor at SS for the edges it sees here, and 1.5 to 3 ps in the
-# super-low one, so u_or takes the super-low flavor of the same gate.
-$switch_or swapMaster [[ord::get_db] findMaster $switch_or_master]
-puts "Clock switch region: $members cells, [format %.2f $switch_region_width] um x $switch_region_rows rows at the south edge's middle"
-
 write_db $stage_out

@@ -32,12 +32,6 @@ set partition_width      36.720
 set partition_height     72.400
 set utilization_tolerance 0.010
 
-# The clock switch's region at the PHY clock pins: about 40% filled by
-# its 40 cells (7.1 um2).
-set switch_region_width  8.640
-set switch_region_rows   8
-set switch_or_master     OR2x2_ASAP7_75t_SL
-
 # ----------------------------------------------------------------------
 # Pins and routing
 # ----------------------------------------------------------------------
