@@ -66,6 +66,60 @@ proc require_no_markers {report} {
 require_no_markers $::env(DRC_REPORT)
 
 # ----------------------------------------------------------------------
+# Clock cells by threshold flavour
+# ----------------------------------------------------------------------
+
+# The level's ECO settings may list clock cells that take the SLVT
+# flavour of their cell before any timing is read: cells by name, and
+# the buffers on the clock path from a port to a pin. The flavours share
+# footprint and pins, so no wire changes.
+proc buffers_from_port {port target} {
+  set block [ord::get_db_block]
+  set paths [list [list [[$block findBTerm $port] getNet] {}]]
+  for {set depth 0} {$depth < 8 && [llength $paths]} {incr depth} {
+    set next {}
+    foreach item $paths {
+      lassign $item net buffers
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $target} {
+          return $buffers
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [list [[$inst findITerm Y] getNet] [concat $buffers [list $inst]]]
+        }
+      }
+    }
+    set paths $next
+  }
+  error "no buffer path from $port to $target"
+}
+
+if {[info exists eco_slvt_cells]} {
+  set block [ord::get_db_block]
+  set slvt {}
+  foreach name $eco_slvt_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name for the SLVT flavour"
+    }
+    lappend slvt $inst
+  }
+  foreach {port target} $eco_slvt_paths {
+    lappend slvt {*}[buffers_from_port $port $target]
+  }
+  foreach inst $slvt {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} faster]} {
+      error "[$inst getName] ($master) has no SLVT flavour"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    puts "Clock flavour: [$inst getName] from $master to $faster"
+  }
+}
+
+# ----------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------
 
@@ -125,7 +179,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 # it stopped twice on pins without access point (DRT-1231) and ended with
 # 82 markers around the FIFO's entry clocks, for 4 buffers where no
 # endpoint missed. With no hold below 0 in this view, which holds the
-# ports' extra margin, the stage passes its input on unchanged.
+# ports' extra margin, the stage makes no other change.
 if {$eco_changes eq "hold"} {
   set hold_misses 0
   foreach scene $corners {

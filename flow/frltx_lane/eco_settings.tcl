@@ -13,3 +13,13 @@ set eco_input_hold_extra 26.0
 set eco_input_hold_ports {core_rst_n fifo_wr_en fifo_wr_data[*] ctl_rate_sel ctl_flush ctl_train_en
                           ctl_train_sel[*] ctl_start_req rel_start_in phy_rst_n scan_en scan_in[*]}
 set eco_max_utilization  $shift_pin_max_utilization
+
+# The lane clock's low phase at the clock switch's output is shorter than
+# phy_a's by the difference between the fall and rise delays of the
+# cells from the PHY clock pin to u_or's output. The kit's tables give the
+# regular OR2x2 a fall 3 to 9 ps slower than its rise at the edges it
+# sees there, the SLVT one 0 to 3 ps, and the SLVT BUFx12f about 0.6 ps
+# less than the LVT one. These cells therefore take the SLVT flavour:
+# u_or, and the buffers between each PHY clock pin and its AND gate.
+set eco_slvt_cells {u_clock_switch/u_or}
+set eco_slvt_paths {phy_a_clk u_clock_switch/u_gate_a/A phy_b_clk u_clock_switch/u_gate_b/A}
