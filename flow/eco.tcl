@@ -400,7 +400,8 @@ foreach scene $corners {
 if {$eco_changes eq "1" || ($eco_changes eq "hold" && $hold_left)} {
   # Hold at both corners
   set hold_max_utilization [expr {[info exists eco_max_utilization] ? $eco_max_utilization : $repair_max_utilization}]
-  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal \
+  set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+  repair_timing -hold -hold_margin $eco_margin -skip_buffer_removal \
     -max_utilization $hold_max_utilization -max_buffer_percent $hold_buffer_percent
 }
 report_mode_slacks "after the repairs, before routing"
