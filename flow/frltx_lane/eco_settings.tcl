@@ -24,8 +24,6 @@ set eco_hold_margin      10.0
 # phy_a's by the difference between the fall and rise delays of the
 # cells from the PHY clock pin to u_or's output. The kit's tables give the
 # regular OR2x2 a fall 3 to 9 ps slower than its rise at the edges it
-# sees there, the SLVT one 0 to 3 ps, and the SLVT BUFx12f about 0.6 ps
-# less than the LVT one. These cells therefore take the SLVT flavour:
-# u_or, and the buffers between each PHY clock pin and its AND gate.
+# sees there, and the SLVT one 0 to 3 ps, so u_or takes the SLVT flavour.
 set eco_slvt_cells {u_clock_switch/u_or}
-set eco_slvt_paths {phy_a_clk u_clock_switch/u_gate_a/A phy_b_clk u_clock_switch/u_gate_b/A}
+set eco_slvt_paths {}
