@@ -150,6 +150,12 @@ if {$eco_changes eq "hold" && [info exists eco_input_hold_extra] && $mode eq "sc
   source /opt/signoff/sdc.tcl
   set_input_delay {*}[at_mean_arrival scan_clk] -min -$eco_input_hold_extra [get_ports $eco_input_hold_ports]
   puts "Input hold margin: $eco_input_hold_extra ps more on [llength [get_ports $eco_input_hold_ports]] ports"
+  if {[info exists eco_input_hold_more]} {
+    dict for {port more} $eco_input_hold_more {
+      set_input_delay {*}[at_mean_arrival scan_clk] -min -[expr {$eco_input_hold_extra + $more}] [get_ports $port]
+      puts "Input hold margin: [expr {$eco_input_hold_extra + $more}] ps more on $port"
+    }
+  }
 }
 
 proc worst_path {side scene} {

@@ -14,11 +14,12 @@ set eco_input_hold_ports {core_rst_n fifo_wr_en fifo_wr_data[*] ctl_rate_sel ctl
                           ctl_train_sel[*] ctl_start_req rel_start_in phy_rst_n scan_en scan_in[*]}
 set eco_max_utilization  $shift_pin_max_utilization
 
-# The routing of the ECO's buffers took at least 7.2 ps of hold from the
-# estimate before routing (run rel-13: removal at
-# u_reset_sync_lane_core/rst_n_out from above 5.2 ps to -2.0 ps), so the
-# ECO repairs to a wider margin than the earlier stages.
-set eco_hold_margin      10.0
+# The routing of the ECO's buffers took 7 to 9 ps of removal from the
+# estimate before routing at the reset synchronizers behind phy_rst_n
+# (runs rel-13 and rel-16), so phy_rst_n gets 5 ps more. A 10 ps margin
+# everywhere (rel-16) put a third buffer on core_rst_n, and func_12g
+# setup then missed by 6.0 ps at SS.
+set eco_input_hold_more  {phy_rst_n 5.0}
 
 # The lane clock's low phase at the clock switch's output is shorter than
 # phy_a's by the difference between the fall and rise delays of the
