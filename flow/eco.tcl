@@ -410,6 +410,13 @@ if {$eco_changes eq "1" || ($eco_changes eq "hold" && $hold_left)} {
   repair_timing -hold -hold_margin $eco_margin -skip_buffer_removal \
     -max_utilization $hold_max_utilization -max_buffer_percent $hold_buffer_percent
 }
+# A port's extra repair margin is not part of the view that the stage
+# checks after routing.
+if {$eco_changes eq "hold" && [info exists eco_input_hold_more] && $mode eq "scan_shift"} {
+  dict for {port more} $eco_input_hold_more {
+    set_input_delay {*}[at_mean_arrival scan_clk] -min -$eco_input_hold_extra [get_ports $port]
+  }
+}
 report_mode_slacks "after the repairs, before routing"
 
 # ----------------------------------------------------------------------

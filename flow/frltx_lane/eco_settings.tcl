@@ -16,7 +16,8 @@ set eco_max_utilization  $shift_pin_max_utilization
 
 # The routing of the ECO's buffers took 7 to 9 ps of removal from the
 # estimate before routing at the reset synchronizers behind phy_rst_n
-# (runs rel-13 and rel-16), so phy_rst_n gets 5 ps more. A 10 ps margin
+# (runs rel-13 and rel-16), so the repair gives phy_rst_n 5 ps more; the
+# check after routing reads it with the other ports' margin. A 10 ps margin
 # everywhere (rel-16) put a third buffer on core_rst_n, and func_12g
 # setup then missed by 6.0 ps at SS.
 set eco_input_hold_more  {phy_rst_n 5.0}
