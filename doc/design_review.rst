@@ -49,12 +49,12 @@ DR-6   Sign-off's port-register window (5% of     serious  Port registers of eac
                                                            branch                                           layout
 DR-7   Insertion near 595 ps leaves half of the   serious  The tree is designed for about 450 ps, and skew  ``make clock-report`` (flat, with and
        skew budget to derates                              is measured without derates                      without derates) on the routed layout
-DR-8   The 1.5 ns pulse limit equals phy_a's      minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
-       half period                                         with exact input clocks                          shortest phase 1.500 ns. Timed run
-                                                                                                            ``make rate-switch-timed`` on the routed
-                                                                                                            netlists with SDF: 1.4849 ns at SS and
-                                                                                                            1.4942 ns at FF (top run, rel-3), a listed
-                                                                                                            miss
+DR-8   The 1.5 ns pulse limit equals phy_a's half minor    The pulse check runs in zero-delay simulation    Probe ``tb/probe/run_rate_probe.sh``:
+       period                                              with exact input clocks                          shortest phase 1.500 ns. Timed run ``make
+                                                                                                            rate-switch-timed`` on the routed netlists
+                                                                                                            with SDF: 1.4867 ns at SS and 1.4953 ns at
+                                                                                                            FF (top run, release 1.6, run rel-18), a
+                                                                                                            listed miss
 DR-9   One 4:1 bank mux cannot sit beside four    minor    A 2:1 stage per mirrored pair and a final 2:1    Placed timing of the SRAM read path and the
        banks                                               and read register in the near column             top's congestion map
 DR-10  The 40/60 split does not add up on lane    minor    The partition's phy_data budget is derived from  ``signoff run`` at both levels and
@@ -203,7 +203,8 @@ DF-22  The die-area goal of 32,200 um2 cannot be  minor    Open: the smallest di
        met with a 33.6 um SRAM strip, one row of           in section 13 of the specification (over 33,800  route (closure record, section 1)
        partitions at 62% and a die of about 3:1            um2); the outline keeps 4.32 um channels, and
                                                            from route-18 on 24 rows under the SRAMs
-                                                           (DF-24), 38,029.3 um2
+                                                           (DF-24): 38,029.3 um2 in release 1.6 (run
+                                                           rel-18)
 DF-23  North of the partitions the global router  serious  The trunk stands south of the partitions: a      Global route: the eight pins within 2.8 ps
        took the partition trunk's branches 150 um          buffer under each partition's clock pin, whose   (ck-7) and 1.4 ps (route-18). make clock-
        round by the south rows, and clocked                wire runs north over the partition on M6 and M7, report on route-18: lane clock insertion
@@ -341,4 +342,16 @@ DF-41  A lane's underrun flag from before the     serious  The core side reports
        core reset of minimum length and set the            (interface, sections 4.3 and 6.1). The other
        sticky lane-fault bit of IRQ_STATUS                 lane-to-core crossings are handshakes or are
                                                            read only while the write side runs
+DF-42  The partition's floorplan stage solved its minor    The outline is fixed at the plan's 36.720 x      The target check compares the outline and
+       outline from each synthesized netlist, and          72.400 um in the partition's settings, and the   the die with the specification, section
+       the choice was not monotonic in the                 floorplan stage stops if the netlist and its     13.3, and fails on the partition at 37.584
+       netlist's area: a smaller netlist took a            taps fill the core to other than 62% within one  x 70.240 um (``make test-check-targets``,
+       wider partition, and the die grew to                point (specification, section 13.2)              CI). Release 1.6 (rel-18): 61.6% at the
+       38,105.8 um2                                                                                         floorplan, die 38,029.3 um2
+DF-43  The kit's RVT OR2x2 at the clock switch's  minor    The partition's ECO stage gives ``u_or`` the     Static timing of the routed partition at
+       output falls 3 to 9 ps slower than it               SLVT flavour on the routed database, and repairs SS: the fall at ``u_or/Y`` 7.41 ps after
+       rises at its edges, which shortens the              the shift hold that the earlier lane clock costs the rise before (rel-10), 4.38 ps
+       lane clock's low phase                              (specification, section 7.1)                     after (rel-18). ``make
+                                                                                                            rate-switch-timed``: 1.4867 ns at SS in
+                                                                                                            the top run (1.4835 ns in rel-10)
 ====== ========================================== ======== ================================================ ==========================================

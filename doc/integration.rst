@@ -461,6 +461,15 @@ the north edge and 39 on the south edge, and its supply pins are eight
 VDD and eight VSS straps on M5 from south to north, on which the top's
 M6 straps land.
 
+The outline is fixed in the partition's flow and does not follow its
+netlist: in release 1.6 (run rel-18) the netlist and its taps fill
+61.6% of the core at the floorplan and 71.0% routed, and the top's
+die is 328.32 x 115.83 um (38,029.3 um2), 37.9% of it outside the
+partitions filled. The lane clock at each partition's clock switch
+output, ``u_clock_switch/u_or/Y``, has a low phase on phy_a up to
+13.3 ps shorter than the PHY clock's at SS in the routed top
+(1.4867 ns against 1.5 ns in the timed run), and 4.7 ps at FF.
+
 The top connects each partition as listed below. Lanes 0 to 3 belong to
 port 0 and lanes 4 to 7 to port 1.
 

@@ -442,6 +442,13 @@ the lane reset the switch runs on its phy_a leg, so the lane logic is
 clocked during reset. While ``scan_mode`` is high the switch is forced
 to its phy_a leg.
 
+In the layout ``u_or`` is the SLVT flavour of the kit's OR2x2, which the
+partition's ECO stage gives it on the routed database (the same
+footprint and pins, so no wire changes): the RVT OR2x2 falls 3 to 9 ps
+slower than it rises at the edges that it sees there, and the SLVT one
+0 to 3 ps, and the difference shortens the lane clock's low phase
+(section 7.3).
+
 7.2 Test clock muxes
 --------------------
 
@@ -546,34 +553,34 @@ Escaped names                  Replaced by plain identifiers in a copy of
                                each netlist and in the SDF
 ============================== ===============================================
 
-The runs made on run route-16 top / route-12 partition are listed below,
-and beside them the top runs on route-18's netlists (the partition
-runs are the same layout in both). Each pulse figure is the shortest
-over all eight lanes.
+The runs of release 1.6 (run rel-18) are listed below. Each pulse
+figure is the shortest over all eight lanes.
 
 ========= ====== ===================== ===================== =================== ============
 Run       Corner Shortest high, ns     Shortest low, ns      Restarts on one     Result
                  (handover / between)  (handover / between)  edge
 ========= ====== ===================== ===================== =================== ============
-Partition SS     1.5045 / 1.5045       1.4955 / 1.4955       all, both ports     FAIL
+Partition SS     1.5039 / 1.5039       1.4961 / 1.4961       all, both ports     FAIL
 Partition FF     1.5007 / 1.5007       1.4993 / 1.4993       all, both ports     FAIL
-Top       SS     1.5129 / 1.5129       1.4863 / 1.4863       all, both ports     FAIL
-Top       FF     1.5049 / 1.5049       1.4946 / 1.4946       all, both ports     FAIL
-Top, r18  SS     1.5131 / 1.5131       1.4855 / 1.4855       all, both ports     FAIL
-Top, r18  FF     1.5046 / 1.5046       1.4947 / 1.4947       all, both ports     FAIL
+Top       SS     1.5122 / 1.5122       1.4867 / 1.4867       all, both ports     FAIL
+Top       FF     1.5045 / 1.5045       1.4953 / 1.4953       all, both ports     FAIL
 ========= ====== ===================== ===================== =================== ============
 
 No pulse at a handover is shorter than the pulses between handovers.
 The low phase of phy_a misses 1.5 ns in steady running, by the
 difference between the rise and fall delays of the cells from the PHY
-clock pin to Y. In the top run at SS this is 13.7 ps: 7.5 ps in the test
-clock mux (AO22x2), about 1 ps in the top's PHY clock buffers, and
-5.2 ps in the partition, of which ``clkbuf_0_phy_a_clk`` gives 2.7 ps,
-``clkbuf_1_0__f_phy_a_clk`` 2.2 ps, ``u_gate_a`` -1.4 ps and ``u_or``
-1.7 ps. The partition run, whose clock pins are driven directly, gives
-4.5 ps. With an input clock of exactly 50% duty cycle, any path whose
-rise and fall delays differ makes one phase shorter than 1.5 ns, so the
-requirement cannot be met as written at 12 Gb/s.
+clock pin to Y. Static timing of the routed partition at SS, with the
+pin driven by a 10 ps edge, gives the fall at Y 4.38 ps after the
+rise: 2.86 ps in ``clkbuf_0_phy_a_clk`` and
+2.14 ps in ``clkbuf_1_0__f_phy_a_clk`` (BUFx12f LVT, the tree builder's
+buffers between the pin and ``u_gate_a``), -0.38 ps in ``u_gate_a``
+(AND2x2 RVT) and -0.25 ps in ``u_or`` (OR2x2 SLVT), and 1.70 ps in all
+at FF. The top run adds the top's
+PHY clock path, whose test clock mux (AO22x2) gave 7.5 ps and whose
+clock buffers about 1 ps in route-16's top run. With an input clock of
+exactly 50% duty cycle, any path whose rise and fall delays differ makes
+one phase shorter than 1.5 ns, so the requirement cannot be met as
+written at 12 Gb/s.
 
 The four lanes of a port restart on one edge at every restart of every
 run. Up to route-18, port 0 restarted twice in step 8, and the run
@@ -814,6 +821,17 @@ Channel Edge x Edge s Rows Die, partition as built   um2
 1.296   0.864  1.080  4    304.56 x 109.35 (2.79:1)  33,304
 ======= ====== ====== ==== ========================= =======
 
+The partition is built on the outline of the second part. Its flow
+settings fix it at 36.720 x 72.400 um instead of solving it from the
+synthesized netlist, so that the die does not move with the netlist's
+area, and the floorplan stage stops if the netlist and its taps fill
+the core to other than 62% within one point. In release 1.6 (runs
+rel-10 and rel-16, which share the floorplan) they fill 61.6% of it
+(1,540.7 of 2,501.9 um2). The target check of each level
+(``make check-lane``, ``make check-top``) compares the partition's
+outline and the top's die with the table of section 13.3, and fails on
+the partition at 37.584 x 70.240 um (``make test-check-targets``).
+
 13.3 Floorplan as built
 -----------------------
 
@@ -834,6 +852,12 @@ Item                             As built
 Die                              328.32 x 115.83 um, 2.83:1, 38,029.3 um2
 Partitions                       36.720 x 72.400 um at x = 2.16 + 41.04 i um,
                                  y = 2.16 um, R0, lane order west to east
+Outline and utilization          the partition's outline is fixed in its flow
+                                 settings, and its netlist and taps fill 61.6%
+                                 of its core at the floorplan and 71.0%
+                                 routed; the top fills 37.9% of the die
+                                 outside the partitions, routed (release 1.6,
+                                 run rel-18)
 Channels, edge margins           4.32 um; 2.16 um at west, east and south
 North strip                      33.6 um SRAMs flush with the core's north
                                  edge, 24 rows under them

@@ -46,7 +46,17 @@ routing. Rel-9a built the partition at commit 55aa430 and stopped in its
 ECO stage with 160 router markers; eco-2 is the stage of commit
 f9e8916, run by hand on rel-9a's routed partition, with the stage's own
 figures; and rel-9 is release 1.5's build, at commit f9e8916, which
-reused rel-9a's partition stages up to detailed routing.
+reused rel-9a's partition stages up to detailed routing. Rel-10 is
+``make signoff`` at commit dc97341 from an empty build folder, stopped
+after 25 of its 29 steps; rel-11 and rel-12 built the partition alone
+at commits 9120a09 and c468153 and were not signed off (rel-12's row
+gives the flow's estimate after the functional repair); rel-13, rel-15
+and rel-16 ran the partition's ECO stage at commits 3365d6d, b15fd4e
+and 53b37fe on rel-10's routed partition, with the stage's own figures
+where it stopped (rel-16's row is its sign-off); rel-17, at commit
+2334d09, was stopped during its ECO routing; and rel-18 is release
+1.6's build, at commit 4181d94, which reused rel-10's partition stages
+up to detailed routing.
 Area is the standard-cell area of the level's own cells, without
 SRAMs, partitions and taps. Run place-1 used a lane FIFO depth of 24
 and place-2 a depth of 27.
@@ -118,6 +128,14 @@ rel-9a     frltx_lane  ECO         n/a     n/a      n/a       n/a      160   n/a
 eco-2      frltx_lane  ECO         n/a     n/a      +0.9      n/a      0     n/a
 rel-9      frltx_lane  GDS         +22.2   0        +8.5      0        0     1,759
 rel-9      frltx       GDS         +14.1   0        +0.2      0        0     3,400
+rel-10     frltx_lane  GDS         +18.7   0        +9.3      0        0     1,756
+rel-10     frltx       GDS         +7.5    0        +6.9      0        0     3,444
+rel-12     frltx_lane  repair      -87.3   -409.3   n/a       n/a      n/a   n/a
+rel-13     frltx_lane  ECO         n/a     n/a      -2.0      n/a      0     n/a
+rel-15     frltx_lane  ECO         n/a     n/a      -0.8      n/a      n/a   n/a
+rel-16     frltx_lane  GDS         -6.0    -6.4     +9.3      0        0     1,760
+rel-18     frltx_lane  GDS         +19.1   0        +9.3      0        0     1,758
+rel-18     frltx       GDS         +11.2   0        +2.4      0        0     3,435
 ========== =========== =========== ======= ======== ========= ======== ===== ==========
 
 The records below give the runs that decided something.
@@ -170,3 +188,6 @@ The records below give the runs that decided something.
 - ``release_1_5.rst``: release 1.5 (run rel-9), the RTL repair of the
   lane flags after a core reset, the ECO stage's flavour swap for hold
   (rel-9a and eco-2), and the proof of the Reed-Solomon restart (rp-1).
+- ``release_1_6.rst``: release 1.6 (run rel-18), the partition's outline
+  fixed at the plan's (rel-10), and the lane clock pulse at the clock
+  switch's output (rel-11 to rel-17).
