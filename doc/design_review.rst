@@ -354,4 +354,10 @@ DF-43  The kit's RVT OR2x2 at the clock switch's  minor    The partition's ECO s
        lane clock's low phase                              (specification, section 7.1)                     after (rel-18). ``make
                                                                                                             rate-switch-timed``: 1.4867 ns at SS in
                                                                                                             the top run (1.4835 ns in rel-10)
+DF-44  No bench run started a port's ready        minor    The bench run test=reset_power_up seed 1 with    tb/run_reset_bad_input.sh builds the bench
+       register high with the core reset in                power_up_ready=1 writes that state into both     on a copy of the RTL without the ready
+       force, the one power-up state from which a          ports before the first core_clk edge (test plan, register's reset and passes only when that
+       ready register without its reset value              section 2). No RTL changed                       run fails on the reset window check of
+       stays high into the core reset's window,                                                             tunN_ready (CI step reset_bad_input)
+       so that fault passed every CI run
 ====== ========================================== ======== ================================================ ==========================================

@@ -62,12 +62,19 @@ No. Requirement                                  Runs                           
                                                                                   its word at A+3, where A raises its enabling
                                                                                   write's acknowledge
 3   Every reset at its minimum length, alone and ``test=reset_power_up`` seed 1   Power-up from random registers (seed 1) and
-    together, from a random start state          (random) and seed 2 (all ones);  from all ones (seed 2), both resets at their
-                                                 ``test=reset_core_first`` seeds  minimum length together, then every register
-                                                 1 and 2;                         value. Then eight resets at minimum length
-                                                 ``test=reset_min`` seeds 1 and 2 (core, each lane reset, all together) from
-                                                                                  random rates and traffic, and the traffic
-                                                                                  after each. ``test=reset_core_first`` powers
+    together, from a random start state          (random), seed 1 with            from all ones (seed 2), both resets at their
+                                                 ``power_up_ready=1`` and seed 2  minimum length together, then every register
+                                                 (all ones);                      value. Then eight resets at minimum length
+                                                 ``test=reset_core_first`` seeds  (core, each lane reset, all together) from
+                                                 1 and 2;                         random rates and traffic, and the traffic
+                                                 ``test=reset_min`` seeds 1 and 2 after each. With ``power_up_ready=1`` the
+                                                                                  core reset's synchronizer and the stage
+                                                                                  after it start in reset and both ports'
+                                                                                  ready registers start high, so the ready
+                                                                                  outputs are high before the first edge; the
+                                                                                  run fails if they are not, and each must be
+                                                                                  low in the core reset's window (row 5).
+                                                                                  ``test=reset_core_first`` powers
                                                                                   up every lane with its underrun flag set,
                                                                                   its read side not held and its clock switch
                                                                                   between legs, so that its lane clock first
@@ -91,11 +98,26 @@ No. Requirement                                  Runs                           
 === ============================================ ================================ ============================================
 
 The power-up runs also set the simulator's start fill:
-``+verilator+rand+reset+2 +verilator+seed+1`` for seed 1 and
-``+verilator+rand+reset+1`` for seed 2 of ``test=reset_power_up``, and
-``+verilator+rand+reset+2`` with ``+verilator+seed`` equal to the seed
-for ``test=reset_core_first``. A power-up run that starts from
+``+verilator+rand+reset+2 +verilator+seed+1`` for both runs of seed 1
+and ``+verilator+rand+reset+1`` for seed 2 of ``test=reset_power_up``,
+and ``+verilator+rand+reset+2`` with ``+verilator+seed`` equal to the
+seed for ``test=reset_core_first``. A power-up run that starts from
 zeros fails, because every lane output is then 0 before its first edge.
+The fill depends on the build of the bench as well as the seed, so a
+change to the bench can move a run to another start state. The state
+that ``power_up_ready=1`` writes is written by the bench
+(``tb/frltx_tb_power_up.sv``), since a random fill reaches it only by
+chance. Without its reset value the ready register stays high into the
+core reset's window only from this start, with ready high and the core
+reset's two synchronizer stages and the stage after them low. From any
+other start the synchronized reset lowers ready through
+``handshake_enable`` by edge K+2, as it does at every later core reset,
+where ``handshake_enable`` falls one edge before the logic reset acts.
+
+The reset probe learns a lane FIFO's depth from the most space that the
+lane shows while the bench checks, from 10 ns on, when the core reset
+has cleared the FIFO. Before that the pointers may hold any power-up
+value and show more space than the FIFO has.
 
 2.1 Reset sweeps
 ----------------
@@ -131,8 +153,13 @@ Read pointer    Two lane clocks after         Four lane clocks and four core cyc
 on its own check: ``test=reset_access`` expecting every edge one later
 (``access_shift=1``), ``test=reset_power_up`` started from zeros,
 ``test=reset_core_first`` with no lane underrun flag set at power-up
-(``power_up_flag=0``), and ``test=core_reset_sweep`` cut off after 40
-offsets (``sweep_offsets=40``).
+(``power_up_flag=0``), ``test=core_reset_sweep`` cut off after 40
+offsets (``sweep_offsets=40``), and ``test=reset_power_up`` seed 1 with
+``power_up_ready=1`` built on a copy of the RTL in which
+``frltx_ingress`` gives ``tun_ready`` no reset value. That run must
+fail on the tunnel source's check that ``tunN_ready`` is low in the
+core reset's window; the script stops if the copy does not hold the
+fault.
 
 2.3 Four-state runs
 -------------------

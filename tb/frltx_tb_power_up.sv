@@ -6,8 +6,10 @@
 
 // Bound into the bench's top. It writes a power-up state into every lane
 // for test=reset_core_first and counts the lane flags that are still set
-// when the core reset ends. It reaches inside the design, so it stays out
-// of the sign-off bench, like the reset probe.
+// when the core reset ends, and with +power_up_ready=1 it writes a
+// power-up state into the core reset and both ports' ready registers. It
+// reaches inside the design, so it stays out of the sign-off bench, like
+// the reset probe.
 module frltx_tb_power_up;
 
   import frltx_tb_pkg::*;
@@ -43,13 +45,42 @@ module frltx_tb_power_up;
     frltx_tb.dut.LANE.u_control.underrun_q                        = power_up_flag;
 `define FRLTX_TB_FLAG(LANE) int'(frltx_tb.dut.LANE.u_control.underrun_q === 1'b1)
 
+  // With +power_up_ready=1 the core reset's synchronizer and the stage
+  // after it start in reset, as core_rst_n is low from power-up, and each
+  // port's ready register starts high. The logic reset then acts from the
+  // first core_clk edge, and tunN_ready must be low from edge K+2 until
+  // the block is live (interface, section 6.1), whatever its power-up
+  // value; the tunnel sources see it from edge K+3. The run checks
+  // that both ready outputs are high before the first edge, so that it
+  // fails if the state did not take. The reset runs' bad input builds the
+  // bench on RTL whose ready register has no reset
+  // (tb/run_reset_bad_input.sh) and must see this run fail.
+  task automatic power_up_ready();
+    frltx_tb.dut.u_core_reset.u_sync_core_reset.first_stage  = 1'b0;
+    frltx_tb.dut.u_core_reset.u_sync_core_reset.second_stage = 1'b0;
+    frltx_tb.dut.u_core_reset.logic_rst_n                    = 1'b0;
+    frltx_tb.dut.g_port[0].u_ingress.tun_ready               = 1'b1;
+    frltx_tb.dut.g_port[1].u_ingress.tun_ready               = 1'b1;
+    #(0.05);
+    if (frltx_tb.tun0_ready !== 1'b1 || frltx_tb.tun1_ready !== 1'b1)
+      frltx_tb_pkg::fail("the ready outputs are not high before the first core_clk edge, so the power-up state did not take");
+    else
+      $display("power-up: tun0_ready and tun1_ready high before the first core_clk edge, the core reset in force");
+  endtask
+
   initial begin
     string test_name = "";
     int    power_up_flag_value = 1;
+    int    power_up_ready_value = 0;
     logic  power_up_flag;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("power_up_flag=%d", power_up_flag_value));
+    void'($value$plusargs("power_up_ready=%d", power_up_ready_value));
     power_up_flag = power_up_flag_value != 0;
+    if (power_up_ready_value != 0) begin
+      #(0.05);
+      power_up_ready();
+    end
     if (test_name == "reset_core_first") begin
       #(0.05);
       `FRLTX_TB_POWER_UP_LANE(u_lane0)

@@ -113,7 +113,10 @@ module frltx_tb_reset_probe (
   // Status outputs are 0 from the first edge that samples the
   // partition's core_rst_n low, and ready from the first edge after
   // phy_rst_n falls, for as long as the reset is seen. In a lane reset
-  // space is 0, or the depth once the FIFO's sides are both held.
+  // space is 0, or the depth once the FIFO's sides are both held. The
+  // depth is the most space seen while the probe checks, since before the
+  // first reset has cleared the FIFO its pointers may hold any power-up
+  // value and show more space than it has.
   int space_most = 0;
 
   always @(posedge core_clk) begin
@@ -122,7 +125,7 @@ module frltx_tb_reset_probe (
     core_low = !core_rst_n;
     lane_low = !phy_rst_n;
     #(SETTLE);
-    if (int'(fifo_space) > space_most)
+    if (frltx_tb_test::probe_checking && int'(fifo_space) > space_most)
       space_most = int'(fifo_space);
     if (frltx_tb_test::probe_checking) begin
       if (core_low && (fifo_space != 5'd0 || ctl_lane_ready || ctl_overflow || ctl_underrun))

@@ -28,6 +28,7 @@ RUNS=(
   "+test=reset_access"
   "+test=reset_power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
   "+test=reset_power_up +seed=2 +verilator+rand+reset+1"
+  "+test=reset_power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +power_up_ready=1"
   "+test=reset_core_first +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
   "+test=reset_core_first +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
   "+test=core_reset_sweep +seed=1"
@@ -43,7 +44,10 @@ if [ $# -gt 0 ]; then
   RUNS=("$@")
 fi
 
-RTL=(rtl/common/*.sv rtl/macros/*.v rtl/lane/*.sv rtl/top/*.sv)
+# RTL_DIR names another copy of the RTL, for the bad inputs that build
+# the bench on a faulty design
+RTL_DIR=${RTL_DIR:-rtl}
+RTL=("$RTL_DIR"/common/*.sv "$RTL_DIR"/macros/*.v "$RTL_DIR"/lane/*.sv "$RTL_DIR"/top/*.sv)
 BENCH=(
   tb/frltx_tb_bus.sv
   tb/frltx_tb_pkg.sv
