@@ -8,7 +8,7 @@ The picture is the top level's floorplan as routed in run rel-18 (`make floorpla
 
 ## 1. Release
 
-**Release 1.6**, commit 4181d94, from run rel-18 (`make signoff` at 8 threads, `runs/release_1_6.rst`). Rel-18 ran in a clone of the project outside its folder, and reused the partition stages up to detailed routing that run rel-10 had built at commit dc97341; no input of theirs changed between the two commits. Every later stage ran at 4181d94, the partition's ECO stage first. The commits after it change documents and records.
+**Release 1.6**, commit 4181d94, from run rel-18 (`make signoff` at 8 threads, `runs/release_1_6.rst`). Rel-18 ran in a clone of the project outside its folder, and reused the partition stages up to detailed routing that run rel-10 had built at commit dc97341; no input of theirs changed between the two commits. Every later stage ran at 4181d94, the partition's ECO stage first. The commits after it change documents and records, and commit c876358 adds a power-up run to the top bench with its bad input and corrects the reset probe's FIFO depth; neither the design nor any input of the layouts or of sign-off changed.
 
 In release 1.6 the partition's outline is fixed at the plan's 36.720 x 72.400 um in its flow settings, not solved from the synthesized netlist; the floorplan stage stops if the netlist and its taps fill the core to other than 62% within one point, and the target check fails on any other outline (`make test-check-targets`, with an outline of 37.584 x 70.240 um as its bad input). The die is 328.32 x 115.83 um, 38,029.3 um2. The partition's ECO stage gives the clock switch's `u_or` the SLVT flavour of the kit's OR2x2 on the routed database, since the RVT gate falls 3 to 9 ps slower than it rises and so shortens the lane clock's low phase, and repairs the shift hold that the earlier lane clock costs, with 5 ps more repair margin on `phy_rst_n`. No RTL changed, and no ECO or metal patch was made outside the flow's stages. The runs that led here are in `runs/release_1_6.rst`, sections 2 and 3.
 
@@ -26,7 +26,7 @@ Each target is listed below with its measured result and the run that measured i
 | Port restart, enable before Off, training setting (release 1.4 repairs) | specification, sections 6.8, 6.9 and 8 | the top bench's `test=flush_restart`, `flush_sweep`, `lane_restart` and `enable_restart`, and the partition bench's `test=restart` and `train_skew`, each failing on the RTL before its repair, pass | CI at commit 93dddf3; `runs/release_1_4.rst`, section 2 | met |
 | Lane flags after a core reset (release 1.5 repair) | interface, sections 4.3 and 6.1: `IRQ_STATUS` and the lane flags of `PSTAT` 0 with no lane released since the core reset | the top bench's `test=reset_core_first`, seeds 1 and 2 (every lane powered up with its underrun flag set and its lane clock stopped, the core reset first), reads 0; on the RTL before the repair it read `IRQ_STATUS` 32'h10 and 32'h30 | CI at commit 93dddf3; `runs/release_1_5.rst`, section 2 | met |
 | Rate switch under traffic on the routed netlists with SDF, SS and FF (DR-8) | no switch output pulse under 1.5 ns; the four lanes of a port restart on one lane clock | shortest pulse at `u_or/Y` 1.4867 ns at SS and 1.4953 ns at FF (top run), 1.4961 and 1.4993 ns (partition run); 7 restarts per lane, each on one edge for the four lanes of a port | rel-18, `make rate-switch-timed` | open (pulse) |
-| Bench runs | all pass | every run of `tb/run_bench.sh` (the reset test matrix and the directed collision run included); sign-off's bench check 19 of 19 (top) and 16 of 16 (partition); the partition bench on the RTL and 11 of 11 on the routed partition netlist | CI at commit 4181d94; rel-18 | met |
+| Bench runs | all pass | every run of `tb/run_bench.sh` (the reset test matrix, with a power-up run that starts both ports' ready registers high while the core reset is in force, and the directed collision run included); `tb/run_reset_bad_input.sh`: its five bad inputs fail on their checks, among them that power-up run on a copy of the RTL whose ready register has no reset; sign-off's bench check 19 of 19 (top) and 16 of 16 (partition); the partition bench on the RTL and 11 of 11 on the routed partition netlist | CI at commit c876358; rel-18 | met |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | rel-18 sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, and 17 of 20 in control (1 more in control proved equivalent), caught at the top; 30 of 30 and 19 of 20 in control in the partition's run, with the partition bench (survivors in `runs/release_1_6.rst`, section 4, and `runs/checks_1_2.rst`, section 2) | rel-18 sign-off | met |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock not applicable outside the project folder); setup +19.1 ps, hold +9.3 ps | rel-18 | met |
